@@ -1,0 +1,583 @@
+Interface of the inline ECC engine
+==================================
+
+The block ``iecc`` sits between an AXI4 subordinate port from the SoC
+interconnect and an AXI4 manager port to the DRAM controller's scheduler.
+It protects chosen address regions with a (72,64) SEC-DED code whose check
+bytes are kept in a carve-out of the same DRAM, one check byte for every
+8 data bytes. This document gives everything that can be seen at the ports
+and registers, and is written so that the block can be verified from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 80 MHz (12.5 ns). Every ``s_axi_``, ``m_axi_`` and scan
+       port is sampled or driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion, released through a
+       two-stage synchronizer on ``clk``.
+   * - ``reg_clk``
+     - in
+     - Register port clock, 20 MHz (50 ns), asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register port reset, active low, asynchronous assertion, released
+       through a two-stage synchronizer on ``reg_clk``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - Test mode. Held at 0 in functional mode. When 1, both reset
+       synchronizers are bypassed and the reset ports act directly.
+   * - ``scan_in[16:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 15 are clocked by ``clk`` and chain 16
+       by ``reg_clk``.
+   * - ``scan_out[16:0]``
+     - out
+     - Scan chain outputs.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum asserted length
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Covers the two synchronizer stages and one cycle of margin on each
+       side of the asynchronous assertion.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles (400 ns)
+     - A request that reached the core's request synchronizer before the
+       reset asserted must have raised the core busy level and that level
+       must have crossed back through the ``reg_clk`` synchronizer before
+       the register port leaves reset. This takes at most 3 ``clk`` cycles
+       plus 3 ``reg_clk`` cycles. The rest is margin for the reset
+       synchronizer.
+   * - both together
+     - 8 ``reg_clk`` cycles
+     - The longer of the two.
+
+Behaviour in reset
+~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is asserted (and during the two cycles of its synchronizer
+after release), no subordinate channel is ready (``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready`` are 0), no subordinate response is valid,
+no manager request is valid (``m_axi_awvalid``, ``m_axi_wvalid``,
+``m_axi_arvalid`` are 0) and the manager response channels are ready
+(``m_axi_rready`` and ``m_axi_bready`` may be 1 or 0; responses to
+transactions issued before the reset are discarded). A core reset abandons
+every transaction in flight on both AXI ports. The environment must reset
+the DRAM controller's side of the manager port together with the core.
+
+A core reset clears the global enable, every region enable, the sweep and
+every check cache line, so dirty check lines are lost. Software must enable
+the regions again after a core reset, which sweeps them again. The granule
+map and the descriptor table are SRAMs and keep their contents, but their
+contents are only used while the global enable is set.
+
+A register request that is waiting, or in progress, when ``rst_n`` asserts
+is held without acknowledge. It is carried out after the core leaves reset
+and then acknowledged. A write whose effect had already taken place before
+the core reset is then carried out a second time.
+
+While ``reg_rst_n`` alone is asserted, the core keeps running and finishes
+any register access already started, but its acknowledge is not passed on.
+``reg_ack`` is 0 during the register port reset. After the register port
+leaves reset, a new request is not sampled until the core has finished the
+old access and returned its acknowledge to low, so a request issued in the
+first cycle after the reset waits at most a few cycles more than usual. The
+held write enable, address and write data are never cleared by a reset, so
+a register port reset cannot change the access that the core carries out.
+
+Subordinate port
+----------------
+
+AXI4 with 128-bit data, 32-bit addresses and 4-bit IDs. Signals not listed
+are not present: the port has no AxLOCK, AxREGION, AxUSER or xUSER signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+   * - write address
+     - ``s_axi_awid[3:0]``, ``s_axi_awaddr[31:0]``, ``s_axi_awlen[7:0]``,
+       ``s_axi_awsize[2:0]``, ``s_axi_awburst[1:0]``, ``s_axi_awcache[3:0]``,
+       ``s_axi_awprot[2:0]``, ``s_axi_awqos[3:0]``, ``s_axi_awvalid``,
+       ``s_axi_awready``
+   * - write data
+     - ``s_axi_wdata[127:0]``, ``s_axi_wstrb[15:0]``, ``s_axi_wlast``,
+       ``s_axi_wvalid``, ``s_axi_wready``
+   * - write response
+     - ``s_axi_bid[3:0]``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+       ``s_axi_bready``
+   * - read address
+     - ``s_axi_arid[3:0]``, ``s_axi_araddr[31:0]``, ``s_axi_arlen[7:0]``,
+       ``s_axi_arsize[2:0]``, ``s_axi_arburst[1:0]``, ``s_axi_arcache[3:0]``,
+       ``s_axi_arprot[2:0]``, ``s_axi_arqos[3:0]``, ``s_axi_arvalid``,
+       ``s_axi_arready``
+   * - read data
+     - ``s_axi_rid[3:0]``, ``s_axi_rdata[127:0]``, ``s_axi_rresp[1:0]``,
+       ``s_axi_rlast``, ``s_axi_rvalid``, ``s_axi_rready``
+
+Supported bursts
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Handling
+   * - INCR, AxSIZE = 4, AxLEN 0 to 255, not crossing 4 KB
+     - carried out
+   * - WRAP, AxSIZE = 4, AxLEN 1, 3, 7 or 15, address aligned to the size
+     - carried out
+   * - any burst type, AxSIZE below 4, AxLEN = 0
+     - carried out as one full-width beat: reads return the whole
+       16-byte beat, writes use the strobes as given
+   * - FIXED, AxSIZE above 4, AxSIZE below 4 with AxLEN above 0, or an
+       unaligned WRAP
+     - not carried out: no DRAM access, every read beat returns SLVERR with
+       zero data, the write data is taken and discarded, and the write
+       response is SLVERR
+
+A burst that crosses a 4 KB boundary breaks the AXI4 rules and its outcome
+is not defined.
+
+Ordering
+~~~~~~~~
+
+Read data is returned in the order in which the read requests were
+accepted, across all IDs, and the beats of one burst are never interleaved
+with another's. Write responses are returned in the order in which the
+write requests were accepted, across all IDs. There is no order between a
+read and a write: where a read and a write to the same bytes are both
+outstanding, the read returns either the old data or the new data, never a
+mixture within one 64-bit word, and never reports an error that is not in
+DRAM. Two writes to the same bytes take effect in the order in which their
+write requests were accepted.
+
+Write data may arrive before, with or after its write request. The engine
+may stall write data until the request has been looked up. Write data is
+taken in the order of the write requests.
+
+Response codes
+~~~~~~~~~~~~~~
+
+Every read beat carries its own ``s_axi_rresp``. A write response carries
+the worst code of all pieces of the burst, DECERR over SLVERR over OKAY.
+Exclusive access is not supported, so EXOKAY is never returned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Read beat
+     - Write response
+   * - pass-through or checked access, no error
+     - OKAY
+     - OKAY
+   * - single-bit error in a 64-bit word or its check byte
+     - OKAY, data corrected, error logged as correctable
+     - not applicable
+   * - uncorrectable error in a word of the beat
+     - SLVERR, data as read from DRAM, error logged as uncorrectable
+     - not applicable
+   * - partial write whose old word has an uncorrectable error
+     - not applicable
+     - SLVERR, the merged word is written with poisoned check bits, error
+       logged as uncorrectable
+   * - DRAM returns SLVERR or DECERR for a beat or a write
+     - that code
+     - that code
+   * - check bytes taken from a check line whose fill returned an error
+     - SLVERR
+     - not applicable
+   * - private granule (carve-out) while the global enable is set
+     - SLVERR, zero data
+     - SLVERR, no DRAM write
+   * - unsupported burst (table above)
+     - SLVERR, zero data
+     - SLVERR, no DRAM write
+
+Manager port
+------------
+
+AXI4 with 128-bit data, 32-bit addresses and 6-bit IDs. Every request is an
+INCR burst of 1 to 4 beats of 16 bytes that does not cross a 64-byte
+boundary, so ``m_axi_awsize`` and ``m_axi_arsize`` are always 4 and
+``m_axi_awburst`` and ``m_axi_arburst`` are always INCR (1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+   * - write address
+     - ``m_axi_awid[5:0]``, ``m_axi_awaddr[31:0]``, ``m_axi_awlen[7:0]``,
+       ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``, ``m_axi_awcache[3:0]``,
+       ``m_axi_awprot[2:0]``, ``m_axi_awqos[3:0]``, ``m_axi_awvalid``,
+       ``m_axi_awready``
+   * - write data
+     - ``m_axi_wdata[127:0]``, ``m_axi_wstrb[15:0]``, ``m_axi_wlast``,
+       ``m_axi_wvalid``, ``m_axi_wready``
+   * - write response
+     - ``m_axi_bid[5:0]``, ``m_axi_bresp[1:0]``, ``m_axi_bvalid``,
+       ``m_axi_bready``
+   * - read address
+     - ``m_axi_arid[5:0]``, ``m_axi_araddr[31:0]``, ``m_axi_arlen[7:0]``,
+       ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``, ``m_axi_arcache[3:0]``,
+       ``m_axi_arprot[2:0]``, ``m_axi_arqos[3:0]``, ``m_axi_arvalid``,
+       ``m_axi_arready``
+   * - read data
+     - ``m_axi_rid[5:0]``, ``m_axi_rdata[127:0]``, ``m_axi_rresp[1:0]``,
+       ``m_axi_rlast``, ``m_axi_rvalid``, ``m_axi_rready``
+
+The manager port carries the pieces of subordinate bursts and the engine's
+own traffic: check line fills (4-beat reads), check line write-backs (4-beat
+writes), read-modify-write reads and sweep reads. Bit 5 of the ID is 0 for a
+piece of a subordinate burst and 1 for the engine's own traffic. The
+scheduler may return responses of different IDs in any order, and must keep
+the AXI4 order within one ID. The engine keeps at most one transaction per
+ID outstanding. ``m_axi_rready`` and ``m_axi_bready`` are held at 1 outside
+reset, because every response has a reserved place.
+
+Live traffic keeps its ``AxCACHE``, ``AxPROT`` and ``AxQOS``. The engine's
+own traffic uses ``AxCACHE`` = 0011, ``AxPROT`` = 000 and ``AxQOS`` = 0000.
+
+Pieces
+~~~~~~
+
+A subordinate burst is cut, in beat order, into pieces that do not cross a
+64-byte boundary. A WRAP burst can therefore give two pieces in one 64-byte
+block. Each piece is one manager burst at the address of its first beat.
+A pass-through piece is forwarded with its data and strobes unchanged. In a
+checked write piece, a 64-bit word with all eight strobes set is encoded
+and written as is, a word with no strobe set is left alone, and a word with
+some strobes set is merged by a read-modify-write: the piece's beats are
+read, decoded and corrected, the new bytes are merged, and the piece is
+written with full strobes on that word.
+
+Check storage
+-------------
+
+For an address ``A`` in an enabled region ``r`` with base ``B`` and
+carve-out base ``C``, the check byte of the 64-bit word at ``A`` is at
+``C + (A - B) / 8`` (bits 2:0 of ``A`` ignored), byte for byte in DRAM.
+The check byte of word ``i`` of a 64-byte piece is byte ``i`` of the piece's
+8 check bytes.
+
+The code is the (72,64) Hsiao code. Check bit ``j`` is the XOR of the data
+bits whose column of the parity check matrix has bit ``j`` set. The columns
+for data bits 0 to 63 are the 56 weight-3 columns in increasing numeric
+order, followed by the first 8 weight-5 columns in increasing numeric
+order. Check bit ``j`` has the column ``1 << j``. A syndrome of zero means
+no error, a syndrome equal to one column means a single-bit error in that
+bit, and any other syndrome is uncorrectable. Poisoned check bits are the
+encoded check byte XOR ``0x03``, which always decodes as uncorrectable.
+
+Regions
+-------
+
+Each 4 MB granule of the address space has one byte in the granule map.
+Address bits 31:22 select the granule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Granule map bits
+     - Name
+     - Meaning
+   * - 4:0
+     - REGION
+     - region number
+   * - 5
+     - MAPPED
+     - the granule belongs to region REGION
+   * - 6
+     - PRIVATE
+     - the granule holds check bytes: subordinate accesses return SLVERR
+   * - 7
+     - reserved
+     - ignored
+
+Each of the 32 regions has eight descriptor words. Only the first two are
+used by the engine; the other six are kept and read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Name
+     - Meaning
+   * - 0
+     - 15:0
+     - BASE
+     - address bits 31:16 of the first byte of the region
+   * - 0
+     - 31:16
+     - LIMIT
+     - address bits 31:16 of the last 64 KB block of the region (inclusive)
+   * - 1
+     - 31:6
+     - CARVE
+     - address bits 31:6 of the region's check bytes
+   * - 1
+     - 5:0
+     - reserved
+     - kept, ignored
+
+An access is in region ``r`` when its granule is MAPPED to ``r`` and its
+address lies between ``BASE << 16`` and ``(LIMIT << 16) + 0xFFFF``. Every
+other access passes through unchecked. Software must not change a region's
+descriptor, or the granule map entries that point to it, while the region is
+enabled, and must mark the granules that hold an enabled region's check
+bytes PRIVATE and keep them out of every region. Region carve-outs must not
+overlap.
+
+Region states
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Reads
+     - Writes
+   * - off
+     - pass through
+     - pass through
+   * - queued (enabled, waiting for the sweep)
+     - pass through
+     - pass through
+   * - sweeping
+     - checked below the watermark, pass through at or above it
+     - checked below the watermark; a write to a piece that the sweep has
+       issued but not yet merged waits and is then checked; pass through
+       above that
+   * - protected
+     - checked
+     - checked
+   * - disabling
+     - the whole engine takes no new request until the disable is done
+
+When software sets a bit of REGION_ENABLE, the region is queued. Regions
+sweep one at a time, in increasing region number among those queued when
+the sweep becomes free. The sweep reads the region from its first byte to
+its last in 64-byte pieces, computes the check bytes and writes them into
+the check storage. The watermark is the address of the lowest piece whose
+check bytes are not yet written into the check cache. It rises piece by
+piece in address order. When it passes the region's end, the region becomes
+protected, its bit in REGION_PROTECTED is set and SWEEP_DONE is raised.
+The sweep issues a read only while no subordinate read is waiting and fewer
+than half of the read entries are in use, so it takes spare bandwidth only.
+
+When software clears a bit of REGION_ENABLE for a region that is not off,
+the engine stops accepting requests, completes every transaction in
+flight, stops the region's sweep if it is running, writes back every dirty
+check line, waits for the write responses, invalidates the whole check
+cache, sets the region off and raises DISABLE_DONE. STATUS.DRAINING is 1
+throughout. Once DISABLE_DONE is raised the engine never writes to that
+region's carve-out again, and the carve-out may be reused. Setting
+CTRL.FLUSH does the same without changing a region.
+
+While CTRL.ENABLE is 0, every access passes through unchecked, the granule
+map and descriptors are not used, and no access returns SLVERR for a
+private granule. Software writes the tables first and then sets
+CTRL.ENABLE. Clearing CTRL.ENABLE while a region is enabled is not
+allowed; clear the region enables first.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request level. Raised with ``reg_we``, ``reg_addr`` and
+       ``reg_wdata`` valid; held until ``reg_ack`` is 1; then lowered.
+   * - ``reg_we``
+     - in
+     - 1 for a write.
+   * - ``reg_addr[11:0]``
+     - in
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Acknowledge level. Rises when the access is done, and falls after
+       ``reg_req`` has fallen.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is 1.
+   * - ``reg_irq``
+     - out
+     - Interrupt level: IRQ_STATUS AND IRQ_ENABLE is not zero.
+
+All register port signals are sampled and driven on the rising edge of
+``reg_clk``. The handshake is four-phase: the requester raises ``reg_req``,
+the port raises ``reg_ack``, the requester lowers ``reg_req``, the port
+lowers ``reg_ack``. A new request may be raised only after ``reg_ack`` has
+been seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable
+from the rising edge of ``reg_req`` until ``reg_ack`` is seen high. An
+access to a control register takes about 10 ``reg_clk`` cycles from request
+to acknowledge. An access to the granule map or the descriptor table waits
+for a free lookup slot, which subordinate traffic can delay by at most one
+burst lookup.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses on ``reg_addr``. An address that is not listed
+reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x1ECC0100
+     - block identifier and version
+   * - 0x001
+     - CTRL
+     - RW
+     - 0
+     - 0 ENABLE; 1 FLUSH (write 1 to start a flush; reads 0)
+   * - 0x002
+     - STATUS
+     - RO
+     - 0
+     - 0 SWEEPING; 1 DRAINING; 12:8 SWEEP_REGION
+   * - 0x003
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - 0 CORRECTED; 1 UNCORRECTED; 2 DRAM_ERROR; 3 SWEEP_DONE;
+       4 DISABLE_DONE
+   * - 0x004
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x005
+     - REGION_ENABLE
+     - RW
+     - 0
+     - bit ``r`` enables region ``r``
+   * - 0x006
+     - REGION_PROTECTED
+     - RO
+     - 0
+     - bit ``r`` is 1 while region ``r`` is protected
+   * - 0x007
+     - WATERMARK
+     - RO
+     - 0
+     - address of the sweep's watermark, bits 5:0 zero
+   * - 0x008
+     - CE_COUNT
+     - RO, write clears
+     - 0
+     - 15:0 corrected errors, saturating
+   * - 0x009
+     - UE_COUNT
+     - RO, write clears
+     - 0
+     - 15:0 uncorrectable errors, saturating
+   * - 0x00A
+     - ERR_ADDR
+     - RO
+     - 0
+     - address of the 64-bit word of the last logged error (bits 2:0 zero);
+       for a DRAM error, the address of the transaction
+   * - 0x00B
+     - ERR_INFO
+     - RO
+     - 0
+     - 7:0 syndrome; 8 UNCORRECTED; 9 DRAM_ERROR; 10 FROM_WRITE (a
+       read-modify-write); 11 FROM_SWEEP; 20:16 region
+   * - 0x400 to 0x4FF
+     - DESCRIPTOR
+     - RW
+     - none
+     - word ``w`` of region ``r`` at 0x400 + 8r + w
+   * - 0x800 to 0xBFF
+     - GRANULE
+     - RW
+     - none
+     - bits 7:0 are the granule map entry of granule ``g`` at 0x800 + g
+
+Errors are logged in the order in which the decoders see them. Each
+corrected word counts once in CE_COUNT, and each uncorrectable word once in
+UE_COUNT. ERR_ADDR and ERR_INFO hold the last error of any kind. The
+counters saturate at 0xFFFF.
+
+Performance
+-----------
+
+These figures are measured by the testbench's workload run with a memory
+model that returns the first read beat 32 cycles after the AR handshake and
+the write response 32 cycles after the last W beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``hit_read_beats_per_cycle``
+     - read beats per cycle at the subordinate port while reads and writes
+       run together on protected addresses whose check lines are cached
+     - at least 1.0
+   * - ``hit_write_beats_per_cycle``
+     - write beats per cycle in the same window
+     - at least 1.0
+   * - ``stream_read_beats_per_cycle``
+     - read beats per cycle of one sequential protected read stream alone,
+       over whole 512-byte periods in steady state
+     - at least 8/9 (0.888888)
+   * - ``stream_write_beats_per_cycle``
+     - the same for one sequential protected write stream
+     - at least 8/9
+   * - ``address_latency_cycles``
+     - cycles from the rising edge that takes a subordinate read request to
+       the rising edge that loads the manager read request, for a lone
+       request to a protected region
+     - at most 7
+   * - ``read_latency_cycles``
+     - cycles from the rising edge that takes a manager read beat to the
+       rising edge that loads the subordinate read beat, with the check
+       bytes already in the check cache
+     - at most 5
+
+At the ports, a latency of ``n`` cycles shows as a valid signal that is
+first seen high at the ``n + 1``-th rising edge after the handshake edge.
