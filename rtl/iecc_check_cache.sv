@@ -1,0 +1,1199 @@
+module iecc_check_cache
+  import iecc_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // read entries
+  input  logic [OUTSTANDING-1:0][1:0]         rd_mode,
+  input  logic [OUTSTANDING-1:0][31:3]        rd_check_addr,
+  input  logic                                rd_alloc,
+  input  logic [ENTRY_BITS-1:0]               rd_alloc_index,
+  input  logic                                rd_free,
+
+  // write entries
+  input  logic [OUTSTANDING-1:0][1:0]         wr_mode,
+  input  logic [OUTSTANDING-1:0][31:3]        wr_check_addr,
+  input  logic                                wr_alloc,
+  input  logic [ENTRY_BITS-1:0]               wr_alloc_index,
+  input  logic [OUTSTANDING-1:0]              wr_b_done,
+  input  logic [OUTSTANDING-1:0][7:0]         wr_written,
+  input  logic [OUTSTANDING-1:0][63:0]        wr_check,
+  output logic                                wr_merged,
+  output logic [ENTRY_BITS-1:0]               wr_merged_index,
+  output logic [OUTSTANDING-1:0]              wr_line_ready,
+
+  // check bytes for the read path, one ring slot per read entry in order
+  output logic                                chk_set,
+  output logic [1:0]                          chk_slot,
+  output logic                                chk_needed,
+  output logic [63:0]                         chk_bytes,
+  output logic                                chk_fill_error,
+
+  // check bytes for a read-modify-write
+  input  logic                                rmw_fetch_valid,
+  output logic                                rmw_fetch_ready,
+  input  logic [ENTRY_BITS-1:0]               rmw_fetch_index,
+  output logic                                rmw_chk_valid,
+  output logic [ENTRY_BITS-1:0]               rmw_chk_index,
+  output logic [63:0]                         rmw_chk_bytes,
+
+  // sweep entries
+  input  logic [SWEEP_ENTRIES-1:0][31:3]      sw_check_addr,
+  input  logic                                sw_alloc,
+  input  logic [1:0]                          sw_alloc_index,
+  input  logic                                sw_merge_valid,
+  input  logic [1:0]                          sw_merge_index,
+  input  logic [63:0]                         sw_merge_bytes,
+  output logic                                sw_merged,
+
+  // fills and write-backs
+  output logic                                fill_ar_valid,
+  input  logic                                fill_ar_ready,
+  output logic [4:0]                          fill_ar_index,
+  output logic [31:0]                         fill_ar_addr,
+  output logic                                wb_aw_valid,
+  input  logic                                wb_aw_ready,
+  output logic [1:0]                          wb_aw_slot,
+  output logic [31:0]                         wb_aw_addr,
+  input  logic [1:0]                          wb_data_slot,
+  input  logic [1:0]                          wb_data_beat,
+  output logic [127:0]                        wb_data,
+
+  // manager responses
+  input  logic                                r_valid,
+  input  logic [5:0]                          r_id,
+  input  logic [127:0]                        r_data,
+  input  logic [1:0]                          r_resp,
+  input  logic                                b_valid,
+  input  logic [5:0]                          b_id,
+  input  logic [1:0]                          b_resp,
+
+  // flush of the whole cache
+  input  logic                                flush_start,
+  output logic                                flush_done,
+
+  // DRAM errors of engine traffic
+  output logic                                fill_err_valid,
+  output logic [31:0]                         fill_err_addr,
+  output logic                                wb_err_valid,
+  output logic [31:0]                         wb_err_addr,
+
+  output logic                                busy
+);
+
+  localparam int LINES = 128;
+  localparam int SLOTS = FILL_ENTRIES;
+
+  localparam logic [2:0] KIND_READ = 3'd0;
+  localparam logic [2:0] KIND_WRITE = 3'd1;
+  localparam logic [2:0] KIND_SWEEP = 3'd2;
+  localparam logic [2:0] KIND_FLUSH = 3'd3;
+  localparam logic [2:0] KIND_TAG_WRITE = 3'd4;
+
+  localparam logic [1:0] FETCH_READ = 2'd0;
+  localparam logic [1:0] FETCH_RMW = 2'd1;
+  localparam logic [1:0] FETCH_READOUT = 2'd2;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [2:0]            kind;
+    logic [ENTRY_BITS-1:0] index;
+    logic [19:0]           tag;
+    logic [5:0]            set;
+    logic                  way;
+  } request_t;
+
+  typedef struct packed {
+    logic        alloc;
+    logic [5:0]  set;
+    logic        way;
+    logic [19:0] tag;
+    logic        bound;
+  } history_t;
+
+  // line state
+  logic [LINES-1:0] line_present;
+  logic [LINES-1:0] line_pending;
+  logic [LINES-1:0] line_dirty;
+  logic [LINES-1:0] line_fill_error;
+  logic [63:0]      set_lru;
+
+  // entries bound to lines
+  logic [OUTSTANDING-1:0]        rd_bound;
+  logic [OUTSTANDING-1:0]        rd_fetched;
+  logic [OUTSTANDING-1:0]        rd_wait;
+  logic [OUTSTANDING-1:0][1:0]   rd_wait_slot;
+  logic [OUTSTANDING-1:0][6:0]   rd_line;
+  logic [OUTSTANDING-1:0]        wr_bound;
+  logic [OUTSTANDING-1:0]        wr_merge_issued;
+  logic [OUTSTANDING-1:0]        wr_wait;
+  logic [OUTSTANDING-1:0][1:0]   wr_wait_slot;
+  logic [OUTSTANDING-1:0][6:0]   wr_line;
+  logic [SWEEP_ENTRIES-1:0]      sw_bound;
+  logic [SWEEP_ENTRIES-1:0]      sw_merge_issued;
+  logic [SWEEP_ENTRIES-1:0]      sw_wait;
+  logic [SWEEP_ENTRIES-1:0][1:0] sw_wait_slot;
+  logic [SWEEP_ENTRIES-1:0][6:0] sw_line;
+
+  // lookup order per class
+  logic [ENTRY_BITS-1:0] rd_look;
+  logic [COUNT_BITS-1:0] rd_look_count;
+  logic [ENTRY_BITS-1:0] wr_look;
+  logic [COUNT_BITS-1:0] wr_look_count;
+  logic [1:0]            sw_look;
+  logic [2:0]            sw_look_count;
+  logic                  rd_look_skip;
+  logic                  wr_look_skip;
+  logic                  rd_look_want;
+  logic                  wr_look_want;
+  logic                  sw_look_want;
+  logic                  grant_read;
+  logic                  grant_write;
+  logic                  grant_sweep;
+  logic                  grant_flush;
+  logic [1:0]            last_class;
+
+  // tag pipeline
+  request_t    t0;
+  request_t    t1;
+  request_t    t2;
+  request_t    t3;
+  request_t    t0_next;
+  logic        tag_write_pending;
+  logic        tag_write_way;
+  logic [5:0]  tag_write_set;
+  logic [19:0] tag_write_tag;
+  logic [31:0] tag_p0_rdata;
+  logic [31:0] tag_p1_rdata;
+  history_t    history0;
+  history_t    history1;
+  history_t    history2;
+  history_t    history_next;
+
+  // compare stage results
+  logic [1:0][19:0] compare_tag;
+  logic [1:0]       compare_match;
+  logic [1:0]       compare_in_use;
+  logic [1:0]       compare_present;
+  logic [1:0]       compare_pending;
+  logic [1:0]       compare_dirty;
+  logic [1:0][19:0] t3_tag;
+  logic [1:0]       t3_match;
+  logic [1:0]       t3_in_use;
+  logic [1:0]       t3_present;
+  logic [1:0]       t3_pending;
+  logic [1:0]       t3_dirty;
+  logic             t3_same_as_prev;
+
+  // resolve
+  logic [1:0]       resolve_match;
+  logic [1:0]       resolve_in_use;
+  logic [1:0]       resolve_present;
+  logic [1:0]       resolve_pending;
+  logic             resolve_lookup;
+  logic             resolve_hit;
+  logic             resolve_way;
+  logic             resolve_alloc;
+  logic             resolve_retry;
+  logic             resolve_victim;
+  logic             resolve_writeback;
+  logic             resolve_bind;
+  logic [6:0]       resolve_line;
+  logic             resolve_wait;
+  logic [1:0]       resolve_wait_slot;
+  logic             resolve_flush_writeback;
+  logic             victim_ok0;
+  logic             victim_ok1;
+  logic             slot_available;
+  logic [1:0]       free_slot;
+  logic             kill_read;
+  logic             kill_write;
+  logic             kill_sweep;
+
+  // fill and write-back slots
+  logic [SLOTS-1:0]          slot_busy;
+  logic [SLOTS-1:0][6:0]     slot_line;
+  logic [SLOTS-1:0]          slot_fill;
+  logic [SLOTS-1:0][31:6]    slot_fill_addr;
+  logic [SLOTS-1:0]          slot_fill_sent;
+  logic [SLOTS-1:0][2:0]     slot_fill_beats;
+  logic [SLOTS-1:0]          slot_fill_error;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_fill_deps;
+  logic [SLOTS-1:0]          slot_writeback;
+  logic [SLOTS-1:0][31:6]    slot_wb_addr;
+  logic [SLOTS-1:0][2:0]     slot_readout_issued;
+  logic [SLOTS-1:0][2:0]     slot_readout_done;
+  logic [SLOTS-1:0]          slot_wb_sent;
+  logic [SLOTS-1:0]          slot_wb_acked;
+  logic [SLOTS-1:0][3:0][127:0] slot_buffer;
+  logic [SLOTS-1:0]          slot_fill_ready;
+  logic [SLOTS-1:0]          slot_wb_ready;
+  logic [SLOTS-1:0]          slot_readout_want;
+  logic [SLOTS-1:0]          fill_serving;
+  logic [SLOTS-1:0]          new_fill_deps;
+  logic                      fill_beat;
+  logic [1:0]                fill_beat_slot;
+  logic                      fill_last_beat;
+  logic [6:0]                fill_beat_line;
+  logic                      wb_b;
+  logic [1:0]                wb_b_slot;
+  logic [1:0]                readout_slot;
+  logic                      readout_want;
+  logic [1:0]                fill_pick;
+  logic [1:0]                wb_pick;
+
+  // data macros
+  logic         p0_en;
+  logic [8:0]   p0_row;
+  logic [15:0]  p0_mask;
+  logic [127:0] p0_wdata;
+  logic         p1_en;
+  logic [8:0]   p1_row;
+  logic [8:0]   p1_row_q;
+  logic [127:0] p1_rdata;
+  logic [127:0] p0_rdata_unused;
+  logic [1:0]   p1_kind_a;
+  logic [1:0]   p1_kind_b;
+  logic [1:0]   p1_kind_c;
+  logic         p1_valid_a;
+  logic         p1_valid_b;
+  logic         p1_valid_c;
+  logic [ENTRY_BITS-1:0] p1_index_a;
+  logic [ENTRY_BITS-1:0] p1_index_b;
+  logic [ENTRY_BITS-1:0] p1_index_c;
+  logic [1:0]   p1_chunk_a;
+  logic [1:0]   p1_chunk_b;
+  logic [1:0]   p1_chunk_c;
+  logic         p1_half_a;
+  logic         p1_half_b;
+  logic         p1_half_c;
+  logic         p1_error_a;
+  logic         p1_error_b;
+  logic         p1_error_c;
+  logic [1:0]   p1_seq_a;
+  logic [1:0]   p1_seq_b;
+  logic [1:0]   p1_seq_c;
+  logic [63:0]  p1_half_bytes;
+
+  // port use this cycle
+  logic         merge_write_want;
+  logic         merge_sweep_want;
+  logic         do_fill_write;
+  logic         do_merge_write;
+  logic         do_merge_sweep;
+  logic [8:0]   p0_next_row;
+  logic [8:0]   fill_row;
+  logic [8:0]   merge_row;
+  logic [8:0]   sweep_row;
+  logic         readout_conflict;
+  logic         rmw_conflict;
+  logic         fetch_conflict;
+  logic         p0_next_en;
+  logic [8:0]   readout_row;
+  logic [8:0]   rmw_row;
+  logic [8:0]   fetch_row;
+  logic         do_readout;
+  logic         do_rmw_fetch;
+  logic         do_read_fetch;
+  logic         do_read_pass;
+
+  // read check fetch order
+  logic [ENTRY_BITS-1:0] rd_fetch;
+  logic [COUNT_BITS-1:0] rd_fetch_count;
+  logic [2:0]            ring_used;
+  logic [1:0]            ring_seq;
+  logic                  rd_fetch_head_valid;
+  logic                  rd_fetch_checked;
+  logic                  rd_fetch_ready;
+  logic                  rd_fetch_step;
+
+  // write merge order
+  logic [ENTRY_BITS-1:0] wr_merge;
+  logic [COUNT_BITS-1:0] wr_merge_count;
+  logic                  wr_merge_checked;
+  logic                  wr_merge_skip;
+
+  // flush walk
+  logic       flush_active;
+  logic       flush_draining;
+  logic [6:0] flush_line;
+  logic [2:0] flush_wait;
+  logic       flush_issue;
+
+  function automatic logic [ENTRY_BITS-1:0] distance(input logic [ENTRY_BITS-1:0] from, input logic [ENTRY_BITS-1:0] to);
+    if (to >= from) begin
+      return to - from;
+    end
+    return ENTRY_BITS'(int'(to) + OUTSTANDING - int'(from));
+  endfunction
+
+  // lookup requests, one class per cycle in turn, a tag write first
+  assign rd_look_skip = rd_look_count != '0 && rd_mode[rd_look] != MODE_CHECKED;
+  assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
+  assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED && !kill_read;
+  assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && !kill_write;
+  assign sw_look_want = sw_look_count != '0 && !kill_sweep;
+  assign flush_issue = flush_active && !flush_draining && flush_wait == '0
+                       && line_present[flush_line] && line_dirty[flush_line] && slot_available;
+
+  always_comb begin
+    grant_read = 1'b0;
+    grant_write = 1'b0;
+    grant_sweep = 1'b0;
+    grant_flush = 1'b0;
+    if (!tag_write_pending) begin
+      if (flush_issue) begin
+        grant_flush = 1'b1;
+      end else begin
+        case (last_class)
+          2'd0: begin
+            if (wr_look_want) grant_write = 1'b1;
+            else if (sw_look_want) grant_sweep = 1'b1;
+            else if (rd_look_want) grant_read = 1'b1;
+          end
+          2'd1: begin
+            if (sw_look_want) grant_sweep = 1'b1;
+            else if (rd_look_want) grant_read = 1'b1;
+            else if (wr_look_want) grant_write = 1'b1;
+          end
+          default: begin
+            if (rd_look_want) grant_read = 1'b1;
+            else if (wr_look_want) grant_write = 1'b1;
+            else if (sw_look_want) grant_sweep = 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    t0_next = '0;
+    if (tag_write_pending) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_TAG_WRITE;
+      t0_next.tag = tag_write_tag;
+      t0_next.set = tag_write_set;
+      t0_next.way = tag_write_way;
+    end else if (grant_flush) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_FLUSH;
+      t0_next.set = flush_line[5:0];
+      t0_next.way = flush_line[6];
+    end else if (grant_read) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_READ;
+      t0_next.index = rd_look;
+      t0_next.tag = rd_check_addr[rd_look][31:12];
+      t0_next.set = rd_check_addr[rd_look][11:6];
+    end else if (grant_write) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_WRITE;
+      t0_next.index = wr_look;
+      t0_next.tag = wr_check_addr[wr_look][31:12];
+      t0_next.set = wr_check_addr[wr_look][11:6];
+    end else if (grant_sweep) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_SWEEP;
+      t0_next.index = ENTRY_BITS'(sw_look);
+      t0_next.tag = sw_check_addr[sw_look][31:12];
+      t0_next.set = sw_check_addr[sw_look][11:6];
+    end
+  end
+
+  // a retried lookup cancels the younger ones of its class
+  assign kill_read = resolve_retry && t3.kind == KIND_READ;
+  assign kill_write = resolve_retry && t3.kind == KIND_WRITE;
+  assign kill_sweep = resolve_retry && t3.kind == KIND_SWEEP;
+
+  function automatic logic killed(input request_t request, input logic by_read, input logic by_write, input logic by_sweep);
+    return (by_read && request.kind == KIND_READ) || (by_write && request.kind == KIND_WRITE)
+           || (by_sweep && request.kind == KIND_SWEEP);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t0 <= '0;
+      t1 <= '0;
+      t2 <= '0;
+      t3 <= '0;
+      last_class <= 2'd2;
+    end else begin
+      t0 <= t0_next;
+      t1 <= t0;
+      t2 <= t1;
+      t3 <= t2;
+      if (killed(t0, kill_read, kill_write, kill_sweep)) begin
+        t1.valid <= 1'b0;
+      end
+      if (killed(t1, kill_read, kill_write, kill_sweep)) begin
+        t2.valid <= 1'b0;
+      end
+      if (killed(t2, kill_read, kill_write, kill_sweep)) begin
+        t3.valid <= 1'b0;
+      end
+      if (grant_read) begin
+        last_class <= 2'd0;
+      end else if (grant_write) begin
+        last_class <= 2'd1;
+      end else if (grant_sweep) begin
+        last_class <= 2'd2;
+      end
+    end
+  end
+
+  // lookup order pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_look <= '0;
+      rd_look_count <= '0;
+      wr_look <= '0;
+      wr_look_count <= '0;
+      sw_look <= '0;
+      sw_look_count <= '0;
+    end else begin
+      if (kill_read) begin
+        rd_look <= t3.index;
+        rd_look_count <= rd_look_count + COUNT_BITS'(distance(t3.index, rd_look)) + COUNT_BITS'(rd_alloc);
+      end else begin
+        if (grant_read || rd_look_skip) begin
+          rd_look <= next_entry(rd_look);
+        end
+        rd_look_count <= rd_look_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(grant_read || rd_look_skip);
+      end
+      if (kill_write) begin
+        wr_look <= t3.index;
+        wr_look_count <= wr_look_count + COUNT_BITS'(distance(t3.index, wr_look)) + COUNT_BITS'(wr_alloc);
+      end else begin
+        if (grant_write || wr_look_skip) begin
+          wr_look <= next_entry(wr_look);
+        end
+        wr_look_count <= wr_look_count + COUNT_BITS'(wr_alloc) - COUNT_BITS'(grant_write || wr_look_skip);
+      end
+      if (kill_sweep) begin
+        sw_look <= t3.index[1:0];
+        sw_look_count <= sw_look_count + {1'b0, sw_look - t3.index[1:0]} + {2'd0, sw_alloc};
+      end else begin
+        if (grant_sweep) begin
+          sw_look <= sw_look + 2'd1;
+        end
+        sw_look_count <= sw_look_count + {2'd0, sw_alloc} - {2'd0, grant_sweep};
+      end
+    end
+  end
+
+  // tag macro: way 0 on port 0 (also tag writes), way 1 on port 1
+  iecc_sram_32x256 u_check_tag (
+    .clk      (clk),
+    .p0_en    (t0.valid),
+    .p0_we    (t0.kind == KIND_TAG_WRITE),
+    .p0_wmask (4'hf),
+    .p0_addr  ({1'b0, t0.kind == KIND_TAG_WRITE ? t0.way : 1'b0, t0.set}),
+    .p0_wdata ({12'd0, t0.tag}),
+    .p0_rdata (tag_p0_rdata),
+    .p1_en    (t0.valid && t0.kind != KIND_TAG_WRITE),
+    .p1_addr  ({2'b01, t0.set}),
+    .p1_rdata (tag_p1_rdata)
+  );
+
+  // compare stage: tags written since this lookup read the macro are taken from the history
+  function automatic logic history_hit(input history_t entry, input logic [5:0] set, input logic way);
+    return entry.alloc && entry.set == set && entry.way == way;
+  endfunction
+
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      if (history_hit(history0, t2.set, way[0])) begin
+        compare_tag[way] = history0.tag;
+      end else if (history_hit(history1, t2.set, way[0])) begin
+        compare_tag[way] = history1.tag;
+      end else if (history_hit(history2, t2.set, way[0])) begin
+        compare_tag[way] = history2.tag;
+      end else begin
+        compare_tag[way] = (way == 0) ? tag_p0_rdata[19:0] : tag_p1_rdata[19:0];
+      end
+      compare_match[way] = compare_tag[way] == t2.tag;
+      compare_present[way] = line_present[{way[0], t2.set}];
+      compare_pending[way] = line_pending[{way[0], t2.set}];
+      compare_dirty[way] = line_dirty[{way[0], t2.set}];
+    end
+  end
+
+  // lines that a live entry still has to fetch from or merge into
+  always_comb begin
+    compare_in_use = '0;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      if (rd_bound[entry] && !rd_fetched[entry] && rd_line[entry][5:0] == t2.set) begin
+        compare_in_use[rd_line[entry][6]] = 1'b1;
+      end
+      if (wr_bound[entry] && !wr_merge_issued[entry] && wr_line[entry][5:0] == t2.set) begin
+        compare_in_use[wr_line[entry][6]] = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < SWEEP_ENTRIES; entry++) begin
+      if (sw_bound[entry] && !sw_merge_issued[entry] && sw_line[entry][5:0] == t2.set) begin
+        compare_in_use[sw_line[entry][6]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t3_tag <= compare_tag;
+    t3_match <= compare_match;
+    t3_in_use <= compare_in_use;
+    t3_present <= compare_present;
+    t3_pending <= compare_pending;
+    t3_dirty <= compare_dirty;
+    t3_same_as_prev <= t2.tag == t3.tag;
+  end
+
+  // resolve: the lookup resolved one cycle earlier is in history0
+  assign resolve_lookup = t3.valid && (t3.kind == KIND_READ || t3.kind == KIND_WRITE || t3.kind == KIND_SWEEP);
+
+  always_comb begin
+    resolve_match = t3_match;
+    resolve_in_use = t3_in_use;
+    resolve_present = t3_present;
+    resolve_pending = t3_pending;
+    if (history0.set == t3.set) begin
+      if (history0.alloc) begin
+        resolve_match[history0.way] = t3_same_as_prev;
+        resolve_present[history0.way] = 1'b1;
+        resolve_pending[history0.way] = 1'b1;
+      end
+      if (history0.bound) begin
+        resolve_in_use[history0.way] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    free_slot = 2'd0;
+    slot_available = 1'b0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_busy[slot]) begin
+        free_slot = 2'(slot);
+        slot_available = 1'b1;
+      end
+    end
+  end
+
+  assign victim_ok0 = !resolve_pending[0] && !resolve_in_use[0];
+  assign victim_ok1 = !resolve_pending[1] && !resolve_in_use[1];
+
+  always_comb begin
+    resolve_hit = 1'b0;
+    resolve_way = 1'b0;
+    resolve_alloc = 1'b0;
+    resolve_retry = 1'b0;
+    resolve_victim = 1'b0;
+    resolve_writeback = 1'b0;
+    resolve_bind = 1'b0;
+    resolve_line = '0;
+    resolve_wait = 1'b0;
+    resolve_wait_slot = '0;
+    resolve_flush_writeback = 1'b0;
+    if (resolve_lookup) begin
+      if (resolve_match[0] && resolve_present[0]) begin
+        resolve_hit = 1'b1;
+        resolve_way = 1'b0;
+      end else if (resolve_match[1] && resolve_present[1]) begin
+        resolve_hit = 1'b1;
+        resolve_way = 1'b1;
+      end
+      if (!resolve_hit) begin
+        // victim: an empty way first, then the least recently used one
+        if (!resolve_present[0] && victim_ok0) begin
+          resolve_victim = 1'b0;
+        end else if (!resolve_present[1] && victim_ok1) begin
+          resolve_victim = 1'b1;
+        end else if (set_lru[t3.set] ? victim_ok1 : victim_ok0) begin
+          resolve_victim = set_lru[t3.set];
+        end else begin
+          resolve_victim = !set_lru[t3.set];
+        end
+        if ((resolve_victim ? victim_ok1 : victim_ok0) && slot_available) begin
+          resolve_alloc = 1'b1;
+          resolve_way = resolve_victim;
+          resolve_writeback = resolve_present[resolve_victim] && t3_dirty[resolve_victim];
+        end else begin
+          resolve_retry = 1'b1;
+        end
+      end
+      resolve_bind = resolve_hit || resolve_alloc;
+      resolve_line = {resolve_way, t3.set};
+      if (resolve_alloc) begin
+        resolve_wait = 1'b1;
+        resolve_wait_slot = free_slot;
+      end else if (resolve_hit && line_pending[resolve_line]) begin
+        // a fill that writes its last row now releases the line at once
+        resolve_wait = !(fill_last_beat && fill_beat_line == resolve_line);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (fill_serving[slot] && slot_line[slot] == resolve_line) begin
+            resolve_wait_slot = 2'(slot);
+          end
+        end
+      end
+    end else if (t3.valid && t3.kind == KIND_FLUSH) begin
+      resolve_line = {t3.way, t3.set};
+      resolve_flush_writeback = line_present[resolve_line] && line_dirty[resolve_line];
+    end
+  end
+
+  assign history_next.alloc = resolve_alloc;
+  assign history_next.set = t3.set;
+  assign history_next.way = resolve_way;
+  assign history_next.tag = t3.tag;
+  assign history_next.bound = resolve_bind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history0 <= '0;
+      history1 <= '0;
+      history2 <= '0;
+      tag_write_pending <= 1'b0;
+    end else begin
+      history0 <= history_next;
+      history1 <= history0;
+      history2 <= history1;
+      tag_write_pending <= resolve_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_alloc) begin
+      tag_write_way <= resolve_way;
+      tag_write_set <= t3.set;
+      tag_write_tag <= t3.tag;
+    end
+  end
+
+  // fill beats and write-back responses
+  assign fill_beat = r_valid && r_id[5] && r_id[4:2] == 3'b110;
+  assign fill_beat_slot = r_id[1:0];
+  assign fill_last_beat = fill_beat && slot_fill_beats[fill_beat_slot] == 3'd3;
+  assign fill_beat_line = slot_line[fill_beat_slot];
+  assign wb_b = b_valid && b_id[5] && b_id[4:2] == 3'b110;
+  assign wb_b_slot = b_id[1:0];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      fill_serving[slot] = slot_busy[slot] && slot_fill[slot];
+      new_fill_deps[slot] = slot_busy[slot] && slot_writeback[slot] && !slot_wb_acked[slot]
+                            && slot_wb_addr[slot] == {t3.tag, t3.set};
+    end
+  end
+
+  // line state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_present <= '0;
+      line_pending <= '0;
+      line_dirty <= '0;
+      line_fill_error <= '0;
+      set_lru <= '0;
+    end else if (flush_done) begin
+      line_present <= '0;
+      line_pending <= '0;
+      line_dirty <= '0;
+      line_fill_error <= '0;
+      set_lru <= '0;
+    end else begin
+      if (resolve_hit) begin
+        set_lru[t3.set] <= !resolve_way;
+      end
+      if (resolve_alloc) begin
+        set_lru[t3.set] <= !resolve_way;
+        line_present[resolve_line] <= 1'b1;
+        line_pending[resolve_line] <= 1'b1;
+        line_dirty[resolve_line] <= 1'b0;
+        line_fill_error[resolve_line] <= 1'b0;
+      end
+      if (resolve_flush_writeback) begin
+        line_dirty[resolve_line] <= 1'b0;
+      end
+      if (fill_last_beat) begin
+        line_pending[fill_beat_line] <= 1'b0;
+        line_fill_error[fill_beat_line] <= slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY;
+      end
+      if (do_merge_write) begin
+        line_dirty[wr_line[wr_merge]] <= 1'b1;
+      end
+      if (do_merge_sweep) begin
+        line_dirty[sw_line[sw_merge_index]] <= 1'b1;
+      end
+    end
+  end
+
+  // entries bound to lines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_bound <= '0;
+      rd_fetched <= '0;
+      rd_wait <= '0;
+      wr_bound <= '0;
+      wr_merge_issued <= '0;
+      wr_wait <= '0;
+      sw_bound <= '0;
+      sw_merge_issued <= '0;
+      sw_wait <= '0;
+    end else begin
+      for (int entry = 0; entry < OUTSTANDING; entry++) begin
+        if (fill_last_beat && rd_wait_slot[entry] == fill_beat_slot) begin
+          rd_wait[entry] <= 1'b0;
+        end
+        if (fill_last_beat && wr_wait_slot[entry] == fill_beat_slot) begin
+          wr_wait[entry] <= 1'b0;
+        end
+      end
+      for (int entry = 0; entry < SWEEP_ENTRIES; entry++) begin
+        if (fill_last_beat && sw_wait_slot[entry] == fill_beat_slot) begin
+          sw_wait[entry] <= 1'b0;
+        end
+      end
+      if (resolve_bind && t3.kind == KIND_READ) begin
+        rd_bound[t3.index] <= 1'b1;
+        rd_wait[t3.index] <= resolve_wait;
+      end
+      if (resolve_bind && t3.kind == KIND_WRITE) begin
+        wr_bound[t3.index] <= 1'b1;
+        wr_wait[t3.index] <= resolve_wait;
+      end
+      if (resolve_bind && t3.kind == KIND_SWEEP) begin
+        sw_bound[t3.index[1:0]] <= 1'b1;
+        sw_wait[t3.index[1:0]] <= resolve_wait;
+      end
+      if (do_read_fetch) begin
+        rd_fetched[rd_fetch] <= 1'b1;
+      end
+      if (do_merge_write) begin
+        wr_merge_issued[wr_merge] <= 1'b1;
+      end
+      if (do_merge_sweep) begin
+        sw_merge_issued[sw_merge_index] <= 1'b1;
+      end
+      if (rd_alloc) begin
+        rd_bound[rd_alloc_index] <= 1'b0;
+        rd_fetched[rd_alloc_index] <= 1'b0;
+        rd_wait[rd_alloc_index] <= 1'b0;
+      end
+      if (wr_alloc) begin
+        wr_bound[wr_alloc_index] <= 1'b0;
+        wr_merge_issued[wr_alloc_index] <= 1'b0;
+        wr_wait[wr_alloc_index] <= 1'b0;
+      end
+      if (sw_alloc) begin
+        sw_bound[sw_alloc_index] <= 1'b0;
+        sw_merge_issued[sw_alloc_index] <= 1'b0;
+        sw_wait[sw_alloc_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_bind && t3.kind == KIND_READ) begin
+      rd_line[t3.index] <= resolve_line;
+      rd_wait_slot[t3.index] <= resolve_wait_slot;
+    end
+    if (resolve_bind && t3.kind == KIND_WRITE) begin
+      wr_line[t3.index] <= resolve_line;
+      wr_wait_slot[t3.index] <= resolve_wait_slot;
+    end
+    if (resolve_bind && t3.kind == KIND_SWEEP) begin
+      sw_line[t3.index[1:0]] <= resolve_line;
+      sw_wait_slot[t3.index[1:0]] <= resolve_wait_slot;
+    end
+  end
+
+  assign wr_line_ready = wr_bound & ~wr_wait;
+
+  // fill and write-back slots
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_readout_want[slot] = slot_busy[slot] && slot_writeback[slot] && slot_readout_issued[slot] != 3'd4;
+      slot_fill_ready[slot] = slot_busy[slot] && slot_fill[slot] && !slot_fill_sent[slot]
+                              && (!slot_writeback[slot] || slot_readout_done[slot] == 3'd4)
+                              && slot_fill_deps[slot] == '0;
+      slot_wb_ready[slot] = slot_busy[slot] && slot_writeback[slot] && !slot_wb_sent[slot]
+                            && slot_readout_done[slot] == 3'd4;
+    end
+    readout_want = 1'b0;
+    readout_slot = 2'd0;
+    fill_pick = 2'd0;
+    wb_pick = 2'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_readout_want[slot]) begin
+        readout_want = 1'b1;
+        readout_slot = 2'(slot);
+      end
+      if (slot_fill_ready[slot]) begin
+        fill_pick = 2'(slot);
+      end
+      if (slot_wb_ready[slot]) begin
+        wb_pick = 2'(slot);
+      end
+    end
+  end
+
+  assign fill_ar_valid = |slot_fill_ready;
+  assign fill_ar_index = {3'b110, fill_pick};
+  assign fill_ar_addr = {slot_fill_addr[fill_pick], 6'd0};
+  assign wb_aw_valid = |slot_wb_ready;
+  assign wb_aw_slot = wb_pick;
+  assign wb_aw_addr = {slot_wb_addr[wb_pick], 6'd0};
+  assign wb_data = slot_buffer[wb_data_slot][wb_data_beat];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_fill <= '0;
+      slot_fill_sent <= '0;
+      slot_fill_error <= '0;
+      slot_fill_deps <= '0;
+      slot_writeback <= '0;
+      slot_wb_sent <= '0;
+      slot_wb_acked <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_fill_beats[slot] <= '0;
+        slot_readout_issued[slot] <= '0;
+        slot_readout_done[slot] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (wb_b && wb_b_slot == 2'(slot)) begin
+          slot_wb_acked[slot] <= 1'b1;
+        end
+        if (wb_b) begin
+          slot_fill_deps[slot][wb_b_slot] <= 1'b0;
+        end
+        // a slot is free once its fill and its write-back are both done
+        if (slot_busy[slot] && (!slot_fill[slot] || slot_fill_beats[slot] == 3'd4)
+            && (!slot_writeback[slot] || slot_wb_acked[slot])) begin
+          slot_busy[slot] <= 1'b0;
+        end
+      end
+      if (fill_ar_valid && fill_ar_ready) begin
+        slot_fill_sent[fill_pick] <= 1'b1;
+      end
+      if (wb_aw_valid && wb_aw_ready) begin
+        slot_wb_sent[wb_pick] <= 1'b1;
+      end
+      if (do_readout) begin
+        slot_readout_issued[readout_slot] <= slot_readout_issued[readout_slot] + 3'd1;
+      end
+      if (p1_valid_c && p1_kind_c == FETCH_READOUT) begin
+        slot_readout_done[p1_index_c[1:0]] <= slot_readout_done[p1_index_c[1:0]] + 3'd1;
+      end
+      if (fill_beat) begin
+        slot_fill_beats[fill_beat_slot] <= slot_fill_beats[fill_beat_slot] + 3'd1;
+        if (r_resp != RESP_OKAY) begin
+          slot_fill_error[fill_beat_slot] <= 1'b1;
+        end
+      end
+      if (resolve_alloc || resolve_flush_writeback) begin
+        slot_busy[free_slot] <= 1'b1;
+        slot_fill[free_slot] <= resolve_alloc;
+        slot_fill_sent[free_slot] <= 1'b0;
+        slot_fill_error[free_slot] <= 1'b0;
+        slot_fill_beats[free_slot] <= '0;
+        slot_fill_deps[free_slot] <= new_fill_deps;
+        slot_writeback[free_slot] <= resolve_writeback || resolve_flush_writeback;
+        slot_wb_sent[free_slot] <= 1'b0;
+        slot_wb_acked[free_slot] <= 1'b0;
+        slot_readout_issued[free_slot] <= '0;
+        slot_readout_done[free_slot] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_alloc || resolve_flush_writeback) begin
+      slot_line[free_slot] <= resolve_line;
+      slot_fill_addr[free_slot] <= {t3.tag, t3.set};
+      slot_wb_addr[free_slot] <= {t3_tag[resolve_line[6]], t3.set};
+    end
+    if (p1_valid_c && p1_kind_c == FETCH_READOUT) begin
+      slot_buffer[p1_index_c[1:0]][p1_chunk_c] <= p1_rdata;
+    end
+  end
+
+  // port 0: fill rows, then write merges, then sweep merges
+  assign merge_write_want = wr_merge_count != '0 && wr_merge_checked && wr_b_done[wr_merge]
+                            && wr_bound[wr_merge] && !wr_wait[wr_merge];
+  assign merge_sweep_want = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
+                            && !sw_merge_issued[sw_merge_index];
+  assign do_fill_write = fill_beat;
+  assign do_merge_write = !fill_beat && merge_write_want;
+  assign do_merge_sweep = !fill_beat && !merge_write_want && merge_sweep_want;
+  assign sw_merged = do_merge_sweep;
+  assign wr_merged = do_merge_write;
+  assign wr_merged_index = wr_merge;
+
+  always_comb begin
+    p0_next_en = do_fill_write || do_merge_write || do_merge_sweep;
+    if (do_fill_write) begin
+      p0_next_row = fill_row;
+    end else if (do_merge_write) begin
+      p0_next_row = merge_row;
+    end else begin
+      p0_next_row = sweep_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_en <= 1'b0;
+    end else begin
+      p0_en <= p0_next_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p0_next_en) begin
+      p0_row <= p0_next_row;
+      if (do_fill_write) begin
+        p0_mask <= 16'hffff;
+        p0_wdata <= r_data;
+      end else if (do_merge_write) begin
+        p0_mask <= wr_check_addr[wr_merge][3] ? {wr_written[wr_merge], 8'd0} : {8'd0, wr_written[wr_merge]};
+        p0_wdata <= {wr_check[wr_merge], wr_check[wr_merge]};
+      end else begin
+        p0_mask <= sw_check_addr[sw_merge_index][3] ? 16'hff00 : 16'h00ff;
+        p0_wdata <= {sw_merge_bytes, sw_merge_bytes};
+      end
+    end
+  end
+
+  // write merges in entry order
+  assign wr_merge_checked = wr_mode[wr_merge] == MODE_CHECKED;
+  assign wr_merge_skip = wr_merge_count != '0 && !wr_merge_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_merge <= '0;
+      wr_merge_count <= '0;
+    end else begin
+      if (do_merge_write || wr_merge_skip) begin
+        wr_merge <= next_entry(wr_merge);
+      end
+      wr_merge_count <= wr_merge_count + COUNT_BITS'(wr_alloc) - COUNT_BITS'(do_merge_write || wr_merge_skip);
+    end
+  end
+
+  // every port 0 candidate is compared, selected or not, to keep the port 1 choice short
+  assign fill_row = {fill_beat_line, slot_fill_beats[fill_beat_slot][1:0]};
+  assign merge_row = {wr_line[wr_merge], wr_check_addr[wr_merge][5:4]};
+  assign sweep_row = {sw_line[sw_merge_index], sw_check_addr[sw_merge_index][5:4]};
+
+  assign readout_conflict = (fill_beat && fill_row == readout_row) || (merge_write_want && merge_row == readout_row)
+                            || (merge_sweep_want && sweep_row == readout_row);
+  assign rmw_conflict = (fill_beat && fill_row == rmw_row) || (merge_write_want && merge_row == rmw_row)
+                        || (merge_sweep_want && sweep_row == rmw_row);
+  assign fetch_conflict = (fill_beat && fill_row == fetch_row) || (merge_write_want && merge_row == fetch_row)
+                          || (merge_sweep_want && sweep_row == fetch_row);
+
+  // port 1: victim readout, then read-modify-write fetch, then read fetch, never on the row port 0 writes
+  assign readout_row = {slot_line[readout_slot], slot_readout_issued[readout_slot][1:0]};
+  assign rmw_row = {wr_line[rmw_fetch_index], wr_check_addr[rmw_fetch_index][5:4]};
+  assign fetch_row = {rd_line[rd_fetch], rd_check_addr[rd_fetch][5:4]};
+
+  assign rd_fetch_head_valid = rd_fetch_count != '0 && ring_used != 3'd4;
+  assign rd_fetch_checked = rd_mode[rd_fetch] == MODE_CHECKED;
+  assign rd_fetch_ready = rd_bound[rd_fetch] && !rd_wait[rd_fetch];
+
+  assign do_readout = readout_want && !readout_conflict;
+  assign do_rmw_fetch = !do_readout && rmw_fetch_valid && wr_bound[rmw_fetch_index] && !wr_wait[rmw_fetch_index]
+                        && !rmw_conflict;
+  assign do_read_fetch = !do_readout && !do_rmw_fetch && rd_fetch_head_valid && rd_fetch_checked && rd_fetch_ready
+                         && !fetch_conflict;
+  assign do_read_pass = rd_fetch_head_valid && !rd_fetch_checked && !(p1_valid_c && p1_kind_c == FETCH_READ);
+  assign rmw_fetch_ready = do_rmw_fetch;
+  assign rd_fetch_step = do_read_fetch || do_read_pass;
+
+  always_comb begin
+    if (do_readout) begin
+      p1_row = readout_row;
+    end else if (do_rmw_fetch) begin
+      p1_row = rmw_row;
+    end else begin
+      p1_row = fetch_row;
+    end
+  end
+
+  assign p1_en = do_readout || do_rmw_fetch || do_read_fetch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_fetch <= '0;
+      rd_fetch_count <= '0;
+      ring_used <= '0;
+      ring_seq <= '0;
+      p1_valid_a <= 1'b0;
+      p1_valid_b <= 1'b0;
+      p1_valid_c <= 1'b0;
+    end else begin
+      if (rd_fetch_step) begin
+        rd_fetch <= next_entry(rd_fetch);
+        ring_seq <= ring_seq + 2'd1;
+      end
+      rd_fetch_count <= rd_fetch_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(rd_fetch_step);
+      ring_used <= ring_used + {2'd0, rd_fetch_step} - {2'd0, rd_free};
+      p1_valid_a <= p1_en;
+      p1_valid_b <= p1_valid_a;
+      p1_valid_c <= p1_valid_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_en) begin
+      p1_row_q <= p1_row;
+      p1_kind_a <= do_readout ? FETCH_READOUT : (do_rmw_fetch ? FETCH_RMW : FETCH_READ);
+      p1_index_a <= do_readout ? ENTRY_BITS'(readout_slot) : (do_rmw_fetch ? rmw_fetch_index : rd_fetch);
+      p1_chunk_a <= do_readout ? slot_readout_issued[readout_slot][1:0] : 2'd0;
+      p1_half_a <= do_rmw_fetch ? wr_check_addr[rmw_fetch_index][3] : rd_check_addr[rd_fetch][3];
+      p1_error_a <= line_fill_error[rd_line[rd_fetch]];
+      p1_seq_a <= ring_seq;
+    end
+    if (p1_valid_a) begin
+      p1_kind_b <= p1_kind_a;
+      p1_index_b <= p1_index_a;
+      p1_chunk_b <= p1_chunk_a;
+      p1_half_b <= p1_half_a;
+      p1_error_b <= p1_error_a;
+      p1_seq_b <= p1_seq_a;
+    end
+    if (p1_valid_b) begin
+      p1_kind_c <= p1_kind_b;
+      p1_index_c <= p1_index_b;
+      p1_chunk_c <= p1_chunk_b;
+      p1_half_c <= p1_half_b;
+      p1_error_c <= p1_error_b;
+      p1_seq_c <= p1_seq_b;
+    end
+  end
+
+  // four macros side by side, bytes 4j to 4j+3 of a row in macro j
+  iecc_sram_32x512 u_check_data0 (
+    .clk      (clk),
+    .p0_en    (p0_en),
+    .p0_we    (1'b1),
+    .p0_wmask (p0_mask[3:0]),
+    .p0_addr  (p0_row),
+    .p0_wdata (p0_wdata[31:0]),
+    .p0_rdata (p0_rdata_unused[31:0]),
+    .p1_en    (p1_valid_a),
+    .p1_addr  (p1_row_q),
+    .p1_rdata (p1_rdata[31:0])
+  );
+
+  iecc_sram_32x512 u_check_data1 (
+    .clk      (clk),
+    .p0_en    (p0_en),
+    .p0_we    (1'b1),
+    .p0_wmask (p0_mask[7:4]),
+    .p0_addr  (p0_row),
+    .p0_wdata (p0_wdata[63:32]),
+    .p0_rdata (p0_rdata_unused[63:32]),
+    .p1_en    (p1_valid_a),
+    .p1_addr  (p1_row_q),
+    .p1_rdata (p1_rdata[63:32])
+  );
+
+  iecc_sram_32x512 u_check_data2 (
+    .clk      (clk),
+    .p0_en    (p0_en),
+    .p0_we    (1'b1),
+    .p0_wmask (p0_mask[11:8]),
+    .p0_addr  (p0_row),
+    .p0_wdata (p0_wdata[95:64]),
+    .p0_rdata (p0_rdata_unused[95:64]),
+    .p1_en    (p1_valid_a),
+    .p1_addr  (p1_row_q),
+    .p1_rdata (p1_rdata[95:64])
+  );
+
+  iecc_sram_32x512 u_check_data3 (
+    .clk      (clk),
+    .p0_en    (p0_en),
+    .p0_we    (1'b1),
+    .p0_wmask (p0_mask[15:12]),
+    .p0_addr  (p0_row),
+    .p0_wdata (p0_wdata[127:96]),
+    .p0_rdata (p0_rdata_unused[127:96]),
+    .p1_en    (p1_valid_a),
+    .p1_addr  (p1_row_q),
+    .p1_rdata (p1_rdata[127:96])
+  );
+
+  assign p1_half_bytes = p1_half_c ? p1_rdata[127:64] : p1_rdata[63:0];
+
+  // check bytes out
+  always_comb begin
+    chk_set = 1'b0;
+    chk_slot = ring_seq;
+    chk_needed = 1'b0;
+    chk_bytes = p1_half_bytes;
+    chk_fill_error = p1_error_c;
+    if (p1_valid_c && p1_kind_c == FETCH_READ) begin
+      chk_set = 1'b1;
+      chk_slot = p1_seq_c;
+      chk_needed = 1'b1;
+    end else if (do_read_pass) begin
+      chk_set = 1'b1;
+      chk_slot = ring_seq;
+    end
+  end
+
+  assign rmw_chk_valid = p1_valid_c && p1_kind_c == FETCH_RMW;
+  assign rmw_chk_index = p1_index_c;
+  assign rmw_chk_bytes = p1_half_bytes;
+
+  // flush: write back every dirty line, wait for the responses, then invalidate everything
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_active <= 1'b0;
+      flush_draining <= 1'b0;
+      flush_line <= '0;
+      flush_wait <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= 1'b0;
+      if (flush_start && !flush_active) begin
+        flush_active <= 1'b1;
+        flush_draining <= 1'b0;
+        flush_line <= '0;
+        flush_wait <= '0;
+      end else if (flush_active) begin
+        if (flush_draining) begin
+          if (slot_busy == '0 && !t0.valid && !t1.valid && !t2.valid && !t3.valid) begin
+            flush_active <= 1'b0;
+            flush_draining <= 1'b0;
+            flush_done <= 1'b1;
+          end
+        end else if (flush_wait != '0) begin
+          flush_wait <= flush_wait - 3'd1;
+        end else if (grant_flush) begin
+          flush_wait <= 3'd5;
+        end else if (!(line_present[flush_line] && line_dirty[flush_line])) begin
+          if (flush_line == 7'd127) begin
+            flush_draining <= 1'b1;
+          end else begin
+            flush_line <= flush_line + 7'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // DRAM errors of fills and write-backs
+  assign fill_err_valid = fill_beat && r_resp != RESP_OKAY;
+  assign fill_err_addr = {slot_fill_addr[fill_beat_slot], 6'd0};
+  assign wb_err_valid = wb_b && b_resp != RESP_OKAY;
+  assign wb_err_addr = {slot_wb_addr[wb_b_slot], 6'd0};
+
+  assign busy = t0.valid || t1.valid || t2.valid || t3.valid || tag_write_pending || slot_busy != '0
+                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || rd_fetch_count != '0
+                || wr_merge_count != '0 || ring_used != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
+                || flush_active || flush_done;
+
+endmodule
