@@ -1,7 +1,7 @@
 package iecc_pkg;
 
   // sizing
-  localparam int OUTSTANDING = 16;
+  localparam int OUTSTANDING = 14;
   localparam int SWEEP_ENTRIES = 4;
   localparam int FILL_ENTRIES = 4;
   localparam int QUEUE_DEPTH = 4;
