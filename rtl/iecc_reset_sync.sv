@@ -19,7 +19,13 @@ module iecc_reset_sync (
     end
   end
 
-  // scan controls the reset pin directly
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // scan controls the reset pin directly. A kit mux is used because synthesis otherwise builds
+  // a consensus form whose extra arc from rst_n_in to the output case analysis cannot remove.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
