@@ -376,7 +376,8 @@ Region states
      - checked
      - checked
    * - disabling
-     - the whole engine takes no new request until the disable is done
+     - the engine takes no new write request until the disable is done, and
+       no new read request once every accepted write has completed
 
 When software sets a bit of REGION_ENABLE, the region is queued. Regions
 sweep one at a time, in increasing region number among those queued when
@@ -390,11 +391,13 @@ The sweep issues a read only while no subordinate read is waiting and fewer
 than half of the read entries are in use, so it takes spare bandwidth only.
 
 When software clears a bit of REGION_ENABLE for a region that is not off,
-the engine stops accepting requests, completes every transaction in
-flight, stops the region's sweep if it is running, writes back every dirty
-check line, waits for the write responses, invalidates the whole check
-cache, sets the region off and raises DISABLE_DONE. STATUS.DRAINING is 1
-throughout. Once DISABLE_DONE is raised the engine never writes to that
+the engine stops accepting write requests and stops the region's sweep if
+it is running. It keeps accepting and serving read requests until every
+accepted write has completed, because a manager may hold write data until a
+later read returns. It then stops accepting read requests, completes the
+reads in flight, writes back every dirty check line, waits for the write
+responses, invalidates the whole check cache, sets the region off and
+raises DISABLE_DONE. STATUS.DRAINING is 1 throughout. Once DISABLE_DONE is raised the engine never writes to that
 region's carve-out again, and the carve-out may be reused. Setting
 CTRL.FLUSH does the same without changing a region.
 
