@@ -1,0 +1,317 @@
+Design review
+=============
+
+The plan of the engine was reviewed against its requirements by working
+concrete cases through it: transactions that meet on one piece or line,
+resets and mode changes, area and pins against the floorplan, and the
+timing, clock and power budgets. Only faults that a failing case shows are
+listed. Rows R1 to R11 come from the first review and S1 to S6 from a second
+reading, and D1 to D7 from the reading made while *Design of the inline ECC
+engine* was written. These cases were worked from the plan. Rows M1 to M3
+are counterexamples of the protocol models, and a model variant puts one
+wrong rule back and must fail with the named counterexample (``make
+model``). Every fix below is part of that specification, and rules H1 to
+H15 are those of its section Hazard and ordering rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - One pool of 16 entries served both directions. At 32 cycles of memory
+       latency a read entry lives about 40 cycles and a write entry 36 to 42,
+       so duplex hits need about 19 entries and each direction got about 0.84
+       beats per cycle. The sweep drew on the same pool.
+     - high
+     - ``OUTSTANDING`` entries in each direction, with separate pools for the
+       sweep and for fills and write-backs. The memory model's B latency is
+       stated.
+     - ``+test=workload``, figures ``hit_read_beats_per_cycle`` and
+       ``hit_write_beats_per_cycle``
+   * - R2
+     - Two writes with one subordinate ID to one piece leave under different
+       manager IDs, so the scheduler may commit them in reverse while their
+       check bytes merge in engine order. Memory ends with old data under new
+       check bytes. A read racing a write to one piece decodes new data
+       against old check bytes and returns a false SLVERR or miscorrects.
+     - high
+     - At most one live write or any number of live reads per piece, with
+       the waits of H1 to H3.
+     - ``+test=review +only=r2``; protocol model
+   * - R3
+     - A partial write after a full write that missed the check cache waited
+       only for that write's B. Its read-modify-write read returned the new
+       data and decoded it against the old check bytes still in DRAM, giving
+       poison and SLVERR on good data or a silent miscorrection.
+     - high
+     - The wait ends only when the earlier write has its B and its check
+       bytes are merged (H1, H4).
+     - ``+test=review +only=r3``; protocol model
+   * - R4
+     - In a sequential stream, pieces 1 to 7 of a line looked up its tag
+       while piece 0's fill was in flight. They either all missed and fetched
+       again, halving the rate, or hit rows that still held the victim's
+       bytes. A victim could also be a line that live entries still needed.
+     - high
+     - A line is pending from miss to fill and later lookups join it (H11).
+       The victim is never pending or in use, and a miss with no free way
+       retries (H12).
+     - ``+test=review +only=r4``; protocol model
+   * - R5
+     - A register write to the granule map took no lookup slot, so it could
+       write the word that port 1 read in the same cycle. The read data is
+       undefined, and a wrong region number can corrupt another region's
+       check bytes.
+     - medium
+     - Granule map writes take a lookup slot, as descriptor accesses and tag
+       writes do (H14).
+     - ``+test=review +only=r5``; same-word assertion in the SRAM wrappers
+   * - R6
+     - The watermark was compared at A4 and the entry allocated at A5. A
+       write stalled on a full tracker while the sweep merged its piece, then
+       went out as pass-through below the watermark and left the check bytes
+       of the old data.
+     - high
+     - The mode is set in the allocation cycle and again in every cycle that
+       the piece waits (H6).
+     - ``+test=review +only=r6``; protocol model
+   * - R7
+     - ``reg_rst_n`` asserted alone after the core had seen a request cleared
+       the held write enable, address and data before the core sampled them,
+       so an arbitrary table word could be written.
+     - high
+     - The held fields have no reset and load only on a new request.
+       ``reg_rst_n`` clears only the request and acknowledge state.
+     - ``+test=resets +only=reg``
+   * - R8
+     - With one granule and descriptor lookup per piece, an unaligned 2-beat
+       burst needed two lookups, and each direction fell to about 0.5 beats
+       per cycle.
+     - medium
+     - The granule map and descriptor are read once per burst. The tag is
+       looked up per piece (S1), at most one lookup every two cycles at full
+       rate, within the tag pipeline's one per cycle.
+     - ``+test=review +only=r8``
+   * - R9
+     - The stream goals were 0.8888, below 8/9. Fixed cell counts and locked
+       goals for clock skew and latency were also asked for.
+     - medium
+     - Stream goals are 0.888888, printed with six decimals. ``cells`` stays
+       a ceiling at twice the estimate, because synthesis settings alone move
+       the count by half, and ``OUTSTANDING`` is set at first synthesis.
+       Skew and insertion are not locked, because the
+       sign-off figures count only registers. The project's clock script
+       measures both to every register and macro clock pin and fails
+       sign-off on a miss.
+     - validation of the limits; first synthesis run; clock script
+   * - R10
+     - Idle power came to an estimated 14 to 17% of full load, because about
+       1,450 port and control flip-flops stayed clocked at idle.
+     - medium
+     - Port payload registers load only with their valid, the cache's state
+       bits sit behind the check cache's gate, and only a few hundred
+       flip-flops are clocked at idle.
+     - idle power script on the idle window of ``+test=workload``
+   * - R11
+     - With the clock pin in a south-row gap 250 um off centre and the AXI
+       port registers in the die's corners, the farthest sink was about
+       3.7 mm of trunk away, an estimated 3.7 to 4.2 ns of insertion at the
+       slow corner.
+     - medium
+     - AXI pins within the central band, the root at the centre of the core,
+       the clock pin in the channel next to the centre line, and row gates
+       driving at most about 40 flip-flops.
+     - clock script after the tree, at every corner and mode
+   * - S1
+     - A 512-byte read burst hit line L. Piece 4 waited for a free entry
+       while RREADY was low, by which time no live entry held L, and a
+       waiting write miss evicted it. Piece 4 then used the remembered hit
+       and fetched the new line's check bytes, giving a false SLVERR or a
+       false correction. In a write burst the piece merged into the wrong
+       line.
+     - high
+     - Every checked piece does its own tag lookup (H9).
+     - ``+test=review +only=s1``; model variant ``per-line``
+   * - S2
+     - A write's manager AW left before its strobes were known. Its tag
+       lookup missed behind a dirty victim, and the victim's write-back AW
+       followed. The write's data then turned out partial, so its W beats
+       waited for check bytes that waited for the fill, which waited for the
+       write-back's B, whose W beats were queued behind the write's. The
+       manager write channel hung.
+     - high
+     - A write's AW is sent only with all its final data buffered (H5).
+     - ``+test=review +only=s2``; model variant ``early-aw``
+   * - S3
+     - Sweep pieces N and N+1 were in flight, and N+1 merged first while the
+       watermark stayed at N. A live write to N+1 passed through and changed
+       the data but not the check bytes. When N merged, the watermark moved
+       past N+1, and the next read of N+1 failed.
+     - high
+     - Sweep pieces merge in address order, the watermark moves in the cycle
+       of the merge, and a write waiting on that piece is allocated as
+       checked in the same cycle (H7, H8).
+     - ``+test=review +only=s3``; model variant ``sweep``
+   * - S4
+     - Disabling a region left its dirty check lines in the cache. Once the
+       carve-out was reused for image data, an eviction wrote obsolete check
+       bytes over it, with no error reported.
+     - high
+     - A disable drains the engine, writes back every dirty line, waits for
+       the write responses and invalidates the cache before DISABLE_DONE.
+     - ``+test=review +only=s4``; model variant ``flush``
+   * - S5
+     - A copy manager sent a 256-beat AW and its source AR together. The
+       write's pieces took all write entries and its next piece waited at
+       allocation, and the AR could not pass it in the shared lookup. Without
+       the read there was no W data, and the engine hung.
+     - high
+     - AR and AW have separate queues after lookup, each with its own
+       allocation, and a lookup starts only when its queue has a reserved
+       place.
+     - ``+test=review +only=s5``; model variant ``queue``
+   * - S6
+     - A table read waited for a lookup slot while ``reg_rst_n`` was pulsed.
+       After the reset, a new write loaded the held fields, and the core
+       either changed its access midway or finished the old read and raised
+       an acknowledge that completed the write, which was lost.
+     - high
+     - The core's busy level, high from request seen until acknowledge low,
+       crosses to ``reg_clk``, and the port accepts no request until it is
+       low. The minimum reset length covers both synchronizers.
+     - ``+test=review +only=s6``
+   * - D1
+     - A copy manager's write pieces W0 and W1 went to two lines of one
+       check set. Looked up at allocation, they held both ways while they
+       waited for data. A read from another manager, accepted before the
+       copy's source read, missed in that set and found no free way. Reads
+       return in order, so the source read's data stayed behind that read,
+       the copy sent no W data, and the engine hung. The loop also closed
+       with W data that was merely late. A read missed in a set whose ways
+       were briefly in use and waited. Reads of two pieces in that set were
+       allocated behind it while the writes to those pieces still lacked
+       data. When the data arrived, the writes hit, held both ways, and
+       waited for those younger reads, which sat behind the waiting miss in
+       lookup, fetch and decode order.
+     - high
+     - A write looks up its tag and holds a way only once all its beats are
+       buffered (H9, H10). No write waits for a read to be decoded. Its AW
+       waits for the reads it follows to have their last beat, and its merge
+       for their check bytes (H2, H3). A miss that waits for a way holds up
+       no younger lookup or fetch and takes the first way that frees, and
+       each read keeps its check bytes in its own entry (H10).
+     - bench: two writes to lines of one set whose data waits for a later
+       read of a third line of that set; bench: writes hitting both ways of
+       a set, each followed by a read of its piece, behind a read miss to
+       that set; model variant ``lookup`` (the second case needs more
+       entries than the model has)
+   * - D2
+     - A region was disabled between the handshakes of a copy manager's AW
+       and its source AR. The drain stopped taking requests and waited for
+       the write, whose data needed the read that was not taken, so the
+       drain never ended.
+     - high
+     - The drain holds new writes first and keeps taking reads until every
+       accepted write is complete, and only then holds reads.
+     - bench: region enable cleared between a copy manager's AW and AR;
+       model variant ``drain``
+   * - D3
+     - A read miss chose a dirty victim while single-beat reads kept port 1
+       busy with fetches. The memory answered the fill within a few cycles,
+       and the fill was written into the victim's rows before they had been
+       read out, so the write-back carried the new line's check bytes.
+     - medium
+     - A fill's AR is sent only once its victim's four rows are in the
+       write-back slot (H13).
+     - bench: memory at minimum latency, dirty-victim miss under a stream of
+       single-beat reads, victim's data read back
+   * - D4
+     - With the register port's copies of busy and acknowledge reset to 0,
+       they read idle for two ``reg_clk`` edges after a port reset while the
+       core was still finishing the old access. A request in the first cycle
+       after the reset was accepted and took the old acknowledge, as in S6.
+     - high
+     - Both copies reset to 1, so the port waits for the core's real levels.
+     - ``+test=resets +only=reg``, which sends the next request in the first
+       cycle after the release
+   * - D5
+     - ``rst_n`` asserted after the core had acknowledged a register read but
+       before the port had taken the read data. With that data register
+       cleared by the reset, the port completed the read with zero data.
+     - medium
+     - The read data held for the port has no reset and loads only when an
+       access completes.
+     - ``+test=resets +only=pending``
+   * - D6
+     - An unaligned 2-beat burst gives two single-beat pieces. Each holds an
+       entry for about 34 cycles (read) or 43 cycles (write) at 32 cycles of
+       memory latency, so 14 entries carry about 0.41 and 0.33 beats per
+       cycle, not the full rate that R8's fix implied. The piece register
+       alone bounds such pieces at 0.5.
+     - low
+     - None. The interface's rate figures are defined on whole pieces, and
+       full rate here would need more than twice the entries and a piece
+       every cycle. The bounds are stated in the specification.
+     - ``+test=review +only=r8`` for the outcome; the bounds follow from the
+       entry count
+   * - D7
+     - The plan turned every port 1 pin toward the central band. In the kit's
+       LEF ``addr1`` is spread over three edges, and bits 7:4 of the 32x256
+       macro lie on the port 0 edge. In the mirrored north row these are the
+       descriptor's region number bits, which face the north strip about
+       1.1 mm of wire from the granule register.
+     - low
+     - The specification gives the real pin sides. The route runs through
+       the channel west of ``u_descriptor`` and has the whole A3 cycle.
+     - placed timing report at the slow corner, granule-to-descriptor path
+   * - M1
+     - A full write and then a partial write went to one piece whose line
+       was cached. The partial write's data arrived and its check bytes were
+       fetched while the full write still waited for its B. Its DRAM read,
+       ordered behind the full write, returned the new data, which was
+       decoded against the old check bytes. The result was a false
+       uncorrectable error, a poisoned word and SLVERR.
+     - high
+     - The check fetch of a read-modify-write waits, like its DRAM read,
+       until every earlier write to the piece is complete (H4).
+     - ``+test=review +only=r3`` with the full write's B held back; model
+       variant ``fetch``
+   * - M2
+     - Two pieces of one uncached line had their tags sampled two cycles
+       apart. The first resolved a miss into way 0 while the second was
+       sampled, and its tag write took the next slot. With a bypass of only
+       the last resolution, the second missed on the old tag word and took
+       way 1 for the same line.
+     - high
+     - The bypass covers at least the last two resolutions, because a tag
+       write takes the first lookup slot after its resolution.
+     - bench: a read and a write to one uncached line in the duplex
+       pattern; assertion that no two valid or pending ways of a set hold
+       one tag; model variant ``bypass``
+   * - M3
+     - The working formula for the carve-out offset,
+       ``{CARVE,6'b0} - {BASE,16'b0} >> 3``, parses as (C - B) >> 3 and gives
+       a wrong check address for every region whose base is not 0.
+     - medium
+     - The offset is C - B/8, ``{CARVE, 6'b0} - {BASE, 13'b0}``.
+     - ``tests/test_model.py`` address cases; ``+test=basic`` (mapping)
+
+Minor points were corrected in the specification without a test. The north
+row is 447 um tall against the granule map's 446.46 um, and the latency
+counts state the edges they run between. At the 16 entries first planned,
+full rate holds up to about 59 cycles of memory latency for reads and 47 for
+writes, not 60, because an entry lives 5 and 17 cycles longer than the
+latency. The farthest ``clk`` sink is 2.35 mm of routing from the root, not
+2 mm.
+
+Checked and found sound: the macro area (1.723 mm²) and the outline at
+43.8%, the pin counts per edge (416 west, 424 east, 82 north, 38 south), the
+SRAM half-cycle paths (about 4.6 ns of slack estimated at the slow corner),
+the 8-in-9 stream arithmetic, the derates (1.113 and 1.166), the manager ID
+width for up to 24 entries, the cache geometry and the register crossing
+against its 12.5 ns bound.

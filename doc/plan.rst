@@ -1,0 +1,1189 @@
+Design of the inline ECC engine
+===============================
+
+The block ``iecc`` is the inline ECC engine of the DRAM controller. It sits
+between an AXI4 subordinate port from the SoC interconnect and an AXI4
+manager port to the controller's scheduler, and protects chosen address
+regions with a (72,64) SEC-DED code whose check bytes are kept in a carve-out
+of the same DRAM. It is one flat level in sky130hd with seven SRAM macros,
+clocked at 80 MHz. What can be seen at the ports and registers, including the
+outcome wherever requests meet on one address, is specified in *Interface of
+the inline ECC engine*. This document specifies how the block is built.
+
+Parameters
+----------
+
+The parameters are local parameters of the package ``iecc_pkg``. The top
+module takes none, so a size change is an edit of the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``OUTSTANDING``
+     - 14 (legal 8 to 24)
+     - read entries, and separately write entries, of the tracker; one entry
+       holds one piece
+   * - ``SWEEP_ENTRIES``
+     - 4
+     - tracker entries of the sweep
+   * - ``FILL_ENTRIES``
+     - 4
+     - slots for check line fills and write-backs
+   * - ``QUEUE_DEPTH``
+     - 4
+     - bursts held after lookup in each direction
+
+A piece is the part of a subordinate burst that lies in one 64-byte block.
+It is carried out as one manager burst of 1 to 4 beats. A check line is the
+64 bytes of check bytes that cover 512 bytes of data, so one check line
+serves eight consecutive pieces.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - subordinate port
+     - ``iecc_axi_sub``
+     - port registers on the five channels, write data intake, response
+       merging per burst in request order
+   * - lookup
+     - ``iecc_lookup``
+     - arbitration of AR, AW and table accesses, granule map and descriptor
+       reads, region result and carve-out offset per burst
+   * - translator
+     - ``iecc_translate``
+     - check address of a piece from its address and the region's offset
+   * - tracker
+     - ``iecc_tracker``, ``iecc_piece_gen``
+     - burst queues and piece cutting (one ``iecc_piece_gen`` per
+       direction), read and write entries, region mode, hazard and ordering
+       rules, subordinate B
+   * - check cache
+     - ``iecc_check_cache``
+     - tag lookup, line states, victim choice, fills, write-backs, check
+       fetches and merges, flush
+   * - read path
+     - ``iecc_read_path``
+     - read data buffer, two decoders, correction, response codes, error
+       events
+   * - write path
+     - ``iecc_write_path``
+     - write data buffer, two encoders, read-modify-write merge, poisoning,
+       manager W stream
+   * - sweep
+     - ``iecc_sweep``
+     - background encoding of an enabled region, watermark, two encoders
+   * - manager port
+     - ``iecc_axi_mgr``
+     - port registers on the five channels, AR and AW arbitration, routing of
+       R and B by ID
+   * - registers
+     - ``iecc_regs``, ``iecc_reg_port``
+     - core register file, error log and table access; register clock port
+       and its handshake
+   * - codecs
+     - ``iecc_secded_enc``, ``iecc_secded_dec``
+     - Hsiao (72,64) encoder and decoder
+   * - wrappers
+     - ``iecc_sram_8x1024``, ``iecc_sram_32x256``, ``iecc_sram_32x512``,
+       ``iecc_clock_gate``, ``iecc_sync``, ``iecc_reset_sync``
+     - SRAM macros with their output registers, clock gates and
+       synchronizers
+
+Requests enter at the west edge, pass the lookup and the tracker, and leave
+at the east edge. Read data flows back from east to west through the read
+buffer and the decoders. Write data flows from west to east through the
+write buffer and the encoders. The check cache sits between the tracker and
+both data paths.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Port 0 (read and write)
+     - Port 1 (read)
+   * - ``u_granule_map``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - one byte per 4 MB granule
+     - register access
+     - lookup
+   * - ``u_descriptor``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - eight words for each of 32 regions
+     - lookup of word 1, register access
+     - lookup of word 0
+   * - ``u_check_tag``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - tag of each line at word ``{way, set}``
+     - way 0 read, tag write
+     - way 1 read
+   * - ``u_check_data0`` to ``u_check_data3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - check rows at ``{way, set, chunk}``, 32 bits in each macro and 128
+       bits across the four
+     - merges, fills and sweep writes, with byte masks
+     - fetches for reads and read-modify-writes, write-back reads
+
+Each macro is held in a wrapper with a register on each read port. A read
+whose address is sampled at rising edge *e* has its data in the wrapper's
+``p0_rdata`` or ``p1_rdata`` from edge *e* + 1, held until the next read of
+that port. The macro output changes 0.38 to 0.53 ns after the falling edge in
+the kit's typical view, so no logic is placed between the macro and that
+register. A port 0 write and a port 1 read of the same word in one cycle
+return undefined data, so the engine never issues them, and the wrapper
+asserts against it.
+
+Region enables, the global enable, the sweep state and every valid, dirty,
+pending and fill-error bit of the check cache are flip-flops with reset. The
+granule map and the descriptor table are used only while the global enable
+is set, which software does after writing them, so nothing read from an
+unwritten SRAM can reach a control output.
+
+A check address splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - 31:12
+     - tag
+   * - 11:6
+     - set (64 sets of two ways, 128 lines)
+   * - 5:4
+     - chunk, the row within the line
+   * - 3
+     - half of the row, which holds the 8 check bytes of one piece
+
+Normal operation
+----------------
+
+Lookup
+~~~~~~
+
+The lookup takes one request per cycle from AR, AW and the register table
+access, in round robin. A direction is granted only while the tracker's
+queue for it has a free place, counted by a credit that the lookup takes and
+the tracker returns when it pops the queue, so the lookup pipeline never
+stalls. A table access takes the whole slot. A granule access uses granule
+port 0 in A1 and a descriptor access uses descriptor port 0 in A3, the
+cycles in which a burst in that slot would have read those macros.
+
+A burst is looked up once, because an AXI4 burst never crosses a 4 KB
+boundary and so lies in one granule and one region. The lookup reads the
+granule entry at ``addr[31:22]``, then words 0 and 1 of the region's
+descriptor on the two ports at once. From these it forms the burst's region,
+``checked`` (global enable set, granule mapped and address within bounds),
+``private`` (global enable set and granule private) and the carve-out
+offset ``{CARVE, 6'b0} - {BASE, 13'b0}``, which is C - B/8 modulo
+2\ :sup:`32` in the terms of *Interface of the inline ECC engine*, section
+Check storage. The translator adds it to the piece address shifted right by
+three, which gives the check address C + (A - B)/8.
+
+Allocation
+~~~~~~~~~~
+
+The tracker holds the looked-up bursts in two queues, one for reads and one
+for writes, each ``QUEUE_DEPTH`` deep. In each direction a piece generator
+cuts the queue head into pieces in beat order and offers one piece at a
+time in its piece register. The piece register is refilled in the cycle
+after its piece is taken, so each direction allocates at most one piece
+every two cycles, and the two directions allocate independently, so a write
+that waits never holds up a read. A WRAP burst can give two pieces in one
+64-byte block. The hazard compares of the offered piece against every write
+entry, and the watermark compares of an offered write, are made in the cycle
+before the piece is offered and registered with it, so that allocation reads
+only flip-flops.
+
+In the cycle of allocation, and in every cycle that a piece waits there, the
+tracker sets the piece's mode from the burst's lookup result and the present
+region state and watermark:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Condition
+   * - error
+     - private granule, or an unsupported burst
+   * - checked
+     - ``checked`` and the region protected, or sweeping with the piece below
+       the watermark
+   * - wait (writes only)
+     - the region is sweeping and the sweep has issued the piece but not yet
+       merged it
+   * - pass-through
+     - every other case
+
+Read entries and write entries are each allocated and freed in order, as a
+ring of ``OUTSTANDING``. An error piece takes an entry so that its response
+keeps its place, but sends nothing to the manager port. A write compare that
+is one cycle old can only make a write wait, because the sweep never issues
+a piece that has a live write or that equals a write piece offered or about
+to be offered.
+
+Reads
+~~~~~
+
+A read piece's manager AR enters the manager port's AR queue at the end of
+its allocation cycle, unless an older read still waits to issue, in which
+case the tracker issues pending ARs in entry order. Its beats land in the
+read buffer at slot ``{entry, beat}``. The buffer holds ``4 * OUTSTANDING``
+beats of 128 bits and a response code, in flip-flops, and every read has its
+slots before its AR is sent, so ``m_axi_rready`` stays at 1. A checked read
+looks up its tag after allocation, and its 8 check bytes are fetched into
+its entry on a hit, or after the fill that it starts or joins. Lookups and
+fetches of reads complete in whatever order their lines allow, never held
+behind an older read that waits for a way (H10). The buffer drains in order
+through the two decoders, one beat per cycle, and an entry is freed when its
+last beat enters the decoders.
+
+Writes
+~~~~~~
+
+A write piece is allocated without waiting for write data. Its beats go from
+the subordinate W register into the write buffer at slot ``{entry, beat}``
+in one cycle. The buffer holds ``4 * OUTSTANDING`` beats of 128 bits and 16
+strobes, and a summary per 64-bit word records whether it was written and
+whether its strobes were full. Once every beat is in, the piece proceeds as
+follows.
+
+#. A checked write looks up its tag and holds its line from this point
+   (H9, H10).
+#. If a 64-bit word has some but not all strobes set, the piece is a
+   read-modify-write, taken in entry order. It fetches its old check bytes,
+   reads its beats from DRAM with an engine ID, and the read path decodes
+   them with priority over buffered reads. The merge takes two cycles. The
+   row is read into merge registers, and the merged row is written back
+   with full strobes on the mixed words. A mixed word whose old data was
+   uncorrectable, or whose DRAM read returned an error, is marked for
+   poisoned check bits.
+#. Once the hazard rules allow, the AW enters the manager port's AW queue,
+   in entry order and behind any write-back, and a token enters the W order
+   queue (8 deep).
+#. The W stream sends the beats of the token at the head, one per cycle,
+   through a register and the two encoders into the manager W queue
+   (4 deep). The encoded check bytes, XOR 0x03 where poisoned, are kept in
+   the entry.
+#. On the manager B the entry's check bytes are merged into the line, in
+   entry order, and the piece is complete.
+
+The subordinate B of a burst is sent when its last piece is complete, with
+the worst response of its pieces. A write whose B carries an error still
+merges its check bytes.
+
+Check cache
+~~~~~~~~~~~
+
+The cache has 2 ways of 64 sets with 64-byte lines, write-back and
+write-allocate with fetch. Lookups come from three classes, reads, writes
+and the sweep, each taken in entry order by a pointer that skips pass and
+error entries. The classes share the tag pipeline in round robin, one lookup
+per cycle, and a pending tag write or a flush step takes the slot first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Action
+   * - T0
+     - request registered, driving the tag macro: port 0 reads way 0 (or
+       writes a tag), port 1 reads way 1
+   * - T1
+     - tag address sampled by the macro
+   * - T2
+     - tags registered in the wrapper; each way's tag is replaced by the
+       newest of the misses resolved in the last three cycles for that set
+       and way (the bypass); present, pending, dirty and in-use state
+       sampled
+   * - T3
+     - compare results registered
+   * - resolve
+     - corrected by the lookup resolved one cycle earlier; hit, join or
+       miss; victim chosen, or retry
+
+A lookup that finds its line valid hits. A lookup that finds it pending
+waits on the slot that fills it. A miss takes an empty way, or else the
+least recently used one, never a way that is pending or held by a live entry
+that still has to fetch from it or merge into it, and it needs a free slot.
+It marks the way present and pending and writes the new tag in the first T0
+slot after its resolution, ahead of waiting lookups. Lookups sampled in the
+two cycles before that write still read the old tag, so the bypass must
+cover at least the last two resolutions. A lookup that finds no such way or
+slot waits and retries. It does not hold up the younger lookups of its
+class, and it takes the first way that frees in its set before any younger
+lookup can (H10).
+
+Each of the ``FILL_ENTRIES`` slots serves one miss. A dirty victim's four
+rows are read out on port 1 into the slot's buffer (4 beats of 128 bits) and
+written to DRAM from there. The fill is a 4-beat read, whose beats are
+written into the rows on port 0 straight from the manager R register, after
+which the line is valid. A slot is free once its fill and its write-back are
+both done.
+
+Port 0 of the data macros serves fill rows, then write merges, then sweep
+merges, each a byte-masked write of one row. Port 1 serves victim
+read-outs, then read-modify-write fetches, then read fetches, and never a
+row that any port 0 candidate of the same cycle targets. A fetch reads one
+row and selects the half that belongs to the piece. A merge writes the
+piece's 8 check bytes and marks the line dirty. A fill that returned an
+error leaves the line valid with an error flag, and every piece that takes
+check bytes from it returns SLVERR. Merges still dirty such a line, and it is
+written back as usual.
+
+Sweep
+~~~~~
+
+The sweep encodes one enabled region at a time. Before it starts, the
+register file reads the region's descriptor words through the table access
+path. The sweep reads the region in pieces from base to limit with its own
+four entries, computes the check bytes with its own two encoders and merges
+them into the check lines. It issues a piece only when no read waits at
+allocation, fewer than half of the read entries are live, and no live write
+to that piece is in flight. Pieces merge strictly in address order. The
+watermark is the address of the oldest piece not yet merged, or of the next
+piece to issue when none is in flight, and it moves in the cycle of the
+merge. A write that waits on that piece is allocated as checked in the same
+cycle.
+
+Manager port
+~~~~~~~~~~~~
+
+The manager port holds small queues whose heads drive the AR, AW and W
+channels, and registers R and B on the free clock. AR takes fills first,
+then read-modify-write reads, live reads and sweep reads. The write path
+orders AW itself, a write-back before a live write, and W follows AW order.
+R and B are routed by ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID bit 5
+     - ID bits 4:0
+     - AR and R
+     - AW and B
+   * - 0
+     - entry index
+     - live read piece of that read entry
+     - live write piece of that write entry
+   * - 1
+     - 0 to 23
+     - read-modify-write read of write entry n
+     - unused
+   * - 1
+     - 24 to 27
+     - fill of slot n - 24
+     - write-back of slot n - 24
+   * - 1
+     - 28 to 31
+     - sweep read of sweep entry n - 28
+     - unused
+
+Register file and table access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is given in *Interface of the inline ECC engine*, section
+Register map. The registers live in ``iecc_regs`` on the core clock. The
+register port ``iecc_reg_port`` on ``reg_clk`` only carries the handshake
+across.
+
+An accepted request loads the held write enable, address and write data,
+which have no reset, and raises a request level toward the core. The port
+accepts a request only while its synchronized copies of the core's busy and
+acknowledge levels are both low. The core synchronizes the request level,
+samples the held fields on its rise and carries out the access. A control
+register takes one cycle, and the whole handshake then takes 5 ``reg_clk``
+cycles from the rise of ``reg_req`` to ``reg_ack``. A table access is passed
+to the lookup as ``tab_valid`` with its write enable, address and data,
+waits at most two cycles for its slot and returns ``tab_done`` with the
+read data four edges after it was granted. The core
+then raises its acknowledge level with the read data held, and lowers it
+after the synchronized request level has fallen. Busy is high from the
+request being seen until the acknowledge is low again. Every crossing is a
+two-stage synchronizer or data held stable until its synchronized level is
+seen, and the wire between the domains is bounded to one core period.
+
+The read path reports each corrected or uncorrectable word, with its address
+and syndrome, in the order the decoders see them, and ``iecc_regs`` updates
+the counters, ERR_ADDR, ERR_INFO and IRQ_STATUS. The interrupt level is
+synchronized to ``reg_clk`` before ``reg_irq``.
+
+Hazard and ordering rules
+-------------------------
+
+The tracker and the check cache keep the following rules, in which P is a
+piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Rule
+   * - H1
+     - A read of P waits at allocation while a live write to P has all its
+       final data buffered and is not complete. A write is complete when its
+       manager B has arrived and its check bytes are merged.
+   * - H2
+     - A read of P does not wait for a live write to P whose final data is
+       not yet all buffered. That write then follows the read.
+   * - H3
+     - A write of P is allocated without waiting. It follows every read of P
+       allocated before it, as well as those of H2. Its manager AW waits
+       until every earlier write to P is complete and every read that it
+       follows has its last beat in the buffer, and its merge waits until
+       every such read has its check bytes. No write waits for a read to be
+       decoded.
+   * - H4
+     - The check fetch and the DRAM read of a read-modify-write of P both wait
+       until every earlier write to P is complete.
+   * - H5
+     - A write's manager AW is sent only with all its final data buffered,
+       after any read-modify-write merge.
+   * - H6
+     - The mode of a piece is set in the allocation cycle and again in every
+       cycle that the piece waits there.
+   * - H7
+     - A write to a piece that the sweep has issued and not merged waits, and
+       is allocated as checked in the cycle the merge moves the watermark.
+   * - H8
+     - The sweep issues a piece only when no live write to it is in flight,
+       and merges pieces in address order.
+   * - H9
+     - Every checked read looks up its tag once it is allocated, and every
+       checked write once all its beats are buffered. A piece never reuses
+       another piece's lookup result.
+   * - H10
+     - A write holds no way before its own lookup. A miss that finds no free
+       way holds up neither the lookups nor the check fetches of younger
+       pieces, and it takes the first way that frees in its set. Each read
+       keeps its check bytes in its own entry, so fetches need no order.
+   * - H11
+     - A line is pending from its miss until its fill is written. Lookups
+       that find it pending join the fill.
+   * - H12
+     - The victim of a miss is never pending and never held by a live entry
+       that still has to fetch from it or merge into it.
+   * - H13
+     - A fill waits for the B of a write-back of the same line, and its AR is
+       sent only once its victim's four rows are in the write-back slot.
+   * - H14
+     - Port 1 of a check data macro never reads the row that port 0 writes in
+       the same cycle. A register table access and a tag write each take a
+       lookup slot.
+   * - H15
+     - Reads, and writes, are allocated and freed in order in their own
+       direction. Each manager ID has at most one transaction outstanding.
+
+Reads are decoded and returned in order, so a read that waits for a way
+holds up the data of every younger read. Rules H2, H3, H9 and H10 keep every
+way-holding entry independent of that order. A way is held only by entries
+that wait for DRAM, a fill, or a lookup and fetch that no older miss can
+block. Reads therefore progress whatever the write data waits for,
+including write data that a manager sends only after its own reads return.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check these rules (``make model``). The message model
+runs two subordinate requests (reads, full and partial writes, and a copy
+write whose data follows its own source read) over two read and two write
+entries, two sweep entries, one write-back slot and one set of two ways
+shared by three lines in two regions, with a DRAM that completes different
+IDs in any order and a region disable at any time. It checks that at most
+one write per piece is between its AW and its completion, that no two ways
+hold one line, that every decode and read-modify-write sees check bytes of
+the same data, that check bytes match DRAM whenever the engine is quiet,
+that nothing is written to a disabled region's carve-out, that writes to a
+piece land in order, and that every run can finish. The pipeline model
+runs the tag lookup cycle by cycle, with the tag SRAM, the state flops, the
+bypass and the tag write slot, for up to four pieces over three entries,
+and checks that one way holds each line, that the victim is never pending
+or in use, that no piece uses a way holding another line, and that every
+piece completes.
+
+The models leave out multi-piece bursts (cut in the reference model), bit
+errors, poisoning and DRAM error responses, more than two regions, the
+queued state and re-enabling, core reset and the register port, data port
+conflicts other than one fetch, merge or fill per cycle, and sizes above
+two entries per direction. Each rule that a model showed to be needed has a
+variant that puts the old rule back and must fail: ``lookup`` (H9, H10),
+``fetch`` (H4), ``drain`` (the drain order below), ``queue`` (separate
+queues), ``sweep`` (H8), ``flush`` (the flush before DISABLE_DONE),
+``early-aw`` (H5), ``per-line`` (H9) and ``bypass`` (the bypass depth).
+The loop of H3 and H10 in which writes wait for younger reads behind an
+older miss needs more read entries than the message model has, and is
+covered by the testbench.
+
+Pipelines
+---------
+
+Address pipeline
+~~~~~~~~~~~~~~~~
+
+Step A\ *n* ends at rising edge E\ *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - A0
+     - AR or AW loaded into the subordinate port's skid register (two deep,
+       registered ready, free clock)
+   * - A1
+     - round robin among AR and AW (each with a credit) and table access;
+       granule map address sampled at E1
+   * - A2
+     - granule entry registered in the wrapper
+   * - A3
+     - region number to both descriptor ports; region, MAPPED and PRIVATE
+       registered at E3
+   * - A4
+     - descriptor words registered in the wrapper
+   * - A5
+     - bounds, region result and offset; first piece loaded into the piece
+       register at E5, with its hazard and watermark compares
+   * - A6
+     - mode, hazards and allocation; manager AR loaded into the manager
+       port's AR queue, whose head drives the port, at E6
+
+Later pieces of a burst skip A0 to A5 and are offered every other cycle. A
+checked read's tag lookup (T0 to resolve) starts a cycle or more after
+allocation, when its class pointer reaches it.
+
+Read data pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - R0
+     - manager R beat loaded into the port register (free clock)
+   * - R1
+     - beat written into the read buffer, or passed into the decode stage
+       when it is the next beat to leave; the beat's check bytes taken from
+       its entry. Read-modify-write beats take the stage first, with the
+       check bytes of their write entry.
+   * - R2
+     - syndromes of both 64-bit words registered in the decoders (pass beats
+       through a plain register)
+   * - R3
+     - correction, response code and error record, registered at E3
+   * - R4
+     - beat loaded into the subordinate R queue (five deep), whose head
+       drives the port
+
+The drain sends a beat into R1 only while the R queue and the beats in R1
+to R3 together hold fewer than five, so the pipeline never stalls on
+``s_axi_rready`` and keeps one beat per cycle.
+
+Performance budgets
+-------------------
+
+Latency
+~~~~~~~
+
+The figures are counted as *Interface of the inline ECC engine*, section
+Performance, defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Planned
+     - Path
+   * - address latency
+     - 7
+     - 6
+     - A0 to A6, with two dependent SRAM reads (A1 to A2, A3 to A4)
+   * - read latency
+     - 5
+     - 4
+     - R0 to R4, with the check bytes already in the entry
+
+The read latency holds when the check bytes reach the entry before the
+first data beat. A hit brings them there about nine cycles after allocation,
+against the 34 cycles from allocation to the first beat with the workload's
+memory. A write's AW leaves only after its last beat is in the buffer, so
+write address latency is longer, and no target applies to it.
+
+Throughput
+~~~~~~~~~~
+
+At one beat per cycle, each direction needs one piece every four cycles.
+The piece register offers one every two cycles, and the two directions
+together need one tag lookup every two cycles, within the tag pipeline's
+one per cycle. The lookup serves one burst per cycle, alternating AR and AW
+under load, so every burst of two beats or more keeps its direction's
+lookup share.
+
+Check misses cost manager bandwidth. With *m* fills per piece, a read stream
+carries 4 + 4\ *m* manager beats for every 4 data beats and reaches
+1 / (1 + *m*) beats per cycle. A write stream pays the same for its dirty
+write-backs on W, while its fills use the otherwise idle R channel. A
+sequential protected stream misses once per check line, *m* = 1/8, so it
+moves 32 data beats in 36 cycles, exactly 8 in 9. Every other cycle must
+therefore be free of bubbles. Full rate needs every line of the working set
+in the cache, which covers 128 lines, or 64 KB of protected data.
+
+An entry is held from the edge that allocates it to the edge that frees it.
+With memory latency *L* (first R beat after the AR handshake, and B after
+the last W beat), the stages of the RTL give the following lives for
+4-beat pieces. They are estimates, and the workload measures the rates at
+*L* = 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Counted stages
+     - Life
+   * - read
+     - 1 to the AR handshake, *L*, 3 more beats, 1 into the decode stage
+     - *L* + 5
+   * - write
+     - 4 for the beats to reach the buffer, 2 to see them final and push
+       the AW, 1 to the AW handshake, 2 through the W register and queue,
+       4 W beats, *L*, 2 to register B, 2 to merge
+     - *L* + 17
+
+A direction keeps full rate while 4 ``OUTSTANDING`` is at least its life,
+and reaches 4 ``OUTSTANDING`` / life beyond that. Writes bind first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OUTSTANDING``
+     - Full rate up to *L*, reads and writes
+     - Rate at *L* = 60, reads and writes
+     - Buffer flip-flops
+   * - 8
+     - 27 and 15
+     - 0.49 and 0.42
+     - 8,768
+   * - 14
+     - 51 and 39
+     - 0.86 and 0.73
+     - 15,344
+   * - 16
+     - 59 and 47
+     - 0.98 and 0.83
+     - 17,536
+   * - 24
+     - 91 and 79
+     - 1.0 and 1.0
+     - 26,304
+
+At the workload's 32 cycles a write needs 13 entries and a read 10 for hits.
+A stream needs a little more, because each fill delays the decode of the
+first piece of its line by a few cycles. One entry holds one piece whatever
+its length, so single-beat pieces are bound by the entries, at
+``OUTSTANDING`` / (*L* + 2) for reads and ``OUTSTANDING`` / (*L* + 11) for
+writes (0.41 and 0.33 at 14 entries and 32 cycles), and by the piece
+register at 0.5. The rate figures of the interface are defined on whole
+64-byte pieces.
+
+Special cases
+-------------
+
+Errors
+~~~~~~
+
+The response codes are given in *Interface of the inline ECC engine*,
+section Response codes. A decoder flags a single-bit error when the syndrome
+equals one column of the check matrix, and an uncorrectable error for any
+other non-zero syndrome. Poisoned check bits are the encoded byte XOR 0x03.
+An error piece (private granule or unsupported burst) returns its SLVERR
+beats through its read entry with zero data, or takes and drops its write
+data, and never reaches the manager port.
+
+A read beat that DRAM returns with an error is not decoded or counted. It
+keeps the DRAM code and is logged as a DRAM error at the transaction's
+address. A read-modify-write decodes and logs only the words that it merges,
+and a DRAM error on its read poisons those words and makes the write return
+SLVERR. Fill and write-back errors are logged with region 0, and a sweep
+read error with FROM_SWEEP and the sweep's region.
+
+Region enable, disable and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting a bit of REGION_ENABLE queues the region, and the sweep takes queued
+regions in increasing number when it is free. Accesses to a queued region
+pass through. When the watermark passes the region's end, the region is
+protected, its REGION_PROTECTED bit is set and SWEEP_DONE is raised.
+
+Clearing a bit of REGION_ENABLE for a region that is not off, or setting
+CTRL.FLUSH, starts a drain, during which STATUS.DRAINING is 1:
+
+#. New write requests are held at the subordinate port, while read
+   requests are still accepted. The sweep issues no new piece, and a sweep
+   of the region being disabled is stopped. Sweep pieces already issued
+   complete and merge.
+#. Once every accepted write is complete, read requests are held as well.
+#. Once every read and sweep piece is complete, the cache writes back every
+   dirty line, waits for every write-back's B, and then invalidates all 128
+   lines.
+#. The region is set off and DISABLE_DONE is raised. From here on the engine
+   never writes to that carve-out. A flush changes no region, and a sweep
+   that it paused goes on.
+
+Reads stay open until the writes are done, because a manager may send the
+data of an accepted write only after its own reads return. Holding those
+reads at once would hang the drain.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own clock. In ``test_mode`` the
+synchronizers are bypassed and the reset ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - port registers' valid and ready state, lookup pipeline, queues and
+       credits, every tracker, fill and sweep entry, cache valid, dirty,
+       pending and fill-error bits, region and global enables, error log and
+       counters, the core's request synchronizer, busy and acknowledge
+     - SRAM contents, data buffers and payload registers, which carry no
+       control, and the read data held for the register port
+   * - ``reg_rst_n``
+     - request and acknowledge state of the register port; its copies of the
+       core's busy and acknowledge levels are set to 1
+     - held write enable, address and write data, and ``reg_rdata``
+
+A core reset alone abandons every transaction on both AXI ports (the
+environment resets the scheduler's side with it). A register request that
+the port has passed on is still held, so the core sees its request level
+rise again after its reset and carries the access out then. A register port
+reset alone leaves the core running. An access that the core has started is
+finished, but its acknowledge is not passed on. The port's copies of busy
+and acknowledge leave reset at 1, so the port accepts no request until the
+core's own levels have crossed and shown that access finished. This keeps a
+new request from taking the acknowledge of the old one.
+
+The minimum lengths are those of *Interface of the inline ECC engine*,
+section Minimum reset lengths, and follow from these paths:
+
+* ``rst_n``, 4 ``clk`` cycles. The assertion clears the core at once. The
+  release passes two synchronizer stages, and one cycle of margin on each
+  side of the asynchronous edge makes the pulse span both stages at any
+  phase. The register port needs no notice, because it only sees busy and
+  acknowledge fall.
+* ``reg_rst_n``, 8 ``reg_clk`` cycles (400 ns). A request can reach the
+  core's request synchronizer just before the port reset clears it. The core
+  then raises busy within 3 ``clk`` cycles (one to align and two stages),
+  and busy reaches the port's synchronizer output within 3 ``reg_clk``
+  cycles. The sum is 37.5 + 150 = 187.5 ns, under 4 ``reg_clk`` cycles. The
+  port's copies of busy and acknowledge hold 1 through the reset and for two
+  edges after it, so from 4 cycles on the port cannot accept before the
+  core's real levels arrive. The specified 8 cycles double that.
+* Both together, 8 ``reg_clk`` cycles, the longer of the two. The core
+  clears busy and acknowledge at once, and the port reads them low two
+  ``reg_clk`` edges after its release.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional (``func``)
+     - Scan shift (``shift``)
+     - Domain
+   * - ``clk``
+     - 12.5 ns
+     - 40 ns
+     - everything except the register port
+   * - ``reg_clk``
+     - 50 ns, asynchronous to ``clk``
+     - 40 ns
+     - ``iecc_reg_port`` and its synchronizers
+
+In ``func`` the pins ``scan_en`` and ``test_mode`` are 0, and in ``shift``
+both are 1. Chains 0 to 15 shift on ``clk`` and chain 16 on ``reg_clk``.
+Every flip-flop is on a chain of its own clock, so no lockup latches are
+needed.
+
+Clock gates
+~~~~~~~~~~~
+
+Each unit has one ``iecc_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_4``) at the
+first branch of the ``clk`` tree, with ``scan_en`` as its test enable. A
+gate is open while its unit holds work, while work arrives for it, and
+throughout a core reset, so that every register sees clock edges while the
+reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Unit
+     - Enable, besides the core reset
+   * - ``u_sub_gate``
+     - subordinate port
+     - responses held, a read beat arriving for it, or any live piece
+   * - ``u_lookup_gate``
+     - lookup
+     - a lookup or table access in its pipeline, an AR, AW or table request,
+       or any live piece (its credits return as the tracker pops)
+   * - ``u_tracker_gate``
+     - tracker
+     - any live piece or queued burst, or a lookup result
+   * - ``u_cache_gate``
+     - check cache
+     - a lookup, slot or flush in progress, a read waiting at allocation, a
+       write piece being offered, the sweep busy, a sweep merge or a
+       read-modify-write fetch
+   * - ``u_read_gate``
+     - read path
+     - a live read or a beat in its pipeline, a manager R beat, check bytes
+       arriving, or a read waiting at allocation
+   * - ``u_write_gate``
+     - write path
+     - buffered data, a read-modify-write or AW in progress, a write piece
+       being offered, or a write-back AW
+   * - ``u_sweep_gate``
+     - sweep
+     - a region sweeping, armed or finishing, or a sweep start
+   * - ``u_mgr_gate``
+     - manager port
+     - a request in its port registers, a fill or read-modify-write AR, any
+       live piece, or the sweep, write path or cache busy
+   * - ``u_regs_gate``
+     - registers
+     - a register request, a table access, a drain, or an event to log
+
+The subordinate port's AR, AW and W skid registers, the manager port's R
+and B registers and the core's register request synchronizer stay on the
+free clock, because they must see an arriving valid. Buffer rows, slot
+buffers and port payload registers load only with their own enables, so
+that synthesis infers a gate for each, driving at most about 40
+flip-flops. The cache's state bits sit behind the check cache's gate.
+
+Idle power
+~~~~~~~~~~
+
+At idle the unit gates are closed, and only the trunk, the free-clock
+subtree and a few hundred handshake, synchronizer and control flip-flops are
+clocked, against every flip-flop at full load. The budget is idle
+standard-cell power at most 15% of full load, measured on the workload's
+idle window.
+
+Tree and trunk rule
+~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin is in the south edge at the gap between ``u_check_data2``
+and ``u_check_data3``. The trunk runs north through that gap to the root at
+the centre of the core, about 1.0 mm, and the unit gates are placed at the
+root. Each gate drives its unit's branch, the inferred row gates and the
+leaf buffers. Every net from the pin through the root to the last buffer
+level is routed on met3 and met4 at double width and double spacing (0.6 um
+and 0.6 um). Only the nets from the last buffers to the sinks are routed at
+default width.
+
+At the estimated outline the farthest sink is the port 0 clock pin of
+``u_check_data1``, at the south-west corner of the south row, 2.35 mm of
+routed trunk from the root through the west channel, or 3.35 mm from the
+pin. A ``clkbuf_16`` driving 1 mm of double-width met4 takes about 0.43 ns
+at the slow corner in the kit's Liberty (estimated with 0.12 pF of wire per
+mm), or 0.48 ns with the aging derate, so the trunk to that sink takes about
+1.6 ns of the 3.5 ns insertion budget. Insertion delay and skew are measured
+from the ``clk`` pin to every register and macro clock pin, at every corner
+and mode, and the slow corner binds.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+The macro sizes are those of the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um²)
+     - Count
+     - Total (um²)
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 455.30 x 446.46
+     - 203,273
+     - 1
+     - 203,273
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.78 x 397.50
+     - 190,713
+     - 2
+     - 381,425
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.10 x 416.54
+     - 284,538
+     - 4
+     - 1,138,154
+   * - all
+     -
+     -
+     - 7
+     - 1,722,852
+
+The first estimate of the standard cells, with scan flip-flops, is 0.80 mm².
+The two data buffers are its largest known part. They hold 4 ``OUTSTANDING``
+beats each, of 130 bits (read) and 144 bits (write), which gives 1,096
+flip-flops per entry, or 17,536 at the 16 entries first planned, which take
+0.461 mm² as ``sdfxtp_1`` (26.28 um²) before their selection logic. The rest
+of the estimate is an allowance until first synthesis.
+
+Utilization is standard-cell area plus macro area over core area. At 44% the
+core needs (1.723 + 0.80) / 0.44 = 5.734 mm², which at 3:2 is 2,933 by
+1,955 um. It is rounded up to 2,940 by 1,960 um and then to whole sites
+(0.46 um) and rows (2.72 um), giving 2,940.32 by 1,961.12 um (721 rows),
+5.766 mm² and 43.8%. The die adds a margin of 10 um, rounded up to whole
+sites and rows (10.12 um at the sides, 10.88 um at top and bottom), for
+2,960.56 by 1,982.88 um. The outline is recomputed from the synthesized
+netlist in the same way and fixed at RTL freeze.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+Coordinates are in um from the core origin, for the outline of the first
+estimate. A larger netlist enlarges the core at 3:2. The macros keep their x
+positions, the central band grows taller, and the north row and strip move
+up with the top edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Planned height
+     - At the estimated outline
+     - Contents
+   * - south strip
+     - 60
+     - 0 to 63.28
+     - port 0 logic of ``u_check_data1`` to ``u_check_data3``; clock, reset
+       and scan pins
+   * - south row
+     - 417
+     - 63.28 to 479.82
+     - ``u_check_data1``, ``u_check_data2``, ``u_check_data3``
+   * - central band
+     - 936
+     - 479.82 to 1,413.36
+     - ports and their registers at both ends, lookup and tracker in the
+       west, read and write data paths along the band, check cache logic
+       beside the macro gaps
+   * - north row
+     - 447
+     - 1,413.36 to 1,859.82
+     - ``u_granule_map``, ``u_descriptor``, ``u_check_tag``,
+       ``u_check_data0``
+   * - north strip
+     - 100
+     - 1,859.82 to 1,961.12
+     - register port and ``reg_clk`` logic, port 0 logic of the north row
+
+Macro top edges are put on a 6.9 um grid offset by 0.8 um, which moves the
+south row up by 2.82 um and the north strip's lower edge down by 0.18 um
+from the planned heights. The south row is placed with orientation R0 and the
+north row mirrored (MX), so the data and clock pins of port 1 face the
+central band and those of port 0 face the outer strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x (west to east edge)
+   * - ``u_check_data1``
+     - R0
+     - 59.80 to 742.90
+   * - ``u_check_data2``
+     - R0
+     - 803.16 to 1,486.26
+   * - ``u_check_data3``
+     - R0
+     - 1,546.06 to 2,229.16
+   * - ``u_granule_map``
+     - MX
+     - 220.00 to 675.30
+   * - ``u_descriptor``
+     - MX
+     - 735.54 to 1,215.32
+   * - ``u_check_tag``
+     - MX
+     - 1,275.58 to 1,755.36
+   * - ``u_check_data0``
+     - MX
+     - 1,815.62 to 2,498.72
+
+Neighbouring macros are 60 um apart. The macros block met1 to met4, so every
+signal that crosses a row goes through these channels or round the row's
+ends, and the channels carry soft placement blockages. Each macro has a
+10 um halo, and the central band's cells run from 489.82 to 1,403.36. A
+channel holds about 130 met2 and 65 met4 tracks, enough for the roughly 80
+port 0 signals of each neighbouring check data macro. The macros' data
+outputs have a 0.028 pF load limit, about 200 um of wire, so their wrapper
+registers are placed beside the pins.
+
+The kit's macros do not put all of a port on one edge. ``dout``, ``din``,
+``wmask`` and ``clk1`` are on the long edges as the orientation intends, but
+``csb0``, ``web0``, ``clk0`` (except on the 32x256 macro) and most of
+``addr0`` are on the west edge, and ``csb1`` on the east edge. ``addr1`` is
+spread over the port 1 edge, the east edge and, on the 32-bit macros, the
+port 0 edge (bits 8:7 of the 32x512 and 7:4 of the 32x256). These pins are
+reached through the channels. In the north row the port 0 edge faces north,
+so the descriptor's region number bits are brought round through a channel
+to the top of the row.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Extent
+   * - west
+     - ``s_axi_*``
+     - 416
+     - central band, between the halos
+   * - east
+     - ``m_axi_*``
+     - 424
+     - central band, between the halos
+   * - north
+     - ``reg_*``, including ``reg_clk`` and ``reg_rst_n``
+     - 82
+     - whole edge
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 38
+     - whole edge; ``clk`` at x = 1,496.26 from the core origin, in the
+       channel next to the centre line
+
+Horizontal pins are on met3 and vertical pins on met2. Each bus stays
+together and in order. The AXI port registers stand beside their pins, so
+every port path is a register next to its pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails of 0.48 um, met4 straps of 1.6 um at a 27.14 um
+pitch outside the macros and met5 straps of 1.6 um at a 27.2 um pitch across
+the whole core. The met5 straps land on the vertical met4 ring of each SRAM.
+The SoC feeds the met5 straps at both ends, on the west and east edges, and
+the IR analysis uses those points, with 5 mW for each SRAM.
+
+Differences from the planned figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro area (1.723 mm²), the core (2,940 by 1,960 um at 43.8%) and the
+band heights agree with the planned figures. The placed figures differ where
+the core is snapped to rows and the macros to their grid. The core is 1.12
+um taller, the south strip is 63.28 um and the central band 933.54 um
+instead of 60 and 936 um, and the south row's macros stand at 59.80, 803.16
+and 1,546.06 um. The first clock estimate held every ``clk`` sink within
+about 2 mm of the root. The port 0 clock pin of ``u_check_data1`` is 2.35 mm
+away, and that of ``u_granule_map`` 2.09 mm. The kit's pin sides also keep
+some port 1 pins off the side that faces the central band.
+
+Long-life grade set-up
+----------------------
+
+A build-time script writes the technology set-up from the installed kit, and
+the constraints apply it in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - late cell derate, standard cells
+     - 1.113
+     - 5% OCV times 6% aging (1.05 x 1.06), on data and clock
+   * - late cell derate, SRAMs
+     - 1.166
+     - 10% OCV for a typical-only view, times 6% aging (1.10 x 1.06)
+   * - early cell derate
+     - 0.95, SRAMs 0.90
+     - OCV only
+   * - net derate
+     - 1.05 late, 0.95 early
+     - OCV
+   * - maximum transition
+     - 0.75 ns data, 0.40 ns clock path
+     - grade limits
+   * - clock trunk rule
+     - met3 and met4, width 0.6 um, spacing 0.6 um
+     - double the layers' 0.3 um width and spacing
+   * - SRAM LEF views
+     - ANTENNAGATEAREA 0.06 um² on every input pin
+     - the kit's views carry none, so antenna checks would skip the pins
+   * - SRAM Liberty views
+     - 0.04 ns input slew limit removed
+     - no cell meets it; the library default stays
+   * - uncertainty
+     - 0.375 ns setup, 0.05 ns hold
+     - targets
+   * - corners
+     - setup at ss_100C_1v60; hold at ss_100C_1v60 and ff_n40C_1v95
+     - targets
+
+Timing reports show the derates and limits in force. A script after routing
+checks that every trunk net is on met3 or met4 at the rule's width.
+
+Sizing at first synthesis
+-------------------------
+
+``OUTSTANDING`` moves the size most, since each entry adds 1,096 buffer
+flip-flops and their selection logic. It is set at first synthesis to the
+smallest value at which the workload's hit and stream figures meet their
+goals at 32 cycles of memory latency, which is 14. The ``cells`` limit of
+72,000 is a ceiling at twice the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``OUTSTANDING`` chosen
+     - 14
+   * - workload figures against ``OUTSTANDING``
+     - (measured at first synthesis; see the runs table)
+   * - cells at first synthesis
+     - (measured at first synthesis; see the runs table)
+   * - standard-cell area with scan flip-flops
+     - (measured at first synthesis; see the runs table)
+   * - core and die outline fixed at RTL freeze
+     - (measured at first synthesis; see the runs table)
