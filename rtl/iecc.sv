@@ -151,7 +151,8 @@ module iecc
   logic [3:0]               sub_b_id;
   logic [1:0]               sub_b_resp;
   logic                     sub_b_space;
-  logic                     sub_requests_empty;
+  logic                     sub_reads_quiet;
+  logic                     sub_writes_quiet;
   logic                     sub_busy;
 
   // lookup
@@ -172,6 +173,7 @@ module iecc
   logic                     res_checked;
   logic                     res_private;
   logic [31:0]              res_offset;
+  logic                     lookup_writes_idle;
   logic                     lookup_busy;
 
   // tracker entries
@@ -221,6 +223,7 @@ module iecc
   logic                           aw_res_valid;
   logic [31:6]                    aw_res_piece;
   logic                           tracker_idle;
+  logic                           tracker_writes_idle;
   logic                           write_err_valid;
   logic [31:0]                    write_err_addr;
   logic [4:0]                     write_err_region;
@@ -264,6 +267,8 @@ module iecc
   logic [5:0]                     mgr_r_id;
   logic [127:0]                   mgr_r_data;
   logic [1:0]                     mgr_r_resp;
+  logic [OUTSTANDING-1:0]         mgr_r_live_entry;
+  logic [OUTSTANDING-1:0]         mgr_r_rmw_entry;
   logic                           mgr_b_valid;
   logic [5:0]                     mgr_b_id;
   logic [1:0]                     mgr_b_resp;
@@ -344,6 +349,8 @@ module iecc
   logic                           global_enable;
   logic [31:0]                    region_protected;
   logic                           draining;
+  logic                           hold_reads;
+  logic                           writes_idle;
   logic                           engine_idle;
   logic                           regs_wake;
 
@@ -450,7 +457,8 @@ module iecc
     .s_axi_rlast    (s_axi_rlast),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
-    .hold_requests  (draining),
+    .hold_writes    (draining),
+    .hold_reads     (hold_reads),
     .ar_valid       (sub_ar_valid),
     .ar_ready       (sub_ar_ready),
     .ar_addr        (sub_ar_addr),
@@ -473,7 +481,8 @@ module iecc
     .b_id           (sub_b_id),
     .b_resp         (sub_b_resp),
     .b_space        (sub_b_space),
-    .requests_empty (sub_requests_empty),
+    .reads_quiet    (sub_reads_quiet),
+    .writes_quiet   (sub_writes_quiet),
     .busy           (sub_busy)
   );
 
@@ -509,6 +518,7 @@ module iecc
     .res_checked   (res_checked),
     .res_private   (res_private),
     .res_offset    (res_offset),
+    .writes_idle   (lookup_writes_idle),
     .busy          (lookup_busy)
   );
 
@@ -589,6 +599,7 @@ module iecc
     .b_err_valid         (write_err_valid),
     .b_err_addr          (write_err_addr),
     .b_err_region        (write_err_region),
+    .writes_idle         (tracker_writes_idle),
     .idle                (tracker_idle)
   );
 
@@ -606,6 +617,7 @@ module iecc
     .wr_check_addr   (wr_check_addr),
     .wr_alloc        (wr_alloc),
     .wr_alloc_index  (wr_alloc_index),
+    .wr_data_done    (wr_data_done),
     .wr_b_done       (wr_b_done),
     .wr_written      (wr_written),
     .wr_check        (wr_check),
@@ -680,6 +692,8 @@ module iecc
     .r_id            (mgr_r_id),
     .r_data          (mgr_r_data),
     .r_resp          (mgr_r_resp),
+    .r_live_entry    (mgr_r_live_entry),
+    .r_rmw_entry     (mgr_r_rmw_entry),
     .wr_check        (wr_check),
     .wr_mixed        (wr_mixed),
     .wr_piece        (wr_piece),
@@ -898,13 +912,16 @@ module iecc
     .r_id           (mgr_r_id),
     .r_data         (mgr_r_data),
     .r_resp         (mgr_r_resp),
+    .r_live_entry   (mgr_r_live_entry),
+    .r_rmw_entry    (mgr_r_rmw_entry),
     .b_valid        (mgr_b_valid),
     .b_id           (mgr_b_id),
     .b_resp         (mgr_b_resp),
     .busy           (mgr_busy)
   );
 
-  assign engine_idle = sub_requests_empty && !lookup_busy && tracker_idle && !write_busy;
+  assign writes_idle = sub_writes_quiet && lookup_writes_idle && tracker_writes_idle && !write_busy;
+  assign engine_idle = sub_reads_quiet && sub_writes_quiet && !lookup_busy && tracker_idle && !write_busy;
 
   iecc_regs u_regs (
     .clk                (clk),
@@ -928,6 +945,7 @@ module iecc
     .global_enable      (global_enable),
     .region_protected   (region_protected),
     .draining           (draining),
+    .hold_reads         (hold_reads),
     .sweep_start        (sweep_start),
     .sweep_start_region (sweep_start_region),
     .sweep_base         (sweep_base),
@@ -940,6 +958,7 @@ module iecc
     .sweep_region       (sweep_region),
     .watermark          (watermark),
     .sweep_done         (sweep_done),
+    .writes_idle        (writes_idle),
     .engine_idle        (engine_idle),
     .flush_start        (flush_start),
     .flush_done         (flush_done),

@@ -1,96 +1,98 @@
 module iecc_axi_mgr
   import iecc_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  gclk,
-  input  logic                  rst_n,
+  input  logic                   clk,
+  input  logic                   gclk,
+  input  logic                   rst_n,
 
   // manager port
-  output logic [5:0]            m_axi_awid,
-  output logic [31:0]           m_axi_awaddr,
-  output logic [7:0]            m_axi_awlen,
-  output logic [2:0]            m_axi_awsize,
-  output logic [1:0]            m_axi_awburst,
-  output logic [3:0]            m_axi_awcache,
-  output logic [2:0]            m_axi_awprot,
-  output logic [3:0]            m_axi_awqos,
-  output logic                  m_axi_awvalid,
-  input  logic                  m_axi_awready,
-  output logic [127:0]          m_axi_wdata,
-  output logic [15:0]           m_axi_wstrb,
-  output logic                  m_axi_wlast,
-  output logic                  m_axi_wvalid,
-  input  logic                  m_axi_wready,
-  input  logic [5:0]            m_axi_bid,
-  input  logic [1:0]            m_axi_bresp,
-  input  logic                  m_axi_bvalid,
-  output logic                  m_axi_bready,
-  output logic [5:0]            m_axi_arid,
-  output logic [31:0]           m_axi_araddr,
-  output logic [7:0]            m_axi_arlen,
-  output logic [2:0]            m_axi_arsize,
-  output logic [1:0]            m_axi_arburst,
-  output logic [3:0]            m_axi_arcache,
-  output logic [2:0]            m_axi_arprot,
-  output logic [3:0]            m_axi_arqos,
-  output logic                  m_axi_arvalid,
-  input  logic                  m_axi_arready,
-  input  logic [5:0]            m_axi_rid,
-  input  logic [127:0]          m_axi_rdata,
-  input  logic [1:0]            m_axi_rresp,
-  input  logic                  m_axi_rlast,
-  input  logic                  m_axi_rvalid,
-  output logic                  m_axi_rready,
+  output logic [5:0]             m_axi_awid,
+  output logic [31:0]            m_axi_awaddr,
+  output logic [7:0]             m_axi_awlen,
+  output logic [2:0]             m_axi_awsize,
+  output logic [1:0]             m_axi_awburst,
+  output logic [3:0]             m_axi_awcache,
+  output logic [2:0]             m_axi_awprot,
+  output logic [3:0]             m_axi_awqos,
+  output logic                   m_axi_awvalid,
+  input  logic                   m_axi_awready,
+  output logic [127:0]           m_axi_wdata,
+  output logic [15:0]            m_axi_wstrb,
+  output logic                   m_axi_wlast,
+  output logic                   m_axi_wvalid,
+  input  logic                   m_axi_wready,
+  input  logic [5:0]             m_axi_bid,
+  input  logic [1:0]             m_axi_bresp,
+  input  logic                   m_axi_bvalid,
+  output logic                   m_axi_bready,
+  output logic [5:0]             m_axi_arid,
+  output logic [31:0]            m_axi_araddr,
+  output logic [7:0]             m_axi_arlen,
+  output logic [2:0]             m_axi_arsize,
+  output logic [1:0]             m_axi_arburst,
+  output logic [3:0]             m_axi_arcache,
+  output logic [2:0]             m_axi_arprot,
+  output logic [3:0]             m_axi_arqos,
+  output logic                   m_axi_arvalid,
+  input  logic                   m_axi_arready,
+  input  logic [5:0]             m_axi_rid,
+  input  logic [127:0]           m_axi_rdata,
+  input  logic [1:0]             m_axi_rresp,
+  input  logic                   m_axi_rlast,
+  input  logic                   m_axi_rvalid,
+  output logic                   m_axi_rready,
 
   // read requests, fills first, then read-modify-write reads, live reads and sweep reads
-  input  logic                  fill_ar_valid,
-  output logic                  fill_ar_ready,
-  input  logic [4:0]            fill_ar_index,
-  input  logic [31:0]           fill_ar_addr,
-  input  logic                  rmw_ar_valid,
-  output logic                  rmw_ar_ready,
-  input  logic [4:0]            rmw_ar_index,
-  input  logic [31:0]           rmw_ar_addr,
-  input  logic [1:0]            rmw_ar_len,
-  input  logic                  live_ar_valid,
-  output logic                  live_ar_ready,
-  input  logic [4:0]            live_ar_index,
-  input  logic [31:0]           live_ar_addr,
-  input  logic [1:0]            live_ar_len,
-  input  logic [3:0]            live_ar_cache,
-  input  logic [2:0]            live_ar_prot,
-  input  logic [3:0]            live_ar_qos,
-  input  logic                  sweep_ar_valid,
-  output logic                  sweep_ar_ready,
-  input  logic [4:0]            sweep_ar_index,
-  input  logic [31:0]           sweep_ar_addr,
+  input  logic                   fill_ar_valid,
+  output logic                   fill_ar_ready,
+  input  logic [4:0]             fill_ar_index,
+  input  logic [31:0]            fill_ar_addr,
+  input  logic                   rmw_ar_valid,
+  output logic                   rmw_ar_ready,
+  input  logic [4:0]             rmw_ar_index,
+  input  logic [31:0]            rmw_ar_addr,
+  input  logic [1:0]             rmw_ar_len,
+  input  logic                   live_ar_valid,
+  output logic                   live_ar_ready,
+  input  logic [4:0]             live_ar_index,
+  input  logic [31:0]            live_ar_addr,
+  input  logic [1:0]             live_ar_len,
+  input  logic [3:0]             live_ar_cache,
+  input  logic [2:0]             live_ar_prot,
+  input  logic [3:0]             live_ar_qos,
+  input  logic                   sweep_ar_valid,
+  output logic                   sweep_ar_ready,
+  input  logic [4:0]             sweep_ar_index,
+  input  logic [31:0]            sweep_ar_addr,
 
   // write requests, already ordered by the write path
-  input  logic                  aw_push,
-  input  logic [5:0]            aw_id,
-  input  logic [31:0]           aw_addr,
-  input  logic [1:0]            aw_len,
-  input  logic [3:0]            aw_cache,
-  input  logic [2:0]            aw_prot,
-  input  logic [3:0]            aw_qos,
-  output logic                  aw_space,
+  input  logic                   aw_push,
+  input  logic [5:0]             aw_id,
+  input  logic [31:0]            aw_addr,
+  input  logic [1:0]             aw_len,
+  input  logic [3:0]             aw_cache,
+  input  logic [2:0]             aw_prot,
+  input  logic [3:0]             aw_qos,
+  output logic                   aw_space,
 
-  input  logic                  w_push,
-  input  logic [127:0]          w_data,
-  input  logic [15:0]           w_strb,
-  input  logic                  w_last,
-  output logic [2:0]            w_count,
+  input  logic                   w_push,
+  input  logic [127:0]           w_data,
+  input  logic [15:0]            w_strb,
+  input  logic                   w_last,
+  output logic [2:0]             w_count,
 
   // responses, never stalled
-  output logic                  r_valid,
-  output logic [5:0]            r_id,
-  output logic [127:0]          r_data,
-  output logic [1:0]            r_resp,
-  output logic                  b_valid,
-  output logic [5:0]            b_id,
-  output logic [1:0]            b_resp,
+  output logic                   r_valid,
+  output logic [5:0]             r_id,
+  output logic [127:0]           r_data,
+  output logic [1:0]             r_resp,
+  output logic [OUTSTANDING-1:0] r_live_entry,
+  output logic [OUTSTANDING-1:0] r_rmw_entry,
+  output logic                   b_valid,
+  output logic [5:0]             b_id,
+  output logic [1:0]             b_resp,
 
-  output logic                  busy
+  output logic                   busy
 );
 
   typedef struct packed {
@@ -120,6 +122,9 @@ module iecc_axi_mgr
   logic                    w_pop;
 
   logic                    unused_rlast;
+  logic                    r_take;
+  logic [OUTSTANDING-1:0]  r_live_decode;
+  logic [OUTSTANDING-1:0]  r_rmw_decode;
 
   assign unused_rlast = m_axi_rlast;
 
@@ -273,23 +278,37 @@ module iecc_axi_mgr
     end
   end
 
+  // read beats of entries, decoded to one-hot selects ahead of the port register
+  assign r_take = m_axi_rvalid && m_axi_rready;
+
+  always_comb begin
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      r_live_decode[entry] = r_take && !m_axi_rid[5] && int'(m_axi_rid[4:0]) == entry;
+      r_rmw_decode[entry] = r_take && m_axi_rid[5] && int'(m_axi_rid[4:0]) == entry;
+    end
+  end
+
   // responses, registered at the port on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_rready <= 1'b0;
       m_axi_bready <= 1'b0;
       r_valid <= 1'b0;
+      r_live_entry <= '0;
+      r_rmw_entry <= '0;
       b_valid <= 1'b0;
     end else begin
       m_axi_rready <= 1'b1;
       m_axi_bready <= 1'b1;
-      r_valid <= m_axi_rvalid && m_axi_rready;
+      r_valid <= r_take;
+      r_live_entry <= r_live_decode;
+      r_rmw_entry <= r_rmw_decode;
       b_valid <= m_axi_bvalid && m_axi_bready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid && m_axi_rready) begin
+    if (r_take) begin
       r_id <= m_axi_rid;
       r_data <= m_axi_rdata;
       r_resp <= m_axi_rresp;

@@ -42,8 +42,9 @@ module iecc_axi_sub
   output logic                     s_axi_rvalid,
   input  logic                     s_axi_rready,
 
-  // no new requests while draining
-  input  logic                     hold_requests,
+  // no new requests while draining, writes first
+  input  logic                     hold_writes,
+  input  logic                     hold_reads,
 
   // request heads towards the lookup
   output logic                     ar_valid,
@@ -75,7 +76,8 @@ module iecc_axi_sub
   input  logic [1:0]               b_resp,
   output logic                     b_space,
 
-  output logic                     requests_empty,
+  output logic                     reads_quiet,
+  output logic                     writes_quiet,
   output logic                     busy
 );
 
@@ -123,7 +125,7 @@ module iecc_axi_sub
       ar_count <= '0;
     end else begin
       ar_count <= ar_count_next;
-      s_axi_arready <= !hold_requests && ar_count_next != 2'd2;
+      s_axi_arready <= !hold_reads && ar_count_next != 2'd2;
     end
   end
 
@@ -164,7 +166,7 @@ module iecc_axi_sub
       aw_count <= '0;
     end else begin
       aw_count <= aw_count_next;
-      s_axi_awready <= !hold_requests && aw_count_next != 2'd2;
+      s_axi_awready <= !hold_writes && aw_count_next != 2'd2;
     end
   end
 
@@ -239,7 +241,9 @@ module iecc_axi_sub
     end
   end
 
-  assign requests_empty = ar_count == 2'd0 && aw_count == 2'd0;
+  // empty, and the registered ready already low so that nothing is taken in this cycle
+  assign reads_quiet = ar_count == 2'd0 && !s_axi_arready;
+  assign writes_quiet = aw_count == 2'd0 && !s_axi_awready;
 
   // read data queue
   assign r_pop = s_axi_rvalid && s_axi_rready;

@@ -16,6 +16,7 @@ module iecc_check_cache
   input  logic [OUTSTANDING-1:0][31:3]        wr_check_addr,
   input  logic                                wr_alloc,
   input  logic [ENTRY_BITS-1:0]               wr_alloc_index,
+  input  logic [OUTSTANDING-1:0]              wr_data_done,
   input  logic [OUTSTANDING-1:0]              wr_b_done,
   input  logic [OUTSTANDING-1:0][7:0]         wr_written,
   input  logic [OUTSTANDING-1:0][63:0]        wr_check,
@@ -328,42 +329,44 @@ module iecc_check_cache
     return ENTRY_BITS'(int'(to) + OUTSTANDING - int'(from));
   endfunction
 
-  // lookup requests, one class per cycle in turn, a tag write first
+  // lookup requests, one class per cycle in turn, a tag write first. A write piece looks up its line
+  // only once all its data is buffered, because a way held for data that waits on a read of another
+  // line of the set can deadlock.
   assign rd_look_skip = rd_look_count != '0 && rd_mode[rd_look] != MODE_CHECKED;
   assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
   assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED && !kill_read;
-  assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && !kill_write;
+  assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look]
+                        && !kill_write;
   assign sw_look_want = sw_look_count != '0 && !kill_sweep;
   assign flush_issue = flush_active && !flush_draining && flush_wait == '0
                        && line_present[flush_line] && line_dirty[flush_line] && slot_available;
 
+  // A flush only runs once the engine has drained, so no class competes with it. It takes the slot
+  // when no class has a lookup waiting, which keeps the walk of the line flags off the class grants.
   always_comb begin
     grant_read = 1'b0;
     grant_write = 1'b0;
     grant_sweep = 1'b0;
     grant_flush = 1'b0;
     if (!tag_write_pending) begin
-      if (flush_issue) begin
-        grant_flush = 1'b1;
-      end else begin
-        case (last_class)
-          2'd0: begin
-            if (wr_look_want) grant_write = 1'b1;
-            else if (sw_look_want) grant_sweep = 1'b1;
-            else if (rd_look_want) grant_read = 1'b1;
-          end
-          2'd1: begin
-            if (sw_look_want) grant_sweep = 1'b1;
-            else if (rd_look_want) grant_read = 1'b1;
-            else if (wr_look_want) grant_write = 1'b1;
-          end
-          default: begin
-            if (rd_look_want) grant_read = 1'b1;
-            else if (wr_look_want) grant_write = 1'b1;
-            else if (sw_look_want) grant_sweep = 1'b1;
-          end
-        endcase
-      end
+      case (last_class)
+        2'd0: begin
+          if (wr_look_want) grant_write = 1'b1;
+          else if (sw_look_want) grant_sweep = 1'b1;
+          else if (rd_look_want) grant_read = 1'b1;
+        end
+        2'd1: begin
+          if (sw_look_want) grant_sweep = 1'b1;
+          else if (rd_look_want) grant_read = 1'b1;
+          else if (wr_look_want) grant_write = 1'b1;
+        end
+        default: begin
+          if (rd_look_want) grant_read = 1'b1;
+          else if (wr_look_want) grant_write = 1'b1;
+          else if (sw_look_want) grant_sweep = 1'b1;
+        end
+      endcase
+      grant_flush = flush_issue && rd_look_count == '0 && wr_look_count == '0 && sw_look_count == '0;
     end
   end
 
@@ -1004,8 +1007,10 @@ module iecc_check_cache
   assign do_readout = readout_want && !readout_conflict;
   assign do_rmw_fetch = !do_readout && rmw_fetch_valid && wr_bound[rmw_fetch_index] && !wr_wait[rmw_fetch_index]
                         && !rmw_conflict;
-  assign do_read_fetch = !do_readout && !do_rmw_fetch && rd_fetch_head_valid && rd_fetch_checked && rd_fetch_ready
-                         && !fetch_conflict;
+  // a read fetch also gives way to a readout or fetch that waits on a row conflict, so that its choice
+  // does not wait for their row compares
+  assign do_read_fetch = !readout_want && !rmw_fetch_valid && rd_fetch_head_valid && rd_fetch_checked
+                         && rd_fetch_ready && !fetch_conflict;
   assign do_read_pass = rd_fetch_head_valid && !rd_fetch_checked && !(p1_valid_c && p1_kind_c == FETCH_READ);
   assign rmw_fetch_ready = do_rmw_fetch;
   assign rd_fetch_step = do_read_fetch || do_read_pass;

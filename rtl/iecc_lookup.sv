@@ -35,6 +35,7 @@ module iecc_lookup #(
   output logic                     res_private,
   output logic [31:0]              res_offset,
 
+  output logic                     writes_idle,
   output logic                     busy
 );
 
@@ -377,6 +378,9 @@ module iecc_lookup #(
       end
     end
   end
+
+  // no write burst in the pipeline or in the tracker's queue
+  assign writes_idle = write_credit == CREDIT_FULL;
 
   assign busy = s1_valid || s1_table || s2_valid || s2_table || s3_valid || s3_table || s4_valid || s4_table || tab_done;
 

@@ -29,6 +29,8 @@ module iecc_read_path
   input  logic [5:0]                     r_id,
   input  logic [127:0]                   r_data,
   input  logic [1:0]                     r_resp,
+  input  logic [OUTSTANDING-1:0]         r_live_entry,
+  input  logic [OUTSTANDING-1:0]         r_rmw_entry,
 
   // read-modify-write reads of write entries
   input  logic [OUTSTANDING-1:0][63:0]   wr_check,
@@ -87,19 +89,25 @@ module iecc_read_path
   logic [ROW_BITS-1:0]                   head_row;
   logic [1:0]                            head_mode;
   logic [1:0]                            head_abs;
+  logic [OUTSTANDING-1:0]                head_select;
   logic                                  live_beat;
   logic                                  rmw_beat_in;
   logic [ENTRY_BITS-1:0]                 beat_entry;
-  logic [1:0]                            beat_index;
-  logic [ROW_BITS-1:0]                   beat_row;
   logic                                  bypass;
   logic                                  head_data_ready;
   logic                                  credit;
   logic                                  drain;
+  logic                                  head_live;
   logic                                  drain_last;
   logic [2:0]                            in_flight;
+  logic [OUTSTANDING-1:0][1:0]           rmw_entry_abs;
   logic [1:0]                            rmw_k;
   logic [1:0]                            rmw_abs;
+  logic [15:0]                           rmw_check;
+  logic [1:0]                            rmw_mixed;
+  logic [31:6]                           rmw_piece;
+  logic [1:0]                            rmw_first;
+  logic [4:0]                            rmw_region;
 
   // S1: beat selected, check bytes attached
   logic                                  s1_valid;
@@ -156,22 +164,26 @@ module iecc_read_path
   logic [1:0]                            s3_result_resp;
   logic [1:0]                            s3_result_bad;
 
-  // incoming beats
-  assign live_beat = r_valid && !r_id[5];
-  assign rmw_beat_in = r_valid && r_id[5] && r_id[4:3] != 2'b11;
+  // incoming beats, with one-hot entry selects from the port register
+  assign live_beat = r_live_entry != '0;
+  assign rmw_beat_in = r_rmw_entry != '0;
   assign beat_entry = r_id[ENTRY_BITS-1:0];
-  assign beat_index = received[beat_entry];
-  assign beat_row = ROW_BITS'({beat_entry, beat_index});
 
   // head of the drain
+  always_comb begin
+    head_select = '0;
+    head_select[head] = 1'b1;
+  end
+
   assign head_row = ROW_BITS'({head, head_beat});
   assign head_mode = rd_mode[head];
   assign head_abs = rd_first[head] + head_beat;
-  assign bypass = live_beat && beat_entry == head && beat_index == head_beat;
+  assign bypass = (r_live_entry & head_select) != '0 && received[head] == head_beat;
   assign head_data_ready = buffer_valid[head_row] || bypass;
   assign in_flight = {2'd0, s1_valid && !s1_rmw} + {2'd0, s2_valid && !s2_rmw} + {2'd0, s3_valid && !s3_rmw};
   assign credit = {1'b0, sub_r_count} + {1'b0, in_flight} < 4'd5;
-  assign drain = rd_live[head] && ring_valid[head_seq] && credit && !rmw_beat_in
+  assign head_live = rd_live[head];
+  assign drain = head_live && ring_valid[head_seq] && credit && !rmw_beat_in
                  && (head_mode == MODE_ERROR || head_data_ready);
   assign drain_last = drain && head_beat == rd_last_beat[head];
   assign rd_free = drain_last;
@@ -183,10 +195,15 @@ module iecc_read_path
       rmw_received <= '0;
       buffer_valid <= '0;
     end else begin
-      if (live_beat) begin
-        received[beat_entry] <= beat_index + 2'd1;
-        if (!(drain && bypass)) begin
-          buffer_valid[beat_row] <= 1'b1;
+      for (int entry = 0; entry < OUTSTANDING; entry++) begin
+        if (r_live_entry[entry]) begin
+          received[entry] <= received[entry] + 2'd1;
+          if (!(drain && bypass)) begin
+            buffer_valid[4*entry + int'(received[entry])] <= 1'b1;
+          end
+        end
+        if (r_rmw_entry[entry]) begin
+          rmw_received[entry] <= (rmw_received[entry] == wr_last_beat[entry]) ? 2'd0 : rmw_received[entry] + 2'd1;
         end
       end
       if (drain && !bypass && head_mode != MODE_ERROR) begin
@@ -195,16 +212,15 @@ module iecc_read_path
       if (rd_alloc) begin
         received[rd_alloc_index] <= '0;
       end
-      if (rmw_beat_in) begin
-        rmw_received[beat_entry] <= (rmw_k == wr_last_beat[beat_entry]) ? 2'd0 : rmw_k + 2'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (live_beat) begin
-      buffer_data[beat_row] <= r_data;
-      buffer_resp[beat_row] <= r_resp;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      if (r_live_entry[entry]) begin
+        buffer_data[4*entry + int'(received[entry])] <= r_data;
+        buffer_resp[4*entry + int'(received[entry])] <= r_resp;
+      end
     end
   end
 
@@ -240,9 +256,29 @@ module iecc_read_path
     end
   end
 
-  // S1: a read-modify-write beat goes first, a buffered beat otherwise
-  assign rmw_k = rmw_received[beat_entry];
-  assign rmw_abs = wr_first[beat_entry] + rmw_k;
+  // S1: a read-modify-write beat goes first, a buffered beat otherwise. Its check bytes are picked
+  // per entry from flops and then by the one-hot select, so the beat's ID is not decoded here.
+  always_comb begin
+    rmw_k = '0;
+    rmw_abs = '0;
+    rmw_check = '0;
+    rmw_mixed = '0;
+    rmw_piece = '0;
+    rmw_first = '0;
+    rmw_region = '0;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      rmw_entry_abs[entry] = wr_first[entry] + rmw_received[entry];
+      if (r_rmw_entry[entry]) begin
+        rmw_k = rmw_k | rmw_received[entry];
+        rmw_abs = rmw_abs | rmw_entry_abs[entry];
+        rmw_check = rmw_check | wr_check[entry][16*rmw_entry_abs[entry] +: 16];
+        rmw_mixed = rmw_mixed | wr_mixed[entry][2*rmw_entry_abs[entry] +: 2];
+        rmw_piece = rmw_piece | wr_piece[entry];
+        rmw_first = rmw_first | wr_first[entry];
+        rmw_region = rmw_region | wr_region[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,18 +293,19 @@ module iecc_read_path
       s1_rmw <= 1'b1;
       s1_mode <= MODE_CHECKED;
       s1_data <= r_data;
-      s1_check <= wr_check[beat_entry][16*rmw_abs +: 16];
+      s1_check <= rmw_check;
       s1_resp <= r_resp;
       s1_error <= 1'b0;
       s1_entry <= beat_entry;
       s1_beat <= rmw_k;
-      s1_addr <= {wr_piece[beat_entry], rmw_abs};
-      s1_piece_addr <= {wr_piece[beat_entry], wr_first[beat_entry]};
+      s1_addr <= {rmw_piece, rmw_abs};
+      s1_piece_addr <= {rmw_piece, rmw_first};
       s1_id <= 4'd0;
       s1_last <= 1'b0;
-      s1_region <= wr_region[beat_entry];
-      s1_mixed <= wr_mixed[beat_entry][2*rmw_abs +: 2];
-    end else if (drain) begin
+      s1_region <= rmw_region;
+      s1_mixed <= rmw_mixed;
+    end else if (head_live) begin
+      // loaded whenever the head is live, valid only with a drain, to keep the drain off the enables
       s1_rmw <= 1'b0;
       s1_mode <= head_mode;
       s1_data <= bypass ? r_data : buffer_data[head_row];

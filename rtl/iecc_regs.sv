@@ -28,6 +28,7 @@ module iecc_regs
   output logic        global_enable,
   output logic [31:0] region_protected,
   output logic        draining,
+  output logic        hold_reads,
 
   // sweep control
   output logic        sweep_start,
@@ -44,6 +45,7 @@ module iecc_regs
   input  logic        sweep_done,
 
   // drain and flush
+  input  logic        writes_idle,
   input  logic        engine_idle,
   output logic        flush_start,
   input  logic        flush_done,
@@ -92,7 +94,8 @@ module iecc_regs
 
   typedef enum logic [1:0] {
     DRAIN_IDLE,
-    DRAIN_WAIT,
+    DRAIN_WRITES,
+    DRAIN_READS,
     DRAIN_FLUSH
   } drain_t;
 
@@ -308,6 +311,7 @@ module iecc_regs
       disable_mask <= '0;
       flush_request <= 1'b0;
       draining <= 1'b0;
+      hold_reads <= 1'b0;
       drain <= DRAIN_IDLE;
       flush_start <= 1'b0;
     end else begin
@@ -325,14 +329,22 @@ module iecc_regs
       if (sweep_done && !disable_mask[sweep_region]) begin
         region_protected[sweep_region] <= 1'b1;
       end
+      // write requests stop first and reads are still taken until every accepted write is
+      // complete, since the write data of a copy can wait on a read that comes after it
       case (drain)
         DRAIN_IDLE: begin
           if (disable_mask != '0 || flush_request) begin
             draining <= 1'b1;
-            drain <= DRAIN_WAIT;
+            drain <= DRAIN_WRITES;
           end
         end
-        DRAIN_WAIT: begin
+        DRAIN_WRITES: begin
+          if (writes_idle) begin
+            hold_reads <= 1'b1;
+            drain <= DRAIN_READS;
+          end
+        end
+        DRAIN_READS: begin
           if (engine_idle && sweep_quiet && fetch == SWEEP_IDLE) begin
             flush_start <= 1'b1;
             drain <= DRAIN_FLUSH;
@@ -344,6 +356,7 @@ module iecc_regs
             disable_mask <= '0;
             flush_request <= 1'b0;
             draining <= 1'b0;
+            hold_reads <= 1'b0;
             drain <= DRAIN_IDLE;
           end
         end

@@ -96,6 +96,7 @@ module iecc_tracker
   output logic [31:0]                          b_err_addr,
   output logic [4:0]                           b_err_region,
 
+  output logic                                 writes_idle,
   output logic                                 idle
 );
 
@@ -167,8 +168,18 @@ module iecc_tracker
   logic                   aw_is_ar_cur;
   logic                   aw_is_ar_gen;
   logic                   aw_is_ar_res;
+  logic                   aw_gen_below_watermark;
+  logic                   aw_gen_below_next;
+  logic                   aw_res_below_watermark;
+  logic                   aw_res_below_next;
+  logic                   aw_cur_below_watermark;
+  logic                   aw_cur_below_next;
   logic                   aw_below_watermark;
   logic                   aw_below_next;
+  logic                   ar_gen_below_watermark;
+  logic                   ar_res_below_watermark;
+  logic                   ar_cur_below_watermark;
+  logic                   ar_below_watermark;
 
   // write entry state
   logic [OUTSTANDING-1:0]                  wr_last_piece;
@@ -266,6 +277,7 @@ module iecc_tracker
   assign aw_res_valid = res_valid && res_write;
   assign ar_waiting = ar_cur_valid;
   assign idle = !ar_busy && !aw_busy && rd_count == '0 && wr_count == '0;
+  assign writes_idle = !aw_busy && wr_count == '0;
 
   iecc_translate u_ar_translate (
     .piece_addr (ar_cur_piece),
@@ -316,19 +328,45 @@ module iecc_tracker
   end
 
   // watermark compares of the write piece, one cycle ahead. A stale compare can only make a write wait.
+  // All three candidates are compared and the results selected, to keep the piece select off the compare.
+  assign aw_gen_below_watermark = aw_gen_piece < watermark;
+  assign aw_gen_below_next = aw_gen_piece < sweep_next;
+  assign aw_res_below_watermark = aw_res_piece < watermark;
+  assign aw_res_below_next = aw_res_piece < sweep_next;
+  assign aw_cur_below_watermark = aw_cur_piece < watermark;
+  assign aw_cur_below_next = aw_cur_piece < sweep_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aw_below_watermark <= 1'b0;
       aw_below_next <= 1'b0;
     end else if (aw_load_gen) begin
-      aw_below_watermark <= aw_gen_piece < watermark;
-      aw_below_next <= aw_gen_piece < sweep_next;
+      aw_below_watermark <= aw_gen_below_watermark;
+      aw_below_next <= aw_gen_below_next;
     end else if (aw_load_res) begin
-      aw_below_watermark <= aw_res_piece < watermark;
-      aw_below_next <= aw_res_piece < sweep_next;
+      aw_below_watermark <= aw_res_below_watermark;
+      aw_below_next <= aw_res_below_next;
     end else begin
-      aw_below_watermark <= aw_cur_piece < watermark;
-      aw_below_next <= aw_cur_piece < sweep_next;
+      aw_below_watermark <= aw_cur_below_watermark;
+      aw_below_next <= aw_cur_below_next;
+    end
+  end
+
+  // the same for the read piece. A stale compare only passes a read through that the watermark has
+  // just passed, which returns the data as read.
+  assign ar_gen_below_watermark = ar_gen_piece < watermark;
+  assign ar_res_below_watermark = ar_res_piece < watermark;
+  assign ar_cur_below_watermark = ar_cur_piece < watermark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_below_watermark <= 1'b0;
+    end else if (ar_load_gen) begin
+      ar_below_watermark <= ar_gen_below_watermark;
+    end else if (ar_load_res) begin
+      ar_below_watermark <= ar_res_below_watermark;
+    end else begin
+      ar_below_watermark <= ar_cur_below_watermark;
     end
   end
 
@@ -340,7 +378,7 @@ module iecc_tracker
     if (ar_cur_private || ar_cur_unsupported) begin
       rd_new_mode = MODE_ERROR;
     end else if (ar_cur_checked && (region_protected[ar_cur_region]
-                 || (rd_sweep_match && ar_cur_piece < watermark))) begin
+                 || (rd_sweep_match && ar_below_watermark))) begin
       rd_new_mode = MODE_CHECKED;
     end else begin
       rd_new_mode = MODE_PASS;

@@ -124,6 +124,8 @@ module iecc_write_path
   // read-modify-write order
   rmw_state_t                    rmw_state;
   logic [ENTRY_BITS-1:0]         rmw_entry;
+  logic                          rmw_deps_clear;
+  logic                          rmw_line_ready;
   logic [COUNT_BITS-1:0]         rmw_count;
   logic                          rmw_needed;
   logic                          rmw_step;
@@ -146,6 +148,10 @@ module iecc_write_path
   logic [3:0]                              order_used;
   logic                                    order_push;
   logic                                    order_pop;
+  logic [2:0]                              order_follow;
+  logic                                    order_next_wb;
+  logic [ENTRY_BITS-1:0]                   order_next_index;
+  logic [1:0]                              order_next_last;
   logic                                    order_head_wb;
   logic [ENTRY_BITS-1:0]                   order_head_index;
   logic [1:0]                              order_head_last;
@@ -259,9 +265,12 @@ module iecc_write_path
 
   // read-modify-write sequence, in entry order
   assign rmw_needed = wr_mode[rmw_entry] == MODE_CHECKED && wr_mixed[rmw_entry] != '0;
-  assign rmw_fetch_valid = rmw_state == RMW_FETCH && wr_line_ready[rmw_entry];
+  // The old check bytes are fetched only after earlier writes on the piece are complete, as is the read.
+  // Both conditions are taken one cycle late: neither falls again while the entry is live, and the entry
+  // has been the sequence's for at least a cycle in the fetch and read states.
+  assign rmw_fetch_valid = rmw_state == RMW_FETCH && rmw_line_ready && rmw_deps_clear;
   assign rmw_fetch_index = rmw_entry;
-  assign rmw_ar_valid = rmw_state == RMW_READ && wr_write_deps_clear[rmw_entry];
+  assign rmw_ar_valid = rmw_state == RMW_READ && rmw_deps_clear;
   assign rmw_ar_index = 5'(rmw_entry);
   assign rmw_ar_addr = {wr_piece[rmw_entry], wr_first[rmw_entry], 4'd0};
   assign rmw_ar_len = wr_last_beat[rmw_entry];
@@ -272,6 +281,8 @@ module iecc_write_path
     if (!rst_n) begin
       rmw_state <= RMW_IDLE;
       rmw_entry <= '0;
+      rmw_deps_clear <= 1'b0;
+      rmw_line_ready <= 1'b0;
       rmw_count <= '0;
       wr_final <= '0;
       poison <= '0;
@@ -302,6 +313,8 @@ module iecc_write_path
           end
         end
       endcase
+      rmw_deps_clear <= wr_write_deps_clear[rmw_entry];
+      rmw_line_ready <= wr_line_ready[rmw_entry];
       if (rmw_step) begin
         rmw_entry <= next_entry(rmw_entry);
       end
@@ -366,10 +379,12 @@ module iecc_write_path
     end
   end
 
-  // W order follows AW order
-  assign order_head_wb = order_wb[order_head];
-  assign order_head_index = order_index[order_head];
-  assign order_head_last = order_last_beat[order_head];
+  // W order follows AW order. The head token is copied into its own registers, so that the row read
+  // of the stream starts from flops.
+  assign order_next_wb = push_wb;
+  assign order_next_index = push_wb ? ENTRY_BITS'(wb_aw_slot) : aw_entry;
+  assign order_next_last = push_wb ? 2'd3 : wr_last_beat[aw_entry];
+  assign order_follow = order_head + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +396,7 @@ module iecc_write_path
         order_tail <= order_tail + 3'd1;
       end
       if (order_pop) begin
-        order_head <= order_head + 3'd1;
+        order_head <= order_follow;
       end
       order_used <= order_used + {3'd0, order_push} - {3'd0, order_pop};
     end
@@ -389,9 +404,22 @@ module iecc_write_path
 
   always_ff @(posedge clk) begin
     if (order_push) begin
-      order_wb[order_tail] <= push_wb;
-      order_index[order_tail] <= push_wb ? ENTRY_BITS'(wb_aw_slot) : aw_entry;
-      order_last_beat[order_tail] <= push_wb ? 2'd3 : wr_last_beat[aw_entry];
+      order_wb[order_tail] <= order_next_wb;
+      order_index[order_tail] <= order_next_index;
+      order_last_beat[order_tail] <= order_next_last;
+    end
+  end
+
+  // head token: the pushed one into an empty order or behind a last pop, else the one behind the head
+  always_ff @(posedge clk) begin
+    if (order_push && (order_used == '0 || (order_used == 4'd1 && order_pop))) begin
+      order_head_wb <= order_next_wb;
+      order_head_index <= order_next_index;
+      order_head_last <= order_next_last;
+    end else if (order_pop) begin
+      order_head_wb <= order_wb[order_follow];
+      order_head_index <= order_index[order_follow];
+      order_head_last <= order_last_beat[order_follow];
     end
   end
 
