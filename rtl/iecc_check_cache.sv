@@ -9,7 +9,8 @@ module iecc_check_cache
   input  logic [OUTSTANDING-1:0][31:3]        rd_check_addr,
   input  logic                                rd_alloc,
   input  logic [ENTRY_BITS-1:0]               rd_alloc_index,
-  input  logic                                rd_free,
+  input  logic [ENTRY_BITS-1:0]               rd_oldest,
+  output logic [OUTSTANDING-1:0]              rd_check_in,
 
   // write entries
   input  logic [OUTSTANDING-1:0][1:0]         wr_mode,
@@ -18,16 +19,17 @@ module iecc_check_cache
   input  logic [ENTRY_BITS-1:0]               wr_alloc_index,
   input  logic [OUTSTANDING-1:0]              wr_data_done,
   input  logic [OUTSTANDING-1:0]              wr_b_done,
+  input  logic [OUTSTANDING-1:0]              wr_reads_checked,
+  input  logic [ENTRY_BITS-1:0]               wr_oldest,
   input  logic [OUTSTANDING-1:0][7:0]         wr_written,
   input  logic [OUTSTANDING-1:0][63:0]        wr_check,
   output logic                                wr_merged,
   output logic [ENTRY_BITS-1:0]               wr_merged_index,
   output logic [OUTSTANDING-1:0]              wr_line_ready,
 
-  // check bytes for the read path, one ring slot per read entry in order
+  // check bytes for the read path, into the read entry
   output logic                                chk_set,
-  output logic [1:0]                          chk_slot,
-  output logic                                chk_needed,
+  output logic [ENTRY_BITS-1:0]               chk_index,
   output logic [63:0]                         chk_bytes,
   output logic                                chk_fill_error,
 
@@ -152,8 +154,28 @@ module iecc_check_cache
   logic                  grant_read;
   logic                  grant_write;
   logic                  grant_sweep;
+  logic                  grant_retry;
   logic                  grant_flush;
   logic [1:0]            last_class;
+
+  // read misses that found no way, retried as a class of their own
+  logic [OUTSTANDING-1:0] rd_retry;
+  logic [OUTSTANDING-1:0] retry_mask;
+  logic [OUTSTANDING-1:0] retry_scan;
+  logic [OUTSTANDING-1:0] retry_pick;
+  logic                   retry_want;
+  logic [ENTRY_BITS-1:0]  retry_index;
+  logic [31:6]            retry_line_addr;
+  logic                   kill_write;
+  logic                   kill_sweep;
+
+  // the set of the first miss still waiting for a way, kept for it
+  logic                  reserve_valid;
+  logic [5:0]            reserve_set;
+  logic [2:0]            reserve_kind;
+  logic [ENTRY_BITS-1:0] reserve_index;
+  logic                  resolve_reserved;
+  logic                  resolve_owner;
 
   // tag pipeline
   request_t    t0;
@@ -208,9 +230,6 @@ module iecc_check_cache
   logic             victim_ok1;
   logic             slot_available;
   logic [1:0]       free_slot;
-  logic             kill_read;
-  logic             kill_write;
-  logic             kill_sweep;
 
   // fill and write-back slots
   logic [SLOTS-1:0]          slot_busy;
@@ -272,9 +291,6 @@ module iecc_check_cache
   logic         p1_error_a;
   logic         p1_error_b;
   logic         p1_error_c;
-  logic [1:0]   p1_seq_a;
-  logic [1:0]   p1_seq_b;
-  logic [1:0]   p1_seq_c;
   logic [63:0]  p1_half_bytes;
 
   // port use this cycle
@@ -297,23 +313,29 @@ module iecc_check_cache
   logic         do_readout;
   logic         do_rmw_fetch;
   logic         do_read_fetch;
-  logic         do_read_pass;
 
-  // read check fetch order
-  logic [ENTRY_BITS-1:0] rd_fetch;
-  logic [COUNT_BITS-1:0] rd_fetch_count;
-  logic [2:0]            ring_used;
-  logic [1:0]            ring_seq;
-  logic                  rd_fetch_head_valid;
-  logic                  rd_fetch_checked;
-  logic                  rd_fetch_ready;
-  logic                  rd_fetch_step;
+  // read check fetches, oldest ready entry first
+  logic [OUTSTANDING-1:0] fetch_ready;
+  logic [OUTSTANDING-1:0] fetch_mask;
+  logic [OUTSTANDING-1:0] fetch_scan;
+  logic [OUTSTANDING-1:0] fetch_pick;
+  logic                   fetch_want;
+  logic [ENTRY_BITS-1:0]  rd_fetch;
+  logic [6:0]             fetch_line;
+  logic [5:3]             fetch_addr;
 
   // write merge order
-  logic [ENTRY_BITS-1:0] wr_merge;
-  logic [COUNT_BITS-1:0] wr_merge_count;
-  logic                  wr_merge_checked;
-  logic                  wr_merge_skip;
+  logic [OUTSTANDING-1:0] merge_ready;
+  logic [OUTSTANDING-1:0] merge_candidates;
+  logic [OUTSTANDING-1:0] merge_mask;
+  logic [OUTSTANDING-1:0] merge_scan;
+  logic [OUTSTANDING-1:0] merge_next;
+  logic [OUTSTANDING-1:0] merge_pick;
+  logic [ENTRY_BITS-1:0]  wr_merge;
+  logic [6:0]             merge_line;
+  logic [5:3]             merge_addr;
+  logic [63:0]            merge_bytes;
+  logic [7:0]             merge_written;
 
   // flush walk
   logic       flush_active;
@@ -329,17 +351,36 @@ module iecc_check_cache
     return ENTRY_BITS'(int'(to) + OUTSTANDING - int'(from));
   endfunction
 
-  // lookup requests, one class per cycle in turn, a tag write first. A write piece looks up its line
+  // Lookup requests, one class per cycle in turn, a tag write first. A write piece looks up its line
   // only once all its data is buffered, because a way held for data that waits on a read of another
-  // line of the set can deadlock.
+  // line of the set can deadlock. A read miss that finds no way leaves the read order and is retried
+  // as a class of its own, so it holds up neither younger read lookups nor fetches. Write and sweep
+  // misses keep their class order instead: their AWs, read-modify-writes and sweep merges go in entry
+  // order, so a younger entry must not hold a way that an older one of its class is waiting for.
   assign rd_look_skip = rd_look_count != '0 && rd_mode[rd_look] != MODE_CHECKED;
   assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
-  assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED && !kill_read;
+  assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED;
   assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look]
                         && !kill_write;
   assign sw_look_want = sw_look_count != '0 && !kill_sweep;
   assign flush_issue = flush_active && !flush_draining && flush_wait == '0
                        && line_present[flush_line] && line_dirty[flush_line] && slot_available;
+
+  // read retries in turn, the lowest waiting entry at or above the last one picked
+  assign retry_want = rd_retry != '0;
+  assign retry_scan = ((rd_retry & retry_mask) != '0) ? (rd_retry & retry_mask) : rd_retry;
+  assign retry_pick = retry_scan & (~retry_scan + 1'b1);
+
+  always_comb begin
+    retry_index = '0;
+    retry_line_addr = '0;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      if (retry_pick[entry]) begin
+        retry_index = retry_index | ENTRY_BITS'(entry);
+        retry_line_addr = retry_line_addr | rd_check_addr[entry][31:6];
+      end
+    end
+  end
 
   // A flush only runs once the engine has drained, so no class competes with it. It takes the slot
   // when no class has a lookup waiting, which keeps the walk of the line flags off the class grants.
@@ -347,26 +388,37 @@ module iecc_check_cache
     grant_read = 1'b0;
     grant_write = 1'b0;
     grant_sweep = 1'b0;
+    grant_retry = 1'b0;
     grant_flush = 1'b0;
     if (!tag_write_pending) begin
       case (last_class)
         2'd0: begin
           if (wr_look_want) grant_write = 1'b1;
           else if (sw_look_want) grant_sweep = 1'b1;
+          else if (retry_want) grant_retry = 1'b1;
           else if (rd_look_want) grant_read = 1'b1;
         end
         2'd1: begin
           if (sw_look_want) grant_sweep = 1'b1;
+          else if (retry_want) grant_retry = 1'b1;
           else if (rd_look_want) grant_read = 1'b1;
           else if (wr_look_want) grant_write = 1'b1;
+        end
+        2'd2: begin
+          if (retry_want) grant_retry = 1'b1;
+          else if (rd_look_want) grant_read = 1'b1;
+          else if (wr_look_want) grant_write = 1'b1;
+          else if (sw_look_want) grant_sweep = 1'b1;
         end
         default: begin
           if (rd_look_want) grant_read = 1'b1;
           else if (wr_look_want) grant_write = 1'b1;
           else if (sw_look_want) grant_sweep = 1'b1;
+          else if (retry_want) grant_retry = 1'b1;
         end
       endcase
-      grant_flush = flush_issue && rd_look_count == '0 && wr_look_count == '0 && sw_look_count == '0;
+      grant_flush = flush_issue && rd_look_count == '0 && wr_look_count == '0 && sw_look_count == '0
+                    && !retry_want;
     end
   end
 
@@ -401,17 +453,21 @@ module iecc_check_cache
       t0_next.index = ENTRY_BITS'(sw_look);
       t0_next.tag = sw_check_addr[sw_look][31:12];
       t0_next.set = sw_check_addr[sw_look][11:6];
+    end else if (grant_retry) begin
+      t0_next.valid = 1'b1;
+      t0_next.kind = KIND_READ;
+      t0_next.index = retry_index;
+      t0_next.tag = retry_line_addr[31:12];
+      t0_next.set = retry_line_addr[11:6];
     end
   end
 
-  // a retried lookup cancels the younger ones of its class
-  assign kill_read = resolve_retry && t3.kind == KIND_READ;
+  // a retried write or sweep lookup cancels the younger ones of its class
   assign kill_write = resolve_retry && t3.kind == KIND_WRITE;
   assign kill_sweep = resolve_retry && t3.kind == KIND_SWEEP;
 
-  function automatic logic killed(input request_t request, input logic by_read, input logic by_write, input logic by_sweep);
-    return (by_read && request.kind == KIND_READ) || (by_write && request.kind == KIND_WRITE)
-           || (by_sweep && request.kind == KIND_SWEEP);
+  function automatic logic killed(input request_t request, input logic by_write, input logic by_sweep);
+    return (by_write && request.kind == KIND_WRITE) || (by_sweep && request.kind == KIND_SWEEP);
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -426,13 +482,13 @@ module iecc_check_cache
       t1 <= t0;
       t2 <= t1;
       t3 <= t2;
-      if (killed(t0, kill_read, kill_write, kill_sweep)) begin
+      if (killed(t0, kill_write, kill_sweep)) begin
         t1.valid <= 1'b0;
       end
-      if (killed(t1, kill_read, kill_write, kill_sweep)) begin
+      if (killed(t1, kill_write, kill_sweep)) begin
         t2.valid <= 1'b0;
       end
-      if (killed(t2, kill_read, kill_write, kill_sweep)) begin
+      if (killed(t2, kill_write, kill_sweep)) begin
         t3.valid <= 1'b0;
       end
       if (grant_read) begin
@@ -441,6 +497,8 @@ module iecc_check_cache
         last_class <= 2'd1;
       end else if (grant_sweep) begin
         last_class <= 2'd2;
+      end else if (grant_retry) begin
+        last_class <= 2'd3;
       end
     end
   end
@@ -455,15 +513,10 @@ module iecc_check_cache
       sw_look <= '0;
       sw_look_count <= '0;
     end else begin
-      if (kill_read) begin
-        rd_look <= t3.index;
-        rd_look_count <= rd_look_count + COUNT_BITS'(distance(t3.index, rd_look)) + COUNT_BITS'(rd_alloc);
-      end else begin
-        if (grant_read || rd_look_skip) begin
-          rd_look <= next_entry(rd_look);
-        end
-        rd_look_count <= rd_look_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(grant_read || rd_look_skip);
+      if (grant_read || rd_look_skip) begin
+        rd_look <= next_entry(rd_look);
       end
+      rd_look_count <= rd_look_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(grant_read || rd_look_skip);
       if (kill_write) begin
         wr_look <= t3.index;
         wr_look_count <= wr_look_count + COUNT_BITS'(distance(t3.index, wr_look)) + COUNT_BITS'(wr_alloc);
@@ -482,6 +535,44 @@ module iecc_check_cache
         end
         sw_look_count <= sw_look_count + {2'd0, sw_alloc} - {2'd0, grant_sweep};
       end
+    end
+  end
+
+  // waiting read misses: flagged by their resolve, cleared when picked; the turn moves past the pick
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_retry <= '0;
+      retry_mask <= '1;
+    end else begin
+      if (grant_retry) begin
+        rd_retry <= rd_retry & ~retry_pick;
+        retry_mask <= ~((retry_pick << 1) - 1'b1);
+      end
+      if (resolve_retry && t3.kind == KIND_READ) begin
+        rd_retry[t3.index] <= 1'b1;
+      end
+    end
+  end
+
+  // the first miss to wait keeps its set: no other miss takes a way there until it has one
+  assign resolve_owner = reserve_kind == t3.kind && reserve_index == t3.index;
+  assign resolve_reserved = reserve_valid && reserve_set == t3.set && !resolve_owner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+    end else if (!reserve_valid) begin
+      reserve_valid <= resolve_retry;
+    end else if (resolve_bind && resolve_owner) begin
+      reserve_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reserve_valid && resolve_retry) begin
+      reserve_set <= t3.set;
+      reserve_kind <= t3.kind;
+      reserve_index <= t3.index;
     end
   end
 
@@ -615,7 +706,7 @@ module iecc_check_cache
         end else begin
           resolve_victim = !set_lru[t3.set];
         end
-        if ((resolve_victim ? victim_ok1 : victim_ok0) && slot_available) begin
+        if ((resolve_victim ? victim_ok1 : victim_ok0) && slot_available && !resolve_reserved) begin
           resolve_alloc = 1'b1;
           resolve_way = resolve_victim;
           resolve_writeback = resolve_present[resolve_victim] && t3_dirty[resolve_victim];
@@ -681,9 +772,11 @@ module iecc_check_cache
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      fill_serving[slot] = slot_busy[slot] && slot_fill[slot];
+      // a slot whose fill is done can still wait for its write-back while a newer slot fills the same way
+      fill_serving[slot] = slot_busy[slot] && slot_fill[slot] && slot_fill_beats[slot] != 3'd4;
+      // a write-back whose B arrives in this cycle is already done
       new_fill_deps[slot] = slot_busy[slot] && slot_writeback[slot] && !slot_wb_acked[slot]
-                            && slot_wb_addr[slot] == {t3.tag, t3.set};
+                            && !(wb_b && wb_b_slot == 2'(slot)) && slot_wb_addr[slot] == {t3.tag, t3.set};
     end
   end
 
@@ -720,7 +813,7 @@ module iecc_check_cache
         line_fill_error[fill_beat_line] <= slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY;
       end
       if (do_merge_write) begin
-        line_dirty[wr_line[wr_merge]] <= 1'b1;
+        line_dirty[merge_line] <= 1'b1;
       end
       if (do_merge_sweep) begin
         line_dirty[sw_line[sw_merge_index]] <= 1'b1;
@@ -767,10 +860,10 @@ module iecc_check_cache
         sw_wait[t3.index[1:0]] <= resolve_wait;
       end
       if (do_read_fetch) begin
-        rd_fetched[rd_fetch] <= 1'b1;
+        rd_fetched <= rd_fetched | fetch_pick;
       end
       if (do_merge_write) begin
-        wr_merge_issued[wr_merge] <= 1'b1;
+        wr_merge_issued <= wr_merge_issued | merge_pick;
       end
       if (do_merge_sweep) begin
         sw_merge_issued[sw_merge_index] <= 1'b1;
@@ -921,8 +1014,8 @@ module iecc_check_cache
   end
 
   // port 0: fill rows, then write merges, then sweep merges
-  assign merge_write_want = wr_merge_count != '0 && wr_merge_checked && wr_b_done[wr_merge]
-                            && wr_bound[wr_merge] && !wr_wait[wr_merge];
+  // a write merges only once the reads that it follows hold their check bytes
+  assign merge_write_want = merge_pick != '0;
   assign merge_sweep_want = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
                             && !sw_merge_issued[sw_merge_index];
   assign do_fill_write = fill_beat;
@@ -958,8 +1051,8 @@ module iecc_check_cache
         p0_mask <= 16'hffff;
         p0_wdata <= r_data;
       end else if (do_merge_write) begin
-        p0_mask <= wr_check_addr[wr_merge][3] ? {wr_written[wr_merge], 8'd0} : {8'd0, wr_written[wr_merge]};
-        p0_wdata <= {wr_check[wr_merge], wr_check[wr_merge]};
+        p0_mask <= merge_addr[3] ? {merge_written, 8'd0} : {8'd0, merge_written};
+        p0_wdata <= {merge_bytes, merge_bytes};
       end else begin
         p0_mask <= sw_check_addr[sw_merge_index][3] ? 16'hff00 : 16'h00ff;
         p0_wdata <= {sw_merge_bytes, sw_merge_bytes};
@@ -967,25 +1060,49 @@ module iecc_check_cache
     end
   end
 
-  // write merges in entry order
-  assign wr_merge_checked = wr_mode[wr_merge] == MODE_CHECKED;
-  assign wr_merge_skip = wr_merge_count != '0 && !wr_merge_checked;
+  // Write merges in any order, the oldest ready entry first. An older write whose miss waits for a way
+  // must not hold up the merges that free the ways of its set. Two writes to one piece stay in order,
+  // because the later one's AW waits for the earlier one to be complete. The pick is made one cycle
+  // ahead: a ready entry stays ready until it merges, and the one merging now is left out.
+  always_comb begin
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      merge_ready[entry] = wr_mode[entry] == MODE_CHECKED && wr_b_done[entry] && wr_bound[entry] && !wr_wait[entry]
+                           && !wr_merge_issued[entry] && wr_reads_checked[entry];
+      merge_mask[entry] = entry >= int'(wr_oldest);
+    end
+    merge_candidates = merge_ready & ~(do_merge_write ? merge_pick : '0);
+    merge_scan = ((merge_candidates & merge_mask) != '0) ? (merge_candidates & merge_mask) : merge_candidates;
+    merge_next = merge_scan & (~merge_scan + 1'b1);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_merge <= '0;
-      wr_merge_count <= '0;
+      merge_pick <= '0;
     end else begin
-      if (do_merge_write || wr_merge_skip) begin
-        wr_merge <= next_entry(wr_merge);
+      merge_pick <= merge_next;
+    end
+  end
+
+  always_comb begin
+    wr_merge = '0;
+    merge_line = '0;
+    merge_addr = '0;
+    merge_bytes = '0;
+    merge_written = '0;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      if (merge_pick[entry]) begin
+        wr_merge = wr_merge | ENTRY_BITS'(entry);
+        merge_line = merge_line | wr_line[entry];
+        merge_addr = merge_addr | wr_check_addr[entry][5:3];
+        merge_bytes = merge_bytes | wr_check[entry];
+        merge_written = merge_written | wr_written[entry];
       end
-      wr_merge_count <= wr_merge_count + COUNT_BITS'(wr_alloc) - COUNT_BITS'(do_merge_write || wr_merge_skip);
     end
   end
 
   // every port 0 candidate is compared, selected or not, to keep the port 1 choice short
   assign fill_row = {fill_beat_line, slot_fill_beats[fill_beat_slot][1:0]};
-  assign merge_row = {wr_line[wr_merge], wr_check_addr[wr_merge][5:4]};
+  assign merge_row = {merge_line, merge_addr[5:4]};
   assign sweep_row = {sw_line[sw_merge_index], sw_check_addr[sw_merge_index][5:4]};
 
   assign readout_conflict = (fill_beat && fill_row == readout_row) || (merge_write_want && merge_row == readout_row)
@@ -998,22 +1115,37 @@ module iecc_check_cache
   // port 1: victim readout, then read-modify-write fetch, then read fetch, never on the row port 0 writes
   assign readout_row = {slot_line[readout_slot], slot_readout_issued[readout_slot][1:0]};
   assign rmw_row = {wr_line[rmw_fetch_index], wr_check_addr[rmw_fetch_index][5:4]};
-  assign fetch_row = {rd_line[rd_fetch], rd_check_addr[rd_fetch][5:4]};
+  assign fetch_row = {fetch_line, fetch_addr[5:4]};
 
-  assign rd_fetch_head_valid = rd_fetch_count != '0 && ring_used != 3'd4;
-  assign rd_fetch_checked = rd_mode[rd_fetch] == MODE_CHECKED;
-  assign rd_fetch_ready = rd_bound[rd_fetch] && !rd_wait[rd_fetch];
+  // read fetches in any order, the oldest ready entry first, since every entry keeps its own bytes
+  always_comb begin
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      fetch_ready[entry] = rd_bound[entry] && !rd_wait[entry] && !rd_fetched[entry];
+      fetch_mask[entry] = entry >= int'(rd_oldest);
+      rd_check_in[entry] = rd_fetched[entry] || rd_mode[entry] != MODE_CHECKED;
+    end
+    fetch_scan = ((fetch_ready & fetch_mask) != '0) ? (fetch_ready & fetch_mask) : fetch_ready;
+    fetch_pick = fetch_scan & (~fetch_scan + 1'b1);
+    fetch_want = fetch_ready != '0;
+    rd_fetch = '0;
+    fetch_line = '0;
+    fetch_addr = '0;
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      if (fetch_pick[entry]) begin
+        rd_fetch = rd_fetch | ENTRY_BITS'(entry);
+        fetch_line = fetch_line | rd_line[entry];
+        fetch_addr = fetch_addr | rd_check_addr[entry][5:3];
+      end
+    end
+  end
 
   assign do_readout = readout_want && !readout_conflict;
   assign do_rmw_fetch = !do_readout && rmw_fetch_valid && wr_bound[rmw_fetch_index] && !wr_wait[rmw_fetch_index]
                         && !rmw_conflict;
   // a read fetch also gives way to a readout or fetch that waits on a row conflict, so that its choice
   // does not wait for their row compares
-  assign do_read_fetch = !readout_want && !rmw_fetch_valid && rd_fetch_head_valid && rd_fetch_checked
-                         && rd_fetch_ready && !fetch_conflict;
-  assign do_read_pass = rd_fetch_head_valid && !rd_fetch_checked && !(p1_valid_c && p1_kind_c == FETCH_READ);
+  assign do_read_fetch = !readout_want && !rmw_fetch_valid && fetch_want && !fetch_conflict;
   assign rmw_fetch_ready = do_rmw_fetch;
-  assign rd_fetch_step = do_read_fetch || do_read_pass;
 
   always_comb begin
     if (do_readout) begin
@@ -1029,20 +1161,10 @@ module iecc_check_cache
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_fetch <= '0;
-      rd_fetch_count <= '0;
-      ring_used <= '0;
-      ring_seq <= '0;
       p1_valid_a <= 1'b0;
       p1_valid_b <= 1'b0;
       p1_valid_c <= 1'b0;
     end else begin
-      if (rd_fetch_step) begin
-        rd_fetch <= next_entry(rd_fetch);
-        ring_seq <= ring_seq + 2'd1;
-      end
-      rd_fetch_count <= rd_fetch_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(rd_fetch_step);
-      ring_used <= ring_used + {2'd0, rd_fetch_step} - {2'd0, rd_free};
       p1_valid_a <= p1_en;
       p1_valid_b <= p1_valid_a;
       p1_valid_c <= p1_valid_b;
@@ -1055,9 +1177,8 @@ module iecc_check_cache
       p1_kind_a <= do_readout ? FETCH_READOUT : (do_rmw_fetch ? FETCH_RMW : FETCH_READ);
       p1_index_a <= do_readout ? ENTRY_BITS'(readout_slot) : (do_rmw_fetch ? rmw_fetch_index : rd_fetch);
       p1_chunk_a <= do_readout ? slot_readout_issued[readout_slot][1:0] : 2'd0;
-      p1_half_a <= do_rmw_fetch ? wr_check_addr[rmw_fetch_index][3] : rd_check_addr[rd_fetch][3];
-      p1_error_a <= line_fill_error[rd_line[rd_fetch]];
-      p1_seq_a <= ring_seq;
+      p1_half_a <= do_rmw_fetch ? wr_check_addr[rmw_fetch_index][3] : fetch_addr[3];
+      p1_error_a <= line_fill_error[fetch_line];
     end
     if (p1_valid_a) begin
       p1_kind_b <= p1_kind_a;
@@ -1065,7 +1186,6 @@ module iecc_check_cache
       p1_chunk_b <= p1_chunk_a;
       p1_half_b <= p1_half_a;
       p1_error_b <= p1_error_a;
-      p1_seq_b <= p1_seq_a;
     end
     if (p1_valid_b) begin
       p1_kind_c <= p1_kind_b;
@@ -1073,7 +1193,6 @@ module iecc_check_cache
       p1_chunk_c <= p1_chunk_b;
       p1_half_c <= p1_half_b;
       p1_error_c <= p1_error_b;
-      p1_seq_c <= p1_seq_b;
     end
   end
 
@@ -1133,21 +1252,10 @@ module iecc_check_cache
   assign p1_half_bytes = p1_half_c ? p1_rdata[127:64] : p1_rdata[63:0];
 
   // check bytes out
-  always_comb begin
-    chk_set = 1'b0;
-    chk_slot = ring_seq;
-    chk_needed = 1'b0;
-    chk_bytes = p1_half_bytes;
-    chk_fill_error = p1_error_c;
-    if (p1_valid_c && p1_kind_c == FETCH_READ) begin
-      chk_set = 1'b1;
-      chk_slot = p1_seq_c;
-      chk_needed = 1'b1;
-    end else if (do_read_pass) begin
-      chk_set = 1'b1;
-      chk_slot = ring_seq;
-    end
-  end
+  assign chk_set = p1_valid_c && p1_kind_c == FETCH_READ;
+  assign chk_index = p1_index_c;
+  assign chk_bytes = p1_half_bytes;
+  assign chk_fill_error = p1_error_c;
 
   assign rmw_chk_valid = p1_valid_c && p1_kind_c == FETCH_RMW;
   assign rmw_chk_index = p1_index_c;
@@ -1197,8 +1305,8 @@ module iecc_check_cache
   assign wb_err_addr = {slot_wb_addr[wb_b_slot], 6'd0};
 
   assign busy = t0.valid || t1.valid || t2.valid || t3.valid || tag_write_pending || slot_busy != '0
-                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || rd_fetch_count != '0
-                || wr_merge_count != '0 || ring_used != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
+                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || retry_want || reserve_valid
+                || fetch_want || (wr_bound & ~wr_merge_issued) != '0 || merge_pick != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
                 || flush_active || flush_done;
 
 endmodule

@@ -16,16 +16,15 @@ module iecc_read_path
   input  logic                           rd_alloc,
   input  logic [ENTRY_BITS-1:0]          rd_alloc_index,
   output logic                           rd_free,
+  output logic [OUTSTANDING-1:0]         rd_data_in,
 
-  // check bytes, one ring slot per read entry in order
+  // check bytes of checked read entries, in any order
   input  logic                           chk_set,
-  input  logic [1:0]                     chk_slot,
-  input  logic                           chk_needed,
+  input  logic [ENTRY_BITS-1:0]          chk_index,
   input  logic [63:0]                    chk_bytes,
   input  logic                           chk_fill_error,
 
   // manager read beats
-  input  logic                           r_valid,
   input  logic [5:0]                     r_id,
   input  logic [127:0]                   r_data,
   input  logic [1:0]                     r_resp,
@@ -76,21 +75,21 @@ module iecc_read_path
   logic [OUTSTANDING-1:0][1:0]           received;
   logic [OUTSTANDING-1:0][1:0]           rmw_received;
 
-  // check byte ring
-  logic [3:0]                            ring_valid;
-  logic [3:0]                            ring_needed;
-  logic [3:0][63:0]                      ring_bytes;
-  logic [3:0]                            ring_error;
+  logic [OUTSTANDING-1:0]                beats_done;
+
+  // check bytes per entry
+  logic [OUTSTANDING-1:0]                check_valid;
+  logic [OUTSTANDING-1:0][63:0]          check_bytes;
+  logic [OUTSTANDING-1:0]                check_error;
+  logic                                  head_check_ready;
 
   // drain
   logic [ENTRY_BITS-1:0]                 head;
   logic [1:0]                            head_beat;
-  logic [1:0]                            head_seq;
   logic [ROW_BITS-1:0]                   head_row;
   logic [1:0]                            head_mode;
   logic [1:0]                            head_abs;
   logic [OUTSTANDING-1:0]                head_select;
-  logic                                  live_beat;
   logic                                  rmw_beat_in;
   logic [ENTRY_BITS-1:0]                 beat_entry;
   logic                                  bypass;
@@ -165,7 +164,6 @@ module iecc_read_path
   logic [1:0]                            s3_result_bad;
 
   // incoming beats, with one-hot entry selects from the port register
-  assign live_beat = r_live_entry != '0;
   assign rmw_beat_in = r_rmw_entry != '0;
   assign beat_entry = r_id[ENTRY_BITS-1:0];
 
@@ -183,10 +181,18 @@ module iecc_read_path
   assign in_flight = {2'd0, s1_valid && !s1_rmw} + {2'd0, s2_valid && !s2_rmw} + {2'd0, s3_valid && !s3_rmw};
   assign credit = {1'b0, sub_r_count} + {1'b0, in_flight} < 4'd5;
   assign head_live = rd_live[head];
-  assign drain = head_live && ring_valid[head_seq] && credit && !rmw_beat_in
+  assign head_check_ready = check_valid[head] || head_mode != MODE_CHECKED;
+  assign drain = head_live && head_check_ready && credit && !rmw_beat_in
                  && (head_mode == MODE_ERROR || head_data_ready);
   assign drain_last = drain && head_beat == rd_last_beat[head];
   assign rd_free = drain_last;
+
+  // every beat of the entry has come back from DRAM (an error entry reads nothing)
+  always_comb begin
+    for (int entry = 0; entry < OUTSTANDING; entry++) begin
+      rd_data_in[entry] = beats_done[entry] || rd_mode[entry] == MODE_ERROR;
+    end
+  end
 
   // beat counts per entry
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,10 +200,14 @@ module iecc_read_path
       received <= '0;
       rmw_received <= '0;
       buffer_valid <= '0;
+      beats_done <= '0;
     end else begin
       for (int entry = 0; entry < OUTSTANDING; entry++) begin
         if (r_live_entry[entry]) begin
           received[entry] <= received[entry] + 2'd1;
+          if (received[entry] == rd_last_beat[entry]) begin
+            beats_done[entry] <= 1'b1;
+          end
           if (!(drain && bypass)) begin
             buffer_valid[4*entry + int'(received[entry])] <= 1'b1;
           end
@@ -211,6 +221,7 @@ module iecc_read_path
       end
       if (rd_alloc) begin
         received[rd_alloc_index] <= '0;
+        beats_done[rd_alloc_index] <= 1'b0;
       end
     end
   end
@@ -224,23 +235,23 @@ module iecc_read_path
     end
   end
 
-  // check byte ring
+  // drain head, and the check bytes of each entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_valid <= '0;
+      check_valid <= '0;
       head <= '0;
       head_beat <= '0;
-      head_seq <= '0;
     end else begin
       if (chk_set) begin
-        ring_valid[chk_slot] <= 1'b1;
+        check_valid[chk_index] <= 1'b1;
+      end
+      if (rd_alloc) begin
+        check_valid[rd_alloc_index] <= 1'b0;
       end
       if (drain) begin
         if (drain_last) begin
-          ring_valid[head_seq] <= 1'b0;
           head <= next_entry(head);
           head_beat <= '0;
-          head_seq <= head_seq + 2'd1;
         end else begin
           head_beat <= head_beat + 2'd1;
         end
@@ -250,9 +261,8 @@ module iecc_read_path
 
   always_ff @(posedge clk) begin
     if (chk_set) begin
-      ring_needed[chk_slot] <= chk_needed;
-      ring_bytes[chk_slot] <= chk_bytes;
-      ring_error[chk_slot] <= chk_fill_error;
+      check_bytes[chk_index] <= chk_bytes;
+      check_error[chk_index] <= chk_fill_error;
     end
   end
 
@@ -309,9 +319,9 @@ module iecc_read_path
       s1_rmw <= 1'b0;
       s1_mode <= head_mode;
       s1_data <= bypass ? r_data : buffer_data[head_row];
-      s1_check <= ring_bytes[head_seq][16*head_abs +: 16];
+      s1_check <= check_bytes[head][16*head_abs +: 16];
       s1_resp <= bypass ? r_resp : buffer_resp[head_row];
-      s1_error <= ring_needed[head_seq] && ring_error[head_seq];
+      s1_error <= head_mode == MODE_CHECKED && check_error[head];
       s1_entry <= head;
       s1_beat <= head_beat;
       s1_addr <= {rd_piece[head], head_abs};
@@ -463,6 +473,6 @@ module iecc_read_path
   assign rmw_data = s3_data;
   assign rmw_bad = s3_bad;
 
-  assign busy = rd_live != '0 || s1_valid || s2_valid || s3_valid || log_valid || ring_valid != '0;
+  assign busy = rd_live != '0 || s1_valid || s2_valid || s3_valid || log_valid;
 
 endmodule

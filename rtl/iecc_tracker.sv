@@ -36,7 +36,10 @@ module iecc_tracker
   output logic [COUNT_BITS-1:0]                rd_count,
   output logic                                 rd_alloc,
   output logic [ENTRY_BITS-1:0]                rd_alloc_index,
+  output logic [ENTRY_BITS-1:0]                rd_oldest,
   input  logic                                 rd_free,
+  input  logic [OUTSTANDING-1:0]               rd_data_in,
+  input  logic [OUTSTANDING-1:0]               rd_check_in,
   output logic                                 ar_waiting,
 
   // manager AR of live reads
@@ -62,7 +65,9 @@ module iecc_tracker
   output logic [OUTSTANDING-1:0][3:0]          wr_qos,
   output logic                                 wr_alloc,
   output logic [ENTRY_BITS-1:0]                wr_alloc_index,
+  output logic [ENTRY_BITS-1:0]                wr_oldest,
   output logic [OUTSTANDING-1:0]               wr_deps_clear,
+  output logic [OUTSTANDING-1:0]               wr_reads_checked,
   output logic [OUTSTANDING-1:0]               wr_write_deps_clear,
   output logic [OUTSTANDING-1:0]               wr_b_done,
   output logic [OUTSTANDING-1:0]               wr_final_seen,
@@ -409,8 +414,10 @@ module iecc_tracker
 
   assign rd_alloc = rd_take;
   assign rd_alloc_index = rd_tail;
+  assign rd_oldest = rd_head;
   assign wr_alloc = wr_take;
   assign wr_alloc_index = wr_tail;
+  assign wr_oldest = wr_head;
 
   // read entries
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,7 +573,8 @@ module iecc_tracker
     end
   end
 
-  // dependencies of each write: earlier writes on its piece, and reads on it that came first
+  // dependencies of each write: earlier writes on its piece, and reads on it that came first. A read
+  // stops counting once its data is back and its check bytes are fetched, never waiting for its decode.
   always_comb begin
     rd_tail_onehot = '0;
     rd_tail_onehot[rd_tail] = 1'b1;
@@ -591,7 +599,7 @@ module iecc_tracker
           read_deps[entry] <= new_read_deps;
         end else begin
           write_deps[entry] <= write_deps[entry] & wr_live & ~wr_complete;
-          read_deps[entry] <= read_deps[entry] & rd_live;
+          read_deps[entry] <= read_deps[entry] & rd_live & ~(rd_data_in & rd_check_in);
           // a read allocated before this write's data is final is waited for
           if (rd_take && ar_match[entry] && wr_live[entry] && !wr_final_seen[entry]) begin
             read_deps[entry][rd_tail] <= 1'b1;
@@ -613,10 +621,12 @@ module iecc_tracker
     end
   end
 
+  // the manager AW waits for the data of the reads, the merge for their check bytes
   always_comb begin
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
       wr_write_deps_clear[entry] = write_deps[entry] == '0;
-      wr_deps_clear[entry] = write_deps[entry] == '0 && read_deps[entry] == '0;
+      wr_deps_clear[entry] = write_deps[entry] == '0 && (read_deps[entry] & ~rd_data_in) == '0;
+      wr_reads_checked[entry] = (read_deps[entry] & ~rd_check_in) == '0;
     end
   end
 
