@@ -291,6 +291,8 @@ module iecc
   logic                           rmw_chk_valid;
   logic [ENTRY_BITS-1:0]          rmw_chk_index;
   logic [63:0]                    rmw_chk_bytes;
+  logic                           rmw_chk_error;
+  logic [OUTSTANDING-1:0]         wr_check_error;
   logic                           wb_aw_valid;
   logic                           wb_aw_ready;
   logic [1:0]                     wb_aw_slot;
@@ -307,6 +309,9 @@ module iecc
   logic                           cache_busy;
 
   // read path
+  logic                           rmw_next_valid;
+  logic [ENTRY_BITS-1:0]          rmw_next_index;
+  logic [1:0]                     rmw_next_beat;
   logic                           rmw_valid;
   logic [ENTRY_BITS-1:0]          rmw_index;
   logic [1:0]                     rmw_beat;
@@ -334,6 +339,8 @@ module iecc
   logic                           sweeping;
   logic [4:0]                     sweep_region;
   logic [31:6]                    watermark;
+  logic                           watermark_held;
+  logic [31:6]                    watermark_piece;
   logic [31:6]                    sweep_next;
   logic                           sweep_done;
   logic                           sweep_idle;
@@ -385,7 +392,7 @@ module iecc
   assign cache_enable = in_reset || cache_busy || ar_waiting || aw_cur_valid || sweep_busy || flush_start
                         || sw_merge_valid || rmw_fetch_valid;
   assign read_enable = in_reset || read_busy || mgr_r_valid || chk_set || ar_waiting;
-  assign write_enable = in_reset || write_busy || aw_cur_valid || wb_aw_valid || rmw_valid;
+  assign write_enable = in_reset || write_busy || aw_cur_valid || wb_aw_valid || rmw_next_valid || rmw_valid;
   assign sweep_enable = in_reset || sweep_busy || sweep_start;
   assign mgr_enable = in_reset || mgr_busy || fill_ar_valid || rmw_ar_valid || !tracker_idle || sweep_busy
                       || write_busy || cache_busy;
@@ -542,7 +549,8 @@ module iecc
     .region_protected    (region_protected),
     .sweeping            (sweeping),
     .sweep_region        (sweep_region),
-    .watermark           (watermark),
+    .watermark_held      (watermark_held),
+    .watermark_piece     (watermark_piece),
     .sweep_next          (sweep_next),
     .rd_live             (rd_live),
     .rd_mode             (rd_mode),
@@ -646,6 +654,7 @@ module iecc
     .rmw_chk_valid    (rmw_chk_valid),
     .rmw_chk_index    (rmw_chk_index),
     .rmw_chk_bytes    (rmw_chk_bytes),
+    .rmw_chk_error    (rmw_chk_error),
     .sw_check_addr    (sw_check_addr),
     .sw_alloc         (sw_alloc),
     .sw_alloc_index   (sw_alloc_index),
@@ -705,11 +714,15 @@ module iecc
     .r_live_entry    (mgr_r_live_entry),
     .r_rmw_entry     (mgr_r_rmw_entry),
     .wr_check        (wr_check),
+    .wr_check_error  (wr_check_error),
     .wr_mixed        (wr_mixed),
     .wr_piece        (wr_piece),
     .wr_first        (wr_first),
     .wr_last_beat    (wr_last_beat),
     .wr_region       (wr_region),
+    .rmw_next_valid  (rmw_next_valid),
+    .rmw_next_index  (rmw_next_index),
+    .rmw_next_beat   (rmw_next_beat),
     .rmw_valid       (rmw_valid),
     .rmw_index       (rmw_index),
     .rmw_beat        (rmw_beat),
@@ -754,6 +767,7 @@ module iecc
     .wr_written          (wr_written),
     .wr_mixed            (wr_mixed),
     .wr_check            (wr_check),
+    .wr_check_error      (wr_check_error),
     .w_valid             (sub_w_valid),
     .w_ready             (sub_w_ready),
     .w_data              (sub_w_data),
@@ -765,11 +779,15 @@ module iecc
     .rmw_chk_valid       (rmw_chk_valid),
     .rmw_chk_index       (rmw_chk_index),
     .rmw_chk_bytes       (rmw_chk_bytes),
+    .rmw_chk_error       (rmw_chk_error),
     .rmw_ar_valid        (rmw_ar_valid),
     .rmw_ar_ready        (rmw_ar_ready),
     .rmw_ar_index        (rmw_ar_index),
     .rmw_ar_addr         (rmw_ar_addr),
     .rmw_ar_len          (rmw_ar_len),
+    .rmw_next_valid      (rmw_next_valid),
+    .rmw_next_index      (rmw_next_index),
+    .rmw_next_beat       (rmw_next_beat),
     .rmw_valid           (rmw_valid),
     .rmw_index           (rmw_index),
     .rmw_beat            (rmw_beat),
@@ -799,50 +817,52 @@ module iecc
   );
 
   iecc_sweep u_sweep (
-    .clk            (sweep_clk),
-    .rst_n          (core_rst_n),
-    .start          (sweep_start),
-    .start_region   (sweep_start_region),
-    .start_base     (sweep_base),
-    .start_limit    (sweep_limit),
-    .start_carve    (sweep_carve),
-    .hold           (draining),
-    .stop           (sweep_stop),
-    .sweeping       (sweeping),
-    .sweep_region   (sweep_region),
-    .watermark      (watermark),
-    .sweep_next     (sweep_next),
-    .done           (sweep_done),
-    .idle           (sweep_idle),
-    .quiet          (sweep_quiet),
-    .rd_waiting     (ar_waiting),
-    .rd_count       (rd_count),
-    .wr_live        (wr_live),
-    .wr_piece       (wr_piece),
-    .aw_cur_valid   (aw_cur_valid),
-    .aw_cur_piece   (aw_cur_piece),
-    .aw_gen_valid   (aw_gen_valid),
-    .aw_gen_piece   (aw_gen_piece),
-    .aw_res_valid   (aw_res_valid),
-    .aw_res_piece   (aw_res_piece),
-    .sweep_ar_valid (sweep_ar_valid),
-    .sweep_ar_ready (sweep_ar_ready),
-    .sweep_ar_index (sweep_ar_index),
-    .sweep_ar_addr  (sweep_ar_addr),
-    .r_valid        (mgr_r_valid),
-    .r_id           (mgr_r_id),
-    .r_data         (mgr_r_data),
-    .r_resp         (mgr_r_resp),
-    .sw_check_addr  (sw_check_addr),
-    .sw_alloc       (sw_alloc),
-    .sw_alloc_index (sw_alloc_index),
-    .sw_merge_valid (sw_merge_valid),
-    .sw_merge_index (sw_merge_index),
-    .sw_merge_bytes (sw_merge_bytes),
-    .sw_merged      (sw_merged),
-    .err_valid      (sweep_err_valid),
-    .err_addr       (sweep_err_addr),
-    .busy           (sweep_busy)
+    .clk             (sweep_clk),
+    .rst_n           (core_rst_n),
+    .start           (sweep_start),
+    .start_region    (sweep_start_region),
+    .start_base      (sweep_base),
+    .start_limit     (sweep_limit),
+    .start_carve     (sweep_carve),
+    .hold            (draining),
+    .stop            (sweep_stop),
+    .sweeping        (sweeping),
+    .sweep_region    (sweep_region),
+    .watermark       (watermark),
+    .watermark_held  (watermark_held),
+    .watermark_piece (watermark_piece),
+    .sweep_next      (sweep_next),
+    .done            (sweep_done),
+    .idle            (sweep_idle),
+    .quiet           (sweep_quiet),
+    .rd_waiting      (ar_waiting),
+    .rd_count        (rd_count),
+    .wr_live         (wr_live),
+    .wr_piece        (wr_piece),
+    .aw_cur_valid    (aw_cur_valid),
+    .aw_cur_piece    (aw_cur_piece),
+    .aw_gen_valid    (aw_gen_valid),
+    .aw_gen_piece    (aw_gen_piece),
+    .aw_res_valid    (aw_res_valid),
+    .aw_res_piece    (aw_res_piece),
+    .sweep_ar_valid  (sweep_ar_valid),
+    .sweep_ar_ready  (sweep_ar_ready),
+    .sweep_ar_index  (sweep_ar_index),
+    .sweep_ar_addr   (sweep_ar_addr),
+    .r_valid         (mgr_r_valid),
+    .r_id            (mgr_r_id),
+    .r_data          (mgr_r_data),
+    .r_resp          (mgr_r_resp),
+    .sw_check_addr   (sw_check_addr),
+    .sw_alloc        (sw_alloc),
+    .sw_alloc_index  (sw_alloc_index),
+    .sw_merge_valid  (sw_merge_valid),
+    .sw_merge_index  (sw_merge_index),
+    .sw_merge_bytes  (sw_merge_bytes),
+    .sw_merged       (sw_merged),
+    .err_valid       (sweep_err_valid),
+    .err_addr        (sweep_err_addr),
+    .busy            (sweep_busy)
   );
 
   iecc_axi_mgr u_axi_mgr (

@@ -40,6 +40,7 @@ module iecc_check_cache
   output logic                                rmw_chk_valid,
   output logic [ENTRY_BITS-1:0]               rmw_chk_index,
   output logic [63:0]                         rmw_chk_bytes,
+  output logic                                rmw_chk_error,
 
   // sweep entries
   input  logic [SWEEP_ENTRIES-1:0][31:3]      sw_check_addr,
@@ -146,6 +147,11 @@ module iecc_check_cache
   logic [COUNT_BITS-1:0] wr_look_count;
   logic [1:0]            sw_look;
   logic [2:0]            sw_look_count;
+  logic [COUNT_BITS-1:0] rd_look_more;
+  logic [COUNT_BITS-1:0] rd_look_less;
+  logic [COUNT_BITS-1:0] wr_look_more;
+  logic [COUNT_BITS-1:0] wr_look_less;
+  logic [2:0]            sweep_in_flight;
   logic                  rd_look_skip;
   logic                  wr_look_skip;
   logic                  rd_look_want;
@@ -161,7 +167,8 @@ module iecc_check_cache
   // read misses that found no way, retried as a class of their own
   logic [OUTSTANDING-1:0] rd_retry;
   logic [OUTSTANDING-1:0] retry_mask;
-  logic [OUTSTANDING-1:0] retry_scan;
+  logic [OUTSTANDING-1:0] retry_candidates;
+  logic [OUTSTANDING-1:0] retry_next;
   logic [OUTSTANDING-1:0] retry_pick;
   logic                   retry_want;
   logic [ENTRY_BITS-1:0]  retry_index;
@@ -288,7 +295,7 @@ module iecc_check_cache
   logic         p1_half_a;
   logic         p1_half_b;
   logic         p1_half_c;
-  logic         p1_error_a;
+  logic [6:0]   p1_line_a;
   logic         p1_error_b;
   logic         p1_error_c;
   logic [63:0]  p1_half_bytes;
@@ -317,7 +324,8 @@ module iecc_check_cache
   // read check fetches, oldest ready entry first
   logic [OUTSTANDING-1:0] fetch_ready;
   logic [OUTSTANDING-1:0] fetch_mask;
-  logic [OUTSTANDING-1:0] fetch_scan;
+  logic [OUTSTANDING-1:0] fetch_candidates;
+  logic [OUTSTANDING-1:0] fetch_next;
   logic [OUTSTANDING-1:0] fetch_pick;
   logic                   fetch_want;
   logic [ENTRY_BITS-1:0]  rd_fetch;
@@ -328,7 +336,6 @@ module iecc_check_cache
   logic [OUTSTANDING-1:0] merge_ready;
   logic [OUTSTANDING-1:0] merge_candidates;
   logic [OUTSTANDING-1:0] merge_mask;
-  logic [OUTSTANDING-1:0] merge_scan;
   logic [OUTSTANDING-1:0] merge_next;
   logic [OUTSTANDING-1:0] merge_pick;
   logic [ENTRY_BITS-1:0]  wr_merge;
@@ -344,6 +351,19 @@ module iecc_check_cache
   logic [2:0] flush_wait;
   logic       flush_issue;
 
+  // the lowest set bit at or above the mask, else the lowest set bit, as a one-hot vector
+  function automatic logic [OUTSTANDING-1:0] first_from(input logic [OUTSTANDING-1:0] vector,
+                                                       input logic [OUTSTANDING-1:0] mask);
+    logic [OUTSTANDING-1:0] scan;
+    logic [OUTSTANDING-1:0] below;
+    scan = ((vector & mask) != '0) ? (vector & mask) : vector;
+    below[0] = 1'b0;
+    for (int bit_index = 1; bit_index < OUTSTANDING; bit_index++) begin
+      below[bit_index] = below[bit_index-1] | scan[bit_index-1];
+    end
+    return scan & ~below;
+  endfunction
+
   function automatic logic [ENTRY_BITS-1:0] distance(input logic [ENTRY_BITS-1:0] from, input logic [ENTRY_BITS-1:0] to);
     if (to >= from) begin
       return to - from;
@@ -351,25 +371,23 @@ module iecc_check_cache
     return ENTRY_BITS'(int'(to) + OUTSTANDING - int'(from));
   endfunction
 
-  // Lookup requests, one class per cycle in turn, a tag write first. A write piece looks up its line
-  // only once all its data is buffered, because a way held for data that waits on a read of another
-  // line of the set can deadlock. A read miss that finds no way leaves the read order and is retried
-  // as a class of its own, so it holds up neither younger read lookups nor fetches. Write and sweep
-  // misses keep their class order instead: their AWs, read-modify-writes and sweep merges go in entry
-  // order, so a younger entry must not hold a way that an older one of its class is waiting for.
+  // lookup requests, one class per cycle in turn, a tag write first. A write looks up its line only once
+  // all its data is buffered, since a way held while its data waits on a read can deadlock. A read miss
+  // without a way is retried as a class of its own and holds up no younger read. Write and sweep misses
+  // keep their class order, because their AWs, read-modify-writes and sweep merges go in entry order.
   assign rd_look_skip = rd_look_count != '0 && rd_mode[rd_look] != MODE_CHECKED;
   assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
   assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED;
-  assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look]
-                        && !kill_write;
-  assign sw_look_want = sw_look_count != '0 && !kill_sweep;
+  assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look];
+  assign sw_look_want = sw_look_count != '0;
   assign flush_issue = flush_active && !flush_draining && flush_wait == '0
                        && line_present[flush_line] && line_dirty[flush_line] && slot_available;
 
-  // read retries in turn, the lowest waiting entry at or above the last one picked
-  assign retry_want = rd_retry != '0;
-  assign retry_scan = ((rd_retry & retry_mask) != '0) ? (rd_retry & retry_mask) : rd_retry;
-  assign retry_pick = retry_scan & (~retry_scan + 1'b1);
+  // read retries in turn, picked one cycle ahead and held until granted, so that the grant only selects
+  // between the held pick and the next one
+  assign retry_want = retry_pick != '0;
+  assign retry_candidates = first_from(rd_retry & ~retry_pick, retry_mask);
+  assign retry_next = (retry_want && !grant_retry) ? retry_pick : retry_candidates;
 
   always_comb begin
     retry_index = '0;
@@ -382,8 +400,8 @@ module iecc_check_cache
     end
   end
 
-  // A flush only runs once the engine has drained, so no class competes with it. It takes the slot
-  // when no class has a lookup waiting, which keeps the walk of the line flags off the class grants.
+  // a flush only runs once the engine has drained, so it takes the slot when no class waits, which keeps
+  // the walk of the line flags off the class grants
   always_comb begin
     grant_read = 1'b0;
     grant_write = 1'b0;
@@ -418,7 +436,7 @@ module iecc_check_cache
         end
       endcase
       grant_flush = flush_issue && rd_look_count == '0 && wr_look_count == '0 && sw_look_count == '0
-                    && !retry_want;
+                    && rd_retry == '0;
     end
   end
 
@@ -462,7 +480,7 @@ module iecc_check_cache
     end
   end
 
-  // a retried write or sweep lookup cancels the younger ones of its class
+  // a retried write or sweep lookup cancels the younger ones of its class, one granted now included
   assign kill_write = resolve_retry && t3.kind == KIND_WRITE;
   assign kill_sweep = resolve_retry && t3.kind == KIND_SWEEP;
 
@@ -482,6 +500,9 @@ module iecc_check_cache
       t1 <= t0;
       t2 <= t1;
       t3 <= t2;
+      if (killed(t0_next, kill_write, kill_sweep)) begin
+        t0.valid <= 1'b0;
+      end
       if (killed(t0, kill_write, kill_sweep)) begin
         t1.valid <= 1'b0;
       end
@@ -503,7 +524,17 @@ module iecc_check_cache
     end
   end
 
-  // lookup order pointers
+  // The sweep lookups that a retry returns are counted from the pipeline: with four sweep entries all in
+  // flight, the pointer distance would wrap to zero.
+  assign sweep_in_flight = 3'd1 + {2'd0, t0.valid && t0.kind == KIND_SWEEP} + {2'd0, t1.valid && t1.kind == KIND_SWEEP}
+                           + {2'd0, t2.valid && t2.kind == KIND_SWEEP};
+
+  // lookup order pointers; the counts with and without a step are formed before the grant is known
+  assign rd_look_more = rd_look_count + COUNT_BITS'(rd_alloc);
+  assign rd_look_less = rd_look_more - 1'b1;
+  assign wr_look_more = wr_look_count + COUNT_BITS'(wr_alloc);
+  assign wr_look_less = wr_look_more - 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_look <= '0;
@@ -516,7 +547,7 @@ module iecc_check_cache
       if (grant_read || rd_look_skip) begin
         rd_look <= next_entry(rd_look);
       end
-      rd_look_count <= rd_look_count + COUNT_BITS'(rd_alloc) - COUNT_BITS'(grant_read || rd_look_skip);
+      rd_look_count <= (grant_read || rd_look_skip) ? rd_look_less : rd_look_more;
       if (kill_write) begin
         wr_look <= t3.index;
         wr_look_count <= wr_look_count + COUNT_BITS'(distance(t3.index, wr_look)) + COUNT_BITS'(wr_alloc);
@@ -524,11 +555,11 @@ module iecc_check_cache
         if (grant_write || wr_look_skip) begin
           wr_look <= next_entry(wr_look);
         end
-        wr_look_count <= wr_look_count + COUNT_BITS'(wr_alloc) - COUNT_BITS'(grant_write || wr_look_skip);
+        wr_look_count <= (grant_write || wr_look_skip) ? wr_look_less : wr_look_more;
       end
       if (kill_sweep) begin
         sw_look <= t3.index[1:0];
-        sw_look_count <= sw_look_count + {1'b0, sw_look - t3.index[1:0]} + {2'd0, sw_alloc};
+        sw_look_count <= sw_look_count + sweep_in_flight + {2'd0, sw_alloc};
       end else begin
         if (grant_sweep) begin
           sw_look <= sw_look + 2'd1;
@@ -543,7 +574,9 @@ module iecc_check_cache
     if (!rst_n) begin
       rd_retry <= '0;
       retry_mask <= '1;
+      retry_pick <= '0;
     end else begin
+      retry_pick <= retry_next;
       if (grant_retry) begin
         rd_retry <= rd_retry & ~retry_pick;
         retry_mask <= ~((retry_pick << 1) - 1'b1);
@@ -1060,19 +1093,17 @@ module iecc_check_cache
     end
   end
 
-  // Write merges in any order, the oldest ready entry first. An older write whose miss waits for a way
-  // must not hold up the merges that free the ways of its set. Two writes to one piece stay in order,
-  // because the later one's AW waits for the earlier one to be complete. The pick is made one cycle
-  // ahead: a ready entry stays ready until it merges, and the one merging now is left out.
+  // write merges, oldest ready first but in any order, so that a write whose miss waits holds up no merge
+  // that frees a way. Writes to one piece stay in order, as each AW waits for the earlier write to be
+  // complete. The pick is made one cycle ahead and held, since a ready entry stays ready until it merges.
   always_comb begin
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
       merge_ready[entry] = wr_mode[entry] == MODE_CHECKED && wr_b_done[entry] && wr_bound[entry] && !wr_wait[entry]
                            && !wr_merge_issued[entry] && wr_reads_checked[entry];
       merge_mask[entry] = entry >= int'(wr_oldest);
     end
-    merge_candidates = merge_ready & ~(do_merge_write ? merge_pick : '0);
-    merge_scan = ((merge_candidates & merge_mask) != '0) ? (merge_candidates & merge_mask) : merge_candidates;
-    merge_next = merge_scan & (~merge_scan + 1'b1);
+    merge_candidates = first_from(merge_ready & ~merge_pick, merge_mask);
+    merge_next = (merge_pick != '0 && !do_merge_write) ? merge_pick : merge_candidates;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1117,16 +1148,17 @@ module iecc_check_cache
   assign rmw_row = {wr_line[rmw_fetch_index], wr_check_addr[rmw_fetch_index][5:4]};
   assign fetch_row = {fetch_line, fetch_addr[5:4]};
 
-  // read fetches in any order, the oldest ready entry first, since every entry keeps its own bytes
+  // read fetches, oldest ready first but in any order, as every entry keeps its own bytes; picked one
+  // cycle ahead and held like the merge pick
   always_comb begin
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
       fetch_ready[entry] = rd_bound[entry] && !rd_wait[entry] && !rd_fetched[entry];
       fetch_mask[entry] = entry >= int'(rd_oldest);
       rd_check_in[entry] = rd_fetched[entry] || rd_mode[entry] != MODE_CHECKED;
     end
-    fetch_scan = ((fetch_ready & fetch_mask) != '0) ? (fetch_ready & fetch_mask) : fetch_ready;
-    fetch_pick = fetch_scan & (~fetch_scan + 1'b1);
-    fetch_want = fetch_ready != '0;
+    fetch_candidates = first_from(fetch_ready & ~fetch_pick, fetch_mask);
+    fetch_next = (fetch_pick != '0 && !do_read_fetch) ? fetch_pick : fetch_candidates;
+    fetch_want = fetch_pick != '0;
     rd_fetch = '0;
     fetch_line = '0;
     fetch_addr = '0;
@@ -1136,6 +1168,14 @@ module iecc_check_cache
         fetch_line = fetch_line | rd_line[entry];
         fetch_addr = fetch_addr | rd_check_addr[entry][5:3];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pick <= '0;
+    end else begin
+      fetch_pick <= fetch_next;
     end
   end
 
@@ -1178,14 +1218,15 @@ module iecc_check_cache
       p1_index_a <= do_readout ? ENTRY_BITS'(readout_slot) : (do_rmw_fetch ? rmw_fetch_index : rd_fetch);
       p1_chunk_a <= do_readout ? slot_readout_issued[readout_slot][1:0] : 2'd0;
       p1_half_a <= do_rmw_fetch ? wr_check_addr[rmw_fetch_index][3] : fetch_addr[3];
-      p1_error_a <= line_fill_error[fetch_line];
+      p1_line_a <= do_rmw_fetch ? wr_line[rmw_fetch_index] : fetch_line;
     end
     if (p1_valid_a) begin
       p1_kind_b <= p1_kind_a;
       p1_index_b <= p1_index_a;
       p1_chunk_b <= p1_chunk_a;
       p1_half_b <= p1_half_a;
-      p1_error_b <= p1_error_a;
+      // the line cannot change its fill error while an entry still has to fetch from it
+      p1_error_b <= line_fill_error[p1_line_a];
     end
     if (p1_valid_b) begin
       p1_kind_c <= p1_kind_b;
@@ -1260,6 +1301,7 @@ module iecc_check_cache
   assign rmw_chk_valid = p1_valid_c && p1_kind_c == FETCH_RMW;
   assign rmw_chk_index = p1_index_c;
   assign rmw_chk_bytes = p1_half_bytes;
+  assign rmw_chk_error = p1_error_c;
 
   // flush: write back every dirty line, wait for the responses, then invalidate everything
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1305,8 +1347,8 @@ module iecc_check_cache
   assign wb_err_addr = {slot_wb_addr[wb_b_slot], 6'd0};
 
   assign busy = t0.valid || t1.valid || t2.valid || t3.valid || tag_write_pending || slot_busy != '0
-                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || retry_want || reserve_valid
-                || fetch_want || (wr_bound & ~wr_merge_issued) != '0 || merge_pick != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
+                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || rd_retry != '0 || reserve_valid
+                || fetch_ready != '0 || fetch_want || (wr_bound & ~wr_merge_issued) != '0 || merge_pick != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
                 || flush_active || flush_done;
 
 endmodule

@@ -33,11 +33,15 @@ module iecc_read_path
 
   // read-modify-write reads of write entries
   input  logic [OUTSTANDING-1:0][63:0]   wr_check,
+  input  logic [OUTSTANDING-1:0]         wr_check_error,
   input  logic [OUTSTANDING-1:0][7:0]    wr_mixed,
   input  logic [OUTSTANDING-1:0][31:6]   wr_piece,
   input  logic [OUTSTANDING-1:0][1:0]    wr_first,
   input  logic [OUTSTANDING-1:0][1:0]    wr_last_beat,
   input  logic [OUTSTANDING-1:0][4:0]    wr_region,
+  output logic                           rmw_next_valid,
+  output logic [ENTRY_BITS-1:0]          rmw_next_index,
+  output logic [1:0]                     rmw_next_beat,
   output logic                           rmw_valid,
   output logic [ENTRY_BITS-1:0]          rmw_index,
   output logic [1:0]                     rmw_beat,
@@ -305,7 +309,7 @@ module iecc_read_path
       s1_data <= r_data;
       s1_check <= rmw_check;
       s1_resp <= r_resp;
-      s1_error <= 1'b0;
+      s1_error <= (r_rmw_entry & wr_check_error) != '0;
       s1_entry <= beat_entry;
       s1_beat <= rmw_k;
       s1_addr <= {rmw_piece, rmw_abs};
@@ -388,7 +392,8 @@ module iecc_read_path
       s2_log_corrected = word_corrected & s2_mixed;
       s2_log_uncorrected = word_uncorrectable & s2_mixed;
     end
-    s3_result_bad = s2_dram ? s2_mixed : s2_log_uncorrected;
+    // old words whose check bytes came from a failed fill are poisoned as well
+    s3_result_bad = (s2_dram || (s2_checked && s2_error)) ? s2_mixed : s2_log_uncorrected;
     if (s2_mode == MODE_ERROR) begin
       s3_result_resp = RESP_SLVERR;
     end else if (s2_dram) begin
@@ -467,6 +472,9 @@ module iecc_read_path
   assign sub_r_resp = s3_resp;
   assign sub_r_last = s3_last;
 
+  assign rmw_next_valid = s2_valid && s2_rmw;
+  assign rmw_next_index = s2_entry;
+  assign rmw_next_beat = s2_beat;
   assign rmw_valid = s3_valid && s3_rmw;
   assign rmw_index = s3_entry;
   assign rmw_beat = s3_beat;

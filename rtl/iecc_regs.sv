@@ -138,7 +138,8 @@ module iecc_regs
     .q     (req_sync)
   );
 
-  assign access_table = access_addr[11:10] == 2'b01 || access_addr[11:10] == 2'b10;
+  // descriptors at 0x400 to 0x4ff, granules at 0x800 to 0xbff; 0x500 to 0x7ff are unlisted
+  assign access_table = access_addr[11:8] == 4'h4 || access_addr[11:10] == 2'b10;
   assign busy = access != ACCESS_IDLE;
   assign write_control = access == ACCESS_ACK && !access_table && access_we && !ack;
 

@@ -15,6 +15,8 @@ module iecc_sweep
   output logic                                sweeping,
   output logic [4:0]                          sweep_region,
   output logic [31:6]                         watermark,
+  output logic                                watermark_held,
+  output logic [31:6]                         watermark_piece,
   output logic [31:6]                         sweep_next,
   output logic                                done,
   output logic                                idle,
@@ -109,7 +111,9 @@ module iecc_sweep
   assign sw_alloc_index = tail;
 
   // the watermark is the oldest piece not merged, else the next to issue
-  assign watermark = count != '0 ? entry_piece[head] : sweep_next;
+  assign watermark_held = count != '0;
+  assign watermark_piece = entry_piece[head];
+  assign watermark = watermark_held ? watermark_piece : sweep_next;
   assign idle = !active && !done;
   assign quiet = count == '0;
   assign busy = active || armed || done;

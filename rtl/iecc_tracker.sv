@@ -20,7 +20,8 @@ module iecc_tracker
   input  logic [31:0]                          region_protected,
   input  logic                                 sweeping,
   input  logic [4:0]                           sweep_region,
-  input  logic [31:6]                          watermark,
+  input  logic                                 watermark_held,
+  input  logic [31:6]                          watermark_piece,
   input  logic [31:6]                          sweep_next,
 
   // read entries
@@ -333,13 +334,13 @@ module iecc_tracker
   end
 
   // watermark compares of the write piece, one cycle ahead. A stale compare can only make a write wait.
-  // All three candidates are compared and the results selected, to keep the piece select off the compare.
-  assign aw_gen_below_watermark = aw_gen_piece < watermark;
+  // Every candidate piece is compared with both watermark sources, and the selects follow the compares.
   assign aw_gen_below_next = aw_gen_piece < sweep_next;
-  assign aw_res_below_watermark = aw_res_piece < watermark;
   assign aw_res_below_next = aw_res_piece < sweep_next;
-  assign aw_cur_below_watermark = aw_cur_piece < watermark;
   assign aw_cur_below_next = aw_cur_piece < sweep_next;
+  assign aw_gen_below_watermark = watermark_held ? aw_gen_piece < watermark_piece : aw_gen_below_next;
+  assign aw_res_below_watermark = watermark_held ? aw_res_piece < watermark_piece : aw_res_below_next;
+  assign aw_cur_below_watermark = watermark_held ? aw_cur_piece < watermark_piece : aw_cur_below_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,11 +358,11 @@ module iecc_tracker
     end
   end
 
-  // the same for the read piece. A stale compare only passes a read through that the watermark has
+  // the same for the read piece. A stale compare can only pass through a read that the watermark has
   // just passed, which returns the data as read.
-  assign ar_gen_below_watermark = ar_gen_piece < watermark;
-  assign ar_res_below_watermark = ar_res_piece < watermark;
-  assign ar_cur_below_watermark = ar_cur_piece < watermark;
+  assign ar_gen_below_watermark = watermark_held ? ar_gen_piece < watermark_piece : ar_gen_piece < sweep_next;
+  assign ar_res_below_watermark = watermark_held ? ar_res_piece < watermark_piece : ar_res_piece < sweep_next;
+  assign ar_cur_below_watermark = watermark_held ? ar_cur_piece < watermark_piece : ar_cur_piece < sweep_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

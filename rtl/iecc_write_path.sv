@@ -23,6 +23,7 @@ module iecc_write_path
   output logic [OUTSTANDING-1:0][7:0]    wr_written,
   output logic [OUTSTANDING-1:0][7:0]    wr_mixed,
   output logic [OUTSTANDING-1:0][63:0]   wr_check,
+  output logic [OUTSTANDING-1:0]         wr_check_error,
 
   // subordinate write data
   input  logic                           w_valid,
@@ -38,11 +39,15 @@ module iecc_write_path
   input  logic                           rmw_chk_valid,
   input  logic [ENTRY_BITS-1:0]          rmw_chk_index,
   input  logic [63:0]                    rmw_chk_bytes,
+  input  logic                           rmw_chk_error,
   output logic                           rmw_ar_valid,
   input  logic                           rmw_ar_ready,
   output logic [4:0]                     rmw_ar_index,
   output logic [31:0]                    rmw_ar_addr,
   output logic [1:0]                     rmw_ar_len,
+  input  logic                           rmw_next_valid,
+  input  logic [ENTRY_BITS-1:0]          rmw_next_index,
+  input  logic [1:0]                     rmw_next_beat,
   input  logic                           rmw_valid,
   input  logic [ENTRY_BITS-1:0]          rmw_index,
   input  logic [1:0]                     rmw_beat,
@@ -105,7 +110,10 @@ module iecc_write_path
   logic [ROW_BITS-1:0]           row_write_index;
   logic [127:0]                  row_write_data;
   logic [15:0]                   row_write_strb;
-  logic [ROW_BITS-1:0]           row_read_index;
+  logic [BEAT_ROWS-1:0]          row_select;
+  logic [ROW_BITS-1:0]           row_next;
+  logic [ENTRY_BITS-1:0]         head_index_next;
+  logic [1:0]                    stream_beat_next;
   logic [127:0]                  row_read_data;
   logic [15:0]                   row_read_strb;
   logic [127:0]                  merged_data;
@@ -210,11 +218,48 @@ module iecc_write_path
 
   assign wr_mixed = wr_written & ~word_full;
 
-  // a read-modify-write beat reads its row in one cycle and writes the merged row in the next
+  // a read-modify-write beat reads its row in one cycle and writes the merged row in the next. The row
+  // read is decoded one cycle ahead, from the RMW beat in R2 of the read path or the stream's next beat.
   assign rmw_abs = wr_first[rmw_index] + rmw_beat;
-  assign row_read_index = rmw_valid ? ROW_BITS'({rmw_index, rmw_beat}) : ROW_BITS'({order_head_index, stream_beat});
-  assign row_read_data = buffer_data[row_read_index];
-  assign row_read_strb = buffer_strb[row_read_index];
+
+  always_comb begin
+    if (order_push && (order_used == '0 || (order_used == 4'd1 && order_pop))) begin
+      head_index_next = order_next_index;
+    end else if (order_pop) begin
+      head_index_next = order_index[order_follow];
+    end else begin
+      head_index_next = order_head_index;
+    end
+    if (!stream_issue) begin
+      stream_beat_next = stream_beat;
+    end else if (stream_last) begin
+      stream_beat_next = 2'd0;
+    end else begin
+      stream_beat_next = stream_beat + 2'd1;
+    end
+    row_next = rmw_next_valid ? ROW_BITS'({rmw_next_index, rmw_next_beat}) : ROW_BITS'({head_index_next, stream_beat_next});
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_select <= '0;
+    end else begin
+      for (int row = 0; row < BEAT_ROWS; row++) begin
+        row_select[row] <= int'(row_next) == row;
+      end
+    end
+  end
+
+  always_comb begin
+    row_read_data = '0;
+    row_read_strb = '0;
+    for (int row = 0; row < BEAT_ROWS; row++) begin
+      if (row_select[row]) begin
+        row_read_data = row_read_data | buffer_data[row];
+        row_read_strb = row_read_strb | buffer_strb[row];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,9 +310,8 @@ module iecc_write_path
 
   // read-modify-write sequence, in entry order
   assign rmw_needed = wr_mode[rmw_entry] == MODE_CHECKED && wr_mixed[rmw_entry] != '0;
-  // The old check bytes are fetched only after earlier writes on the piece are complete, as is the read.
-  // Both conditions are taken one cycle late: neither falls again while the entry is live, and the entry
-  // has been the sequence's for at least a cycle in the fetch and read states.
+  // the old check bytes are fetched only after earlier writes on the piece are complete, as is the read.
+  // Both conditions are taken one cycle late, which is safe because neither falls while the entry is live.
   assign rmw_fetch_valid = rmw_state == RMW_FETCH && rmw_line_ready && rmw_deps_clear;
   assign rmw_fetch_index = rmw_entry;
   assign rmw_ar_valid = rmw_state == RMW_READ && rmw_deps_clear;
@@ -379,8 +423,7 @@ module iecc_write_path
     end
   end
 
-  // W order follows AW order. The head token is copied into its own registers, so that the row read
-  // of the stream starts from flops.
+  // W order follows AW order, with the head token in registers of its own
   assign order_next_wb = push_wb;
   assign order_next_index = push_wb ? ENTRY_BITS'(wb_aw_slot) : aw_entry;
   assign order_next_last = push_wb ? 2'd3 : wr_last_beat[aw_entry];
@@ -476,6 +519,7 @@ module iecc_write_path
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
       if (rmw_chk_valid && int'(rmw_chk_index) == entry) begin
         wr_check[entry] <= rmw_chk_bytes;
+        wr_check_error[entry] <= rmw_chk_error;
       end else if (w1_valid && w1_checked && int'(w1_entry) == entry) begin
         wr_check[entry][16*w1_abs +: 8] <= w1_check[0] ^ (w1_poison[0] ? 8'h03 : 8'h00);
         wr_check[entry][16*w1_abs+8 +: 8] <= w1_check[1] ^ (w1_poison[1] ? 8'h03 : 8'h00);
