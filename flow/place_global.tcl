@@ -1,0 +1,17 @@
+source flow/common.tcl
+load_stage 2_4_scan
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# tie cells beside some cells break a well rule, so they keep a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+# the scan enable gets its own tree once the chains are stitched
+set_dont_touch [get_nets $scan_enable]
+
+global_placement -timing_driven -density $place_density
+
+check_macros
+check_supplies unlegalized
+save_stage 3_1_place_global

@@ -1,0 +1,78 @@
+# platform and kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set tech_dir build/tech
+set site unithd
+set top iecc
+
+# supplies
+set power_net vccd1
+set ground_net vssd1
+
+# floorplan: the core is sized from the netlist with scan flops, at 3:2
+set utilization 0.44
+set aspect 1.5
+set scan_area_per_flop 6.256
+set core_margin 10.0
+set die_width ""
+set die_height ""
+
+# strips between the macro rows and the core edge, in um
+set south_strip 60.0
+set north_strip 100.0
+
+# macro rows: instance path, orientation and west edge; north row packed from its first x
+set macro_gap 60.0
+set macro_halo 10.0
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set north_macros {u_granule_map u_descriptor u_check_tag u_check_data0}
+set north_row_x 220.0
+set north_orient MX
+set south_macros {u_check_data1 u_check_data2 u_check_data3}
+set south_row_x {60.0 803.0 1546.0}
+set south_orient R0
+
+# pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set clock_pin clk
+set clock_pin_gap {u_check_data2 u_check_data3}
+set west_pins {s_axi_*}
+set east_pins {m_axi_*}
+set north_pins {reg_*}
+set south_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
+
+# power grid
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_width 1.6
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set trunk_rule clock_trunk
+
+# scan: chains 0 to 15 on clk, chain 16 on reg_clk
+set scan_enable scan_en
+set scan_chains {clk 16 reg_clk 1}
+set scan_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set scan_fanout 24
+set scan_leaf_buffer sky130_fd_sc_hd__buf_4
+set scan_upper_buffer sky130_fd_sc_hd__buf_8
+
+# placement
+set place_density 0.60
+set tie_padding 1
+set threads 8

@@ -1,0 +1,2 @@
+# signals allowed up to met5
+s/^set signal_layers .*/set signal_layers met1-met5/

@@ -1,0 +1,6 @@
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_input_delay -clock clk 5.0 [get_ports -filter "direction == input" {s_axi_* m_axi_* rst_n scan_*}]
+set_input_delay -clock reg_clk 25.0 [get_ports -filter "direction == input" reg_*]
