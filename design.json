@@ -52,13 +52,23 @@
   "bench": {
     "top": "iecc_tb",
     "files": [
+      "tb/iecc_tb_pkg.sv",
+      "tb/iecc_tb_dram.sv",
+      "tb/iecc_tb_axi.sv",
+      "tb/iecc_tb_reg.sv",
       "tb/iecc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=errors",
+      "+test=resets",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
