@@ -18,16 +18,19 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/tech/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = { slow = "build/tech/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", typical = "build/tech/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", fast = "build/tech/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 model = ["models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/tech/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
