@@ -854,8 +854,9 @@ module iecc_tb;
         u_axi.write(4'd3, base, 8'd0, 3'd6, INCR, K_ERRZERO, SLVERR);
         u_axi.write(4'd4, base, 8'd3, 3'd3, INCR, K_ERRZERO, SLVERR);
         u_axi.write(4'd5, base + 32'h4, 8'd1, 3'd4, WRAP, K_ERRZERO, SLVERR);
-        u_axi.write(4'd6, base + 32'h10, 8'd3, 3'd4, INCR);
-        u_axi.read(4'd7, base + 32'h10, 8'd3);
+        // one legal burst of each kind, inside one 64-byte block so that it is one manager burst
+        u_axi.write(4'd6, base + 32'h40, 8'd3, 3'd4, INCR);
+        u_axi.read(4'd7, base + 32'h40, 8'd3);
       end
       u_axi.wait_idle();
       if (u_dram.live_reads - r0 != 2 || u_dram.live_writes - w0 != 2)
@@ -1152,7 +1153,9 @@ module iecc_tb;
       a = rg_base[1] + 32'h5200;
       u_dram.flip_bit(a, 1);
       u_dram.flip_bit(a, 2);
+      // the read waits for the write's response, since a read outstanding with the write may see either word
       u_axi.write(4'd5, a, 8'd0);
+      u_axi.wait_idle();
       u_axi.read(4'd5, a, 8'd0);
       u_axi.wait_idle();
       expect_reg(R_UE_COUNT, 0, 32'hFFFF, "UE_COUNT after a full write over a bad word");
@@ -1241,6 +1244,8 @@ module iecc_tb;
       u_axi.read(4'd1, {below_ce[31:4], 4'h0}, 8'd0);
       u_axi.wait_idle();
       expect_logged(below_ce, HSIAO_COL[27], 0, 0, 1, 1, 0, "flip below the watermark");
+      // IRQ_STATUS is sticky: clear the corrected bit of the previous step
+      rw(R_IRQ_STATUS, 32'h3);
       u_axi.read(4'd1, {below_ue[31:4], 4'h0}, 8'd0);
       u_axi.wait_idle();
       expect_logged(below_ue, HSIAO_COL[0] ^ HSIAO_COL[32], 1, 0, 1, 1, 1, "double flip below the watermark");
@@ -1447,12 +1452,18 @@ module iecc_tb;
         logic [31:0] mask = is_table ? '1 : 32'h1F;
         logic [31:0] value = rand32() & mask, d;
         bit ok;
+        bit acked = 0;
+        bit acked_before_reset = 0;
         rw(a, ~value & mask);
         fork
-          u_reg.access(1, a, value, d, ok);
+          begin
+            u_reg.access(1, a, value, d, ok);
+            acked = 1;
+          end
           begin
             repeat (k) @(posedge reg_clk);
             #(real'(urange(0, 49)));
+            acked_before_reset = acked || reg_ack;
             rst_n = 0;
             u_axi.abandon();
             wait_cycles(k < 6 ? 4 : 40);
@@ -1461,7 +1472,11 @@ module iecc_tb;
           end
         join
         if (!ok) fail($sformatf("register write held over a core reset in cycle %0d did not complete", k));
-        expect_reg(a, value, mask, $sformatf("write held over a core reset in cycle %0d", k));
+        // a control write acknowledged before the reset is then cleared by it; a table keeps its word
+        if (acked_before_reset && !is_table)
+          expect_reg(a, 0, mask, $sformatf("write done before a core reset in cycle %0d", k));
+        else
+          expect_reg(a, value, mask, $sformatf("write held over a core reset in cycle %0d", k));
         // a read held over a core reset returns the right word
         rw(R_DESC + 12'(8 * 22 + 3), value ^ 32'h5555_AAAA);
         fork

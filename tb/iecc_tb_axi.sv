@@ -460,6 +460,8 @@ module iecc_tb_axi
       rd_beat = 0;
     end else begin
       cycle++;
+      // the hang timer only runs while something is outstanding
+      if (idle()) last_progress = cycle;
       if (r_waiting && (!rvalid || {rid, rdata, rresp, rlast} != r_hold_payload))
         fail("R changed while waiting for RREADY");
       if (b_waiting && (!bvalid || {bid, bresp} != b_hold_payload))

@@ -295,7 +295,7 @@ module iecc_tb_dram
   assign wready = wready_en & ((aw_pend_n != 0) | (awvalid & awready));
 
   // payload must hold while valid waits
-  logic [53:0]  aw_hold, ar_hold;
+  logic [54:0]  aw_hold, ar_hold;
   logic [144:0] w_hold;
   logic         aw_wait = 0, ar_wait = 0, w_wait = 0;
 
