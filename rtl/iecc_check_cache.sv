@@ -152,6 +152,10 @@ module iecc_check_cache
   logic [COUNT_BITS-1:0] wr_look_more;
   logic [COUNT_BITS-1:0] wr_look_less;
   logic [2:0]            sweep_in_flight;
+  logic [2:0]            sw_look_up;
+  logic [2:0]            sw_look_down;
+  logic [2:0]            sw_look_back;
+  logic [2:0]            sw_look_back_up;
   logic                  rd_look_skip;
   logic                  wr_look_skip;
   logic                  rd_look_want;
@@ -524,8 +528,12 @@ module iecc_check_cache
     end
   end
 
-  // The sweep lookups that a retry returns are counted from the pipeline: with four sweep entries all in
+  // the sweep lookups that a retry returns are counted from the pipeline: with four sweep entries all in
   // flight, the pointer distance would wrap to zero.
+  assign sw_look_up = sw_look_count + 3'd1;
+  assign sw_look_down = sw_look_count - 3'd1;
+  assign sw_look_back = sw_look_count + sweep_in_flight;
+  assign sw_look_back_up = sw_look_back + 3'd1;
   assign sweep_in_flight = 3'd1 + {2'd0, t0.valid && t0.kind == KIND_SWEEP} + {2'd0, t1.valid && t1.kind == KIND_SWEEP}
                            + {2'd0, t2.valid && t2.kind == KIND_SWEEP};
 
@@ -559,12 +567,16 @@ module iecc_check_cache
       end
       if (kill_sweep) begin
         sw_look <= t3.index[1:0];
-        sw_look_count <= sw_look_count + sweep_in_flight + {2'd0, sw_alloc};
+        sw_look_count <= sw_alloc ? sw_look_back_up : sw_look_back;
       end else begin
         if (grant_sweep) begin
           sw_look <= sw_look + 2'd1;
         end
-        sw_look_count <= sw_look_count + {2'd0, sw_alloc} - {2'd0, grant_sweep};
+        if (sw_alloc && !grant_sweep) begin
+          sw_look_count <= sw_look_up;
+        end else if (grant_sweep && !sw_alloc) begin
+          sw_look_count <= sw_look_down;
+        end
       end
     end
   end
@@ -1098,7 +1110,9 @@ module iecc_check_cache
   // complete. The pick is made one cycle ahead and held, since a ready entry stays ready until it merges.
   always_comb begin
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
-      merge_ready[entry] = wr_mode[entry] == MODE_CHECKED && wr_b_done[entry] && wr_bound[entry] && !wr_wait[entry]
+      // a B taken in this cycle counts already, so that the pick costs no cycle after the B
+      merge_ready[entry] = wr_mode[entry] == MODE_CHECKED && wr_bound[entry] && !wr_wait[entry]
+                           && (wr_b_done[entry] || (b_valid && !b_id[5] && int'(b_id[4:0]) == entry))
                            && !wr_merge_issued[entry] && wr_reads_checked[entry];
       merge_mask[entry] = entry >= int'(wr_oldest);
     end
@@ -1347,8 +1361,8 @@ module iecc_check_cache
   assign wb_err_addr = {slot_wb_addr[wb_b_slot], 6'd0};
 
   assign busy = t0.valid || t1.valid || t2.valid || t3.valid || tag_write_pending || slot_busy != '0
-                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || rd_retry != '0 || reserve_valid
-                || fetch_ready != '0 || fetch_want || (wr_bound & ~wr_merge_issued) != '0 || merge_pick != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c
-                || flush_active || flush_done;
+                || rd_look_count != '0 || wr_look_count != '0 || sw_look_count != '0 || rd_retry != '0
+                || reserve_valid || fetch_ready != '0 || fetch_want || (wr_bound & ~wr_merge_issued) != '0
+                || merge_pick != '0 || p0_en || p1_valid_a || p1_valid_b || p1_valid_c || flush_active || flush_done;
 
 endmodule

@@ -68,6 +68,7 @@ module iecc_sweep
   logic                                all_issued;
 
   logic [SWEEP_ENTRIES-1:0][31:6]      entry_piece;
+  logic [31:6]                         head_piece;
   logic [SWEEP_ENTRIES-1:0][2:0]       entry_beats;
   logic [SWEEP_ENTRIES-1:0][63:0]      entry_check;
   logic [1:0]                          head;
@@ -103,7 +104,6 @@ module iecc_sweep
     end
   end
 
-  assign all_issued = sweep_next > last_piece;
   assign room = !rd_waiting && int'(rd_count) < OUTSTANDING / 2;
   assign commit = active && !stopping && !hold && !all_issued && count != 3'(SWEEP_ENTRIES) && room
                   && !write_conflict;
@@ -112,7 +112,7 @@ module iecc_sweep
 
   // the watermark is the oldest piece not merged, else the next to issue
   assign watermark_held = count != '0;
-  assign watermark_piece = entry_piece[head];
+  assign watermark_piece = head_piece;
   assign watermark = watermark_held ? watermark_piece : sweep_next;
   assign idle = !active && !done;
   assign quiet = count == '0;
@@ -133,6 +133,7 @@ module iecc_sweep
       sweep_region <= '0;
       sweep_next <= '0;
       entry_beats <= '0;
+      all_issued <= 1'b0;
     end else begin
       done <= 1'b0;
       // sweeping is raised one cycle after the new bounds, so no compare sees a stale watermark
@@ -144,12 +145,15 @@ module iecc_sweep
         stopping <= 1'b0;
         sweep_region <= start_region;
         sweep_next <= {start_base, 10'd0};
+        all_issued <= start_base > start_limit;
       end
       if (stop && active) begin
         stopping <= 1'b1;
         sweeping <= 1'b0;
       end
+      // the last piece is known when it is issued, which keeps the bound compare off the issue decision
       if (commit) begin
+        all_issued <= sweep_next == last_piece;
         sweep_next <= sweep_next + 26'd1;
         tail <= tail + 2'd1;
         entry_beats[tail] <= '0;
@@ -181,6 +185,12 @@ module iecc_sweep
     if (commit) begin
       entry_piece[tail] <= sweep_next;
       sw_check_addr[tail] <= next_check_addr;
+    end
+    // copy of the oldest piece in flight, for the watermark compares
+    if (commit && (count == '0 || (count == 3'd1 && sw_merged))) begin
+      head_piece <= sweep_next;
+    end else if (sw_merged) begin
+      head_piece <= entry_piece[head + 2'd1];
     end
   end
 

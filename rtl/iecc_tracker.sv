@@ -106,6 +106,27 @@ module iecc_tracker
   output logic                                 idle
 );
 
+  // a < b for piece addresses as a balanced tree of two-bit groups, rather than a ripple compare
+  function automatic logic piece_below(input logic [31:6] a, input logic [31:6] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    logic [31:0] wide_a;
+    logic [31:0] wide_b;
+    wide_a = {6'd0, a};
+    wide_b = {6'd0, b};
+    for (int group = 0; group < 16; group++) begin
+      less[group] = wide_a[2*group +: 2] < wide_b[2*group +: 2];
+      same[group] = wide_a[2*group +: 2] == wide_b[2*group +: 2];
+    end
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int group = 0; group + span < 16; group += 2 * span) begin
+        less[group] = less[group + span] || (same[group + span] && less[group]);
+        same[group] = same[group + span] && same[group];
+      end
+    end
+    return less[0];
+  endfunction
+
   // read side pieces
   logic        ar_cur_valid;
   logic [31:6] ar_cur_piece;
@@ -335,12 +356,12 @@ module iecc_tracker
 
   // watermark compares of the write piece, one cycle ahead. A stale compare can only make a write wait.
   // Every candidate piece is compared with both watermark sources, and the selects follow the compares.
-  assign aw_gen_below_next = aw_gen_piece < sweep_next;
-  assign aw_res_below_next = aw_res_piece < sweep_next;
-  assign aw_cur_below_next = aw_cur_piece < sweep_next;
-  assign aw_gen_below_watermark = watermark_held ? aw_gen_piece < watermark_piece : aw_gen_below_next;
-  assign aw_res_below_watermark = watermark_held ? aw_res_piece < watermark_piece : aw_res_below_next;
-  assign aw_cur_below_watermark = watermark_held ? aw_cur_piece < watermark_piece : aw_cur_below_next;
+  assign aw_gen_below_next = piece_below(aw_gen_piece, sweep_next);
+  assign aw_res_below_next = piece_below(aw_res_piece, sweep_next);
+  assign aw_cur_below_next = piece_below(aw_cur_piece, sweep_next);
+  assign aw_gen_below_watermark = watermark_held ? piece_below(aw_gen_piece, watermark_piece) : aw_gen_below_next;
+  assign aw_res_below_watermark = watermark_held ? piece_below(aw_res_piece, watermark_piece) : aw_res_below_next;
+  assign aw_cur_below_watermark = watermark_held ? piece_below(aw_cur_piece, watermark_piece) : aw_cur_below_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,9 +381,12 @@ module iecc_tracker
 
   // the same for the read piece. A stale compare can only pass through a read that the watermark has
   // just passed, which returns the data as read.
-  assign ar_gen_below_watermark = watermark_held ? ar_gen_piece < watermark_piece : ar_gen_piece < sweep_next;
-  assign ar_res_below_watermark = watermark_held ? ar_res_piece < watermark_piece : ar_res_piece < sweep_next;
-  assign ar_cur_below_watermark = watermark_held ? ar_cur_piece < watermark_piece : ar_cur_piece < sweep_next;
+  assign ar_gen_below_watermark = watermark_held ? piece_below(ar_gen_piece, watermark_piece)
+                                                  : piece_below(ar_gen_piece, sweep_next);
+  assign ar_res_below_watermark = watermark_held ? piece_below(ar_res_piece, watermark_piece)
+                                                  : piece_below(ar_res_piece, sweep_next);
+  assign ar_cur_below_watermark = watermark_held ? piece_below(ar_cur_piece, watermark_piece)
+                                                  : piece_below(ar_cur_piece, sweep_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

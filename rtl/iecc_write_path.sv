@@ -237,7 +237,11 @@ module iecc_write_path
     end else begin
       stream_beat_next = stream_beat + 2'd1;
     end
-    row_next = rmw_next_valid ? ROW_BITS'({rmw_next_index, rmw_next_beat}) : ROW_BITS'({head_index_next, stream_beat_next});
+    if (rmw_next_valid) begin
+      row_next = ROW_BITS'({rmw_next_index, rmw_next_beat});
+    end else begin
+      row_next = ROW_BITS'({head_index_next, stream_beat_next});
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
