@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -226,11 +226,15 @@ module iecc_tb;
   endtask
 
   // reset behaviour at the ports
+  // From a random start the reset held since time 0 has no falling edge and acts only at the first
+  // clock edge, so nothing is judged before that edge has passed.
   int since_release = 0;
+  bit reset_acted = 0;
   always @(posedge clk) begin
     if (!rst_n) since_release <= 0;
     else if (since_release < 1000) since_release <= since_release + 1;
-    if (!rst_n || since_release < 2) begin
+    if (!rst_n) reset_acted <= 1;
+    if (reset_acted && (!rst_n || since_release < 2)) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail($sformatf("subordinate ready or valid during core reset: aw %b w %b ar %b b %b r %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -458,6 +462,7 @@ module iecc_tb;
   //
   // the tests and their helpers are methods, so that each is compiled once
   class bench_tests;
+    logic [127:0] f1_beats [$];
 
     task rw(logic [11:0] addr, logic [31:0] data);
       u_reg.write(addr, data);
@@ -884,16 +889,18 @@ module iecc_tb;
     endtask
 
     task poll_sweep(logic [31:0] mask, ref int order[$]);
-      logic [31:0] st, prot, wm, last_wm;
+      logic [31:0] st, st_after, prot, wm, last_wm;
       int last_region = -1;
       longint start = cyc;
       last_wm = 0;
       do begin
+        // the watermark belongs to the sweeping region only when STATUS reads the same on both sides of it
         rr(R_STATUS, st);
         rr(R_WATERMARK, wm);
+        rr(R_STATUS, st_after);
         rr(R_REGION_PROT, prot);
         if (wm[5:0] != 0) fail($sformatf("WATERMARK %h has low bits set", wm));
-        if (st[0]) begin
+        if (st[0] && st_after == st) begin
           int r = int'(st[12:8]);
           if (r != last_region) begin
             order.push_back(r);
@@ -1425,7 +1432,7 @@ module iecc_tb;
           join
           if (ok && !we && d != old1) fail($sformatf("read of %h completed with %h, expected %h", a1, d, old1));
           // the next request goes out in the first cycle after the release
-          u_reg.access(we, a2, new2, d, ok);
+          u_reg.access(we, a2, new2, d, ok, 1);
           if (!ok) fail($sformatf("access to %h right after the register reset did not complete", a2));
           else if (!we && d != old2)
             fail($sformatf("read of %h right after the register reset (k %0d) returned %h, expected %h", a2, k, d, old2));
@@ -1674,7 +1681,7 @@ module iecc_tb;
     task t_r8_short();
       test_begin("r8_short_unaligned");
       for (int i = 0; i < 200; i++) begin
-        logic [31:0] a = rg_base[0] + 32'h6000 + 32'(urange(0, 63)) * 64 + 32'h30;
+        logic [31:0] a = rg_base[0] + 32'h6000 + 32'(urange(0, 62)) * 64 + 32'h30;
         while (u_axi.writes_outstanding() + u_axi.reads_outstanding() > 12) @(posedge clk);
         if (i % 2 == 0) u_axi.read(4'(i), a, 8'd1);
         else u_axi.write(4'(i), a, 8'd1, 3'd4, INCR, K_NORMAL, OKAY, urange(0, 1));
@@ -1842,7 +1849,7 @@ module iecc_tb;
             reg_reset(8);
           end
         join
-        u_reg.access(1, a2, new2, d, ok);
+        u_reg.access(1, a2, new2, d, ok, 1);
         if (!ok) fail("write right after the register reset did not complete");
         expect_reg(a2, new2, '1, "write right after a register reset during a table access");
         rr(a1, v);
@@ -1854,6 +1861,94 @@ module iecc_tb;
       u_axi.wait_idle();
       flush();
       check_storage(0);
+      test_end();
+    endtask
+
+    // counterexamples of the message and pipeline models
+    task t_model_findings();
+      logic [31:0] a, b, c, v;
+      logic [127:0] data [4];
+      test_begin("model_counterexamples");
+
+      // F1: two write pieces whose data waits for a read of a third line of the same set
+      for (int it = 0; it < 2; it++) begin
+        a = rg_base[0] + 32'h1000 + 32'(it) * 64;
+        b = rg_base[0] + 32'h9000 + 32'(it) * 64;
+        c = rg_base[1] + 32'h1000 + 32'(it) * 64;
+        flush();
+        for (int k = 0; k < 2; k++) begin
+          for (int i = 0; i < 4; i++) begin
+            data[i] = {rand32(), rand32(), rand32(), rand32()};
+            u_axi.stage_beat(data[i], 16'hFFFF);
+          end
+          u_axi.write(4'(k + 1), k == 0 ? a : b, 8'd3, 3'd4, INCR, K_NORMAL, OKAY, 0, 1);
+          for (int i = 0; i < 4; i++) f1_beats.push_back(data[i]);
+        end
+        u_axi.read(4'd3, c, 8'd3);
+        while (u_axi.reads_outstanding() != 0) @(posedge clk);
+        for (int i = 0; i < 8; i++) u_axi.push_w(f1_beats[i], 16'hFFFF, i % 4 == 3);
+        f1_beats.delete();
+        u_axi.wait_idle();
+      end
+
+      // F2: a partial write behind a full write with a slow B, line cached
+      clear_error_state();
+      for (int it = 0; it < 3; it++) begin
+        a = rg_base[0] + 32'h2400 + 32'(it) * 64;
+        u_axi.read(4'd1, a, 8'd3);
+        u_axi.wait_idle();
+        u_dram.add_latency(a, a + 64, 1, 0, 100);
+        u_axi.write(4'd1, a, 8'd3);
+        u_axi.stage_beat({rand32(), rand32(), rand32(), rand32()}, 16'h0001);
+        u_axi.write(4'd2, a + 32'(16 * it), 8'd0);
+        u_axi.wait_idle();
+        u_dram.clear_rules();
+        u_axi.read(4'd3, a, 8'd3);
+        u_axi.wait_idle();
+      end
+      expect_reg(R_UE_COUNT, 0, 32'hFFFF, "UE_COUNT after partial writes behind full writes");
+      expect_reg(R_CE_COUNT, 0, 32'hFFFF, "CE_COUNT after partial writes behind full writes");
+
+      // F3: a disable while a copy's write waits for the read issued after it
+      rw(R_IRQ_STATUS, 32'h1 << IRQ_DISABLE_DONE);
+      a = rg_base[0] + 32'h3000;
+      b = rg_base[0] + 32'h3400;
+      for (int i = 0; i < 4; i++)
+        u_axi.stage_beat({u_axi.sb_value(a + 32'(16 * i) + 8), u_axi.sb_value(a + 32'(16 * i))}, 16'hFFFF);
+      u_axi.write(4'd6, b, 8'd3, 3'd4, INCR, K_NORMAL, OKAY, 0, 1);
+      while (u_axi.writes_outstanding() != 0 && u_axi.wr_exp.size() == 0) @(posedge clk);
+      region_en &= ~32'h4;
+      rw(R_REGION_EN, region_en);
+      dma_rid = 4'd5;
+      dma_beats = 0;
+      dma_len = 3;
+      dma_active = 1;
+      u_axi.read(4'd5, a, 8'd3);
+      u_axi.wait_idle();
+      dma_active = 0;
+      for (int i = 0; i < 400; i++) begin
+        rr(R_IRQ_STATUS, v);
+        if (v[IRQ_DISABLE_DONE]) break;
+      end
+      if (!v[IRQ_DISABLE_DONE]) fail("no DISABLE_DONE after a disable during a copy");
+      expect_reg(R_STATUS, 0, 32'h2, "DRAINING after the disable during a copy");
+      enable_regions(32'h4);
+
+      // F4: a read and a write of one uncached check line, their lookups a few cycles apart
+      for (int it = 0; it < 8; it++) begin
+        a = rg_base[0] + 32'h5000 + 32'(it) * 512;
+        flush();
+        u_axi.read(4'(it), a + 32'(64 * (it % 4)), 8'd3);
+        wait_cycles(it % 4);
+        u_axi.write(4'(it), a + 32'(64 * (it % 4 + 2)), 8'd3, 3'd4, INCR, K_NORMAL, OKAY, it % 3);
+        u_axi.read(4'(it + 1), a + 32'h100, 8'd3);
+        u_axi.wait_idle();
+        read_back(a, 32'h200, 8'd3);
+      end
+      flush();
+      check_storage(0);
+      check_storage(1);
+      check_storage(2);
       test_end();
     endtask
 
@@ -1919,11 +2014,14 @@ module iecc_tb;
         if (u_axi.ar_q.size() < 4 && feed_rd_size != 0) begin
           u_axi.read(4'(n), feed_rd_base + ra, 8'(feed_len));
           ra = (ra + feed_step) % feed_rd_size;
+          // an AXI4 burst never crosses a 4 KB page
+          if (((feed_rd_base + ra) & 32'hFFF) + (32'(feed_len) + 1) * 16 > 32'h1000) ra = (ra + feed_step) % feed_rd_size;
           n++;
         end
         if (u_axi.aw_q.size() < 4 && feed_wr_size != 0) begin
           u_axi.write(4'(n), feed_wr_base + wa, 8'(feed_len));
           wa = (wa + feed_step) % feed_wr_size;
+          if (((feed_wr_base + wa) & 32'hFFF) + (32'(feed_len) + 1) * 16 > 32'h1000) wa = (wa + feed_step) % feed_wr_size;
           n++;
         end
         @(posedge clk);
@@ -2111,6 +2209,7 @@ module iecc_tb;
         if (selected("s4")) tests.t_s4_disable_reuse();
         if (selected("r6")) tests.t_r6_tracker_full();
         if (selected("s3")) tests.t_s3_sweep_reorder();
+        if (selected("model")) tests.t_model_findings();
       end
       "random": begin
         tests.bring_up(32'h7);

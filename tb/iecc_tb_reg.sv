@@ -34,32 +34,40 @@ module iecc_tb_reg (
 
   // the port must never acknowledge without a request
   logic req_q = 0, ack_q = 0;
+  bit   reset_acted = 0;
   always @(posedge reg_clk) begin
     rcycle++;
-    if (!reg_rst_n && reg_ack) fail("REG_ACK high during the register port reset");
+    if (!reg_rst_n && reg_ack && reset_acted) fail("REG_ACK high during the register port reset");
+    if (!reg_rst_n) reset_acted <= 1;
     if (reg_rst_n && reg_ack && !ack_q && !req_q) fail("REG_ACK rose without a request");
     req_q <= reg_req;
     ack_q <= reg_ack;
   end
 
-  // Four-phase access. A register port reset ends it without acknowledge, and ok is then 0.
+  // Four-phase access, driven on the falling edge and sampled on the rising edge. A register port reset
+  // ends it without acknowledge, and ok is then 0. With now set, the request rises at once: the caller
+  // is between edges.
   task automatic access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output bit ok);
+                        output logic [31:0] rdata, output bit ok, input bit now = 0);
     int n = 0;
     ok = 0;
     rdata = 'x;
     busy = 1;
     aborted = 0;
-    while (reg_ack || !reg_rst_n) @(posedge reg_clk);
-    reg_req <= 1;
-    reg_we <= we;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
+    if (!now || reg_ack || !reg_rst_n) begin
+      while (reg_ack || !reg_rst_n) @(posedge reg_clk);
+      @(negedge reg_clk);
+    end
+    reg_req = 1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
     do begin
       @(posedge reg_clk);
       n++;
       if (!reg_rst_n) begin
-        reg_req <= 0;
+        @(negedge reg_clk);
+        reg_req = 0;
         aborted = 1;
         busy = 0;
         return;
@@ -67,14 +75,16 @@ module iecc_tb_reg (
     end while (!reg_ack && n < timeout);
     if (!reg_ack) begin
       fail($sformatf("no acknowledge for %s of %h after %0d cycles", we ? "write" : "read", addr, n));
-      reg_req <= 0;
+      @(negedge reg_clk);
+      reg_req = 0;
       busy = 0;
       return;
     end
     rdata = reg_rdata;
     last_cycles = n;
     if (n > max_cycles) max_cycles = n;
-    reg_req <= 0;
+    @(negedge reg_clk);
+    reg_req = 0;
     n = 0;
     do begin
       @(posedge reg_clk);
