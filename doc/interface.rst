@@ -151,8 +151,8 @@ Supported bursts
    * - any burst type, AxSIZE below 4, AxLEN = 0
      - carried out as one full-width beat: reads return the whole
        16-byte beat, writes use the strobes as given
-   * - FIXED, AxSIZE above 4, AxSIZE below 4 with AxLEN above 0, or an
-       unaligned WRAP
+   * - FIXED with AxSIZE of 4, AxSIZE above 4, AxSIZE below 4 with AxLEN
+       above 0, or an unaligned WRAP
      - not carried out: no DRAM access, every read beat returns SLVERR with
        zero data, the write data is taken and discarded, and the write
        response is SLVERR
