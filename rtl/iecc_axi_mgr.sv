@@ -4,6 +4,7 @@ module iecc_axi_mgr
   input  logic                   clk,
   input  logic                   gclk,
   input  logic                   rst_n,
+  input  logic                   external_rst_n,
 
   // manager port
   output logic [5:0]             m_axi_awid,
@@ -221,7 +222,7 @@ module iecc_axi_mgr
     if (!rst_n) begin
       aw_count <= '0;
     end else begin
-      write_request_overflow: assert (!(aw_push && !aw_space));
+      write_request_overflow: assert (!external_rst_n || !(aw_push && !aw_space));
       aw_count <= aw_count + {1'b0, aw_push} - {1'b0, aw_pop};
     end
   end
@@ -253,7 +254,7 @@ module iecc_axi_mgr
     if (!rst_n) begin
       w_count <= '0;
     end else begin
-      write_data_overflow: assert (!(w_push && !w_pop && w_count == 3'd4));
+      write_data_overflow: assert (!external_rst_n || !(w_push && !w_pop && w_count == 3'd4));
       w_count <= w_count + {2'd0, w_push} - {2'd0, w_pop};
     end
   end

@@ -4,6 +4,7 @@ module iecc_axi_sub
   input  logic                     clk,
   input  logic                     gclk,
   input  logic                     rst_n,
+  input  logic                     external_rst_n,
 
   // subordinate port
   input  logic [3:0]               s_axi_awid,
@@ -257,7 +258,7 @@ module iecc_axi_sub
     if (!rst_n) begin
       r_count <= '0;
     end else begin
-      read_queue_overflow: assert (!(r_push && !r_pop && r_count == 3'd5));
+      read_queue_overflow: assert (!external_rst_n || !(r_push && !r_pop && r_count == 3'd5));
       case ({r_push, r_pop})
         2'b10: r_count <= r_count + 1'b1;
         2'b01: r_count <= r_count - 1'b1;

@@ -3,6 +3,7 @@ module iecc_check_cache
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                external_rst_n,
 
   // read entries
   input  logic [OUTSTANDING-1:0][1:0]         rd_mode,
@@ -623,16 +624,17 @@ module iecc_check_cache
 
   // tag macro: way 0 on port 0 (also tag writes), way 1 on port 1
   iecc_sram_32x256 u_check_tag (
-    .clk      (clk),
-    .p0_en    (t0.valid),
-    .p0_we    (t0.kind == KIND_TAG_WRITE),
-    .p0_wmask (4'hf),
-    .p0_addr  ({1'b0, t0.kind == KIND_TAG_WRITE ? t0.way : 1'b0, t0.set}),
-    .p0_wdata ({12'd0, t0.tag}),
-    .p0_rdata (tag_p0_rdata),
-    .p1_en    (t0.valid && t0.kind != KIND_TAG_WRITE),
-    .p1_addr  ({2'b01, t0.set}),
-    .p1_rdata (tag_p1_rdata)
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (t0.valid),
+    .p0_we          (t0.kind == KIND_TAG_WRITE),
+    .p0_wmask       (4'hf),
+    .p0_addr        ({1'b0, t0.kind == KIND_TAG_WRITE ? t0.way : 1'b0, t0.set}),
+    .p0_wdata       ({12'd0, t0.tag}),
+    .p0_rdata       (tag_p0_rdata),
+    .p1_en          (t0.valid && t0.kind != KIND_TAG_WRITE),
+    .p1_addr        ({2'b01, t0.set}),
+    .p1_rdata       (tag_p1_rdata)
   );
 
   // compare stage: tags written since this lookup read the macro are taken from the history
@@ -1253,55 +1255,59 @@ module iecc_check_cache
 
   // four macros side by side, bytes 4j to 4j+3 of a row in macro j
   iecc_sram_32x512 u_check_data0 (
-    .clk      (clk),
-    .p0_en    (p0_en),
-    .p0_we    (1'b1),
-    .p0_wmask (p0_mask[3:0]),
-    .p0_addr  (p0_row),
-    .p0_wdata (p0_wdata[31:0]),
-    .p0_rdata (p0_rdata_unused[31:0]),
-    .p1_en    (p1_valid_a),
-    .p1_addr  (p1_row_q),
-    .p1_rdata (p1_rdata[31:0])
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (p0_en),
+    .p0_we          (1'b1),
+    .p0_wmask       (p0_mask[3:0]),
+    .p0_addr        (p0_row),
+    .p0_wdata       (p0_wdata[31:0]),
+    .p0_rdata       (p0_rdata_unused[31:0]),
+    .p1_en          (p1_valid_a),
+    .p1_addr        (p1_row_q),
+    .p1_rdata       (p1_rdata[31:0])
   );
 
   iecc_sram_32x512 u_check_data1 (
-    .clk      (clk),
-    .p0_en    (p0_en),
-    .p0_we    (1'b1),
-    .p0_wmask (p0_mask[7:4]),
-    .p0_addr  (p0_row),
-    .p0_wdata (p0_wdata[63:32]),
-    .p0_rdata (p0_rdata_unused[63:32]),
-    .p1_en    (p1_valid_a),
-    .p1_addr  (p1_row_q),
-    .p1_rdata (p1_rdata[63:32])
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (p0_en),
+    .p0_we          (1'b1),
+    .p0_wmask       (p0_mask[7:4]),
+    .p0_addr        (p0_row),
+    .p0_wdata       (p0_wdata[63:32]),
+    .p0_rdata       (p0_rdata_unused[63:32]),
+    .p1_en          (p1_valid_a),
+    .p1_addr        (p1_row_q),
+    .p1_rdata       (p1_rdata[63:32])
   );
 
   iecc_sram_32x512 u_check_data2 (
-    .clk      (clk),
-    .p0_en    (p0_en),
-    .p0_we    (1'b1),
-    .p0_wmask (p0_mask[11:8]),
-    .p0_addr  (p0_row),
-    .p0_wdata (p0_wdata[95:64]),
-    .p0_rdata (p0_rdata_unused[95:64]),
-    .p1_en    (p1_valid_a),
-    .p1_addr  (p1_row_q),
-    .p1_rdata (p1_rdata[95:64])
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (p0_en),
+    .p0_we          (1'b1),
+    .p0_wmask       (p0_mask[11:8]),
+    .p0_addr        (p0_row),
+    .p0_wdata       (p0_wdata[95:64]),
+    .p0_rdata       (p0_rdata_unused[95:64]),
+    .p1_en          (p1_valid_a),
+    .p1_addr        (p1_row_q),
+    .p1_rdata       (p1_rdata[95:64])
   );
 
   iecc_sram_32x512 u_check_data3 (
-    .clk      (clk),
-    .p0_en    (p0_en),
-    .p0_we    (1'b1),
-    .p0_wmask (p0_mask[15:12]),
-    .p0_addr  (p0_row),
-    .p0_wdata (p0_wdata[127:96]),
-    .p0_rdata (p0_rdata_unused[127:96]),
-    .p1_en    (p1_valid_a),
-    .p1_addr  (p1_row_q),
-    .p1_rdata (p1_rdata[127:96])
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (p0_en),
+    .p0_we          (1'b1),
+    .p0_wmask       (p0_mask[15:12]),
+    .p0_addr        (p0_row),
+    .p0_wdata       (p0_wdata[127:96]),
+    .p0_rdata       (p0_rdata_unused[127:96]),
+    .p1_en          (p1_valid_a),
+    .p1_addr        (p1_row_q),
+    .p1_rdata       (p1_rdata[127:96])
   );
 
   assign p1_half_bytes = p1_half_c ? p1_rdata[127:64] : p1_rdata[63:0];

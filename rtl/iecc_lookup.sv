@@ -4,6 +4,7 @@ module iecc_lookup #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     external_rst_n,
   input  logic                     global_enable,
 
   input  logic                     ar_valid,
@@ -207,8 +208,8 @@ module iecc_lookup #(
       read_credit <= CREDIT_FULL;
       write_credit <= CREDIT_FULL;
     end else begin
-      read_credit_overflow: assert (!(rd_pop && !grant_read && read_credit == CREDIT_FULL));
-      write_credit_overflow: assert (!(wr_pop && !grant_write && write_credit == CREDIT_FULL));
+      read_credit_overflow: assert (!external_rst_n || !(rd_pop && !grant_read && read_credit == CREDIT_FULL));
+      write_credit_overflow: assert (!external_rst_n || !(wr_pop && !grant_write && write_credit == CREDIT_FULL));
       if (grant_read && !rd_pop) begin
         read_credit <= read_credit - 1'b1;
       end else if (rd_pop && !grant_read) begin
@@ -230,16 +231,17 @@ module iecc_lookup #(
   assign granule_p0_addr = tab_addr[9:0];
 
   iecc_sram_8x1024 u_granule_map (
-    .clk      (clk),
-    .p0_en    (granule_p0_en),
-    .p0_we    (granule_p0_we),
-    .p0_wmask (1'b1),
-    .p0_addr  (granule_p0_addr),
-    .p0_wdata (tab_wdata[7:0]),
-    .p0_rdata (granule_p0_rdata),
-    .p1_en    (granule_p1_en),
-    .p1_addr  (granule_p1_addr),
-    .p1_rdata (granule_p1_rdata)
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (granule_p0_en),
+    .p0_we          (granule_p0_we),
+    .p0_wmask       (1'b1),
+    .p0_addr        (granule_p0_addr),
+    .p0_wdata       (tab_wdata[7:0]),
+    .p0_rdata       (granule_p0_rdata),
+    .p1_en          (granule_p1_en),
+    .p1_addr        (granule_p1_addr),
+    .p1_rdata       (granule_p1_rdata)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,16 +306,17 @@ module iecc_lookup #(
   assign descriptor_p0_addr = s2_table ? s2_table_word : {granule_p1_rdata[4:0], 3'd1};
 
   iecc_sram_32x256 u_descriptor (
-    .clk      (clk),
-    .p0_en    (descriptor_p0_en),
-    .p0_we    (descriptor_p0_we),
-    .p0_wmask (4'hf),
-    .p0_addr  (descriptor_p0_addr),
-    .p0_wdata (s2_table_wdata),
-    .p0_rdata (descriptor_p0_rdata),
-    .p1_en    (s2_valid),
-    .p1_addr  (descriptor_p1_addr),
-    .p1_rdata (descriptor_p1_rdata)
+    .clk            (clk),
+    .external_rst_n (external_rst_n),
+    .p0_en          (descriptor_p0_en),
+    .p0_we          (descriptor_p0_we),
+    .p0_wmask       (4'hf),
+    .p0_addr        (descriptor_p0_addr),
+    .p0_wdata       (s2_table_wdata),
+    .p0_rdata       (descriptor_p0_rdata),
+    .p1_en          (s2_valid),
+    .p1_addr        (descriptor_p1_addr),
+    .p1_rdata       (descriptor_p1_rdata)
   );
 
   assign unused_granule_bit = granule_p1_rdata[7];

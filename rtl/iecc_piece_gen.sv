@@ -3,6 +3,7 @@ module iecc_piece_gen
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     external_rst_n,
 
   // looked-up bursts of one direction
   input  logic                     in_valid,
@@ -204,7 +205,7 @@ module iecc_piece_gen
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      queue_overflow: assert (!(queue_push && !queue_pop && int'(queue_count) == QUEUE_DEPTH));
+      queue_overflow: assert (!external_rst_n || !(queue_push && !queue_pop && int'(queue_count) == QUEUE_DEPTH));
       if (queue_push) begin
         queue_tail <= next_slot(queue_tail);
       end

@@ -1,5 +1,6 @@
 module iecc_sram_8x1024 (
   input  logic       clk,
+  input  logic       external_rst_n,
   input  logic       p0_en,
   input  logic       p0_we,
   input  logic [0:0] p0_wmask,
@@ -45,9 +46,10 @@ module iecc_sram_8x1024 (
     end
   end
 
-  // a read beside a write of the same word returns undefined data
+  // a read beside a write of the same word returns undefined data. The check waits for the reset pin,
+  // since the requests come from flops that hold no defined value before the reset has acted.
   always_ff @(posedge clk) begin
-    if (p0_en && p0_we && p1_en) begin
+    if (external_rst_n && p0_en && p0_we && p1_en) begin
       same_word_write_read: assert (p0_addr != p1_addr);
     end
   end

@@ -3,6 +3,7 @@ module iecc_tracker
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 external_rst_n,
 
   // lookup results
   input  logic                                 res_valid,
@@ -236,6 +237,7 @@ module iecc_tracker
   iecc_piece_gen u_ar_pieces (
     .clk             (clk),
     .rst_n           (rst_n),
+    .external_rst_n  (external_rst_n),
     .in_valid        (res_valid && !res_write),
     .in_addr         (res_addr),
     .in_payload      (res_payload),
@@ -270,6 +272,7 @@ module iecc_tracker
   iecc_piece_gen u_aw_pieces (
     .clk             (clk),
     .rst_n           (rst_n),
+    .external_rst_n  (external_rst_n),
     .in_valid        (res_valid && res_write),
     .in_addr         (res_addr),
     .in_payload      (res_payload),
