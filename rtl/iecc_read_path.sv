@@ -230,11 +230,14 @@ module iecc_read_path
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < OUTSTANDING; entry++) begin
-      if (r_live_entry[entry]) begin
-        buffer_data[4*entry + int'(received[entry])] <= r_data;
-        buffer_resp[4*entry + int'(received[entry])] <= r_resp;
+  // one enable per row, so that no write is a mask across the whole buffer
+  for (genvar entry = 0; entry < OUTSTANDING; entry++) begin : g_entry
+    for (genvar beat = 0; beat < 4; beat++) begin : g_beat
+      always_ff @(posedge clk) begin
+        if (r_live_entry[entry] && received[entry] == 2'(beat)) begin
+          buffer_data[4*entry + beat] <= r_data;
+          buffer_resp[4*entry + beat] <= r_resp;
+        end
       end
     end
   end

@@ -305,10 +305,13 @@ module iecc_write_path
   assign row_write_data = merge_valid ? merged_data : w_data;
   assign row_write_strb = merge_valid ? merged_strb : w_strb;
 
-  always_ff @(posedge clk) begin
-    if (row_write) begin
-      buffer_data[row_write_index] <= row_write_data;
-      buffer_strb[row_write_index] <= row_write_strb;
+  // one enable per row, so that no write is a mask across the whole buffer
+  for (genvar row = 0; row < BEAT_ROWS; row++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (row_write && row_write_index == ROW_BITS'(row)) begin
+        buffer_data[row] <= row_write_data;
+        buffer_strb[row] <= row_write_strb;
+      end
     end
   end
 
