@@ -13,6 +13,13 @@ wrong rule back and must fail with the named counterexample (``make
 model``). Every fix below is part of that specification, and rules H1 to
 H15 are those of its section Hazard and ordering rules.
 
+The last column names the testbench runs (``+test=NAME``, with
+``+only=NAME`` for one subtest of the review, errors and resets runs) and
+the subtest that reports the result. The subtest ``model_counterexamples``
+of the review run replays the four model counterexamples on the RTL as
+sequences F1 to F4, which belong to rows D1, M1, D2 and M2. Every bench
+run named here passes on the current RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 27 20
@@ -32,7 +39,7 @@ H15 are those of its section Hazard and ordering rules.
        sweep and for fills and write-backs. The memory model's B latency is
        stated.
      - ``+test=workload``, figures ``hit_read_beats_per_cycle`` and
-       ``hit_write_beats_per_cycle``
+       ``hit_write_beats_per_cycle`` (1.000000 each)
    * - R2
      - Two writes with one subordinate ID to one piece leave under different
        manager IDs, so the scheduler may commit them in reverse while their
@@ -42,7 +49,7 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - At most one live write or any number of live reads per piece, with
        the waits of H1 to H3.
-     - ``+test=review +only=r2``; protocol model
+     - ``+test=review +only=r2`` (``r2_reorder_races``); protocol model
    * - R3
      - A partial write after a full write that missed the check cache waited
        only for that write's B. Its read-modify-write read returned the new
@@ -51,7 +58,8 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The wait ends only when the earlier write has its B and its check
        bytes are merged (H1, H4).
-     - ``+test=review +only=r3``; protocol model
+     - ``+test=review +only=r3`` (``r3_full_miss_then_partial``);
+       protocol model
    * - R4
      - In a sequential stream, pieces 1 to 7 of a line looked up its tag
        while piece 0's fill was in flight. They either all missed and fetched
@@ -61,7 +69,7 @@ H15 are those of its section Hazard and ordering rules.
      - A line is pending from miss to fill and later lookups join it (H11).
        The victim is never pending or in use, and a miss with no free way
        retries (H12).
-     - ``+test=review +only=r4``; protocol model
+     - ``+test=review +only=r4`` (``r4_fills_per_line``); protocol model
    * - R5
      - A register write to the granule map took no lookup slot, so it could
        write the word that port 1 read in the same cycle. The read data is
@@ -70,7 +78,9 @@ H15 are those of its section Hazard and ordering rules.
      - medium
      - Granule map writes take a lookup slot, as descriptor accesses and tag
        writes do (H14).
-     - ``+test=review +only=r5``; same-word assertion in the SRAM wrappers
+     - ``+test=review +only=r5`` (``r5_granule_rewrite``); same-word
+       assertion in the SRAM wrappers, checked in every run while ``rst_n``
+       is high
    * - R6
      - The watermark was compared at A4 and the entry allocated at A5. A
        write stalled on a full tracker while the sweep merged its piece, then
@@ -79,7 +89,8 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The mode is set in the allocation cycle and again in every cycle that
        the piece waits (H6).
-     - ``+test=review +only=r6``; protocol model
+     - ``+test=review +only=r6`` (``r6_tracker_full_sweep``); protocol
+       model
    * - R7
      - ``reg_rst_n`` asserted alone after the core had seen a request cleared
        the held write enable, address and data before the core sampled them,
@@ -87,7 +98,7 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The held fields have no reset and load only on a new request.
        ``reg_rst_n`` clears only the request and acknowledge state.
-     - ``+test=resets +only=reg``
+     - ``+test=resets +only=reg`` (``reg_reset_each_cycle``)
    * - R8
      - With one granule and descriptor lookup per piece, an unaligned 2-beat
        burst needed two lookups, and each direction fell to about 0.5 beats
@@ -96,7 +107,9 @@ H15 are those of its section Hazard and ordering rules.
      - The granule map and descriptor are read once per burst. The tag is
        looked up per piece (S1), at most one lookup every two cycles at full
        rate, within the tag pipeline's one per cycle.
-     - ``+test=review +only=r8``
+     - ``+test=review +only=r8`` (``r8_short_unaligned``); ``+test=workload``,
+       figures ``short_read_beats_per_cycle`` and
+       ``short_write_beats_per_cycle``
    * - R9
      - The stream goals were 0.8888, below 8/9. Fixed cell counts and locked
        goals for clock skew and latency were also asked for.
@@ -108,7 +121,12 @@ H15 are those of its section Hazard and ordering rules.
        sign-off figures count only registers. The project's clock script
        measures both to every register and macro clock pin and fails
        sign-off on a miss.
-     - validation of the limits; first synthesis run; clock script
+     - ``+test=workload`` prints the stream figures with six decimals
+       (0.888889 each). No bench test covers the rest, which the validation
+       of the limits, the run record *First synthesis and the choice of
+       OUTSTANDING* and the clock script check. The latest count, 74,126
+       cells, is above the 72,000 ceiling (*Design of the inline ECC
+       engine*, section Sizing at first synthesis).
    * - R10
      - Idle power came to an estimated 14 to 17% of full load, because about
        1,450 port and control flip-flops stayed clocked at idle.
@@ -116,7 +134,8 @@ H15 are those of its section Hazard and ordering rules.
      - Port payload registers load only with their valid, the cache's state
        bits sit behind the check cache's gate, and only a few hundred
        flip-flops are clocked at idle.
-     - idle power script on the idle window of ``+test=workload``
+     - no bench test of its own; idle power script on the idle window of
+       ``+test=workload`` (figures ``idle_start_ns`` and ``idle_end_ns``)
    * - R11
      - With the clock pin in a south-row gap 250 um off centre and the AXI
        port registers in the die's corners, the farthest sink was about
@@ -126,7 +145,8 @@ H15 are those of its section Hazard and ordering rules.
      - AXI pins within the central band, the root at the centre of the core,
        the clock pin in the channel next to the centre line, and row gates
        driving at most about 40 flip-flops.
-     - clock script after the tree, at every corner and mode
+     - no bench test; clock script after the tree, at every corner and
+       mode
    * - S1
      - A 512-byte read burst hit line L. Piece 4 waited for a free entry
        while RREADY was low, by which time no live entry held L, and a
@@ -136,7 +156,8 @@ H15 are those of its section Hazard and ordering rules.
        line.
      - high
      - Every checked piece does its own tag lookup (H9).
-     - ``+test=review +only=s1``; model variant ``per-line``
+     - ``+test=review +only=s1`` (``s1_evicted_line_reuse``); model variant
+       ``per-line``
    * - S2
      - A write's manager AW left before its strobes were known. Its tag
        lookup missed behind a dirty victim, and the victim's write-back AW
@@ -146,17 +167,20 @@ H15 are those of its section Hazard and ordering rules.
        manager write channel hung.
      - high
      - A write's AW is sent only with all its final data buffered (H5).
-     - ``+test=review +only=s2``; model variant ``early-aw``
+     - ``+test=review +only=s2`` (``s2_late_partial_write``); model variant
+       ``early-aw``
    * - S3
      - Sweep pieces N and N+1 were in flight, and N+1 merged first while the
        watermark stayed at N. A live write to N+1 passed through and changed
        the data but not the check bytes. When N merged, the watermark moved
        past N+1, and the next read of N+1 failed.
      - high
-     - Sweep pieces merge in address order, the watermark moves in the cycle
-       of the merge, and a write waiting on that piece is allocated as
-       checked in the same cycle (H7, H8).
-     - ``+test=review +only=s3``; model variant ``sweep``
+     - Sweep pieces merge in address order and the watermark moves in the
+       cycle of the merge. A write waiting on that piece is allocated as
+       checked once its registered compare sees the move, one cycle later
+       (H7, H8).
+     - ``+test=review +only=s3`` (``s3_sweep_reorder``); model variant
+       ``sweep``
    * - S4
      - Disabling a region left its dirty check lines in the cache. Once the
        carve-out was reused for image data, an eviction wrote obsolete check
@@ -164,7 +188,8 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - A disable drains the engine, writes back every dirty line, waits for
        the write responses and invalidates the cache before DISABLE_DONE.
-     - ``+test=review +only=s4``; model variant ``flush``
+     - ``+test=review +only=s4`` (``s4_disable_then_reuse``); model variant
+       ``flush``
    * - S5
      - A copy manager sent a 256-beat AW and its source AR together. The
        write's pieces took all write entries and its next piece waited at
@@ -174,7 +199,8 @@ H15 are those of its section Hazard and ordering rules.
      - AR and AW have separate queues after lookup, each with its own
        allocation, and a lookup starts only when its queue has a reserved
        place.
-     - ``+test=review +only=s5``; model variant ``queue``
+     - ``+test=review +only=s5`` (``s5_copy_dma``); model variant
+       ``queue``
    * - S6
      - A table read waited for a lookup slot while ``reg_rst_n`` was pulsed.
        After the reset, a new write loaded the held fields, and the core
@@ -184,7 +210,7 @@ H15 are those of its section Hazard and ordering rules.
      - The core's busy level, high from request seen until acknowledge low,
        crosses to ``reg_clk``, and the port accepts no request until it is
        low. The minimum reset length covers both synchronizers.
-     - ``+test=review +only=s6``
+     - ``+test=review +only=s6`` (``s6_reg_reset_table_wait``)
    * - D1
      - A copy manager's write pieces W0 and W1 went to two lines of one
        check set. Looked up at allocation, they held both ways while they
@@ -202,14 +228,16 @@ H15 are those of its section Hazard and ordering rules.
      - A write looks up its tag and holds a way only once all its beats are
        buffered (H9, H10). No write waits for a read to be decoded. Its AW
        waits for the reads it follows to have their last beat, and its merge
-       for their check bytes (H2, H3). A miss that waits for a way holds up
-       no younger lookup or fetch and takes the first way that frees, and
-       each read keeps its check bytes in its own entry (H10).
-     - bench: two writes to lines of one set whose data waits for a later
-       read of a third line of that set; bench: writes hitting both ways of
-       a set, each followed by a read of its piece, behind a read miss to
-       that set; model variant ``lookup`` (the second case needs more
-       entries than the model has)
+       for their check bytes (H2, H3). A read miss that waits for a way is
+       retried in a class of its own and holds up no younger read lookup or
+       fetch. The first miss that waits reserves its set and takes the first
+       way that frees there, each read keeps its check bytes in its own
+       entry, and write merges go oldest ready first (H10). Write and sweep
+       misses still hold up the younger lookups of their own class, because
+       AWs, read-modify-writes and sweep merges go in entry order.
+     - first case ``+test=review +only=model`` (``model_counterexamples``,
+       sequence F1) and model variant ``lookup``. No bench test covers the
+       second case yet, and it needs more entries than the model has.
    * - D2
      - A region was disabled between the handshakes of a copy manager's AW
        and its source AR. The drain stopped taking requests and waited for
@@ -218,8 +246,8 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The drain holds new writes first and keeps taking reads until every
        accepted write is complete, and only then holds reads.
-     - bench: region enable cleared between a copy manager's AW and AR;
-       model variant ``drain``
+     - ``+test=review +only=model`` (``model_counterexamples``, sequence
+       F3); model variant ``drain``
    * - D3
      - A read miss chose a dirty victim while single-beat reads kept port 1
        busy with fetches. The memory answered the fill within a few cycles,
@@ -228,8 +256,8 @@ H15 are those of its section Hazard and ordering rules.
      - medium
      - A fill's AR is sent only once its victim's four rows are in the
        write-back slot (H13).
-     - bench: memory at minimum latency, dirty-victim miss under a stream of
-       single-beat reads, victim's data read back
+     - none yet. No bench test runs the memory at minimum latency with a
+       dirty-victim miss under single-beat reads.
    * - D4
      - With the register port's copies of busy and acknowledge reset to 0,
        they read idle for two ``reg_clk`` edges after a port reset while the
@@ -237,8 +265,8 @@ H15 are those of its section Hazard and ordering rules.
        after the reset was accepted and took the old acknowledge, as in S6.
      - high
      - Both copies reset to 1, so the port waits for the core's real levels.
-     - ``+test=resets +only=reg``, which sends the next request in the first
-       cycle after the release
+     - ``+test=resets +only=reg`` (``reg_reset_each_cycle``), which sends the
+       next request in the first cycle after the release
    * - D5
      - ``rst_n`` asserted after the core had acknowledged a register read but
        before the port had taken the read data. With that data register
@@ -246,7 +274,7 @@ H15 are those of its section Hazard and ordering rules.
      - medium
      - The read data held for the port has no reset and loads only when an
        access completes.
-     - ``+test=resets +only=pending``
+     - ``+test=resets +only=pending`` (``core_reset_reg_pending``)
    * - D6
      - An unaligned 2-beat burst gives two single-beat pieces. Each holds an
        entry for about 34 cycles (read) or 43 cycles (write) at 32 cycles of
@@ -257,8 +285,11 @@ H15 are those of its section Hazard and ordering rules.
      - None. The interface's rate figures are defined on whole pieces, and
        full rate here would need more than twice the entries and a piece
        every cycle. The bounds are stated in the specification.
-     - ``+test=review +only=r8`` for the outcome; the bounds follow from the
-       entry count
+     - ``+test=review +only=r8`` (``r8_short_unaligned``) for the outcome;
+       ``+test=workload`` figures ``short_read_beats_per_cycle`` (0.390000)
+       and ``short_write_beats_per_cycle`` (0.049167). The write figure is
+       below the bound because consecutive short writes share a piece and
+       each waits for the previous one's B and merge.
    * - D7
      - The plan turned every port 1 pin toward the central band. In the kit's
        LEF ``addr1`` is spread over three edges, and bits 7:4 of the 32x256
@@ -268,7 +299,8 @@ H15 are those of its section Hazard and ordering rules.
      - low
      - The specification gives the real pin sides. The route runs through
        the channel west of ``u_descriptor`` and has the whole A3 cycle.
-     - placed timing report at the slow corner, granule-to-descriptor path
+     - no bench test; placed timing report at the slow corner,
+       granule-to-descriptor path
    * - M1
      - A full write and then a partial write went to one piece whose line
        was cached. The partial write's data arrived and its check bytes were
@@ -279,8 +311,9 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The check fetch of a read-modify-write waits, like its DRAM read,
        until every earlier write to the piece is complete (H4).
-     - ``+test=review +only=r3`` with the full write's B held back; model
-       variant ``fetch``
+     - ``+test=review +only=model`` (``model_counterexamples``, sequence
+       F2, the full write's B held back 100 cycles with the line cached);
+       model variant ``fetch``
    * - M2
      - Two pieces of one uncached line had their tags sampled two cycles
        apart. The first resolved a miss into way 0 while the second was
@@ -290,16 +323,18 @@ H15 are those of its section Hazard and ordering rules.
      - high
      - The bypass covers at least the last two resolutions, because a tag
        write takes the first lookup slot after its resolution.
-     - bench: a read and a write to one uncached line in the duplex
-       pattern; assertion that no two valid or pending ways of a set hold
-       one tag; model variant ``bypass``
+     - ``+test=review +only=model`` (``model_counterexamples``, sequence
+       F4, a read and a write of one uncached line issued 0 to 3 cycles
+       apart); model variant ``bypass``. No RTL assertion checks
+       yet that the ways of a set hold different tags.
    * - M3
      - The working formula for the carve-out offset,
        ``{CARVE,6'b0} - {BASE,16'b0} >> 3``, parses as (C - B) >> 3 and gives
        a wrong check address for every region whose base is not 0.
      - medium
      - The offset is C - B/8, ``{CARVE, 6'b0} - {BASE, 13'b0}``.
-     - ``tests/test_model.py`` address cases; ``+test=basic`` (mapping)
+     - ``tests/test_model.py`` address cases; ``+test=basic``
+       (``region_mapping``)
 
 Minor points were corrected in the specification without a test. The north
 row is 447 um tall against the granule map's 446.46 um, and the latency

@@ -446,7 +446,7 @@ the port raises ``reg_ack``, the requester lowers ``reg_req``, the port
 lowers ``reg_ack``. A new request may be raised only after ``reg_ack`` has
 been seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable
 from the rising edge of ``reg_req`` until ``reg_ack`` is seen high. An
-access to a control register takes about 10 ``reg_clk`` cycles from request
+access to a control register takes about 6 ``reg_clk`` cycles from request
 to acknowledge. An access to the granule map or the descriptor table waits
 for a free lookup slot, which subordinate traffic can delay by at most one
 burst lookup.

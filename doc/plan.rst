@@ -72,8 +72,8 @@ Units
        fetches and merges, flush
    * - read path
      - ``iecc_read_path``
-     - read data buffer, two decoders, correction, response codes, error
-       events
+     - read data buffer, check bytes of each read entry, two decoders,
+       correction, response codes, error events
    * - write path
      - ``iecc_write_path``
      - write data buffer, two encoders, read-modify-write merge, poisoning,
@@ -204,9 +204,13 @@ after its piece is taken, so each direction allocates at most one piece
 every two cycles, and the two directions allocate independently, so a write
 that waits never holds up a read. A WRAP burst can give two pieces in one
 64-byte block. The hazard compares of the offered piece against every write
-entry, and the watermark compares of an offered write, are made in the cycle
-before the piece is offered and registered with it, so that allocation reads
-only flip-flops.
+entry, and its watermark compares in either direction, are made in the
+cycle before the piece is offered and registered with it, so that allocation
+reads only flip-flops. Each candidate for the piece register (the generator's next
+piece, a new lookup result or the piece already there) is compared with both
+the sweep's next piece and its oldest piece in flight, and the registered
+result is selected after the compares. Each compare is a balanced tree over
+two-bit groups rather than a ripple chain.
 
 In the cycle of allocation, and in every cycle that a piece waits there, the
 tracker sets the piece's mode from the burst's lookup result and the present
@@ -230,10 +234,12 @@ region state and watermark:
 
 Read entries and write entries are each allocated and freed in order, as a
 ring of ``OUTSTANDING``. An error piece takes an entry so that its response
-keeps its place, but sends nothing to the manager port. A write compare that
-is one cycle old can only make a write wait, because the sweep never issues
-a piece that has a live write or that equals a write piece offered or about
-to be offered.
+keeps its place, but sends nothing to the manager port. The watermark
+compares are one cycle old in both directions. A stale write compare can
+only make a write wait, because the sweep never issues a piece that has a
+live write or that equals a write piece offered or about to be offered. A
+stale read compare can only pass through a read of a piece that the
+watermark has just passed, and such a read returns the data as read.
 
 Reads
 ~~~~~
@@ -245,11 +251,13 @@ read buffer at slot ``{entry, beat}``. The buffer holds ``4 * OUTSTANDING``
 beats of 128 bits and a response code, in flip-flops, and every read has its
 slots before its AR is sent, so ``m_axi_rready`` stays at 1. A checked read
 looks up its tag after allocation, and its 8 check bytes are fetched into
-its entry on a hit, or after the fill that it starts or joins. Lookups and
-fetches of reads complete in whatever order their lines allow, never held
-behind an older read that waits for a way (H10). The buffer drains in order
-through the two decoders, one beat per cycle, and an entry is freed when its
-last beat enters the decoders.
+its entry on a hit, or after the fill that it starts or joins. Each read
+entry has its own check byte register with a valid and a fill-error bit.
+Lookups and fetches of reads complete in whatever order their lines allow,
+never held behind an older read that waits for a way (H10). The buffer
+drains in order through the two decoders, one beat per cycle. A checked
+entry drains only once its check bytes are in, and pass and error entries
+need none. An entry is freed when its last beat enters the decoders.
 
 Writes
 ~~~~~~
@@ -264,22 +272,35 @@ follows.
 #. A checked write looks up its tag and holds its line from this point
    (H9, H10).
 #. If a 64-bit word has some but not all strobes set, the piece is a
-   read-modify-write, taken in entry order. It fetches its old check bytes,
-   reads its beats from DRAM with an engine ID, and the read path decodes
-   them with priority over buffered reads. The merge takes two cycles. The
-   row is read into merge registers, and the merged row is written back
-   with full strobes on the mixed words. A mixed word whose old data was
-   uncorrectable, or whose DRAM read returned an error, is marked for
-   poisoned check bits.
-#. Once the hazard rules allow, the AW enters the manager port's AW queue,
-   in entry order and behind any write-back, and a token enters the W order
-   queue (8 deep).
+   read-modify-write, taken in entry order. Once every earlier write to the
+   piece is complete (H4), it fetches its old check bytes and reads its
+   beats from DRAM with an engine ID, and the read path decodes them with
+   priority over buffered reads. Both conditions are read from registers,
+   one cycle late, which is safe because neither falls while the entry is
+   live. The merge takes two cycles. The row is read into merge registers,
+   and the merged row is written back with full strobes on the mixed words. A mixed word is marked for poisoned check
+   bits, and the write returns SLVERR, when its old data was
+   uncorrectable, when its DRAM read returned an error, or when its old
+   check bytes come from a line whose fill failed.
+#. Once the hazard rules allow (H3, H5), the AW enters the manager port's
+   AW queue, in entry order and behind any write-back, and a token enters
+   the W order queue (8 deep).
 #. The W stream sends the beats of the token at the head, one per cycle,
    through a register and the two encoders into the manager W queue
-   (4 deep). The encoded check bytes, XOR 0x03 where poisoned, are kept in
-   the entry.
-#. On the manager B the entry's check bytes are merged into the line, in
-   entry order, and the piece is complete.
+   (4 deep). The head token is kept in registers of its own. The encoded
+   check bytes, XOR 0x03 where poisoned, are kept in the entry.
+#. Once the manager B has arrived and every read that the write follows
+   holds its check bytes (H3), the entry's check bytes are merged into the
+   line, and the piece is complete. Merges are taken oldest ready entry
+   first but in any order, so that a write whose miss waits holds up no
+   merge that would free a way. Two writes to one piece still merge in
+   order, because the later one's AW waits until the earlier one is
+   complete.
+
+The write buffer has one row read port, shared by the W stream and the
+merge. Its row select is a one-hot register decoded one cycle ahead, from
+the read-modify-write beat then in R2 or else from the stream's next beat,
+so the read of the ``4 * OUTSTANDING`` rows starts at flip-flops.
 
 The subordinate B of a burst is sent when its last piece is complete, with
 the worst response of its pieces. A write whose B carries an error still
@@ -289,10 +310,14 @@ Check cache
 ~~~~~~~~~~~
 
 The cache has 2 ways of 64 sets with 64-byte lines, write-back and
-write-allocate with fetch. Lookups come from three classes, reads, writes
-and the sweep, each taken in entry order by a pointer that skips pass and
-error entries. The classes share the tag pipeline in round robin, one lookup
-per cycle, and a pending tag write or a flush step takes the slot first.
+write-allocate with fetch. Lookups come from four classes. Reads, writes and
+the sweep are each taken in entry order by a pointer that skips pass and
+error entries, and a write is taken only once all its data is buffered. The
+fourth class holds the read misses that wait for a way, taken in turn. The
+classes share the tag pipeline in round robin, one lookup per cycle. A
+pending tag write takes the slot first. A flush step takes it only when no
+class has a lookup waiting, which is always so once the engine has drained,
+and this keeps the walk of the line flags off the class grants.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +347,25 @@ that still has to fetch from it or merge into it, and it needs a free slot.
 It marks the way present and pending and writes the new tag in the first T0
 slot after its resolution, ahead of waiting lookups. Lookups sampled in the
 two cycles before that write still read the old tag, so the bypass must
-cover at least the last two resolutions. A lookup that finds no such way or
-slot waits and retries. It does not hold up the younger lookups of its
-class, and it takes the first way that frees in its set before any younger
-lookup can (H10).
+cover at least the last two resolutions.
+
+A lookup that finds no such way or slot waits and retries (H10). A read
+miss is flagged and retried in the read retry class, and younger read
+lookups and fetches go on past it. A write or sweep miss rewinds its class
+pointer and cancels the younger lookups of its class in the pipeline,
+including one granted in that cycle, for the reason given in H10. The
+first miss that waits, of any class, reserves its set. Until it has a way,
+a miss of any other entry in that set retries, so the waiting miss takes
+the first way that frees there.
+
+The read fetch and write merge picks are made one cycle ahead, oldest ready
+entry first counting from the tracker's oldest entry. The read retry pick is
+also made one cycle ahead, in turn among the waiting misses. Each pick is
+held until it is served, and the grant only chooses between the held pick
+and the next one. The merge pick also counts a manager B taken in the same
+cycle, so picking ahead adds no cycle after the B. The lookup count of
+each class is likewise formed with and without a step before the grant is
+known, and the grant only selects between the two.
 
 Each of the ``FILL_ENTRIES`` slots serves one miss. A dirty victim's four
 rows are read out on port 1 into the slot's buffer (4 beats of 128 bits) and
@@ -337,12 +377,18 @@ both done.
 Port 0 of the data macros serves fill rows, then write merges, then sweep
 merges, each a byte-masked write of one row. Port 1 serves victim
 read-outs, then read-modify-write fetches, then read fetches, and never a
-row that any port 0 candidate of the same cycle targets. A fetch reads one
-row and selects the half that belongs to the piece. A merge writes the
-piece's 8 check bytes and marks the line dirty. A fill that returned an
-error leaves the line valid with an error flag, and every piece that takes
-check bytes from it returns SLVERR. Merges still dirty such a line, and it is
-written back as usual.
+row that any port 0 candidate of the same cycle targets. A read fetch also
+gives way to a read-out or read-modify-write fetch that is waiting on such a
+row conflict, so that its choice does not wait for their row compares. A
+fetch reads one row and selects the half that belongs to the piece. A merge
+writes the piece's 8 check bytes and marks the line dirty. A fill that
+returned an error leaves the line valid with an error flag. A read that
+takes check bytes from it returns SLVERR, and a read-modify-write that takes
+its old check bytes from it poisons its merged words and returns SLVERR.
+The flag is looked up one stage after the fetch, from a registered line
+number, which is exact because it cannot change while an entry still has to
+fetch from the line. Merges still dirty such a line, and it is written back
+as usual.
 
 Sweep
 ~~~~~
@@ -352,12 +398,15 @@ register file reads the region's descriptor words through the table access
 path. The sweep reads the region in pieces from base to limit with its own
 four entries, computes the check bytes with its own two encoders and merges
 them into the check lines. It issues a piece only when no read waits at
-allocation, fewer than half of the read entries are live, and no live write
-to that piece is in flight. Pieces merge strictly in address order. The
-watermark is the address of the oldest piece not yet merged, or of the next
-piece to issue when none is in flight, and it moves in the cycle of the
-merge. A write that waits on that piece is allocated as checked in the same
-cycle.
+allocation, fewer than half of the read entries are live, no live write to
+that piece is in flight and no drain is in progress. Pieces merge strictly
+in address order. The watermark is the address of the oldest piece not yet
+merged, or of the next piece to issue when none is in flight, and it moves
+in the cycle of the merge. A write that waits on that piece sees the move
+one cycle later through its registered compare and is then allocated as
+checked. The oldest piece in flight and the fact that the last piece has
+been issued are kept in registers, so neither the watermark compares nor
+the issue decision contains a 26-bit magnitude compare.
 
 Manager port
 ~~~~~~~~~~~~
@@ -366,7 +415,9 @@ The manager port holds small queues whose heads drive the AR, AW and W
 channels, and registers R and B on the free clock. AR takes fills first,
 then read-modify-write reads, live reads and sweep reads. The write path
 orders AW itself, a write-back before a live write, and W follows AW order.
-R and B are routed by ID.
+R and B are routed by ID. The R ID is decoded into one-hot selects of the
+live read entry or the read-modify-write entry before the R port register,
+so the read path never decodes an ID.
 
 .. list-table::
    :header-rows: 1
@@ -405,16 +456,23 @@ which have no reset, and raises a request level toward the core. The port
 accepts a request only while its synchronized copies of the core's busy and
 acknowledge levels are both low. The core synchronizes the request level,
 samples the held fields on its rise and carries out the access. A control
-register takes one cycle, and the whole handshake then takes 5 ``reg_clk``
-cycles from the rise of ``reg_req`` to ``reg_ack``. A table access is passed
-to the lookup as ``tab_valid`` with its write enable, address and data,
-waits at most two cycles for its slot and returns ``tab_done`` with the
-read data four edges after it was granted. The core
-then raises its acknowledge level with the read data held, and lowers it
-after the synchronized request level has fallen. Busy is high from the
+register access raises the acknowledge at the third core edge after the
+synchronized request rises, and ``reg_ack`` then rises five ``reg_clk``
+cycles after the edge that first samples ``reg_req`` high. A table access
+is passed to the lookup as ``tab_valid`` with its write enable, address and
+data. It waits at most two cycles for its slot once offered, and is offered
+only after any descriptor read that the sweep has started. It returns
+``tab_done`` with the read data four edges after it was granted, so a table
+access takes about one ``reg_clk`` cycle more than a control register. The
+core then raises its acknowledge level with the read data held, and lowers
+it after the synchronized request level has fallen. Busy is high from the
 request being seen until the acknowledge is low again. Every crossing is a
 two-stage synchronizer or data held stable until its synchronized level is
 seen, and the wire between the domains is bounded to one core period.
+
+The table decode takes 0x400 to 0x4FF for the descriptors and 0x800 to
+0xBFF for the granule map. Every address that the register map does not
+list, including 0x500 to 0x7FF, reads 0 and ignores writes.
 
 The read path reports each corrected or uncorrectable word, with its address
 and syndrome, in the order the decoders see them, and ``iecc_regs`` updates
@@ -435,7 +493,10 @@ piece.
    * - H1
      - A read of P waits at allocation while a live write to P has all its
        final data buffered and is not complete. A write is complete when its
-       manager B has arrived and its check bytes are merged.
+       manager B has arrived and its check bytes are merged (a pass-through
+       write at its B). Reads see a write turn final one cycle late, and the
+       write's AW waits for the same view, so a read allocated in that cycle
+       is always among the reads that the write follows (H3).
    * - H2
      - A read of P does not wait for a live write to P whose final data is
        not yet all buffered. That write then follows the read.
@@ -451,13 +512,15 @@ piece.
        until every earlier write to P is complete.
    * - H5
      - A write's manager AW is sent only with all its final data buffered,
-       after any read-modify-write merge.
+       after any read-modify-write merge, and in entry order.
    * - H6
      - The mode of a piece is set in the allocation cycle and again in every
-       cycle that the piece waits there.
+       cycle that the piece waits there, from the present region state and
+       watermark compares registered one cycle earlier.
    * - H7
-     - A write to a piece that the sweep has issued and not merged waits, and
-       is allocated as checked in the cycle the merge moves the watermark.
+     - A write to a piece that the sweep has issued and not merged waits. It
+       is allocated as checked once its registered compare sees the
+       watermark past the piece, one cycle after the merge moves it.
    * - H8
      - The sweep issues a piece only when no live write to it is in flight,
        and merges pieces in address order.
@@ -466,10 +529,17 @@ piece.
        checked write once all its beats are buffered. A piece never reuses
        another piece's lookup result.
    * - H10
-     - A write holds no way before its own lookup. A miss that finds no free
-       way holds up neither the lookups nor the check fetches of younger
-       pieces, and it takes the first way that frees in its set. Each read
-       keeps its check bytes in its own entry, so fetches need no order.
+     - A write holds no way before its own lookup. A read miss that finds no
+       free way is retried in a class of its own and holds up neither the
+       lookups nor the check fetches of younger reads. A write or sweep miss
+       that finds none holds up the younger lookups of its own class.
+       Manager AWs, read-modify-writes and sweep merges go in entry order,
+       so a younger entry that took a way first would hold it while it
+       waits behind the older one, which can deadlock. The
+       first miss that waits reserves its set, so it takes the first way
+       that frees there. Each read keeps its check bytes in its own entry, so
+       fetches need no order, and write merges go oldest ready first in any
+       order.
    * - H11
      - A line is pending from its miss until its fill is written. Lookups
        that find it pending join the fill.
@@ -490,9 +560,10 @@ piece.
 Reads are decoded and returned in order, so a read that waits for a way
 holds up the data of every younger read. Rules H2, H3, H9 and H10 keep every
 way-holding entry independent of that order. A way is held only by entries
-that wait for DRAM, a fill, or a lookup and fetch that no older miss can
-block. Reads therefore progress whatever the write data waits for,
-including write data that a manager sends only after its own reads return.
+that wait for DRAM, a fill, or a lookup and fetch that no older read miss
+can block, and no write holds a way while its data is outstanding. Reads
+therefore progress whatever the write data waits for, including write data
+that a manager sends only after its own reads return.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -524,8 +595,8 @@ variant that puts the old rule back and must fail: ``lookup`` (H9, H10),
 queues), ``sweep`` (H8), ``flush`` (the flush before DISABLE_DONE),
 ``early-aw`` (H5), ``per-line`` (H9) and ``bypass`` (the bypass depth).
 The loop of H3 and H10 in which writes wait for younger reads behind an
-older miss needs more read entries than the message model has, and is
-covered by the testbench.
+older miss needs more read entries than the message model has, and no
+testbench test covers it yet.
 
 Pipelines
 ---------
@@ -573,7 +644,8 @@ Read data pipeline
    * - Step
      - Action
    * - R0
-     - manager R beat loaded into the port register (free clock)
+     - manager R beat loaded into the port register (free clock), with its
+       ID decoded into one-hot entry selects
    * - R1
      - beat written into the read buffer, or passed into the decode stage
        when it is the next beat to leave; the beat's check bytes taken from
@@ -590,7 +662,10 @@ Read data pipeline
 
 The drain sends a beat into R1 only while the R queue and the beats in R1
 to R3 together hold fewer than five, so the pipeline never stalls on
-``s_axi_rready`` and keeps one beat per cycle.
+``s_axi_rready`` and keeps one beat per cycle. The R1 payload registers load
+the head entry's next beat in every cycle that the head entry is live, and
+only their valid bit follows the drain decision, which keeps that decision
+off the enables of about 220 flip-flops.
 
 Performance budgets
 -------------------
@@ -607,15 +682,21 @@ Performance, defines them.
    * - Figure
      - Target
      - Planned
+     - Measured
      - Path
    * - address latency
      - 7
+     - 6
      - 6
      - A0 to A6, with two dependent SRAM reads (A1 to A2, A3 to A4)
    * - read latency
      - 5
      - 4
+     - 4
      - R0 to R4, with the check bytes already in the entry
+
+The measured figures come from the workload run of the testbench
+(``+test=workload``) on the current RTL.
 
 The read latency holds when the check bytes reach the entry before the
 first data beat. A hit brings them there about nine cycles after allocation,
@@ -699,6 +780,38 @@ writes (0.41 and 0.33 at 14 entries and 32 cycles), and by the piece
 register at 0.5. The rate figures of the interface are defined on whole
 64-byte pieces.
 
+The workload run measures the rates at *L* = 32 on the current RTL, in beats
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Goal
+     - Reads
+     - Writes
+   * - hits, reads and writes together
+     - 1.0 each
+     - 1.000000
+     - 1.000000
+   * - one sequential stream with fills
+     - 0.888888
+     - 0.888889
+     - 0.888889
+   * - short unaligned bursts (2 beats, two single-beat pieces)
+     - none
+     - 0.390000
+     - 0.049167
+
+The short read figure is close to the entry bound of 0.41. The short write
+figure is far below the bound of 0.33, which assumes independent pieces.
+Each short burst of the workload ends in the 64-byte piece where the next
+one begins, and a write's AW waits until the earlier write to its piece is
+complete (H3), that is until its B and its merge. The writes therefore go
+one at a time. Letting writes to disjoint words of one piece overlap would
+need their dependencies to be taken again when the strobes arrive, and the
+RTL does not do it.
+
 Special cases
 -------------
 
@@ -717,7 +830,8 @@ A read beat that DRAM returns with an error is not decoded or counted. It
 keeps the DRAM code and is logged as a DRAM error at the transaction's
 address. A read-modify-write decodes and logs only the words that it merges,
 and a DRAM error on its read poisons those words and makes the write return
-SLVERR. Fill and write-back errors are logged with region 0, and a sweep
+SLVERR. Old check bytes from a line whose fill failed do the same, but the
+words are not logged again, because the fill error was logged already. Fill and write-back errors are logged with region 0, and a sweep
 read error with FROM_SWEEP and the sweep's region.
 
 Region enable, disable and flush
@@ -802,6 +916,14 @@ section Minimum reset lengths, and follow from these paths:
   clears busy and acknowledge at once, and the port reads them low two
   ``reg_clk`` edges after its release.
 
+The RTL's immediate assertions (the same-word check of the SRAM wrappers and
+the overflow checks of the credits and queues) are checked only while the
+``rst_n`` pin is high, and the pin is passed down to them as
+``external_rst_n``. The synchronized core reset acts only at the first
+``clk`` edge, because the pin is low from time zero with no falling edge, so
+from a random start state the units would otherwise judge undefined requests
+at that edge. No logic reads this copy of the pin, and synthesis removes it.
+
 Clocking
 --------
 
@@ -865,8 +987,9 @@ reset is held.
        arriving, or a read waiting at allocation
    * - ``u_write_gate``
      - write path
-     - buffered data, a read-modify-write or AW in progress, a write piece
-       being offered, or a write-back AW
+     - buffered data, a read-modify-write or AW in progress, a
+       read-modify-write beat about to be merged, a write piece being
+       offered, or a write-back AW
    * - ``u_sweep_gate``
      - sweep
      - a region sweeping, armed or finishing, or a sweep start
@@ -966,16 +1089,18 @@ core needs (1.723 + 0.80) / 0.44 = 5.734 mm², which at 3:2 is 2,933 by
 (0.46 um) and rows (2.72 um), giving 2,940.32 by 1,961.12 um (721 rows),
 5.766 mm² and 43.8%. The die adds a margin of 10 um, rounded up to whole
 sites and rows (10.12 um at the sides, 10.88 um at top and bottom), for
-2,960.56 by 1,982.88 um. The outline is recomputed from the synthesized
-netlist in the same way and fixed at RTL freeze.
+2,960.56 by 1,982.88 um. The flow recomputes the outline from each
+synthesized netlist in the same way, with the tap cells counted, until it is
+fixed at RTL freeze.
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
 
 Coordinates are in um from the core origin, for the outline of the first
-estimate. A larger netlist enlarges the core at 3:2. The macros keep their x
-positions, the central band grows taller, and the north row and strip move
-up with the top edge.
+estimate and for the placed outline of the latest flow run (see Differences
+from the planned figures). A larger netlist enlarges the core at 3:2. The
+macros keep their x positions, the central band grows taller, and the north
+row and strip move up with the top edge.
 
 .. list-table::
    :header-rows: 1
@@ -983,30 +1108,36 @@ up with the top edge.
    * - Band, south to north
      - Planned height
      - At the estimated outline
+     - At the placed outline
      - Contents
    * - south strip
      - 60
+     - 0 to 63.28
      - 0 to 63.28
      - port 0 logic of ``u_check_data1`` to ``u_check_data3``; clock, reset
        and scan pins
    * - south row
      - 417
      - 63.28 to 479.82
+     - 63.28 to 479.82
      - ``u_check_data1``, ``u_check_data2``, ``u_check_data3``
    * - central band
      - 936
      - 479.82 to 1,413.36
+     - 479.82 to 1,565.16
      - ports and their registers at both ends, lookup and tracker in the
        west, read and write data paths along the band, check cache logic
        beside the macro gaps
    * - north row
      - 447
      - 1,413.36 to 1,859.82
+     - 1,565.16 to 2,011.62
      - ``u_granule_map``, ``u_descriptor``, ``u_check_tag``,
        ``u_check_data0``
    * - north strip
      - 100
      - 1,859.82 to 1,961.12
+     - 2,011.62 to 2,116.16
      - register port and ``reg_clk`` logic, port 0 logic of the north row
 
 Macro top edges are put on a 6.9 um grid offset by 0.8 um, which moves the
@@ -1088,8 +1219,9 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 38
-     - whole edge; ``clk`` at x = 1,496.26 from the core origin, in the
-       channel next to the centre line
+     - whole edge; ``clk`` in the channel between ``u_check_data2`` and
+       ``u_check_data3``, at the point of that channel (less the halos)
+       nearest the die's centre
 
 Horizontal pins are on met3 and vertical pins on met2. Each bus stays
 together and in order. The AXI port registers stand beside their pins, so
@@ -1107,15 +1239,28 @@ the IR analysis uses those points, with 5 mW for each SRAM.
 Differences from the planned figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro area (1.723 mm²), the core (2,940 by 1,960 um at 43.8%) and the
-band heights agree with the planned figures. The placed figures differ where
+The macro area (1.723 mm²) agrees with the plan. At the estimated outline
 the core is snapped to rows and the macros to their grid. The core is 1.12
 um taller, the south strip is 63.28 um and the central band 933.54 um
 instead of 60 and 936 um, and the south row's macros stand at 59.80, 803.16
-and 1,546.06 um. The first clock estimate held every ``clk`` sink within
-about 2 mm of the root. The port 0 clock pin of ``u_check_data1`` is 2.35 mm
-away, and that of ``u_granule_map`` 2.09 mm. The kit's pin sides also keep
-some port 1 pins off the side that faces the central band.
+and 1,546.06 um. The ``clk`` pin is then at x = 1,496.26 um from the core
+origin, at the west side of its channel.
+
+The netlist is larger than the first estimate (see Sizing at first
+synthesis). The flow run on the RTL of commit 3f9b321 placed a die of
+3,193.32 by 2,137.92 um and a core of 3,173.08 by 2,116.16 um, at 46.0%
+utilization after detailed placement (taps included) against the 44% that
+sizes the core. The macros keep their x positions, the central band is
+1,085.34 um tall, and the macro grid leaves the north strip 104.54 um tall.
+The die's centre now lies east of the clock channel, so the ``clk`` pin is
+placed at the channel's east side, at x = 1,536.06 um from the core origin.
+
+The first clock estimate held every ``clk`` sink within about 2 mm of the
+root. At the estimated outline the port 0 clock pin of ``u_check_data1`` is
+2.35 mm away, and that of ``u_granule_map`` 2.09 mm. The taller placed core
+lengthens the routes to the north row, and the clock script measures them on
+the built tree. The kit's pin sides also keep some port 1 pins off the side
+that faces the central band.
 
 Long-life grade set-up
 ----------------------
@@ -1168,22 +1313,41 @@ Sizing at first synthesis
 
 ``OUTSTANDING`` moves the size most, since each entry adds 1,096 buffer
 flip-flops and their selection logic. It is set at first synthesis to the
-smallest value at which the workload's hit and stream figures meet their
-goals at 32 cycles of memory latency, which is 14. The ``cells`` limit of
-72,000 is a ceiling at twice the first estimate.
+smallest value at which the hit and stream figures meet their goals at 32
+cycles of memory latency. The first estimate came to about 36,000 cells, and
+the ``cells`` setting of 72,000 is a ceiling at twice that.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+     - Source
+   * - cells at first synthesis, ``OUTSTANDING`` = 16
+     - 76,740
+     - *First synthesis and the choice of OUTSTANDING*
+   * - standard-cell area at first synthesis, before scan
+     - 1.006 mm²
+     - *First synthesis and the choice of OUTSTANDING*
    * - ``OUTSTANDING`` chosen
-     - 14
-   * - workload figures against ``OUTSTANDING``
-     - (measured at first synthesis; see the runs table)
-   * - cells at first synthesis
-     - (measured at first synthesis; see the runs table)
-   * - standard-cell area with scan flip-flops
-     - (measured at first synthesis; see the runs table)
-   * - core and die outline fixed at RTL freeze
-     - (measured at first synthesis; see the runs table)
+     - 14, the smallest depth that meets every rate goal (12 and 13 miss
+       the read stream goal)
+     - *First synthesis and the choice of OUTSTANDING*, sections Rates
+       against OUTSTANDING and Decision
+   * - latest cell count, ``OUTSTANDING`` = 14
+     - 74,126
+     - flow run on the RTL of commit 3f9b321
+   * - placed die and core
+     - 3,193.32 x 2,137.92 um and 3,173.08 x 2,116.16 um
+     - flow run on the RTL of commit 3f9b321
+   * - utilization after detailed placement
+     - 46.0%
+     - flow run on the RTL of commit 3f9b321
+
+The planned 36,000 cells is not reached. The count is about twice that,
+because the flip-flop buffers and their read selects are built from small
+cells, and no legal depth comes near it (8 entries give about 52,000 cells
+and miss every rate goal). The latest count is also above the ``cells``
+ceiling of 72,000, though within the sign-off size check, which allows 1.5
+times the setting (108,000 cells). The outline is not fixed yet and follows
+the netlist until RTL freeze.

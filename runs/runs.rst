@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run that decided something. Times are slack in ns at
+ss_100C_1v60 in functional mode; hold is at the worse of ss_100C_1v60 and
+ff_n40C_1v95 where a tree exists, else with ideal clocks before repair.
+Overflow is global-route overflow against the real tracks; DRC is the
+router's count. Records give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis, OUTSTANDING 16
+     - fb82d4c
+     - synthesis
+     - estimate met
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 76,740 cells, 2.729 mm2 with macros
+     - *First synthesis and the choice of OUTSTANDING*
+   * - first placement, OUTSTANDING 16
+     - fb82d4c
+     - detailed placement
+     - -3.50 (-0.52 without the false reset path)
+     - -5,882
+     - -0.56
+     - not routed
+     - not routed
+     - 47.7 % of a 3,183 x 2,132 um die
+     - *Trial netlist through placement*
+   * - OUTSTANDING 8 to 24
+     - cfccb1f and later edits
+     - synthesis
+     - estimate met
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 52,354 to 110,390 cells
+     - *First synthesis and the choice of OUTSTANDING*
+   * - landing placement, OUTSTANDING 14
+     - a998c2f
+     - detailed placement
+     - +0.22
+     - 0
+     - -0.57
+     - not routed
+     - not routed
+     - 74,360 cells, 46.0 % of a 3,194 x 2,138 um die
+     - *Trial netlist through placement*
