@@ -212,8 +212,14 @@ module iecc_sweep
   end
 
   always_ff @(posedge clk) begin
+    // constant slices per beat, since the netlist form of a variable part select on the left is a
+    // shift by a negative amount, which the simulator gets wrong
     if (beat) begin
-      entry_check[beat_entry][16*beat_index[1:0] +: 16] <= beat_check;
+      for (int part = 0; part < 4; part++) begin
+        if (int'(beat_index[1:0]) == part) begin
+          entry_check[beat_entry][16*part +: 16] <= beat_check;
+        end
+      end
     end
   end
 

@@ -528,8 +528,13 @@ module iecc_write_path
         wr_check[entry] <= rmw_chk_bytes;
         wr_check_error[entry] <= rmw_chk_error;
       end else if (w1_valid && w1_checked && int'(w1_entry) == entry) begin
-        wr_check[entry][16*w1_abs +: 8] <= w1_check[0] ^ (w1_poison[0] ? 8'h03 : 8'h00);
-        wr_check[entry][16*w1_abs+8 +: 8] <= w1_check[1] ^ (w1_poison[1] ? 8'h03 : 8'h00);
+        // constant slices per beat, which keeps a negative shift out of the netlist form
+        for (int part = 0; part < 4; part++) begin
+          if (int'(w1_abs) == part) begin
+            wr_check[entry][16*part +: 8] <= w1_check[0] ^ (w1_poison[0] ? 8'h03 : 8'h00);
+            wr_check[entry][16*part+8 +: 8] <= w1_check[1] ^ (w1_poison[1] ? 8'h03 : 8'h00);
+          end
+        end
       end
     end
   end
