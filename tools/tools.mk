@@ -14,4 +14,11 @@ LAYOUT_FAULTS := tools/layout_faults.txt
 # equivalence of a layout netlist with the rtl: reference, job and check
 EQUIVALENCE := tools/equivalence.sh
 
-TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version
+TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR) --version
+
+# four-state simulation of a file list from its top module: FILE_LIST TOP
+SIMULATOR := poppy
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4
+
+# a netlist of kit cells in the simulator: functional models, no specify blocks
+GATE_LEVEL_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
