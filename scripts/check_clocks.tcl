@@ -1,0 +1,332 @@
+source flow/common.tcl
+set_thread_count 4
+
+set stage $::env(CHECK_STAGE)
+set corner $::env(CHECK_CORNER)
+set out $::env(CHECK_OUT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
+set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
+set trunk_width $::env(CLOCK_TRUNK_WIDTH)
+set clocks {clk reg_clk}
+set modes {func shift}
+file mkdir $out
+set report $out/$corner.txt
+set faults {}
+set lines {}
+
+proc note {line} {
+    global lines
+    puts $line
+    lappend lines $line
+}
+
+proc fault {line} {
+    global faults
+    note "FAIL $line"
+    lappend faults $line
+}
+
+# one corner: its cell library, the srams' typical view and its extraction rules
+set cell_lib $kit_dir/lib/sky130_fd_sc_hd__$corner.lib
+set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+foreach path [list $cell_lib $rules $results/$stage.odb $tech_dir/clock_trunk_ndr.tcl] {
+    if {![file exists $path]} {
+        stop "missing $path"
+    }
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach view [lsort [glob $tech_dir/sky130_sram_*.lef]] {
+    read_lef $view
+}
+read_liberty $cell_lib
+set sram_libs [lsort [glob $tech_dir/sky130_sram_*.lib]]
+foreach view $sram_libs {
+    read_liberty $view
+}
+read_db $results/$stage.odb
+set block [ord::get_db_block]
+
+# both modes with the tree built, each in a scene of its own
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+foreach mode $modes {
+    define_scene $mode -mode $mode -liberty [concat [list $cell_lib] $sram_libs]
+}
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# extracted wires where the layout is routed; estimates from placement only when asked for, before routing
+if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$corner.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $out/$corner.spef
+    }
+    note "$stage $corner: wires extracted with [file tail $rules]"
+} elseif {[info exists ::env(CHECK_ESTIMATED)]} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    note "$stage $corner: not routed, wires estimated from placement"
+} else {
+    stop "$stage is not routed"
+}
+
+# a deliberate fault, to see the check stop
+if {[info exists ::env(CHECK_FAULT)]} {
+    source $::env(CHECK_FAULT)
+}
+
+# the tree from a clock port: buffers, inverters and clock gates pass it on, any other load is a sink
+proc clock_tree {port} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm $port] getNet]]
+    set tree_pins {}
+    set sinks {}
+    set trunk {}
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                lappend tree_pins $pin
+                continue
+            }
+            set outputs {}
+            set inputs 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    lappend outputs [$mterm getName]
+                } elseif {[$mterm getIoType] eq "INPUT"} {
+                    incr inputs
+                }
+            }
+            set next ""
+            if {![$master isBlock] && "GCLK" in $outputs && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next GCLK
+            } elseif {![$master isBlock] && $inputs == 1 && [llength $outputs] == 1} {
+                set next [lindex $outputs 0]
+            } elseif {![$master isBlock] && ![llength $outputs]} {
+                continue
+            }
+            if {$next ne ""} {
+                lappend tree_pins $pin
+                set out_net [[$inst findITerm $next] getNet]
+                if {$out_net ne "NULL"} {
+                    lappend pending $out_net
+                }
+            } else {
+                set kind [expr {[$master isBlock] ? "macro" : ([[$iterm getMTerm] getName] eq "CLK" ? "register" : "other")}]
+                lappend sinks [list $pin $kind]
+                lappend tree_pins $pin
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend trunk $net
+        }
+    }
+    return [list $tree_pins $sinks $trunk]
+}
+
+proc figure {pin property} {
+    set value [get_property [get_pins $pin] $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+foreach clock $clocks {
+    lassign [clock_tree $clock] tree_pins sinks trunk
+    dict set trees $clock [list $tree_pins $sinks $trunk]
+    set kinds [dict create register 0 macro 0 other 0]
+    foreach sink $sinks {
+        dict incr kinds [lindex $sink 1]
+    }
+    note "$clock: [llength $tree_pins] tree pins, [dict get $kinds register] register and [dict get $kinds macro] macro clock pins, [llength $trunk] nets above the leaves"
+    if {[dict get $kinds other]} {
+        fault "$clock reaches [dict get $kinds other] pins that are neither tree cells nor clock pins: [lmap sink [lrange [lsearch -all -inline -index 1 $sinks other] 0 4] {lindex $sink 0}]"
+    }
+    if {![dict get $kinds register]} {
+        fault "$clock reaches no register"
+    }
+}
+
+# insertion, skew and slew in each mode, from the timer's arrivals and slews at every pin
+foreach mode $modes {
+    set_mode $mode
+    foreach clock $clocks {
+        lassign [dict get $trees $clock] tree_pins sinks trunk
+        set late {}
+        set early {}
+        set missing {}
+        foreach sink $sinks {
+            set pin [lindex $sink 0]
+            set max [figure $pin arrival_max_rise]
+            set min [figure $pin arrival_min_rise]
+            if {$max eq "" || $min eq ""} {
+                lappend missing $pin
+                continue
+            }
+            lappend late [list $max $pin [lindex $sink 1]]
+            lappend early [list $min $pin]
+        }
+        if {[llength $missing]} {
+            fault "$mode $clock: [llength $missing] clock pins without an arrival ([lrange $missing 0 4])"
+        }
+        if {![llength $late]} {
+            fault "$mode $clock: no arrival at any clock pin"
+            continue
+        }
+        set late [lsort -real -index 0 $late]
+        set early [lsort -real -index 0 $early]
+        lassign [lindex $late end] insertion last
+        lassign [lindex $late 0] first_late first
+        set skew [expr {$insertion - $first_late}]
+        set spread [expr {$insertion - [lindex $early 0 0]}]
+        set line [format "%s %s %s (%s ns): insertion %.3f ns at %s, skew %.3f ns from %s, early to late %.3f ns, %d clock pins" \
+            $corner $mode $clock [get_property [get_clocks $clock] period] $insertion $last $skew $first $spread [llength $late]]
+        note $line
+        foreach item [lsearch -all -inline -index 2 $late macro] {
+            note [format "  macro clock pin %s: %.3f ns" [lindex $item 1] [lindex $item 0]]
+        }
+        if {$insertion > $insertion_limit} {
+            fault [format "%s %s %s: insertion %.3f ns over %.2f ns at %s" $corner $mode $clock $insertion $insertion_limit $last]
+        }
+        if {$skew > $skew_limit} {
+            fault [format "%s %s %s: skew %.3f ns over %.2f ns (%s to %s)" $corner $mode $clock $skew $skew_limit $first $last]
+        }
+
+        # the timer's own latency report must not reach past the pins measured here
+        with_output_to_variable latency_text {report_clock_latency -clock $clock -digits 3}
+        note "report_clock_latency $mode $clock:\n$latency_text"
+        with_output_to_variable skew_text {report_clock_skew -clock $clock -digits 3}
+        note "report_clock_skew $mode $clock:\n$skew_text"
+        if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $latency_text -> tool_early tool_late]} {
+            fault "$mode $clock: report_clock_latency not read"
+        } elseif {$tool_late > $insertion + 0.002} {
+            fault "$mode $clock: report_clock_latency gives $tool_late ns, later than every pin measured here"
+        }
+
+        set worst 0.0
+        set worst_pin ""
+        set over {}
+        foreach pin $tree_pins {
+            set slew [figure $pin slew_max]
+            if {$slew eq ""} {
+                lappend over "$pin (no slew)"
+                continue
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+            if {$slew > $slew_limit} {
+                lappend over [format "%s %.3f" $pin $slew]
+            }
+        }
+        note [format "%s %s %s: clock slew at most %.3f ns at %s over %d pins" $corner $mode $clock $worst $worst_pin [llength $tree_pins]]
+        if {[llength $over]} {
+            fault "$corner $mode $clock: [llength $over] tree pins over $slew_limit ns: [lrange $over 0 9]"
+        }
+    }
+}
+
+# trunk nets: the rule on the net, and its routed paths on the trunk layers at the rule's width
+set rule_name [lindex [regexp -inline -- {-name\s+(\S+)} [read [open $tech_dir/clock_trunk_ndr.tcl]]] 1]
+set trunk [lindex [dict get $trees clk] 2]
+set decoder [odb::dbWireDecoder]
+set length [dict create]
+set faults_before [llength $faults]
+set off_layer [dict create]
+set narrow_nets {}
+foreach net $trunk {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $rule_name} {
+        fault "trunk net [$net getName] does not carry the rule $rule_name"
+        continue
+    }
+    foreach layer $trunk_layers {
+        set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
+        if {$layer_rule eq "NULL" || [microns [$layer_rule getWidth]] < $trunk_width - 1e-6} {
+            fault "rule $rule_name is narrower than $trunk_width um on $layer"
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        fault "trunk net [$net getName] is not routed"
+        continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set ruled 0
+    set point ""
+    set narrow 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set layer [[$decoder getLayer] getName]
+            set ruled 0
+            set point ""
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set ruled 1
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set next [lrange [$decoder getPoint] 0 1]
+            if {$point ne ""} {
+                set step [microns [expr {abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])}]]
+                dict set length $layer [expr {[dict exists $length $layer] ? [dict get $length $layer] + $step : $step}]
+                if {$layer in $trunk_layers && !$ruled && $step > $::env(CLOCK_TRUNK_STUB)} {
+                    incr narrow
+                }
+                if {$layer ni $trunk_layers && $step > $::env(CLOCK_TRUNK_STUB)} {
+                    dict set off_layer [$net getName] [expr {[dict exists $off_layer [$net getName]] ? [dict get $off_layer [$net getName]] + $step : $step}]
+                }
+            }
+            set point $next
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getLayer] getName]
+        }
+    }
+    if {$narrow} {
+        lappend narrow_nets "[$net getName] ($narrow)"
+    }
+}
+if {[llength $narrow_nets]} {
+    fault "[llength $narrow_nets] trunk nets have segments on [join $trunk_layers { and }] at the default width over $::env(CLOCK_TRUNK_STUB) um: [lrange $narrow_nets 0 9]"
+}
+if {[dict size $off_layer]} {
+    set worst [lsort -real -decreasing -stride 2 -index 1 $off_layer]
+    fault [format "%d of %d trunk nets run %.0f um off %s in segments over %s um, longest %s" [dict size $off_layer] [llength $trunk] \
+        [tcl::mathop::+ {*}[dict values $off_layer]] [join $trunk_layers { and }] $::env(CLOCK_TRUNK_STUB) \
+        [join [lmap {name microns} [lrange $worst 0 9] {format "%s %.1f um" $name $microns}] ", "]]
+}
+set total [tcl::mathop::+ 0.0 {*}[dict values $length]]
+note [format "clk trunk: %d nets, %.0f um of wire: %s" [llength $trunk] $total \
+    [join [lmap {layer microns} $length {format "%s %.0f um" $layer $microns}] ", "]]
+if {[llength $faults] == $faults_before} {
+    note "clk trunk: every net carries $rule_name ([join $trunk_layers { and }] at $trunk_width um or more), off those layers only stubs of $::env(CLOCK_TRUNK_STUB) um or less"
+}
+
+set file [open $report w]
+puts $file [join $lines "\n"]
+close $file
+if {[llength $faults]} {
+    stop "[llength $faults] clock faults at $corner, see $report"
+}
+puts "PASS clocks at $corner: skew, insertion and slew in [join $modes { and }], trunk rule"
