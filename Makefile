@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/route.mk
+include flow/own_checks.mk
 include model/model.mk
 
 .PHONY: ci test model signoff-function signoff clean

@@ -1,0 +1,236 @@
+# the clock tree by hand: the same number of cells on every way from the root to a register, so the
+# branches balance by construction, and the levels are found by halving groups of loads by place
+
+proc pin_point {iterm} {
+    set inst [$iterm getInst]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+proc centroid {items} {
+    set count [llength $items]
+    list [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double($count))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count))}]
+}
+
+# load on a driver at the centroid: pins, and a wire to each of them
+proc load_of {items} {
+    global pin_load wire_load
+    lassign [centroid $items] x y
+    set length 0
+    foreach item $items {
+        incr length [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    }
+    expr {[llength $items] * $pin_load + [microns $length] * $wire_load}
+}
+
+# groups whose load stays within the limit, cut in halves across the longer side
+proc clusters_of {items limit} {
+    if {[llength $items] == 1 || [load_of $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {[llength $items] / 2}]
+    concat [clusters_of [lrange $items 0 $half-1] $limit] [clusters_of [lrange $items $half end] $limit]
+}
+
+# a cell at x y that drives the given pins from its output; returns it as an item by its input pin
+proc drive_pins {name master x y iterms {input A} {output X}} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm $output] connect $net
+    lappend ::clock_tree_cells $inst
+    list $x $y [$inst findITerm $input]
+}
+
+proc leaf_master {load} {
+    global leaf_buffers
+    foreach {most name} $leaf_buffers {
+        if {$load <= $most} {
+            return [[ord::get_db] findMaster $name]
+        }
+    }
+    [ord::get_db] findMaster [lindex $leaf_buffers end]
+}
+
+# a row gate's registers in leaf groups, and a copy of the gate for each group of leaves that one
+# gate can drive; the copies share the gate's enable and test enable. Returns the gates' clock pins.
+proc build_gate_leaves {gate} {
+    global leaf_load gate_load
+    set net [[$gate findITerm GCLK] getNet]
+    set items [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
+    set leaves {}
+    set index 0
+    foreach group [clusters_of $items $leaf_load] {
+        lassign [centroid $group] x y
+        lappend leaves [drive_pins [$gate getName]_leaf_$index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
+        incr index
+    }
+    set clocks {}
+    set index 0
+    foreach group [clusters_of $leaves $gate_load] {
+        lassign [centroid $group] x y
+        if {$index == 0} {
+            $gate setLocation $x $y
+            foreach item $group {
+                [lindex $item 2] connect $net
+            }
+            set copy $gate
+        } else {
+            set copy [[lindex [drive_pins [$gate getName]_copy_$index [$gate getMaster] $x $y [lmap item $group {lindex $item 2}] CLK GCLK] 2] getInst]
+            [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+            [$copy findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        }
+        lappend clocks [pin_point [$copy findITerm CLK]]
+        incr index
+    }
+    return $clocks
+}
+
+# load on a spoke at the source that drives the items: a wire to their centroid, then one to each
+proc spoke_load {items x y} {
+    global wire_load
+    lassign [centroid $items] centre_x centre_y
+    expr {[load_of $items] + [microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] * $wire_load}
+}
+
+# groups for spokes at the source, halved until each spoke's load is within the limit
+proc spoke_groups {items x y} {
+    global spoke_limit
+    if {[llength $items] == 1 || [spoke_load $items $x $y] <= $spoke_limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {[llength $items] / 2}]
+    concat [spoke_groups [lrange $items 0 $half-1] $x $y] [spoke_groups [lrange $items $half end] $x $y]
+}
+
+# upper levels of one branch, bottom up, each buffer drawn a share of the way toward the source,
+# until a few spokes at the source can drive what is left; returns the level count and the spokes' groups
+proc build_levels {prefix items source_x source_y} {
+    global upper_load spoke_limit top_fanout tree_master pull
+    set level 0
+    while {1} {
+        set spokes [spoke_groups $items $source_x $source_y]
+        if {[llength $spokes] <= $top_fanout && [tcl::mathfunc::max {*}[lmap group $spokes {spoke_load $group $source_x $source_y}]] <= $spoke_limit} {
+            return [list $level $spokes]
+        }
+        set groups [clusters_of $items $upper_load]
+        set next {}
+        set index 0
+        foreach group $groups {
+            lassign [centroid $group] x y
+            set x [expr {round($x + ($source_x - $x) * $pull)}]
+            set y [expr {round($y + ($source_y - $y) * $pull)}]
+            lappend next [drive_pins ${prefix}_level${level}_$index $tree_master $x $y [lmap item $group {lindex $item 2}]]
+            incr index
+        }
+        set items $next
+        incr level
+    }
+}
+
+# late arrival of a pin's rising clock edge at one corner, in ns
+proc clock_arrival {pin corner port} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+    if {![regexp "\\($port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        return ""
+    }
+    return $late
+}
+
+# the tree below a net, as {cell {clock input pin} children} with the latest sink arrival under each cell
+proc subtree_latest {net corner port} {
+    upvar latest latest children children
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set output [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+        if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} {
+            set below [subtree_latest [[$inst findITerm $output] getNet] $corner $port]
+            dict set latest $name $below
+            dict lappend children [$net getName] $iterm
+        } else {
+            set below [clock_arrival $name/[[$iterm getMTerm] getName] $corner $port]
+            if {$below eq ""} continue
+        }
+        set worst [expr {max($worst, $below)}]
+    }
+    return $worst
+}
+
+# delay cells before the cells whose whole subtree is early, from the top down; returns the count
+proc balance_tree {net corner port} {
+    global balance_cells balance_tolerance
+    set latest [dict create]
+    set children [dict create]
+    set target [subtree_latest $net $corner $port]
+    set added 0
+    set pending [list [list $net 0.0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net shift
+        set pending [lrange $pending 1 end]
+        if {![dict exists $children [$net getName]]} continue
+        foreach iterm [dict get $children [$net getName]] {
+            set inst [$iterm getInst]
+            set late [expr {[dict get $latest [$inst getName]] + $shift}]
+            set extra 0.0
+            set previous [$iterm getNet]
+            foreach {master delay} $balance_cells {
+                while {$target - $late - $extra >= $delay + $balance_tolerance / 2} {
+                    lassign [$inst getLocation] x y
+                    set cell [drive_pins [$inst getName]_balance_[incr added] [[ord::get_db] findMaster $master] $x $y [list $iterm]]
+                    [lindex $cell 2] connect $previous
+                    set previous [[[[lindex $cell 2] getInst] findITerm X] getNet]
+                    set extra [expr {$extra + $delay}]
+                }
+            }
+            set output [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+            lappend pending [list [[$inst findITerm $output] getNet] [expr {$shift + $extra}]]
+        }
+    }
+    return $added
+}
+
+proc output_of {inst} {
+    $inst findITerm [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+}
+
+proc pin_slew {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+# a tree buffer whose loads see too slow an edge gets a twin, fed from the same net, for half of them
+proc split_slow_buffers {cells limit} {
+    set added 0
+    foreach inst $cells {
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
+        if {[llength $loads] < 2 || [tcl::mathfunc::max {*}[lmap item $loads {pin_slew [lindex $item 2]}]] <= $limit} continue
+        set xs [lmap item $loads {lindex $item 0}]
+        set ys [lmap item $loads {lindex $item 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
+        set half [lrange $loads [expr {[llength $loads] / 2}] end]
+        lassign [$inst getLocation] x y
+        set twin [drive_pins [$inst getName]_split_[incr ::split_count] [$inst getMaster] $x $y [lmap item $half {lindex $item 2}]]
+        [lindex $twin 2] connect [[$inst findITerm A] getNet]
+        incr added
+    }
+    return $added
+}

@@ -1,0 +1,217 @@
+source flow/route_common.tcl
+source flow/clock_tree.tcl
+load_corners 3_3_place_detail
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site_width [database_units 0.46]
+set row_height [database_units 2.72]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set trunk_master [$db findMaster $trunk_buffer]
+
+proc add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# unit gates
+set unit_gates {}
+foreach inst [$block getInsts] {
+    if {[string match $unit_gate_pattern.* [$inst getName]] && [string match *clkp* [[$inst getMaster] getName]]} {
+        lappend unit_gates $inst
+    }
+}
+set unit_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates]
+if {[llength $unit_gates] != 9} {
+    stop "found [llength $unit_gates] unit clock gates, not 9"
+}
+set clock_net [[$block findBTerm $clock_port] getNet]
+foreach gate $unit_gates {
+    if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+        stop "[$gate getName] is not clocked from the $clock_port port"
+    }
+}
+
+# trunk from the pin north through the channel; the root is the point at the centre where it ends
+# on the unit gates, so the last trunk buffer drives them over the open wire
+set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set free_loads [loads_of $clock_net]
+set trunk_x [expr {$pin_x - [database_units 20]}]
+set previous $clock_net
+set trunk_cells {}
+set index 0
+for {set y [database_units $trunk_start]} {$y < $centre_y - [database_units $trunk_step] / 2} {set y [expr {$y + [database_units $trunk_step]}]} {
+    set buffer [add_buffer clock_trunk_$index $trunk_master $trunk_x $y $previous]
+    lappend trunk_cells $buffer
+    set previous [[$buffer findITerm X] getNet]
+    incr index
+}
+
+# the last stage is doubled, each copy with its own wire to the root, to keep the edges at the gates sharp
+set last [lindex $trunk_cells end]
+lassign [$last getLocation] x y
+set twin [add_buffer [$last getName]_twin $trunk_master $x [expr {$y + $row_height}] [[$last findITerm A] getNet]]
+lappend trunk_cells $twin
+set root_nets [list $previous [[$twin findITerm X] getNet]]
+
+# the unit gates stand in a block of three by three around the root, the free branch's head beside them
+lassign $unit_gate_spacing step_x step_y
+set index 0
+foreach gate $unit_gates {
+    set x [expr {$centre_x + ($index % 3 - 1) * [database_units $step_x]}]
+    set y [expr {$centre_y + ($index / 3 - 1) * [database_units $step_y] + $row_height * 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $root_nets [expr {$index % 2}]]
+    incr index
+}
+set free_loads [lmap iterm $free_loads {expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $unit_gates [$iterm getInst]] >= 0 ? [continue] : $iterm}}]
+
+# leaves: each row gate drives leaf buffers, and registers and macros straight on a branch get a
+# leaf buffer behind a stand-in for the row gate, so that every way down has the same cells
+set ::clock_tree_cells {}
+set stand_in [$db findMaster $stand_in_buffer]
+set tree_master [$db findMaster $tree_buffer]
+set free_head [drive_pins clock_free_head $trunk_master [expr {$centre_x + [database_units 40]}] $centre_y {}]
+[lindex $free_head 2] connect [lindex $root_nets end]
+set free_net [[[[lindex $free_head 2] getInst] findITerm X] getNet]
+move_loads $free_loads $free_net
+set sources [concat [lmap gate $unit_gates {[$gate findITerm GCLK] getNet}] [list $free_net]]
+set branches {}
+set index 0
+foreach source $sources {
+    set items {}
+    set direct {}
+    foreach iterm [loads_of $source] {
+        set inst [$iterm getInst]
+        if {[string match *clkp* [[$inst getMaster] getName]]} {
+            foreach clock [build_gate_leaves $inst] {
+                lappend items $clock
+                [lindex $clock 2] connect $source
+            }
+        } else {
+            lappend direct [pin_point $iterm]
+        }
+    }
+    set group_index 0
+    foreach group [clusters_of $direct $leaf_load] {
+        lassign [centroid $group] x y
+        set leaf [drive_pins clock_branch${index}_leaf_$group_index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
+        lappend items [drive_pins clock_branch${index}_stand_in_$group_index $stand_in $x [expr {$y + $row_height}] [list [lindex $leaf 2]]]
+        incr group_index
+    }
+    lassign [pin_point [lindex [$source getITerms] [lsearch -exact [lmap iterm [$source getITerms] {$iterm isOutputSignal}] 1]]] x y
+    lappend branches [list $source {*}[build_levels clock_branch$index $items $x $y]]
+    incr index
+}
+
+# one spoke for each group of top loads, beside the source
+set index 0
+foreach branch $branches {
+    lassign $branch source levels top
+    set driver [lindex [$source getITerms] [lsearch -exact [lmap iterm [$source getITerms] {$iterm isOutputSignal}] 1]]
+    lassign [pin_point $driver] x y
+    foreach group $top {
+        set spoke [drive_pins clock_branch${index}_spoke_[incr spokes($index)] $tree_master $x [expr {$y + $row_height}] [lmap item $group {lindex $item 2}]]
+        [lindex $spoke 2] connect $source
+    }
+    puts "clock branch $index: $levels upper levels, [llength $top] spokes"
+    incr index
+}
+set trunk_cells [concat $trunk_cells $::clock_tree_cells]
+puts "clock tree: [llength $::clock_tree_cells] cells by hand"
+
+detailed_placement
+
+# the register clock gets the builder's tree
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [get_nets -of_objects [get_ports reg_clk]] -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# branches that come out early are delayed where their whole subtree is early, in a few rounds
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set added [balance_tree $clock_net $slow_corner $clock_port]
+    puts "balance round $round: $added delay cells"
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# buffers below the gates with too slow an edge at their loads are doubled
+lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+set tree_cells [lmap name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
+    expr {[string match clock_branch* $name] || [string match *_leaf_* $name] ? [$block findInst $name] : [continue]}
+}]
+set split [split_slow_buffers $tree_cells $split_slew]
+puts "slow buffers doubled: $split"
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# later repairs keep the tree as it stands
+lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
+foreach name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
+    if {[lsearch -sorted -exact $sink_cells $name] < 0} {
+        set_dont_touch [get_cells $name]
+    }
+}
+foreach net $clock_nets {
+    set_dont_touch [get_nets [$net getName]]
+}
+
+# trunk nets, from the pin to the last buffer level, on met3 and met4 at double width and spacing
+foreach net $trunk_nets {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+report_corners 4_1_tree $reports/4_1_cts.txt
+measure_clock $clock_port $reports/4_1_cts.txt
+
+# port budgets count from the mean arrival of the built tree
+read_constraints 1
+estimate_parasitics -placement
+report_corners 4_1_budgets $reports/4_1_cts.txt
+
+# data repair at both corners, then legal rows
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners 4_1_repaired $reports/4_1_cts.txt
+measure_clock $clock_port $reports/4_1_cts.txt
+
+global_connect
+check_macros
+check_supplies
+save_stage 4_1_cts

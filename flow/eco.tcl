@@ -1,0 +1,92 @@
+source flow/route_common.tcl
+load_corners 5_2_route_detail
+read_constraints 1
+set report $reports/5_3_eco.txt
+file delete $report
+set block [ord::get_db_block]
+
+# timing on the routed wires of each corner
+extract_corners 5_3_before
+report_corners 5_3_before $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_electrical_before.txt
+
+# cells as they stand, to find the nets that the round touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# the round: electrical repair, then setup and hold, with the global routes kept for the new cells
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# hold repair leaves outputs driven straight from a register; each that still misses gets a delay cell
+set index 0
+foreach port [get_ports -filter "direction == output" *] {
+    if {[get_property $port slack_min] >= 0.0} continue
+    insert_buffer -buffer_cell $port_hold_buffer -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name port_hold_$index -net_name port_hold_net_$index
+    incr index
+}
+puts "eco: $index outputs got a delay cell for hold"
+
+# setup again, since hold buffers on port paths take from its slack
+repair_timing -setup -setup_margin $setup_margin
+
+# only new and resized cells move into legal sites
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# nets on cells that are new, resized or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $held] cells held, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -or_seed $route_seed -verbose 1]
+detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
+}
+check_antennas -report_file $reports/5_3_antennas.txt
+
+global_connect
+check_placement -verbose
+check_supplies
+save_stage 5_3_eco
+
+extract_corners 5_3_eco
+report_corners 5_3_eco $report
+measure_clock $clock_port $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_electrical.txt

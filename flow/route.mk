@@ -1,0 +1,32 @@
+# Layout stages after detailed placement: clock tree and repair, global and detailed routing, one ECO
+# round on the routed design, then fill and the final views. Included after flow/flow.mk, whose stage
+# rule, checksums and tool variables these stages share.
+
+ROUTE_COMMON := flow/route_common.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc constraints/grade.sdc
+FINAL_VIEWS := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+ROUTE_IMAGE := build/route_scratch/routed.png
+
+$(eval $(call stage,4_1_cts,cts,$(FLOW_DIR)/3_3_place_detail.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
+$(eval $(call stage,5_1_route_global,route_global,$(FLOW_DIR)/4_1_cts.odb $(ROUTE_COMMON)))
+$(eval $(call stage,5_2_route_detail,route_detail,$(FLOW_DIR)/5_1_route_global.odb $(ROUTE_COMMON)))
+$(eval $(call stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route_detail.odb $(ROUTE_COMMON)))
+$(eval $(call stage,6_1_finish,finish,$(FLOW_DIR)/5_3_eco.odb flow/merge_gds.py $(ROUTE_COMMON)))
+
+# the final views are written by the finish stage
+$(FINAL_VIEWS) &: $(FLOW_DIR)/6_1_finish.odb
+	@test -s $(FLOW_DIR)/final.gds && test -s $(FLOW_DIR)/final.def && test -s $(FLOW_DIR)/final.odb
+
+# the routed layout as a picture, wires included
+$(ROUTE_IMAGE): $(call sums,$(FLOW_DIR)/final.def flow/route_image.tcl)
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) IMAGE_STAGE=final IMAGE_WIDTH=3000 IMAGE_FILE=$@ \
+		openroad -exit flow/route_image.tcl > $(LOG_DIR)/route_image.log 2>&1 || (tail $(LOG_DIR)/route_image.log; exit 1)
+
+.PHONY: cts route-global route-detail eco finish route-image
+
+cts: $(FLOW_DIR)/4_1_cts.odb
+route-global: $(FLOW_DIR)/5_1_route_global.odb
+route-detail: $(FLOW_DIR)/5_2_route_detail.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+finish: $(FINAL_VIEWS)
+route-image: $(ROUTE_IMAGE)

@@ -1,0 +1,52 @@
+# timing corners, their cell libraries and their extraction rules
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set cell_libs [dict create $slow_corner $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib $fast_corner $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib]
+set rc_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create $slow_corner $rc_dir/rules.openrcx.sky130A.max.calibre $fast_corner $rc_dir/rules.openrcx.sky130A.min.calibre]
+
+# clock tree
+set clock_port clk
+set constant_ports {scan_en test_mode}
+set unit_gate_pattern u_*_gate
+set unit_gate_spacing {12.42 5.44}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_start 300.0
+set trunk_step 1200.0
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set stand_in_buffer sky130_fd_sc_hd__clkdlybuf4s15_2
+set leaf_buffers {0.03 sky130_fd_sc_hd__clkbuf_4 0.06 sky130_fd_sc_hd__clkbuf_8 1.0 sky130_fd_sc_hd__clkbuf_16}
+set pin_load 0.004
+set wire_load 0.00026
+set leaf_load 0.14
+set gate_load 0.03
+set upper_load 0.16
+set spoke_limit 0.13
+set top_fanout 8
+set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.00 sky130_fd_sc_hd__clkdlybuf4s25_1 0.66 sky130_fd_sc_hd__clkdlybuf4s15_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.32}
+set balance_tolerance 0.2
+set balance_rounds 3
+set split_slew 0.33
+set pull 0.3
+set clock_slew_limit 0.40
+set clock_skew_limit 0.60
+set insertion_limit 3.50
+
+# timing repair
+set hold_margin 0.10
+set eco_hold_margin 0.05
+set port_hold_buffer sky130_fd_sc_hd__dlygate4sd1_1
+set setup_margin 0.05
+set slew_margin 10
+set cap_margin 10
+
+# routing
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
+set route_seed 0
+
+# fill
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
