@@ -2,10 +2,13 @@ include = "signoff/iecc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flowdir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flowdir/1_synth.v"
+def = "$flowdir/final.def"
+gds = "$flowdir/final.gds"
 
 [[mode]]
 name = "func"
