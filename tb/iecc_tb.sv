@@ -228,13 +228,15 @@ module iecc_tb;
   // reset behaviour at the ports
   // From a random start the reset held since time 0 has no falling edge and acts only at the first
   // clock edge, so nothing is judged before that edge has passed.
+  // Each edge samples the level of the cycle before it. The two synchronizer cycles after the release
+  // end at the third edge, so the port must still be idle in the samples of the first three edges.
   int since_release = 0;
   bit reset_acted = 0;
   always @(posedge clk) begin
     if (!rst_n) since_release <= 0;
     else if (since_release < 1000) since_release <= since_release + 1;
     if (!rst_n) reset_acted <= 1;
-    if (reset_acted && (!rst_n || since_release < 2)) begin
+    if (reset_acted && (!rst_n || since_release < 3)) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail($sformatf("subordinate ready or valid during core reset: aw %b w %b ar %b b %b r %b", s_axi_awready,
                        s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -259,6 +261,7 @@ module iecc_tb;
   localparam logic [31:0] CARVE_AUX  = 32'h8440_0000;   // granule 0x211, private
   localparam logic [31:0] GAP_BASE   = 32'h8080_0000;   // granule 0x202 below region 2
   localparam logic [31:0] UNMAP_BASE = 32'h8200_0000;   // granule 0x208 inside region 4 but not mapped
+  localparam logic [31:0] HIGH_BASE  = 32'h8600_0000;   // granules 0x218 to 0x21B, regions 9, 18, 27, 31
 
   logic [31:0] rg_base  [8];
   logic [31:0] rg_size  [8];
@@ -1321,6 +1324,74 @@ module iecc_tb;
       test_end();
     endtask
 
+    // partial writes over bad words in regions whose numbers use bits 3 and 4
+    task t_err_region_numbers();
+      int          number [4] = '{9, 18, 27, 31};
+      logic [31:0] mask = 0, a, v;
+      logic [31:0] bunch [8];
+      int          ue = 0;
+      test_begin("error_region_numbers");
+
+      // tables: one 64 KB region per granule from 0x218, check bytes in the auxiliary carve-out
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] base = HIGH_BASE + 32'(k) * 32'h0040_0000;
+        logic [31:0] carve = CARVE_AUX + 32'(k + 1) * 32'h4000;
+        rw(R_GRANULE + 12'(base[31:22]), G_MAPPED | 8'(number[k]));
+        rw(R_DESC + 12'(8 * number[k]), {base[31:16], base[31:16]});
+        rw(R_DESC + 12'(8 * number[k] + 1), {carve[31:6], 6'h2A});
+        mask[number[k]] = 1'b1;
+      end
+      enable_regions(mask);
+      clear_error_state();
+
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] base = HIGH_BASE + 32'(k) * 32'h0040_0000;
+        int b0, b1;
+
+        // one write at a time, more than there are write entries
+        for (int n = 0; n < 16; n++) begin
+          b0 = urange(0, 31);
+          b1 = urange(32, 63);
+          a = base + 32'(n) * 32'h48;
+          u_dram.flip_bit(a + 32'(b0 / 8), b0 % 8);
+          u_dram.flip_bit(a + 32'(b1 / 8), b1 % 8);
+          u_axi.sb_set_ue(a, u_dram.peek_word(a));
+          u_axi.stage_beat({rand32(), rand32(), rand32(), rand32()}, a[3] ? 16'h0F00 : 16'h00F0);
+          u_axi.write(4'(n), {a[31:4], 4'h0}, 8'd0, 3'd4, INCR, K_NORMAL, SLVERR);
+          u_axi.wait_idle();
+          ue++;
+          expect_reg(R_ERR_ADDR, {a[31:3], 3'b000}, '1, $sformatf("region %0d write %0d: ERR_ADDR", number[k], n));
+          expect_reg(R_ERR_INFO, {11'd0, 5'(number[k]), 4'd0, 4'b0101, HSIAO_COL[b0] ^ HSIAO_COL[b1]},
+                     32'h001F_0FFF, $sformatf("region %0d write %0d: ERR_INFO", number[k], n));
+        end
+
+        // eight writes in flight, same syndrome on every word
+        b0 = urange(0, 31);
+        b1 = urange(32, 63);
+        for (int n = 0; n < 8; n++) begin
+          a = base + 32'h1000 + 32'(n) * 32'h48;
+          bunch[n] = {a[31:3], 3'b000};
+          u_dram.flip_bit(a + 32'(b0 / 8), b0 % 8);
+          u_dram.flip_bit(a + 32'(b1 / 8), b1 % 8);
+          u_axi.sb_set_ue(a, u_dram.peek_word(a));
+          u_axi.stage_beat({rand32(), rand32(), rand32(), rand32()}, a[3] ? 16'h3C00 : 16'h003C);
+          u_axi.write(4'(n), {a[31:4], 4'h0}, 8'd0, 3'd4, INCR, K_NORMAL, SLVERR);
+        end
+        u_axi.wait_idle();
+        ue += 8;
+        expect_reg(R_UE_COUNT, 32'(ue), 32'hFFFF, $sformatf("region %0d: UE_COUNT", number[k]));
+        expect_reg(R_ERR_INFO, {11'd0, 5'(number[k]), 4'd0, 4'b0101, HSIAO_COL[b0] ^ HSIAO_COL[b1]},
+                   32'h001F_0FFF, $sformatf("region %0d writes in flight: ERR_INFO", number[k]));
+        rr(R_ERR_ADDR, v);
+        if (!(v inside {bunch}))
+          fail($sformatf("region %0d writes in flight: ERR_ADDR %h is none of the bad words", number[k], v));
+      end
+      expect_reg(R_CE_COUNT, 0, 32'hFFFF, "CE_COUNT after partial writes over bad words");
+      disable_regions(mask);
+      clear_error_state();
+      test_end();
+    endtask
+
     task core_reset_probe(int cycles, bit also_reg = 0);
       stop_traffic();
       #(period_ns * real'(urange(5, 95)) / 100.0);
@@ -2186,6 +2257,7 @@ module iecc_tb;
         if (selected("sweep")) tests.t_err_sweep();
         if (selected("dram")) tests.t_err_dram_live();
         if (selected("saturate")) tests.t_err_saturate();
+        if (selected("regions")) tests.t_err_region_numbers();
       end
       "resets": begin
         tests.bring_up(32'h2);
