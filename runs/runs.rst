@@ -60,3 +60,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - not routed
      - 74,360 cells, 46.0 % of a 3,194 x 2,138 um die
      - *Trial netlist through placement*
+   * - first pass to GDS
+     - d46a10a
+     - GDS, sign-off without decks
+     - +0.021 (flow), -0.086 (sign-off, scan input)
+     - -0.09 (sign-off)
+     - +0.052 at ff
+     - 0
+     - 0
+     - 74,360 cells at placement
+     - *First pass to GDS, and a sign-off run without the decks*

@@ -19,11 +19,12 @@ run records are in `runs/`.
 
 ## Status
 
-Figures come from commit a998c2f (the RTL and flow of this landing; later
-commits change documents and records only, unless a line says otherwise).
-The block is **not signed off**: it has been taken through detailed
-placement, and the clock tree and routing stages exist but have not been
-through a whole sign-off run.
+Figures come from commit a998c2f for synthesis and placement and from the
+RTL of commit d46a10a (the same netlist; d46a10a only rewrites two slice
+writes, proved equal) for the bench and the routed pass. The block is **not
+signed off**: it has been taken through placement with its checks passing,
+and one trial pass went on to GDS with a sign-off run of the logic, timing
+and layout groups, which failed (`runs/first-route.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -33,39 +34,46 @@ through a whole sign-off run.
 | write stream, beats per cycle | at least 0.888888 | 0.888889 | same |
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
-| placed setup, ss_100C_1v60, func | within about 5 % of 12.5 ns | +0.22 ns WNS, 0 TNS (ideal clocks) | `runs/trial-placement.rst`, landing run |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, control passed | sign-off mutant check |
+| placed setup, ss_100C_1v60, func | within about 5 % of 12.5 ns | +0.22 ns WNS, 0 TNS (ideal clocks) | `runs/trial-placement.rst` |
 | cells | about 36,000 planned, ceiling 72,000 | 74,360 | landing synthesis |
-| utilization at the floorplan | 44 % | 46.0 % after detailed placement | landing run |
-| setup and hold with OCV and aging, both corners | no negative slack | not measured on a routed layout in a sign-off run | open |
-| clock skew, insertion | 0.6 ns, 3.5 ns | not signed off; a trial tree reads 0.47 ns and 4.6 ns at ss | open |
-| clock transition | 0.40 ns | not signed off | open |
-| idle standard-cell power | at most 15 % of full load | not measured | open |
-| static IR drop | at most 2 % per rail | not measured | open |
+| utilization at the floorplan | 44 % | outline sized for 44 % with taps; 46.0 % after detailed placement | landing run |
+| routed setup and hold, OCV and aging | no negative slack | setup -0.086 ns (one scan input), hold met | trial pass, not signed off |
+| clock skew, insertion at ss | at most 0.6 ns, 3.5 ns | 0.58 ns, 4.58 ns | trial pass, flow report |
+| clock transition | at most 0.40 ns | 0.377 ns | trial pass, flow report |
+| idle standard-cell power | at most 15 % of full load | 3.9 % | own check on an earlier trial layout |
+| static IR drop | at most 2 % per rail | not measured (the check stopped on the netlist) | open |
+| DRC, LVS | clean | not run | open |
 
 What is closed: the specification and interface documents, the review table
 with the plan's findings, a second review's six cases and the models'
 findings; two Murphi models (`make model`) and the Python reference model;
 the full-size RTL with all seven macros; the self-checking bench (eight runs,
-all passing on the RTL, about 11 s together); constraints for both modes with
-the long-life set-up; synthesis, floorplan, pins, power grid, scan swap and
-stitching, and placement as scripted stages; equivalence of the placed
-netlist with the RTL; the early sign-off on the placed layout.
+all passing on the RTL, about 10 s together) and the mutant check;
+constraints for both modes with the long-life set-up; synthesis, floorplan,
+pins, power grid, scan swap and stitching, and placement as scripted stages;
+equivalence of the placed netlist with the RTL; the early sign-off on the
+placed layout.
 
-What is open, each with its row in `signoff/pending` where the sign-off
-judges it:
+What is open:
 
-- the mutant check cannot yet run: the RTL as the sign-off's mutant flow
-  reads it fails the workload run with no mutant active, which is being
-  traced;
 - the cell count is about twice the plan's 36,000; no value of
   `OUTSTANDING` from 8 to 24 reaches it, and the smallest value that meets
   the rate goals (14) was chosen (`runs/first-synthesis.rst`);
-- clock tree, routing, GDS, the whole sign-off in both modes, the project's
-  own sign-off scripts and coverage are work in progress (scripts in
-  `flow/` and `scripts/`, not yet part of `make`);
+- the clock tree, routing and finishing stages (`flow/route.mk`) and the
+  project's own checks (`flow/own_checks.mk`) run, but are not yet part of
+  a `make signoff`; the trial pass shows what is left: clock insertion at ss
+  (4.58 ns against 3.5), the trunk rule on met1 and met2 segments, the
+  tree's buffer and net names that clash in the netlist, port buffers, the
+  scan enable's slew at copied clock gates, and DRC, LVS, IR drop and power;
+- coverage is not measured yet, and the RTL is not frozen;
 - the short unaligned write rate is low (0.049 beats per cycle) because
   consecutive short writes to one 64-byte piece are serialized; no limit
-  covers it.
+  covers it;
+- the register port's busy synchronizer (the fix for a register port reset
+  during a waiting table access) cannot be observed at the ports at the
+  specified reset length, so a mutant of it survives; the bench cannot
+  show that it is needed.
 
 ## Building and checking
 
@@ -78,7 +86,7 @@ targets, equivalence of the placed netlist with the RTL, `signoff run
 `.ci/run` installs what these need and calls `make ci`.
 
 Other targets: `make model` (Murphi models, outside CI), `make synth`,
-`make place`.
+`make place`, `make finish` (clock tree, routing and GDS), `make own-checks`.
 
 Required tools, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), gatesyn, laypnr,
