@@ -43,7 +43,8 @@ proc drive_pins {name master x y iterms {input A} {output X}} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # the net gets its own name: netlist readers refuse a net named like a cell
+    set net [odb::dbNet_create $block ${name}_out]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net

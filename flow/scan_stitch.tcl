@@ -244,7 +244,8 @@ while {1} {
     foreach group [groups_of [lmap iterm $loads {list {*}[centre [$iterm getInst]] $iterm}] $scan_fanout] {
         set name "${scan_enable}_tree_${level}_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # the net gets its own name: netlist readers refuse a net named like a cell
+        set net [odb::dbNet_create $block ${name}_out]
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         $buffer setLocation $x $y
