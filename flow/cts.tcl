@@ -17,7 +17,8 @@ proc add_buffer {name master x y input} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # the net gets its own name: netlist readers refuse a net named like a cell
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
     return $inst
@@ -200,6 +201,26 @@ measure_clock $clock_port $reports/4_1_cts.txt
 read_constraints 1
 estimate_parasitics -placement
 report_corners 4_1_budgets $reports/4_1_cts.txt
+
+# every switching port gets a buffer of its own, which later repairs keep
+buffer_ports -buffer_cell $port_buffer
+foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net] || [get_full_name $port] in [concat $clock_port reg_clk $constant_ports]} continue
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[regexp {__(buf|clkbuf)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set_dont_touch [get_cells -of_objects $pin]
+        }
+    }
+}
+
+# the scan enable and test mode are constant under case analysis, which repair leaves alone; the
+# gate copies load their nets, so these are repaired once with the case analysis lifted
+unset_case_analysis [get_ports $constant_ports]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints 1
+estimate_parasitics -placement
 
 # data repair at both corners, then legal rows
 repair_design

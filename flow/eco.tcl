@@ -18,8 +18,11 @@ foreach inst [$block getInsts] {
 
 # the round: electrical repair, then setup and hold, with the global routes kept for the new cells
 global_route -start_incremental
+unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+read_constraints 1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # hold repair leaves outputs driven straight from a register; each that still misses gets a delay cell
@@ -33,7 +36,7 @@ foreach port [get_ports -filter "direction == output" *] {
 puts "eco: $index outputs got a delay cell for hold"
 
 # setup again, since hold buffers on port paths take from its slack
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # only new and resized cells move into legal sites
 set held {}

@@ -36,7 +36,9 @@ set insertion_limit 3.50
 # timing repair
 set hold_margin 0.10
 set eco_hold_margin 0.05
+set eco_setup_margin 0.15
 set port_hold_buffer sky130_fd_sc_hd__dlygate4sd1_1
+set port_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.05
 set slew_margin 10
 set cap_margin 10
