@@ -88,3 +88,51 @@ as of commit cfccb1f) gave idle standard-cell power of 3.9 % of full load
 (limit 15 %), a clean four-state reset simulation and a clean scan shift of
 all 17 chains, and failed on ss insertion (4.62 ns) and on the trunk rule
 (4,252 of 7,226 trunk nets have segments longer than 2 um on met1 or met2).
+
+Second trial, after the fixes
+-----------------------------
+
+The tree stage then buffered every port, repaired the scan enable nets with
+case analysis lifted for one repair, and the ECO round took a 0.15 ns setup
+margin (commit 1351923; placement of the RTL of commit d46a10a). The tree's
+buffer and net name clash was fixed after this run and is not yet in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - setup WNS, TNS (func, flow)
+     - -0.020, -0.05 ns
+     - +1.40 ns
+   * - hold WNS (both modes)
+     - +0.29 ns
+     - +0.049 ns
+   * - clock insertion
+     - 4.49 ns
+     - 1.60 ns
+   * - clock skew, SRAM clock pins included
+     - 0.52 ns
+     - 0.20 ns
+   * - worst clock pin transition
+     - 0.378 ns
+     -
+   * - router and antenna violations
+     - 0
+     -
+
+``signoff --only slack,electrical`` on that DEF: setup -0.120 ns on three
+``scan_in`` to chain-head paths, recovery -0.0014 ns on ``rst_n`` into the
+reset synchronizer, 9 slew misses and one capacitance miss on one buffer
+chain across the die centre (300 slew misses and 200 unbuffered ports
+before).
+
+Next steps found here: estimate placement wires with the same extraction
+rules as the sign-off (the same placed database reads -0.09 ns with the
+platform's estimate and -1.59 ns with the sign-off's rules); put each
+``scan_in`` pin beside its chain head; hold the trunk nets to met3 and met4
+with a per-net layer range (the router applies the clock layer range only to
+nets that reach no clock pin); place the unit gates at the centre before
+global placement. Insertion at ss stays about 1 ns over the specification's
+limit with two gate levels and four buffer levels to the far branches.
