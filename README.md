@@ -38,9 +38,9 @@ and layout groups, which failed (`runs/first-route.rst`).
 | placed setup, ss_100C_1v60, func | within about 5 % of 12.5 ns | +0.22 ns WNS, 0 TNS (ideal clocks) | `runs/trial-placement.rst` |
 | cells | about 36,000 planned, ceiling 72,000 | 74,360 | landing synthesis |
 | utilization at the floorplan | 44 % | outline sized for 44 % with taps; 46.0 % after detailed placement | landing run |
-| routed setup and hold, OCV and aging | no negative slack | setup -0.086 ns (one scan input), hold met | trial pass, not signed off |
-| clock skew, insertion at ss | at most 0.6 ns, 3.5 ns | 0.58 ns, 4.58 ns | trial pass, flow report |
-| clock transition | at most 0.40 ns | 0.377 ns | trial pass, flow report |
+| routed setup and hold, OCV and aging | no negative slack | setup -0.12 ns on three scan inputs, hold met at both corners | second trial pass, sign-off slack check |
+| clock skew, insertion at ss | at most 0.6 ns, 3.5 ns | 0.52 ns, 4.49 ns | second trial pass, flow report |
+| clock transition | at most 0.40 ns | 0.378 ns | second trial pass, flow report |
 | idle standard-cell power | at most 15 % of full load | 3.9 % | own check on an earlier trial layout |
 | static IR drop | at most 2 % per rail | not measured (the check stopped on the netlist) | open |
 | DRC, LVS | clean | not run | open |
@@ -63,9 +63,10 @@ What is open:
 - the clock tree, routing and finishing stages (`flow/route.mk`) and the
   project's own checks (`flow/own_checks.mk`) run, but are not yet part of
   a `make signoff`; the trial pass shows what is left: clock insertion at ss
-  (4.58 ns against 3.5), the trunk rule on met1 and met2 segments, the
-  tree's buffer and net names that clash in the netlist, port buffers, the
-  scan enable's slew at copied clock gates, and DRC, LVS, IR drop and power;
+  (4.49 ns against 3.5), the trunk rule on met1 and met2 segments, the
+  scan input paths, a few slew misses, a rerun with the tree's nets named
+  apart from their buffers (which stopped every netlist check), and DRC,
+  LVS, IR drop and power;
 - coverage is not measured yet, and the RTL is not frozen;
 - the short unaligned write rate is low (0.049 beats per cycle) because
   consecutive short writes to one 64-byte piece are serialized; no limit
