@@ -6,7 +6,7 @@ EQUIVALENCE_TOOL := eqcheck
 SYNTHESIZE := $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # one layout stage script, run to its end
-LAY_OUT := $(LAYOUT_TOOL) -exit
+LAY_OUT := LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit
 
 # messages of the layout tool that stop the flow (a constraint that matches nothing, a rule it refused)
 LAYOUT_FAULTS := tools/layout_faults.txt
