@@ -5,6 +5,13 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $threads
 
+# commands that OpenROAD lacks come from the layout tool's hooks
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+    puts stderr "FLOW-STOP LAYOUT_HOOKS names no hook script"
+    exit 1
+}
+source $::env(LAYOUT_HOOKS)
+
 proc load_libraries {} {
     global tech_lef cell_lef slow_lib tech_dir
     read_lef $tech_lef

@@ -39,8 +39,8 @@ set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
 if {$die_width ne ""} {
-    set core_width [expr {floor(($die_width - 2 * $core_x) / $site_width) * $site_width}]
-    set core_height [expr {floor(($die_height - 2 * $core_y) / $row_height) * $row_height}]
+    set core_width [expr {floor(($die_width - 2 * $core_x) / $site_width + 1e-6) * $site_width}]
+    set core_height [expr {floor(($die_height - 2 * $core_y) / $row_height + 1e-6) * $row_height}]
 }
 
 # both macro rows must fit across the core, with room for the east end of the central band

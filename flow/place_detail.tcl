@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage 3_2_scan_chains
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+estimate_with_rules $slow_rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 

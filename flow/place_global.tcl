@@ -1,7 +1,7 @@
 source flow/common.tcl
 load_stage 2_4_scan
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+estimate_with_rules $slow_rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # tie cells beside some cells break a well rule, so they keep a site free on each side

@@ -3,7 +3,7 @@ set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 load_stage $stage
 read_sdc constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+estimate_with_rules $slow_rc_rules
 estimate_parasitics -placement
 set report $reports/${stage}_${mode}_timing.txt
 

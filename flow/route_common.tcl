@@ -47,9 +47,16 @@ proc read_constraints {{tree_built 0}} {
         }
     }
     set_mode func
-    set_extraction_rules_file [dict get $rc_rules $slow_corner]
+    estimate_with_rules [dict get $rc_rules $slow_corner]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
+
+    # the router's clock range left many trunk nets on met1 and met2, so each is held to the clock layers
+    if {$tree_built} {
+        global clock_port
+        set trunk [lindex [clock_network $clock_port] 1]
+        hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+    }
 }
 
 proc scene_named {name} {

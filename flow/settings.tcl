@@ -12,13 +12,14 @@ set top iecc
 set power_net vccd1
 set ground_net vssd1
 
-# floorplan: the core is sized from the netlist with scan flops, at 3:2
+# floorplan: the core was sized from the netlist with scan flops at 3:2 and 44%, and the die is frozen
+# at that size (6.83 mm2) from the RTL freeze on
 set utilization 0.44
 set aspect 1.5
 set scan_area_per_flop 6.256
 set core_margin 10.0
-set die_width ""
-set die_height ""
+set die_width 3193.78
+set die_height 2137.92
 
 # strips between the macro rows and the core edge, in um
 set south_strip 60.0
@@ -72,7 +73,8 @@ set scan_fanout 24
 set scan_leaf_buffer sky130_fd_sc_hd__buf_4
 set scan_upper_buffer sky130_fd_sc_hd__buf_8
 
-# placement
+# placement, with wire estimates from the extraction rules of the slow corner
+set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set place_density 0.60
 set tie_padding 1
 set threads 8
