@@ -13,15 +13,27 @@ proc centroid {items} {
         [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count))}]
 }
 
-# load on a driver at the centroid: pins, and a wire to each of them
-proc load_of {items} {
-    global pin_load wire_load
-    lassign [centroid $items] x y
-    set length 0
-    foreach item $items {
-        incr length [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+# input capacitance of a pin in pF, from the slow library
+proc pin_capacitance {iterm} {
+    global pin_capacitances
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![info exists pin_capacitances($key)]} {
+        set pin_capacitances($key) [get_property [lindex [get_lib_pins -quiet */$key] 0] capacitance]
     }
-    expr {[llength $items] * $pin_load + [microns $length] * $wire_load}
+    return $pin_capacitances($key)
+}
+
+# load on a driver inside the group: the pins, and a Steiner tree estimated from the bounding box, which
+# grows with the square root of the pin count (about 1.45 times the half perimeter for 10 pins, 2.5 for 40)
+proc load_of {items} {
+    global wire_load
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set count [llength $items]
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [expr {$half_perimeter * max(1.0, 0.35 * (1.0 + sqrt($count)))}]
+    set pins [tcl::mathop::+ {*}[lmap item $items {pin_capacitance [lindex $item 2]}]]
+    expr {$pins + [microns $length] * $wire_load}
 }
 
 # groups whose load stays within the limit, cut in halves across the longer side
@@ -64,28 +76,18 @@ proc leaf_master {load} {
     [ord::get_db] findMaster [lindex $leaf_buffers end]
 }
 
-# a row gate's registers in leaf groups, and a copy of the gate for each group of leaves that one
-# gate can drive; the copies share the gate's enable and test enable. Returns the gates' clock pins.
-proc build_gate_leaves {gate} {
-    global leaf_load gate_load
+# a row gate drives its registers straight from copies of itself, one for each group of registers near
+# each other; the copies share the gate's enable and test enable. Returns the gates' clock pins.
+proc build_gate_copies {gate} {
+    global gate_load
     set net [[$gate findITerm GCLK] getNet]
     set items [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
-    set leaves {}
-    set index 0
-    foreach group [clusters_of $items $leaf_load] {
-        lassign [centroid $group] x y
-        lappend leaves [drive_pins [$gate getName]_leaf_$index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
-        incr index
-    }
     set clocks {}
     set index 0
-    foreach group [clusters_of $leaves $gate_load] {
+    foreach group [clusters_of $items $gate_load] {
         lassign [centroid $group] x y
         if {$index == 0} {
             $gate setLocation $x $y
-            foreach item $group {
-                [lindex $item 2] connect $net
-            }
             set copy $gate
         } else {
             set copy [[lindex [drive_pins [$gate getName]_copy_$index [$gate getMaster] $x $y [lmap item $group {lindex $item 2}] CLK GCLK] 2] getInst]

@@ -2,6 +2,7 @@ source flow/route_common.tcl
 source flow/clock_tree.tcl
 load_corners 3_3_place_detail
 read_constraints
+file delete $reports/4_1_cts.txt
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -33,6 +34,22 @@ proc move_loads {loads net} {
 
 proc loads_of {net} {
     lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# the tree's cells and nets, sinks aside, kept from repairs or opened for balancing
+proc keep_tree {keep} {
+    global clock_port
+    lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+    set command [expr {$keep ? "set_dont_touch" : "unset_dont_touch"}]
+    set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
+    foreach name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
+        if {[lsearch -sorted -exact $sink_cells $name] < 0} {
+            $command [get_cells $name]
+        }
+    }
+    foreach net $clock_nets {
+        $command [get_nets [$net getName]]
+    }
 }
 
 proc centre_of {iterm} {
@@ -95,10 +112,10 @@ foreach gate $unit_gates {
 }
 set free_loads [lmap iterm $free_loads {expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $unit_gates [$iterm getInst]] >= 0 ? [continue] : $iterm}}]
 
-# leaves: each row gate drives leaf buffers, and registers and macros straight on a branch get a
-# leaf buffer behind a stand-in for the row gate, so that every way down has the same cells
+# leaves: each row gate drives its registers through copies of itself, and registers and macros
+# straight on a branch get a leaf buffer in the gates' place, so that every way down has the same count
+# of cells, and the trunk ends at the last level of buffers above them
 set ::clock_tree_cells {}
-set stand_in [$db findMaster $stand_in_buffer]
 set tree_master [$db findMaster $tree_buffer]
 set free_head [drive_pins clock_free_head $trunk_master [expr {$centre_x + [database_units 40]}] $centre_y {}]
 [lindex $free_head 2] connect [lindex $root_nets end]
@@ -113,7 +130,7 @@ foreach source $sources {
     foreach iterm [loads_of $source] {
         set inst [$iterm getInst]
         if {[string match *clkp* [[$inst getMaster] getName]]} {
-            foreach clock [build_gate_leaves $inst] {
+            foreach clock [build_gate_copies $inst] {
                 lappend items $clock
                 [lindex $clock 2] connect $source
             }
@@ -124,8 +141,7 @@ foreach source $sources {
     set group_index 0
     foreach group [clusters_of $direct $leaf_load] {
         lassign [centroid $group] x y
-        set leaf [drive_pins clock_branch${index}_leaf_$group_index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
-        lappend items [drive_pins clock_branch${index}_stand_in_$group_index $stand_in $x [expr {$y + $row_height}] [list [lindex $leaf 2]]]
+        lappend items [drive_pins clock_branch${index}_leaf_$group_index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
         incr group_index
     }
     lassign [pin_point [lindex [$source getITerms] [lsearch -exact [lmap iterm [$source getITerms] {$iterm isOutputSignal}] 1]]] x y
@@ -179,16 +195,8 @@ if {$split} {
 }
 
 # later repairs keep the tree as it stands
+keep_tree 1
 lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
-set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
-foreach name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
-    if {[lsearch -sorted -exact $sink_cells $name] < 0} {
-        set_dont_touch [get_cells $name]
-    }
-}
-foreach net $clock_nets {
-    set_dont_touch [get_nets [$net getName]]
-}
 
 # trunk nets, from the pin to the last buffer level, on met3 and met4 at double width and spacing
 foreach net $trunk_nets {
@@ -227,8 +235,26 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+measure_clock $clock_port $reports/4_1_cts.txt
+
+# legalizing the repairs moves tree cells, so the branches are balanced again and the new
+# delay cells join the tree's rule
+keep_tree 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    set added [balance_tree $clock_net $slow_corner $clock_port]
+    puts "balance after repair, round $round: $added delay cells"
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+keep_tree 1
+lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+foreach net $trunk_nets {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+
+check_placement -verbose
 report_corners 4_1_repaired $reports/4_1_cts.txt
 measure_clock $clock_port $reports/4_1_cts.txt
 

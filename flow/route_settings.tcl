@@ -15,12 +15,10 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_start 300.0
 set trunk_step 1200.0
 set tree_buffer sky130_fd_sc_hd__clkbuf_16
-set stand_in_buffer sky130_fd_sc_hd__clkdlybuf4s15_2
 set leaf_buffers {0.03 sky130_fd_sc_hd__clkbuf_4 0.06 sky130_fd_sc_hd__clkbuf_8 1.0 sky130_fd_sc_hd__clkbuf_16}
-set pin_load 0.004
 set wire_load 0.00026
 set leaf_load 0.14
-set gate_load 0.03
+set gate_load 0.06
 set upper_load 0.16
 set spoke_limit 0.13
 set top_fanout 8
