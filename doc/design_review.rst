@@ -7,7 +7,8 @@ resets and mode changes, area and pins against the floorplan, and the
 timing, clock and power budgets. Only faults that a failing case shows are
 listed. Rows R1 to R11 come from the first review and S1 to S6 from a second
 reading, and D1 to D7 from the reading made while *Design of the inline ECC
-engine* was written. These cases were worked from the plan. Rows M1 to M3
+engine* was written. These cases were worked from the plan. Row D8 comes
+from the crossing search of the first whole sign-off run. Rows M1 to M3
 are counterexamples of the protocol models, and a model variant puts one
 wrong rule back and must fail with the named counterexample (``make
 model``). Every fix below is part of that specification, and rules H1 to
@@ -301,6 +302,18 @@ run named here passes on the current RTL.
        the channel west of ``u_descriptor`` and has the whole A3 cycle.
      - no bench test; placed timing report at the slow corner,
        granule-to-descriptor path
+   * - D8
+     - The core's busy level was decoded from its access state and sent to
+       the register port's synchronizer. A change between two busy states
+       (acknowledge to release) can glitch the decode low, the synchronizer
+       can catch it, and the port can then take a new request while the core
+       is still busy with the old one. The sign-off's crossing search showed
+       the decode as an unlisted crossing from ``u_regs.access``.
+     - medium
+     - ``busy`` is a flop of its own, set and cleared on the same edges as
+       the access state, so only one flop drives the synchronizer.
+     - sign-off crossings check (``synchroniser`` entry); ``+test=resets``
+       and ``+test=review +only=s6``
    * - M1
      - A full write and then a partial write went to one piece whose line
        was cached. The partial write's data arrived and its check bytes were

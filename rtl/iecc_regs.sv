@@ -140,19 +140,21 @@ module iecc_regs
 
   // descriptors at 0x400 to 0x4ff, granules at 0x800 to 0xbff; 0x500 to 0x7ff are unlisted
   assign access_table = access_addr[11:8] == 4'h4 || access_addr[11:10] == 2'b10;
-  assign busy = access != ACCESS_IDLE;
   assign write_control = access == ACCESS_ACK && !access_table && access_we && !ack;
 
-  // one access at a time: sample, carry out, acknowledge, wait for the request to fall
+  // one access at a time: sample, carry out, acknowledge, wait for the request to fall.
+  // busy crosses to the register clock, so it is a flop of its own and not decoded from the state
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       access <= ACCESS_IDLE;
+      busy <= 1'b0;
       ack <= 1'b0;
     end else begin
       case (access)
         ACCESS_IDLE: begin
           if (req_sync) begin
             access <= ACCESS_TABLE;
+            busy <= 1'b1;
           end
         end
         ACCESS_TABLE: begin
@@ -174,6 +176,7 @@ module iecc_regs
         default: begin
           if (!req_sync) begin
             ack <= 1'b0;
+            busy <= 1'b0;
             access <= ACCESS_IDLE;
           end
         end
