@@ -54,6 +54,11 @@ set_input_delay {*}$register -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$register -max 10.0 [get_ports {scan_out[16]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[16]}]
 
+# The scan inputs reach only the flops' scan data pins, which the flops ignore while scan_en is held
+# low, so their setup is not timed in this mode; equivalence with scan_en at 0 shows that no register
+# takes its next state from them. Hold stays timed, and shift mode times both.
+set_false_path -setup -from [get_ports scan_in*]
+
 # clock domain crossings
 # The two clocks are asynchronous. Every crossing enters a two-stage synchronizer or is data held stable
 # until its synchronized request is seen, so only the wire and gate delay is bounded, to one core period.

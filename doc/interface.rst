@@ -157,6 +157,10 @@ Supported bursts
        zero data, the write data is taken and discarded, and the write
        response is SLVERR
 
+The engine counts write beats from ``s_axi_awlen`` and does not read
+``s_axi_wlast``. A manager whose ``s_axi_wlast`` disagrees with its
+``s_axi_awlen`` breaks the AXI4 rules, and the outcome is not specified.
+
 A burst that crosses a 4 KB boundary breaks the AXI4 rules and its outcome
 is not defined.
 
@@ -222,7 +226,9 @@ Manager port
 AXI4 with 128-bit data, 32-bit addresses and 6-bit IDs. Every request is an
 INCR burst of 1 to 4 beats of 16 bytes that does not cross a 64-byte
 boundary, so ``m_axi_awsize`` and ``m_axi_arsize`` are always 4 and
-``m_axi_awburst`` and ``m_axi_arburst`` are always INCR (1).
+``m_axi_awburst`` and ``m_axi_arburst`` are always INCR (1). Bits 7 to 2 of
+``m_axi_awlen`` and ``m_axi_arlen`` are always 0. Read beats are counted
+from the length of each request, and ``m_axi_rlast`` is not read.
 
 .. list-table::
    :header-rows: 1
