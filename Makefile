@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include flow/route.mk
 include flow/own_checks.mk
+include flow/views.mk
 include model/model.mk
 
 .PHONY: ci test model signoff-function signoff clean
@@ -17,7 +18,18 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 signoff-function:
-	signoff run signoff/iecc.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# the whole sign-off of a layout built from this checkout, then the project's own checks; every part
+# runs, and the target fails if any of them failed
+SIGNOFF_OUT := build/signoff/full
+
+signoff: $(FINAL_VIEWS)
+	@failed=""; \
+	signoff run signoff/iecc.toml -D flowdir=$(FLOW_DIR) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-check-faults || failed="$$failed own-check-faults"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 clean:
-	rm -rf build/flow build/tech build/signoff
+	rm -rf build/flow build/tech build/signoff build/views build/checks
