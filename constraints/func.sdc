@@ -59,6 +59,10 @@ set_output_delay {*}$register -min 0.0 [get_ports {scan_out[16]}]
 # takes its next state from them. Hold stays timed, and shift mode times both.
 set_false_path -setup -from [get_ports scan_in*]
 
+# The scan outputs show the last flop of each chain, a value that has no meaning outside shift mode,
+# so their setup is not timed in this mode either. Hold stays timed, and shift mode times both.
+set_false_path -setup -to [get_ports scan_out*]
+
 # clock domain crossings
 # The two clocks are asynchronous. Every crossing enters a two-stage synchronizer or is data held stable
 # until its synchronized request is seen, so only the wire and gate delay is bounded, to one core period.
