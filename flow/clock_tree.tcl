@@ -218,12 +218,20 @@ proc pin_slew {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
 }
 
-# a tree buffer whose loads see too slow an edge gets a twin, fed from the same net, for half of them
-proc split_slow_buffers {cells limit} {
+# a tree buffer or gate whose loads see too slow an edge gets a twin, fed from the same net, for half
+# of them; registers and macros are held to a tighter edge than the tree's own cells
+proc split_slow_drivers {cells upper_limit sink_limit} {
     set added 0
     foreach inst $cells {
-        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
-        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
+        set master [[$inst getMaster] getName]
+        set gate [string match *clkp* $master]
+        if {!$gate && ![string match *clkbuf* $master]} continue
+        lassign [expr {$gate ? {CLK GCLK} : {A X}}] input output
+        set loads [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
+        set sinks [lmap item $loads {
+            expr {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[[[lindex $item 2] getInst] getMaster] getName]] ? [continue] : $item}
+        }]
+        set limit [expr {[llength $sinks] ? $sink_limit : $upper_limit}]
         if {[llength $loads] < 2 || [tcl::mathfunc::max {*}[lmap item $loads {pin_slew [lindex $item 2]}]] <= $limit} continue
         set xs [lmap item $loads {lindex $item 0}]
         set ys [lmap item $loads {lindex $item 1}]
@@ -231,8 +239,12 @@ proc split_slow_buffers {cells limit} {
         set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
         set half [lrange $loads [expr {[llength $loads] / 2}] end]
         lassign [$inst getLocation] x y
-        set twin [drive_pins [$inst getName]_split_[incr ::split_count] [$inst getMaster] $x $y [lmap item $half {lindex $item 2}]]
-        [lindex $twin 2] connect [[$inst findITerm A] getNet]
+        set twin [[lindex [drive_pins [$inst getName]_split_[incr ::split_count] [$inst getMaster] $x $y [lmap item $half {lindex $item 2}] $input $output] 2] getInst]
+        [$twin findITerm $input] connect [[$inst findITerm $input] getNet]
+        if {$gate} {
+            [$twin findITerm GATE] connect [[$inst findITerm GATE] getNet]
+            [$twin findITerm SCE] connect [[$inst findITerm SCE] getNet]
+        }
         incr added
     }
     return $added

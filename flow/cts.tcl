@@ -182,14 +182,17 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
-# buffers below the gates with too slow an edge at their loads are doubled
-lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
-set tree_cells [lmap name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
-    expr {[string match clock_branch* $name] || [string match *_leaf_* $name] ? [$block findInst $name] : [continue]}
-}]
-set split [split_slow_buffers $tree_cells $split_slew]
-puts "slow buffers doubled: $split"
-if {$split} {
+# buffers and gates below the trunk with too slow an edge at their loads are doubled; the sinks' edge
+# is held well under the limit at ss, since the typical corner allows them only 150 ps
+for {set round 0} {$round < $split_rounds} {incr round} {
+    lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+    set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
+    set tree_cells [lmap name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
+        expr {[string match clock_trunk* $name] || [lsearch -sorted -exact $sink_cells $name] >= 0 ? [continue] : [$block findInst $name]}
+    }]
+    set split [split_slow_drivers $tree_cells $split_slew $sink_split_slew]
+    puts "slow drivers doubled, round $round: $split"
+    if {!$split} break
     detailed_placement
     estimate_parasitics -placement
 }

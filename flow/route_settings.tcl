@@ -26,6 +26,8 @@ set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.00 sky130_fd_sc_hd__clkdly
 set balance_tolerance 0.2
 set balance_rounds 3
 set split_slew 0.33
+set sink_split_slew 0.20
+set split_rounds 3
 set pull 0.3
 set clock_slew_limit 0.40
 set clock_skew_limit 0.60
