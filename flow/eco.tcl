@@ -10,11 +10,67 @@ extract_corners 5_3_before
 report_corners 5_3_before $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_electrical_before.txt
 
-# cells as they stand, to find the nets that the round touches
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# cells as they stand, to find the nets that a round touches
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $places
 }
+
+# the end of a round: new and changed cells legalized, their nets routed again
+proc reroute_changes {before tag} {
+    global reports signal_layers route_seed antenna_rounds antenna_diode antenna_margin
+    set block [ord::get_db_block]
+    # only new and resized cells move into legal sites
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # nets on cells that are new, resized or moved lose their wires and are routed again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $held] cells held, [dict size $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/5_3_${tag}_congestion.rpt
+
+    set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+        -or_seed $route_seed -verbose 1]
+    detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
+    for {set round 0} {$round < $antenna_rounds} {incr round} {
+        if {![check_antennas]} {
+            break
+        }
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
+    }
+    check_antennas -report_file $reports/5_3_antennas.txt
+}
+
+set before [cell_places]
 
 # the round: electrical repair, then setup and hold, with the global routes kept for the new cells
 global_route -start_incremental
@@ -38,51 +94,20 @@ puts "eco: $index outputs got a delay cell for hold"
 # setup again, since hold buffers on port paths take from its slack
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# only new and resized cells move into legal sites
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+reroute_changes $before round1
 
-# nets on cells that are new, resized or moved lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
+# rerouted nets can detour round crowded places, so a second round repairs the slew and load that
+# the new wires miss, on their extracted values
+extract_corners 5_3_round1
+with_output_to_variable misses {report_check_types -max_slew -max_capacitance -violators}
+puts "eco: [regexp -all VIOLATED $misses] slew and load misses after the first round"
+if {[regexp VIOLATED $misses]} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_round1.txt
+    set before [cell_places]
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    reroute_changes $before round2
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $held] cells held, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -or_seed $route_seed -verbose 1]
-detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![check_antennas]} {
-        break
-    }
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $reports/5_3_route_drc.rpt {*}$route_options
-}
-check_antennas -report_file $reports/5_3_antennas.txt
 
 global_connect
 check_placement -verbose

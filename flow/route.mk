@@ -4,7 +4,7 @@
 
 ROUTE_COMMON := flow/route_common.tcl flow/route_settings.tcl constraints/func.sdc constraints/shift.sdc constraints/grade.sdc
 FINAL_VIEWS := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
-ROUTE_IMAGE := build/route_scratch/routed.png
+ROUTE_IMAGE := $(FLOW_DIR)/final.png
 
 $(eval $(call stage,4_1_cts,cts,$(FLOW_DIR)/3_3_place_detail.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
 $(eval $(call stage,5_1_route_global,route_global,$(FLOW_DIR)/4_1_cts.odb $(ROUTE_COMMON)))
@@ -22,6 +22,10 @@ $(ROUTE_IMAGE): $(call sums,$(FLOW_DIR)/final.def flow/route_image.tcl)
 	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) IMAGE_STAGE=final IMAGE_WIDTH=3000 IMAGE_FILE=$@ \
 		openroad -exit flow/route_image.tcl > $(LOG_DIR)/route_image.log 2>&1 || (tail $(LOG_DIR)/route_image.log; exit 1)
 
+# the small picture of the routed layout that the README shows
+runs/iecc_routed.png: $(ROUTE_IMAGE)
+	convert $(ROUTE_IMAGE) -resize 800x -colors 64 -strip $@
+
 .PHONY: cts route-global route-detail eco finish route-image
 
 cts: $(FLOW_DIR)/4_1_cts.odb
@@ -29,4 +33,4 @@ route-global: $(FLOW_DIR)/5_1_route_global.odb
 route-detail: $(FLOW_DIR)/5_2_route_detail.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FINAL_VIEWS)
-route-image: $(ROUTE_IMAGE)
+route-image: runs/iecc_routed.png
