@@ -21,12 +21,14 @@ signoff-function:
 	signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # the whole sign-off of a layout built from this checkout, then the project's own checks; every part
-# runs, and the target fails if any of them failed
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's figures
+# to runs/signoff.csv, which later runs are held to.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_VIEWS)
 	@failed=""; \
-	signoff run signoff/iecc.toml -D flowdir=$(FLOW_DIR) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run signoff/iecc.toml -D flowdir=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory own-check-faults || failed="$$failed own-check-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
