@@ -1023,11 +1023,18 @@ Tree and trunk rule
 The ``clk`` pin is in the south edge at the gap between ``u_check_data2``
 and ``u_check_data3``. The trunk runs north through that gap to the root at
 the centre of the core, about 1.0 mm, and the unit gates are placed at the
-root. Each gate drives its unit's branch, the inferred row gates and the
-leaf buffers. Every net from the pin through the root to the last buffer
-level is routed on met3 and met4 at double width and double spacing (0.6 um
-and 0.6 um). Only the nets from the last buffers to the sinks are routed at
-default width.
+root. Each unit gate drives a few spokes beside it, and the spokes drive
+levels of ``clkbuf_16`` buffers, found by halving the branch's loads by
+place until each buffer's estimated load is within 0.16 pF. A row gate is
+copied once for each group of its flip-flops that lie near each other, so
+that each copy drives at most 0.06 pF of flip-flops and wire directly.
+Flip-flops and macro clock pins on a unit gate's own output get a leaf
+buffer in the place of a row gate. Delay cells then balance every branch
+to the latest one, once when the tree is built and again after the tree
+stage's repairs have legalized the rows. Every net from the pin to the row
+gate copies and leaf buffers is routed on met3 and met4 at double width and
+double spacing (0.6 um and 0.6 um). Only the nets from the copies and leaf
+buffers to the sinks are routed at default width.
 
 At the estimated outline the farthest sink is the port 0 clock pin of
 ``u_check_data1``, at the south-west corner of the south row, 2.35 mm of
@@ -1038,6 +1045,14 @@ mm), or 0.48 ns with the aging derate, so the trunk to that sink takes about
 1.6 ns of the 3.5 ns insertion budget. Insertion delay and skew are measured
 from the ``clk`` pin to every register and macro clock pin, at every corner
 and mode, and the slow corner binds.
+
+The routed tree misses that budget. Its longest way from the pin has ten
+cells (the trunk buffer, the unit gate, a spoke, two or three levels,
+balancing delay cells and the row gate copy), at 0.35 to 0.55 ns each at
+the slow corner with the aging derate, and insertion is 4.7 ns. The
+distance from the pin to the far sinks and the two gate levels set that
+count, so the budget stays open (*Clock trunk rule and insertion delay* in
+the run records).
 
 Floorplan
 ---------

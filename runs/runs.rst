@@ -70,3 +70,63 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0
      - 74,360 cells at placement
      - *First pass to GDS, and a sign-off run without the decks*
+   * - second trial, whole sign-off
+     - d46a10a
+     - GDS, whole sign-off
+     - +0.021 (flow), -0.047 (sign-off, scan input)
+     - -0.10 (sign-off)
+     - +0.048 at ff
+     - 3,837 at global route
+     - 0 (DRC and LVS clean)
+     - 74,360 cells; utilization 50.4 % with taps and fill
+     - *First whole sign-off*
+   * - 9, every trunk net held to met3 and met4
+     - b99bb50
+     - GDS
+     - -0.272
+     - -1.37
+     - +0.073 at ff
+     - 2,510
+     - not kept
+     - 74,282 cells after synthesis
+     - *Clock trunk rule and insertion delay*
+   * - 10, row gate copies drive their registers
+     - b99bb50
+     - GDS
+     - -0.011
+     - -0.02
+     - +0.096 at ff
+     - 7,723
+     - not kept
+     - same
+     - *Clock trunk rule and insertion delay*
+   * - 11, balanced again after repair
+     - b99bb50
+     - GDS
+     - -0.171 (scan outputs)
+     - -0.92
+     - +0.034 at ff
+     - not kept
+     - not kept
+     - same
+     - *Clock trunk rule and insertion delay*
+   * - 13, slow gate copies doubled
+     - b99bb50
+     - GDS
+     - +0.101
+     - 0
+     - +0.059 at ff
+     - 3,093
+     - 0
+     - same
+     - *Clock trunk rule and insertion delay*
+   * - 14, second ECO round; whole sign-off
+     - b99bb50
+     - GDS, whole sign-off
+     - +0.101 (flow), +0.126 (sign-off)
+     - 0
+     - +0.071 at ff
+     - 3,093
+     - 0 (DRC and LVS clean)
+     - 74,282 cells; utilization 50.3 % with taps and fill
+     - *Second whole sign-off*

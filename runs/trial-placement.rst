@@ -75,6 +75,6 @@ register-to-register path has 0.78 ns of slack:
 
 This meets the aim of placed timing within about 5 % of the period. Paths of
 28 to 31 cells keep less than 1.3 ns, which the clock tree and routed wires
-will take a part of. ``eqcheck`` proved the placed netlist equal to the RTL
+will take a part of. The equivalence checker proved the placed netlist equal to the RTL
 and ``signoff run --early`` on the placed DEF gave SIGNOFF PARTIAL, the best
 an early run gives, in the CI run of the same commit.

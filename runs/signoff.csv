@@ -1,0 +1,27 @@
+name,figure,value
+iecc,bench_address_latency_cycles,6
+iecc,bench_full_end_ns,529606
+iecc,bench_full_start_ns,499581
+iecc,bench_hit_read_beats_per_cycle,1
+iecc,bench_hit_write_beats_per_cycle,1
+iecc,bench_idle_end_ns,811831
+iecc,bench_idle_start_ns,808831
+iecc,bench_read_latency_cycles,4
+iecc,bench_reg_access_cycles,9
+iecc,bench_short_read_beats_per_cycle,0.39
+iecc,bench_short_write_beats_per_cycle,0.049167
+iecc,bench_stream_read_beats_per_cycle,0.888889
+iecc,bench_stream_write_beats_per_cycle,0.888889
+iecc,cell_area_um2,1.57296e+06
+iecc,core_area_um2,6.71572e+06
+iecc,die_area_um2,6.82805e+06
+iecc,excepted_endpoints,358
+iecc,exceptions,14
+iecc,hold_slack_ns,0.07126
+iecc,max_delays_ns,12.5
+iecc,period_ns,12.5
+iecc,power_mw,198.297
+iecc,setup_slack_ns,0.125537
+iecc,synth_cells,74282
+iecc,timed_endpoints,145960
+iecc,wire_length_um,7.70087e+06

@@ -11,7 +11,7 @@ background sweep encodes newly enabled regions, and a register port on its
 own clock controls it all. The block is one flat level in sky130hd with seven
 SRAM macros at 80 MHz, built for a 15-year long-life grade.
 
-![placed layout](runs/iecc_placed.png)
+![routed layout](runs/iecc_routed.png)
 
 The specification is `doc/plan.rst` (design) and `doc/interface.rst` (ports,
 registers, behaviour), the review table is `doc/design_review.rst`, and the
@@ -19,79 +19,102 @@ run records are in `runs/`.
 
 ## Status
 
-Figures come from commit a998c2f for synthesis and placement and from the
-RTL of commit d46a10a (the same netlist; d46a10a only rewrites two slice
-writes, proved equal) for the bench and the routed pass. The block is **not
-signed off**: it has been taken through placement with its checks passing,
-and one trial pass went on to GDS with a sign-off run of the logic, timing
-and layout groups, which failed (`runs/first-route.rst`).
+Figures come from commit 3db206d (RTL frozen at b99bb50), from one
+`make signoff` run on the layout that it builds (`runs/second-signoff.rst`).
+The sign-off command gave **SIGNOFF PASS**, but the block is **not signed
+off**: the project's own clock check fails on insertion delay and on the
+clock trunk rule, and both stay open in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| hit reads, beats per cycle | at least 1.0 | 1.000000 | bench workload run (sign-off bench check) |
+| hit reads, beats per cycle | at least 1.0 | 1.000000 | bench workload run (sign-off goals) |
 | hit writes, beats per cycle | at least 1.0 | 1.000000 | same |
 | read stream, beats per cycle | at least 0.888888 | 0.888889 | same |
 | write stream, beats per cycle | at least 0.888888 | 0.888889 | same |
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, control passed | sign-off mutant check |
-| placed setup, ss_100C_1v60, func | within about 5 % of 12.5 ns | +0.22 ns WNS, 0 TNS (ideal clocks) | `runs/trial-placement.rst` |
-| cells | about 36,000 planned, ceiling 72,000 | 74,360 | landing synthesis |
-| utilization at the floorplan | 44 % | outline sized for 44 % with taps; 46.0 % after detailed placement | landing run |
-| routed setup and hold, OCV and aging | no negative slack | setup -0.12 ns on three scan inputs, hold met at both corners | second trial pass, sign-off slack check |
-| clock skew, insertion at ss | at most 0.6 ns, 3.5 ns | 0.52 ns, 4.49 ns | second trial pass, flow report |
-| clock transition | at most 0.40 ns | 0.378 ns | second trial pass, flow report |
-| idle standard-cell power | at most 15 % of full load | 3.9 % | own check on an earlier trial layout |
-| static IR drop | at most 2 % per rail | not measured (the check stopped on the netlist) | open |
-| DRC, LVS | clean | not run | open |
+| coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutant check |
+| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.126 ns | sign-off slack check |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.250 ns, +0.071 ns | same |
+| slew, capacitance, fanout | kit and SDC limits, 0.75 ns data | met | sign-off electrical check |
+| clock skew at every corner and mode | at most 0.6 ns | 0.530 ns at ss | own clock check |
+| clock insertion at every corner and mode | at most 3.5 ns | **4.698 ns at ss**, 2.520 at tt, 1.651 at ff | own clock check, open |
+| clock transition at every tree pin | at most 0.40 ns | 0.383 ns at ss | own clock check |
+| clock trunks on met3 and met4 at double width | every trunk net | **418 of 6,262 nets with default-width pin approaches over 2 um, 12 with short met1 or met2 segments** | own clock check, open |
+| idle standard-cell power | at most 15 % of full load | 3.8 % | own idle power check |
+| static IR drop | at most 2 % per rail | 0.047 % | sign-off IR check |
+| DRC, LVS | clean | clean | sign-off DRC and LVS |
+| utilization at the floorplan | 44 % | 43.97 % | own utilization check |
+| outline | about 3:2, fixed at RTL freeze | 3,193.78 x 2,137.92 um | `runs/rtl-freeze.rst` |
+| cells | about 36,000 planned, ceiling 72,000 | 74,282 after synthesis | sign-off size check |
 
-What is closed: the specification and interface documents, the review table
-with the plan's findings, a second review's six cases and the models'
-findings; two Murphi models (`make model`) and the Python reference model;
-the full-size RTL with all seven macros; the self-checking bench (eight runs,
-all passing on the RTL, about 10 s together) and the mutant check;
-constraints for both modes with the long-life set-up; synthesis, floorplan,
-pins, power grid, scan swap and stitching, and placement as scripted stages;
-equivalence of the placed netlist with the RTL; the early sign-off on the
-placed layout.
+SRAM timing, power and IR figures are estimates, since the macros have a
+typical view only.
+
+The RTL is frozen at commit b99bb50 (`runs/rtl-freeze.rst`), and the outline
+is fixed in `flow/settings.tcl` at 3,193.78 x 2,137.92 um (6.828 mm²), the
+3:2 rectangle at 44 % utilization for the frozen netlist. An RTL change now
+needs a reason from a report, a review row or a failing test.
+
+What is closed: the specification and interface documents, the review
+table, two Murphi models (`make model`) and the Python reference model; the
+full-size RTL with all seven macros and its self-checking bench; coverage
+and mutants; constraints for both modes with the long-life set-up; every
+flow stage from synthesis to GDS as scripts, with an ECO stage on the routed
+database; the whole sign-off of the routed block (SIGNOFF PASS, figures in
+`runs/signoff.csv`); the project's scan shift, four-state reset, idle power
+and utilization checks; the hand-off views.
 
 What is open:
 
+- clock insertion delay at ss is 4.698 ns against 3.5 ns. Three tree
+  structures missed it by 1.0 to 1.4 ns: the longest way from the pin
+  holds ten cells at 0.35 to 0.55 ns each, set by the 3.6 mm from the pin to
+  the far sinks and the two gate levels (`runs/clock-trunk.rst`);
+- the clock trunk rule: the router narrows 418 trunk nets to the default
+  width for more than 2 um on their way into pins, and 12 nets keep short
+  segments on met1 and met2 (31 um in all);
 - the cell count is about twice the plan's 36,000; no value of
   `OUTSTANDING` from 8 to 24 reaches it, and the smallest value that meets
   the rate goals (14) was chosen (`runs/first-synthesis.rst`);
-- the clock tree, routing and finishing stages (`flow/route.mk`) and the
-  project's own checks (`flow/own_checks.mk`) run, but are not yet part of
-  a `make signoff`; the trial pass shows what is left: clock insertion at ss
-  (4.49 ns against 3.5), the trunk rule on met1 and met2 segments, the
-  scan input paths, a few slew misses, a rerun with the tree's nets named
-  apart from their buffers (which stopped every netlist check), and DRC,
-  LVS, IR drop and power;
-- coverage is not measured yet, and the RTL is not frozen;
-- the short unaligned write rate is low (0.049 beats per cycle) because
-  consecutive short writes to one 64-byte piece are serialized; no limit
-  covers it;
-- the register port's busy synchronizer (the fix for a register port reset
-  during a waiting table access) cannot be observed at the ports at the
-  specified reset length, so a mutant of it survives; the bench cannot
-  show that it is needed.
+- short unaligned writes run at 0.049 beats per cycle, because consecutive
+  short writes to one 64-byte piece are serialized; no limit covers it;
+- the register port's busy synchronizer cannot be observed at the ports at
+  the specified reset length, so a mutant of it survives;
+- the sign-off's rtl check rests 172 of 93,627 compare points on random
+  cycles rather than a proof (decoder syndrome registers among them); its
+  equiv check, netlist against synthesis, is a full proof.
 
 ## Building and checking
 
 The test command is `make ci`. It runs the model tests (pytest), the
 sign-off's function checks (`signoff run signoff/iecc.toml --only
-lock,design,bench,mutants`), and the flow through placement with its own
-checks (`make flow-ci`: both modes fully constrained, floorplan and scan
-targets, equivalence of the placed netlist with the RTL, `signoff run
+lock,design,bench,mutants,coverage`), and the flow through placement with
+its own checks (`make flow-ci`: both modes fully constrained, floorplan and
+scan targets, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and each check seen to stop on a bad input).
 `.ci/run` installs what these need and calls `make ci`.
 
-Other targets: `make model` (Murphi models, outside CI), `make synth`,
-`make place`, `make finish` (clock tree, routing and GDS), `make own-checks`.
+`make signoff` builds the layout from a clean checkout to GDS (about 20
+minutes on 8 threads), runs the whole sign-off on it (about 45 minutes),
+then every own check (scan shift through all 17 chains, four-state reset,
+clock skew, insertion, slew and trunk rule at every corner and mode, idle
+power, utilization) and each one's bad-input case, and fails where any of
+them fails. `make signoff SIGNOFF_FLAGS=--record` also records the run's
+figures in `runs/signoff.csv`.
+
+`make views` writes the hand-off views into `build/views`: the GDS, an
+abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
+(each model written in a session with only its corner loaded), and the SDC
+of each mode. Other targets: `make model` (Murphi models, outside CI),
+`make synth`, `make place`, `make finish`, `make own-checks`,
+`make route-image` (the picture above).
 
 Required tools, all installed on the build machine: the `signoff` command
-(the project's sign-off; only SIGNOFF PASS is signed off), gatesyn, laypnr,
-Poppy and eqcheck (see `tools/README.rst` for versions and which step each
-runs), Verilator, Yosys, OpenROAD (pictures), KLayout, rumur (models) and
-Python 3 with pytest. The sky130A kit is read from `$PDK_ROOT`; no kit file
-is copied into the repository.
+(the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
+layout, simulation and equivalence tools named in `tools/README.rst` (with
+their versions and the step each runs), Verilator, Yosys, OpenROAD
+(pictures), KLayout (GDS merge), rumur (models), ImageMagick and Python 3
+with pytest. The sky130A kit is read from `$PDK_ROOT`; no kit file is
+copied into the repository.
