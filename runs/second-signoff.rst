@@ -82,3 +82,10 @@ router narrows 418 trunk nets to the default width for more than 2 um on
 their way into pins and leaves 12 nets with short segments on met1 and
 met2. The SRAM timing and power are estimates, since the macros have a
 typical view only.
+
+``make views`` then wrote the eleven hand-off views from this layout in
+about two minutes: the GDS, an abstract LEF of the die's size, the netlist,
+a SPEF and a Liberty model for each corner, and the SDC of each mode. The
+layout tool warns that a timing model leaves out exceptions with
+``-through`` or ``-to``, so the two crossing bounds between ``clk`` and
+``reg_clk`` are not in the models, which may make them too tight there.
