@@ -951,6 +951,34 @@ both are 1. Chains 0 to 15 shift on ``clk`` and chain 16 on ``reg_clk``.
 Every flip-flop is on a chain of its own clock, so no lockup latches are
 needed.
 
+The constraints hold these exceptions, each with its reason beside it in
+the SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay 12.5 -ignore_clock_latency`` each way between
+       ``clk`` and ``reg_clk``, and ``set_false_path -hold`` between them
+     - both
+     - the clocks have no fixed phase; every crossing enters a two-stage
+       synchronizer or is held data sampled after one, so only the wire and
+       gate delay is bounded, to one core period
+   * - ``set_false_path -setup -from scan_in*``
+     - ``func``
+     - the scan inputs reach only scan data pins, which the flops ignore
+       while ``scan_en`` is 0; equivalence with ``scan_en`` at 0 shows that
+       no register takes its next state from them
+   * - ``set_false_path -setup -to scan_out*``
+     - ``func``
+     - the scan outputs show a chain's last flop, which has no meaning
+       outside shift mode
+
+Hold stays timed on the scan ports in ``func``, and ``shift`` times both
+setup and hold on them.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -1262,10 +1290,10 @@ and 1,546.06 um. The ``clk`` pin is then at x = 1,496.26 um from the core
 origin, at the west side of its channel.
 
 The netlist is larger than the first estimate (see Sizing at first
-synthesis). The flow run on the RTL of commit 3f9b321 placed a die of
-3,193.32 by 2,137.92 um and a core of 3,173.08 by 2,116.16 um, at 46.0%
-utilization after detailed placement (taps included) against the 44% that
-sizes the core. The macros keep their x positions, the central band is
+synthesis). At the RTL freeze the outline was fixed at a die of 3,193.78 by
+2,137.92 um and a core of 3,173.54 by 2,116.16 um, which gives 43.97%
+utilization at the floorplan (scan flops and taps included) and 46.1% after
+detailed placement. The macros keep their x positions, the central band is
 1,085.34 um tall, and the macro grid leaves the north strip 104.54 um tall.
 The die's centre now lies east of the clock channel, so the ``clk`` pin is
 placed at the channel's east side, at x = 1,536.06 um from the core origin.
