@@ -97,3 +97,9 @@ max = 7
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 3,193.78 x 2,137.92 um, the 3:2 rectangle at 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6827000
+max = 6829000
