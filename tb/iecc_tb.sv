@@ -1624,6 +1624,7 @@ module iecc_tb;
     endtask
 
     task t_r3_full_then_partial();
+      int write_latency = u_dram.write_latency;
       test_begin("r3_full_miss_then_partial");
       u_dram.write_latency = 2;
       u_dram.add_latency(rg_carve[0], rg_carve[0] + (rg_size[0] >> 3), 0, 1, 150);
@@ -1636,7 +1637,7 @@ module iecc_tb;
         u_axi.read(4'd3, p, 8'd3);
         u_axi.wait_idle();
       end
-      u_dram.write_latency = 32;
+      u_dram.write_latency = write_latency;
       u_dram.clear_rules();
       read_back(rg_base[0] + 32'h4000, 32'h1200, 8'd3);
       flush();

@@ -292,6 +292,12 @@ module iecc_tb_dram
     end
   endfunction
 
+  // memory latency in cycles, 32 unless a run sets it
+  initial begin
+    void'($value$plusargs("mem_read_latency=%d", read_latency));
+    void'($value$plusargs("mem_write_latency=%d", write_latency));
+  end
+
   assign wready = wready_en & ((aw_pend_n != 0) | (awvalid & awready));
 
   // payload must hold while valid waits
