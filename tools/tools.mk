@@ -20,5 +20,9 @@ TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALE
 SIMULATOR := poppy
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4
 
+# the bench as a program of its own, built once and run with many plusargs, two-state as the
+# sign-off runs it: BUILD_DIR TOP SOURCES; the program is BUILD_DIR/TOP
+build_bench = $(SIMULATOR) verilate --binary --timing -Wno-fatal -j 4 --top-module $(2) --Mdir $(1) -o $(2) $(3)
+
 # a netlist of kit cells in the simulator: functional models, no specify blocks
 GATE_LEVEL_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
