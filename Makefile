@@ -8,6 +8,7 @@ include flow/route.mk
 include flow/own_checks.mk
 include flow/views.mk
 include model/model.mk
+include tb/rates.mk
 
 .PHONY: ci test model signoff-function signoff clean
 
