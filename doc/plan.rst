@@ -812,6 +812,18 @@ one at a time. Letting writes to disjoint words of one piece overlap would
 need their dependencies to be taken again when the strobes arrive, and the
 RTL does not do it.
 
+A sweep of the workload run over memory latency measured the lives
+(*Memory latency and OUTSTANDING* in the run records). A hit read lives
+*L* + 6 cycles and a hit write *L* + 17, and an entry is allocated again
+one cycle after its release at the earliest, so a direction keeps *R*
+beats per cycle while *R* / 4 x (life + 1) is at most ``OUTSTANDING``. With
+``OUTSTANDING`` = 14 the goals of the 32-cycle workload hold up to a memory
+latency of 49 cycles for hit reads and 38 for hit writes (against the
+estimates of 51 and 39 above), 37 for the write stream and 32 for the read
+stream, whose pieces already live 62 cycles at 32 because of the fills.
+The tracker depth limits all four. Sixteen entries hold every goal to 40
+cycles and 24 entries to 60. The goals stay those of the 32-cycle memory.
+
 Special cases
 -------------
 
