@@ -109,7 +109,9 @@ abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
 (each model written in a session with only its corner loaded), and the SDC
 of each mode. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make place`, `make finish`, `make own-checks`,
-`make route-image` (the picture above).
+`make route-image` (the picture above), and `make rates` (outside CI: the
+workload run at memory latencies of 32 to 60 cycles and `OUTSTANDING` of 14,
+16 and 24, written to `runs/rates.rst` in about 20 seconds).
 
 Required tools, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
