@@ -68,3 +68,46 @@ views-netlist: $(VIEWS_DIR)/$(TOP).v
 views-spef: $(VIEW_SPEFS)
 views-lib: $(VIEW_LIBS)
 views-sdc: $(VIEW_SDCS)
+
+# Each corner's model against flat timing of the routed layout with the sign-off's parasitics, port by port.
+# A model may be stricter than flat timing by any amount, but more lenient by at most the margin, the
+# clocks' hold uncertainty. The flat timing is taken afresh each time, since its parasitics come from
+# outside the flow, and its worst slacks must be the sign-off's.
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_CHECK_SPEF ?= build/signoff/full/parasitics/%.spef
+VIEW_CHECK_REPORT ?= build/signoff/full/report.json
+VIEW_CHECK_MARGIN := 0.05
+VIEW_CHECK_GROUPS := s_axi_ m_axi_ reg_
+VIEW_CHECK_FLAT := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tsv)
+VIEW_CHECK = $(PYTHON) scripts/views_check.py --groups $(VIEW_CHECK_GROUPS) --margin $(VIEW_CHECK_MARGIN) \
+	--allowed signoff/iecc.toml $(if $(VIEW_CHECK_REPORT),--signoff-report $(VIEW_CHECK_REPORT))
+
+$(VIEW_CHECK_FLAT): $(VIEW_CHECK_DIR)/flat_%.tsv: FORCE
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $@
+	env FLOW_RESULTS=$(FLOW_DIR) VIEW_CORNER=$* VIEW_CHECK_SPEF=$(subst %,$*,$(VIEW_CHECK_SPEF)) VIEW_CHECK_OUT=$@ \
+		$(LAY_OUT) scripts/port_timing.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
+		|| (rm -f $@; grep -h "FLOW-STOP\|ERROR\|Error" $(VIEW_CHECK_DIR)/flat_$*.log | head; exit 1)
+	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(VIEW_CHECK_DIR)/flat_$*.log || (rm -f $@; exit 1)
+
+.PHONY: views-check views-check-faults
+
+views-check: $(VIEW_LIBS) $(VIEW_CHECK_FLAT)
+	$(VIEW_CHECK) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEW_CHECK_DIR)/flat_$(corner).tsv) \
+		| tee $(VIEW_CHECK_DIR)/views_check.txt; exit $${PIPESTATUS[0]}
+
+# the check is seen to stop on a slow model edited by tests/cases/liberty_faults.sed
+VIEW_FAULT_CORNER := ss_100C_1v60
+VIEW_FAULT_MODEL := $(VIEW_CHECK_DIR)/faults/$(TOP)_$(VIEW_FAULT_CORNER).lib
+
+views-check-faults: $(VIEWS_DIR)/$(TOP)_$(VIEW_FAULT_CORNER).lib $(VIEW_CHECK_DIR)/flat_$(VIEW_FAULT_CORNER).tsv
+	@mkdir -p $(dir $(VIEW_FAULT_MODEL))
+	sed -f tests/cases/liberty_faults.sed $< > $(VIEW_FAULT_MODEL)
+	@! cmp -s $< $(VIEW_FAULT_MODEL) || (echo "liberty_faults.sed changed nothing"; exit 1)
+	@if $(VIEW_CHECK) --corner $(VIEW_FAULT_CORNER) $(VIEW_FAULT_MODEL) $(VIEW_CHECK_DIR)/flat_$(VIEW_FAULT_CORNER).tsv \
+		> $(VIEW_CHECK_DIR)/faults/views_check.log 2>&1; then echo "views check passed a bad model"; exit 1; fi
+	@grep "worst s_axi_awaddr\[0\] " $(VIEW_CHECK_DIR)/faults/views_check.log \
+		|| (echo "views check missed the lenient setup of s_axi_awaddr[0]"; exit 1)
+	@grep "m_axi_bvalid hold .* missing from the model" $(VIEW_CHECK_DIR)/faults/views_check.log \
+		|| (echo "views check missed the hold arcs taken from m_axi_bvalid"; exit 1)
+	@echo "views check stopped on its bad model"
