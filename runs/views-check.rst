@@ -1,0 +1,138 @@
+Timing models against flat timing
+=================================
+
+``make views-check`` ran on the hand-off views that ``make views`` wrote
+from the layout of run 14 (commit 3db206d, RTL frozen at b99bb50), the
+layout of *Second whole sign-off*. For each corner it timed the routed
+database in functional mode with the parasitics of that sign-off run, and
+compared the Liberty model of the corner with the flat timing of every
+``s_axi_``, ``m_axi_`` and ``reg_`` port. The check failed at ss_100C_1v60
+and tt_025C_1v80.
+
+How the check compares
+----------------------
+
+Both sides are put in ns from the clock port's edge, with the flat run's
+driving cells, loads and slews, and without clock uncertainty, which the
+model holds none of and a top adds for itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Model
+     - Flat figure
+   * - setup, recovery
+     - latest arrival the setup arc allows, read at the flat clock and data
+       slews
+     - port arrival plus slack of the worst path from the port
+   * - hold, removal
+     - earliest arrival the hold arc allows
+     - port arrival less slack of the worst hold path
+   * - clock-to-output, late and early
+     - delay arc times the grade's late (1.113) or early (0.95) cell
+       derate, read at the pin's capacitance plus the 10 fF load
+     - arrival at the port of the worst late or early path
+
+The model agrees when it is nowhere more lenient than flat timing by more
+than 0.05 ns, the clocks' hold uncertainty. It may be stricter by any
+amount. The check also fails where a model arc has no flat path, a flat
+path has no arc, a port is untimed on both sides without being listed as a
+constant output or unread input in the sign-off configuration, or the flat
+run's worst setup and hold slacks differ from the sign-off's by over
+5 ps. Those were within 2 ps at every corner (+0.124 and +0.248 ns at ss,
+against the sign-off's +0.126 and +0.250 ns).
+
+Two properties of the models set the columns. Their delay arcs hold times
+without the grade's derates, while their setup and hold arcs hold the
+grade, so a top must derate the delay arcs as it derates any cell. Their
+output pins carry the block's own wire to the port as capacitance, and the
+tables count it into the load. A small top with the ss model confirmed that
+the layout tool's timer adds that capacitance to the net.
+
+Results
+-------
+
+On the sign-off's parasitics (``make views-check``):
+
+.. code-block:: text
+
+   model optimism against flat timing, ns (negative: the model is the stricter); margin 0.050 ns
+   corner        group    ports    setup     hold  out late  out early   worst port
+   ss_100C_1v60  s_axi_     415   +0.135   -0.060    -0.087     +0.201   s_axi_bid[1] fall agrees by -0.151
+   ss_100C_1v60  m_axi_     401   +0.140   -0.033    -0.021     +0.218   m_axi_awvalid fall agrees by -0.168
+   ss_100C_1v60  reg_        81   -0.012   +0.036    +0.034     +0.030   reg_wdata[8] rise agrees by +0.014
+   tt_025C_1v80  s_axi_     415   +0.060   -0.016    -0.006     +0.070   s_axi_bid[1] fall agrees by -0.020
+   tt_025C_1v80  m_axi_     401   +0.053   -0.019    +0.047     +0.072   m_axi_awvalid fall agrees by -0.022
+   tt_025C_1v80  reg_        81   -0.008   +0.019    +0.025     +0.011   reg_rdata[8] rise agrees by +0.025
+   ff_n40C_1v95  s_axi_     415   +0.032   -0.002    +0.001     +0.034   s_axi_bid[1] fall agrees by +0.016
+   ff_n40C_1v95  m_axi_     401   +0.026   -0.009    +0.031     +0.035   m_axi_arvalid rise agrees by +0.015
+   ff_n40C_1v95  reg_        81   -0.005   +0.011    +0.016     +0.004   reg_rdata[8] rise agrees by +0.034
+   FAIL ss_100C_1v60: m_axi_ early: 496 arcs beyond the margin, the worst m_axi_awvalid fall 0.218 ns optimistic
+   FAIL ss_100C_1v60: m_axi_ setup: 275 arcs beyond the margin, the worst m_axi_rdata[21] rise 0.140 ns optimistic
+   FAIL ss_100C_1v60: s_axi_ setup: 505 arcs beyond the margin, the worst s_axi_wstrb[5] rise 0.135 ns optimistic
+   FAIL ss_100C_1v60: s_axi_ early: 292 arcs beyond the margin, the worst s_axi_bid[1] fall 0.201 ns optimistic
+   FAIL tt_025C_1v80: m_axi_ early: 58 arcs beyond the margin, the worst m_axi_awvalid fall 0.072 ns optimistic
+   FAIL tt_025C_1v80: m_axi_ setup: 1 arcs beyond the margin, the worst m_axi_rdata[21] rise 0.053 ns optimistic
+   FAIL tt_025C_1v80: s_axi_ setup: 4 arcs beyond the margin, the worst s_axi_wdata[51] rise 0.060 ns optimistic
+   FAIL tt_025C_1v80: s_axi_ early: 22 arcs beyond the margin, the worst s_axi_bid[1] fall 0.070 ns optimistic
+   FAIL views check: 8 faults
+
+On the views' own parasitics (``make views-check
+VIEW_CHECK_SPEF=build/views/iecc_%.spef VIEW_CHECK_REPORT=``), the worst
+figure of every column at every corner lay between -0.006 and +0.003 ns,
+and the check passed:
+
+.. code-block:: text
+
+   ss_100C_1v60  s_axi_     415   +0.001   +0.003    -0.006     +0.001   s_axi_wdata[125] fall agrees by +0.047
+   ss_100C_1v60  m_axi_     401   +0.001   -0.001    -0.005     +0.000   m_axi_rdata[106] fall agrees by +0.049
+   ss_100C_1v60  reg_        81   +0.001   -0.001    -0.001     +0.000   reg_rst_n rise agrees by +0.049
+   PASS views check: every model within 0.050 ns of flat timing at 3 corners
+
+Cause
+-----
+
+The models are faithful to the parasitics they were written on. Those are
+the views' SPEF, which the layout tool extracts with the kit's rules but
+with via resistances that it estimates from the via sizes, while the
+sign-off sets the kit's values. At ss the views' parasitics put the clock
+tree about 0.12 ns later than the sign-off's (3.53 against 3.41 ns from the
+clock pin to ``u_axi_sub.aw_addr_q[0]``), so the setup arcs of the AXI
+inputs allow data that much later than the signed-off layout takes, and the
+early clock-to-output arcs show the AXI outputs changing up to 0.22 ns later
+than they do, which is optimistic for hold at the receiving side. The
+register port, on its short ``reg_clk`` tree, stays within the margin.
+
+The fix is to write the views from the sign-off's parasitics, or to extract
+them the way the sign-off does, and it is not made here. Until then the
+interim margins of *Integration of the inline ECC engine* apply.
+
+Fault case
+----------
+
+``make views-check-faults`` edits a copy of the ss model with
+``tests/cases/liberty_faults.sed``, which makes the setup arcs of
+``s_axi_awaddr[0]`` 2 ns more lenient and takes the hold arcs of
+``m_axi_bvalid`` out, and checks it against the flat timing of the views'
+own parasitics, on which the unedited model passes. The check failed with:
+
+.. code-block:: text
+
+   FAIL ss_100C_1v60: s_axi_ setup: 2 arcs beyond the margin, the worst s_axi_awaddr[0] fall 2.001 ns optimistic
+   FAIL ss_100C_1v60: m_axi_bvalid hold fall against clk is timed flat but missing from the model
+   FAIL ss_100C_1v60: m_axi_bvalid hold rise against clk is timed flat but missing from the model
+
+A flat file cut short, one without a clock edge, and a parasitics path that
+does not exist also stopped it. Held to the sign-off's report while timing
+the views' parasitics, it failed on the worst slacks (+0.135 against
++0.126 ns of setup and +0.206 against +0.250 ns of hold at ss).
+
+Not checked
+-----------
+
+Shift mode, and the ports outside the three groups (``rst_n``,
+``scan_en``, ``test_mode``, the scan chains), are not compared. The models'
+clock tree path, pulse width and minimum period arcs are not compared
+either, nor is a top's timer other than the layout tool's. Each corner's
+flat run took about 1.5 minutes on two threads.
