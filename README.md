@@ -14,8 +14,9 @@ SRAM macros at 80 MHz, built for a 15-year long-life grade.
 ![routed layout](runs/iecc_routed.png)
 
 The specification is `doc/plan.rst` (design) and `doc/interface.rst` (ports,
-registers, behaviour), the review table is `doc/design_review.rst`, and the
-run records are in `runs/`.
+registers, behaviour), the review table is `doc/design_review.rst`, the
+notes for the SoC's integrators are `doc/integration.rst`, and the run
+records are in `runs/`.
 
 ## Status
 
@@ -85,6 +86,11 @@ What is open:
 - the sign-off's rtl check rests 172 of 93,627 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof.
+- the hand-off timing models are faithful to the views' own parasitics but
+  not to the sign-off's: at ss their AXI input setup arcs are up to 0.14 ns
+  and their early AXI output arcs up to 0.22 ns more lenient than the
+  sign-off's timing of the same ports, so `make views-check` fails at ss
+  and tt (`runs/views-check.rst`).
 
 ## Building and checking
 
@@ -107,9 +113,13 @@ figures in `runs/signoff.csv`.
 `make views` writes the hand-off views into `build/views`: the GDS, an
 abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
 (each model written in a session with only its corner loaded), and the SDC
-of each mode. Other targets: `make model` (Murphi models, outside CI),
-`make synth`, `make place`, `make finish`, `make own-checks`,
-`make route-image` (the picture above).
+of each mode. `make views-check` compares each corner's model with flat timing of the
+same ports on the routed layout and the sign-off's parasitics, and fails
+where a model is more lenient by over 0.05 ns or a figure is missing
+(`make views-check-faults` shows it stop on an edited model). Other
+targets: `make model` (Murphi models, outside CI), `make synth`,
+`make place`, `make finish`, `make own-checks`, `make route-image` (the
+picture above).
 
 Required tools, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
