@@ -94,11 +94,12 @@ Cause
 -----
 
 The models are faithful to the parasitics they were written on. Those are
-the views' SPEF, which the layout tool extracts with the kit's rules but
-with via resistances that it estimates from the via sizes, while the
-sign-off sets the kit's values. At ss the views' parasitics put the clock
-tree about 0.12 ns later than the sign-off's (3.53 against 3.41 ns from the
-clock pin to ``u_axi_sub.aw_addr_q[0]``), so the setup arcs of the AXI
+the views' SPEF, which the layout tool extracts with the kit's rules files.
+It estimates the via resistances from the via sizes where the sign-off
+takes the kit's values, and the two extractions may differ in other ways
+that were not separated here. At ss the views' parasitics put the early
+clock about 0.12 ns later than the sign-off's (3.53 against 3.41 ns from
+the clock pin to ``u_axi_sub.aw_addr_q[0]``), so the setup arcs of the AXI
 inputs allow data that much later than the signed-off layout takes, and the
 early clock-to-output arcs show the AXI outputs changing up to 0.22 ns later
 than they do, which is optimistic for hold at the receiving side. The
