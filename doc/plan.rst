@@ -1061,38 +1061,98 @@ Tree and trunk rule
 ~~~~~~~~~~~~~~~~~~~
 
 The ``clk`` pin is in the south edge at the gap between ``u_check_data2``
-and ``u_check_data3``. The trunk runs north through that gap to the root at
-the centre of the core, about 1.0 mm, and the unit gates are placed at the
-root. Each unit gate drives a few spokes beside it, and the spokes drive
-levels of ``clkbuf_16`` buffers, found by halving the branch's loads by
-place until each buffer's estimated load is within 0.16 pF. A row gate is
+and ``u_check_data3``. An inverter beside the pin drives the trunk north
+through the gap to the root, 700 um above the core's south edge, in the
+central band just above the mouth of the gap. The root is placed low rather
+than at the centre, so that the registers of the south strip are not reached
+by way of the centre and back. At the root, a few ``clkinv_8`` root
+inverters drive the unit gates, and each unit gate is copied beside the root
+once for every three heads that its unit needs, the copies sharing the
+gate's enable and test enable.
+
+Below each unit gate the tree is built from its loads upward. A row gate is
 copied once for each group of its flip-flops that lie near each other, so
-that each copy drives at most 0.06 pF of flip-flops and wire directly.
-Flip-flops and macro clock pins on a unit gate's own output get a leaf
-buffer in the place of a row gate. Delay cells then balance every branch
-to the latest one, once when the tree is built and again after the tree
-stage's repairs have legalized the rows. Every net from the pin to the row
-gate copies and leaf buffers is routed on met3 and met4 at double width and
-double spacing (0.6 um and 0.6 um). Only the nets from the copies and leaf
-buffers to the sinks are routed at default width.
+that each copy drives at most 0.045 pF of flip-flops and wire directly, and
+flip-flops and macro clock pins on a unit gate's own output get a leaf buffer
+in the place of a row gate. The copies and leaf buffers are grouped by place
+under region inverters (``clkinv_16``, at most 0.20 pF each), and the region
+inverters under upper inverters (at most 0.30 pF). Beyond 1 mm from the root
+both limits are cut to 0.6 of these, so that the latest ways get the faster
+stages. Head buffers (``clkbuf_16``, at most 0.22 pF) stand beside the gate
+copies and drive the upper inverters. An upper inverter that no head can
+reach gets a pair of ``clkinv_16`` repeaters spaced evenly on the way, since
+an inverter covers the same reach faster than a buffer. Every way from the
+pin then passes the same cells: two trunk inverters, a gate, a head, an upper
+and a region inverter and the leaf driver, with a repeater pair on the far
+ways. The count of inverters on every way is even.
 
-At the estimated outline the farthest sink is the port 0 clock pin of
-``u_check_data1``, at the south-west corner of the south row, 2.35 mm of
-routed trunk from the root through the west channel, or 3.35 mm from the
-pin. A ``clkbuf_16`` driving 1 mm of double-width met4 takes about 0.43 ns
-at the slow corner in the kit's Liberty (estimated with 0.12 pF of wire per
-mm), or 0.48 ns with the aging derate, so the trunk to that sink takes about
-1.6 ns of the 3.5 ns insertion budget. Insertion delay and skew are measured
-from the ``clk`` pin to every register and macro clock pin, at every corner
-and mode, and the slow corner binds.
+Balancing delay cells go only on early branches. The tree is first built and
+its slow drivers doubled; the latest arrival at the slow corner with the aging
+derate is then taken, and a branch whose whole subtree arrives more than
+0.40 ns before it gets delay cells, from the top down, up to 0.15 ns before
+it. The way that sets the insertion therefore carries none, and a branch
+that proves a little slow after routing does not become a new latest way.
+The same rule runs again after the tree stage's repairs. Every net from the
+pin to the row gate copies and leaf buffers is routed on met3 and met4 at
+double width and double spacing (0.6 um and 0.6 um). Only the nets from the
+copies and leaf buffers to the sinks are routed at default width.
 
-The routed tree misses that budget. Its longest way from the pin has ten
-cells (the trunk buffer, the unit gate, a spoke, two or three levels,
-balancing delay cells and the row gate copy), at 0.35 to 0.55 ns each at
-the slow corner with the aging derate, and insertion is 4.7 ns. The
-distance from the pin to the far sinks and the two gate levels set that
-count, so the budget stays open (*Clock trunk rule and insertion delay* in
-the run records).
+Insertion delay and skew are measured from the ``clk`` pin to every register
+and macro clock pin, at every corner and mode, and the slow corner binds. The
+farthest sinks are the registers of the lookup's table access and the port 0
+clock pins of ``u_granule_map`` and ``u_descriptor`` in the north strip, about
+3.3 mm of wire from the pin. The budget below is for that way, at
+ss_100C_1v60 with the aging derate, from the kit's Liberty tables and 0.26 pF
+of wire per mm. It keeps 0.2 ns of the 3.5 ns limit for routing, and the skew
+aim is 0.45 ns against the limit of 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load and reach
+     - Delay (ns)
+   * - port driver into the pin
+     - ``buf_4`` of the constraints
+     - one pin inverter, 20 um
+     - 0.15
+   * - trunk
+     - ``clkinv_16`` beside the pin
+     - 0.7 mm of double-width met4 and the root inverters, 0.25 pF
+     - 0.30
+   * - root
+     - ``clkinv_8``, one for each 16 gates
+     - 0.10 pF
+     - 0.25
+   * - unit gate copy
+     - ``sdlclkp_4``
+     - three heads, 0.045 pF
+     - 0.45
+   * - head
+     - ``clkbuf_16``
+     - 0.22 pF, 0.7 mm
+     - 0.50
+   * - repeater pair
+     - two ``clkinv_16``
+     - 0.22 pF and 0.7 mm each
+     - 0.65
+   * - upper
+     - ``clkinv_16``
+     - 0.18 pF
+     - 0.30
+   * - region
+     - ``clkinv_16``
+     - 0.12 pF
+     - 0.25
+   * - leaf driver
+     - row gate copy ``sdlclkp_4``
+     - 0.045 pF of flip-flops
+     - 0.45
+   * - total
+     -
+     -
+     - 3.30
 
 Floorplan
 ---------
