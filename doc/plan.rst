@@ -1423,14 +1423,19 @@ the constraints apply it in every mode.
 Timing reports show the derates and limits in force. A script after routing
 checks that every trunk net is on met3 or met4 at the rule's width.
 
-Sizing at first synthesis
--------------------------
+Planned size
+------------
 
-``OUTSTANDING`` moves the size most, since each entry adds 1,096 buffer
-flip-flops and their selection logic. It is set at first synthesis to the
-smallest value at which the hit and stream figures meet their goals at 32
-cycles of memory latency. The first estimate came to about 36,000 cells, and
-the ``cells`` setting of 72,000 is a ceiling at twice that.
+The planned size is the measured count at the chosen depth, ``OUTSTANDING`` =
+14: 74,282 cells after synthesis of the frozen RTL (commit b99bb50). The first
+estimate of about 36,000 cells assumed far smaller entries. Each tracker entry
+holds four beats of read and four of write data in flip-flops, 1,096
+flip-flops with their selection logic, which synthesis builds from small
+cells, so an entry costs about 3,500 cells over a fixed part of about 24,000.
+No legal depth comes near the estimate (8 entries give about 52,000 cells and
+miss every rate goal), and 14 is the smallest depth that meets every rate
+goal at the bench's 32-cycle memory (*First synthesis and the choice of
+OUTSTANDING*).
 
 .. list-table::
    :header-rows: 1
@@ -1438,31 +1443,27 @@ the ``cells`` setting of 72,000 is a ceiling at twice that.
    * - Item
      - Value
      - Source
+   * - first estimate
+     - about 36,000 cells
+     - the requirements' scope
+   * - ``cells`` setting of the limits
+     - 72,000
+     - the specification's limits
+   * - bound of the sign-off size check
+     - 108,000 cells, 1.5 times the setting
+     - the sign-off's size check
    * - cells at first synthesis, ``OUTSTANDING`` = 16
      - 76,740
      - *First synthesis and the choice of OUTSTANDING*
+   * - planned size: cells of the frozen RTL, ``OUTSTANDING`` = 14
+     - 74,282
+     - *Second whole sign-off*
    * - standard-cell area at first synthesis, before scan
      - 1.006 mm²
      - *First synthesis and the choice of OUTSTANDING*
-   * - ``OUTSTANDING`` chosen
-     - 14, the smallest depth that meets every rate goal (12 and 13 miss
-       the read stream goal)
-     - *First synthesis and the choice of OUTSTANDING*, sections Rates
-       against OUTSTANDING and Decision
-   * - latest cell count, ``OUTSTANDING`` = 14
-     - 74,126
-     - flow run on the RTL of commit 3f9b321
-   * - placed die and core
-     - 3,193.32 x 2,137.92 um and 3,173.08 x 2,116.16 um
-     - flow run on the RTL of commit 3f9b321
-   * - utilization after detailed placement
-     - 46.0%
-     - flow run on the RTL of commit 3f9b321
+   * - die, fixed at RTL freeze
+     - 3,193.78 x 2,137.92 um
+     - *RTL freeze and outline*
 
-The planned 36,000 cells is not reached. The count is about twice that,
-because the flip-flop buffers and their read selects are built from small
-cells, and no legal depth comes near it (8 entries give about 52,000 cells
-and miss every rate goal). The latest count is also above the ``cells``
-ceiling of 72,000, though within the sign-off size check, which allows 1.5
-times the setting (108,000 cells). The outline is not fixed yet and follows
-the netlist until RTL freeze.
+The planned size is above the ``cells`` setting and within the size
+check's bound. The outline was fixed at RTL freeze from the measured area.
