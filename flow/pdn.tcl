@@ -24,5 +24,28 @@ add_pdn_connect -grid srams -layers {met4 met5}
 
 pdngen
 
+# the SoC joins the met5 straps at the west and east edges only, so each strap's pin keeps its two end
+# squares and loses the shape along its length, which would feed the whole strap in the drop analysis
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [list $power_net $ground_net] {
+    set bterm [$block findBTerm $net]
+    set ends {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getDX] <= 2 * $met5_width * $units} {
+                lappend ends [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach end $ends {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin {*}$end
+        $bpin setPlacementStatus FIRM
+    }
+    puts "$net: [llength $ends] pin squares at the strap ends"
+}
+
 check_supplies
 save_stage 2_3_pdn
