@@ -144,3 +144,20 @@ proc check_supplies {{cells placed}} {
     }
     puts "supplies: every supply pin on $power_net or $ground_net"
 }
+
+# The technology LEF gives the cuts no resistance, so extraction would take vias as shorts. Each cut
+# gets the kit's typical resistance per cut from its ngspice parameters before any extraction.
+proc set_cut_resistances {} {
+    set file $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice
+    if {![file exists $file]} {
+        stop "missing $file"
+    }
+    set text [read [set channel [open $file]]]
+    close $channel
+    foreach {layer parameter} {mcon rcl1 via rcvia via2 rcvia2 via3 rcvia3 via4 rcvia4} {
+        if {![regexp "\\m$parameter=(\[0-9.eE+-\]+)" $text -> ohms]} {
+            stop "no $parameter in $file"
+        }
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}

@@ -72,6 +72,7 @@ proc scene_named {name} {
 proc extract_corners {tag} {
     global rc_rules scratch results
     dict for {corner rules} $rc_rules {
+        set_cut_resistances
         extract_parasitics -ext_model_file $rules
         write_spef $scratch/[file tail $results]_${tag}_$corner.spef
     }

@@ -100,6 +100,7 @@ switch $kind {
         set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $extraction $corner].calibre
         require [list $rules]
         load_final
+        set_cut_resistances
         extract_parasitics -ext_model_file $rules
         write_spef [corner_spef $corner]
         written [corner_spef $corner]

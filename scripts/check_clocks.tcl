@@ -64,6 +64,7 @@ foreach mode $modes {
 
 # extracted wires where the layout is routed; estimates from placement only when asked for, before routing
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $rules
     write_spef $out/$corner.spef
     foreach scene [sta::scenes] {

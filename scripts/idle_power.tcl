@@ -26,6 +26,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # extracted wires at the typical corner
+set_cut_resistances
 extract_parasitics -ext_model_file $rules
 write_spef $::env(POWER_OUT).spef
 read_spef $::env(POWER_OUT).spef
