@@ -58,7 +58,9 @@
       "tb/iecc_tb_reg.sv",
       "tb/iecc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -67,6 +69,7 @@
       "+test=errors",
       "+test=resets",
       "+test=review",
+      "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+11"

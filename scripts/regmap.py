@@ -303,9 +303,13 @@ def write_include(description, source):
     lines.append(",\n".join(f"  {row}" for row in rows))
     lines.append("};")
     lines.append("")
-    lines.append("localparam string RM_NAME [RM_REGISTERS] = '{")
-    lines.append(",\n".join(f"  \"{register['name']}\"" for register in registers))
-    lines.append("};")
+    lines.append("function automatic string rm_name(int index);")
+    lines.append("  case (index)")
+    for index, register in enumerate(registers):
+        lines.append(f"    {index}: return \"{register['name']}\";")
+    lines.append("    default: return \"?\";")
+    lines.append("  endcase")
+    lines.append("endfunction")
     lines.append("")
     lines.append(f"localparam logic [{address_bits - 1}:0] RM_HOLE_FIRST [RM_HOLES] = '{{"
                  + ", ".join(value(low, address_bits) for low, _ in gaps) + "};")

@@ -796,6 +796,91 @@ module iecc_tb;
       test_end();
     endtask
 
+    // every register of the generated map: reset value, writable and read-only bits, write-one-to-clear
+    function automatic logic [31:0] rm_after_write(int i, logic [31:0] previous, logic [31:0] data);
+      return (data & RM_MAP[i].rw_mask) | (previous & RM_MAP[i].ro_mask) | (previous & ~data & RM_MAP[i].w1c_mask);
+    endfunction
+
+    task rm_write_check(int i, logic [11:0] a, logic [31:0] data, inout logic [31:0] previous, input string what);
+      logic [31:0] found;
+      rw(a, data);
+      // a flush or a disable raises DRAINING; the next read waits until the drain is over
+      if (a == R_CTRL || a == R_REGION_EN) wait_draining_done();
+      rr(a, found);
+      if (found !== rm_after_write(i, previous, data))
+        fail($sformatf("%s at %h after writing %h over %h: read %h, expected %h", what, a, data, previous, found,
+                       rm_after_write(i, previous, data)));
+      previous = found;
+    endtask
+
+    task t_registers();
+      logic [31:0] v;
+      test_begin("register_description");
+
+      // reset values, before any write
+      for (int i = 0; i < RM_REGISTERS; i++)
+        if (RM_MAP[i].has_reset) expect_reg(RM_MAP[i].address, RM_MAP[i].reset, '1, {rm_name(i), " reset value"});
+
+      // addresses that no register covers
+      for (int h = 0; h < RM_HOLES; h++)
+        for (int k = 0; k < 3; k++) begin
+          logic [11:0] a = k == 0 ? RM_HOLE_FIRST[h] : k == 1 ? RM_HOLE_LAST[h] :
+                           RM_HOLE_FIRST[h] + (RM_HOLE_LAST[h] - RM_HOLE_FIRST[h]) / 2;
+          rw(a, '1);
+          expect_reg(a, 0, '1, "unlisted address");
+        end
+
+      // tables: entry 0, the last and every power of two, so that an index bit that aliases shows
+      for (int i = 0; i < RM_REGISTERS; i++) begin
+        int entries[$];
+        if (RM_MAP[i].count == 1) continue;
+        entries.push_back(0);
+        for (int e = 1; e < RM_MAP[i].count; e *= 2) entries.push_back(e);
+        entries.push_back(RM_MAP[i].count - 1);
+        foreach (entries[k]) begin
+          logic [11:0] a = RM_MAP[i].address + 12'(entries[k]);
+          v = 0;
+          rm_write_check(i, a, 0, v, {rm_name(i), " entry"});
+          rm_write_check(i, a, '1, v, {rm_name(i), " entry"});
+          rm_write_check(i, a, 0, v, {rm_name(i), " entry"});
+        end
+        foreach (entries[k]) rw(RM_MAP[i].address + 12'(entries[k]), 32'h5A3C_96E1 ^ (32'(k) * 32'h0101_0101));
+        foreach (entries[k])
+          expect_reg(RM_MAP[i].address + 12'(entries[k]), (32'h5A3C_96E1 ^ (32'(k) * 32'h0101_0101)) & RM_MAP[i].rw_mask,
+                     '1, {rm_name(i), " entry among others"});
+      end
+
+      // Enabling every region starts a sweep that reads descriptor words 0 and 1, so each region gets a
+      // 64 KB block of its own and a carve-out in a private granule before REGION_ENABLE is written.
+      for (int r = 0; r < 32; r++) begin
+        logic [31:0] base = 32'h9000_0000 + 32'(r) * 32'h1_0000;
+        rw(R_DESC + 12'(8 * r), {base[31:16], base[31:16]});
+        rw(R_DESC + 12'(8 * r + 1), 32'h9400_0000 + 32'(r) * 32'h2000);
+      end
+      rw(R_GRANULE + 12'h250, G_PRIVATE);
+
+      // a pass-through read that DRAM refuses sets IRQ_STATUS.DRAM_ERROR, ERR_ADDR and ERR_INFO
+      u_dram.add_error(PASS_BASE, PASS_BASE + 64, 0, 0, SLVERR, 1);
+      u_axi.read(4'd2, PASS_BASE, 8'd3, 3'd4, INCR, K_RESP, SLVERR);
+      u_axi.wait_idle();
+      u_dram.clear_rules();
+
+      // Zeros, ones and zeros again over each register. CTRL's ones start a flush, which raises
+      // DISABLE_DONE beside DRAM_ERROR, and IRQ_STATUS then clears one bit at a time.
+      for (int i = 0; i < RM_REGISTERS; i++) begin
+        if (RM_MAP[i].count != 1) continue;
+        rr(RM_MAP[i].address, v);
+        if (RM_MAP[i].w1c_mask != 0 && (v & RM_MAP[i].w1c_mask) == 0)
+          fail($sformatf("%s: no bit set to clear (read %h)", rm_name(i), v));
+        rm_write_check(i, RM_MAP[i].address, 0, v, rm_name(i));
+        for (int b = 0; b < 32; b++)
+          if (RM_MAP[i].w1c_mask[b]) rm_write_check(i, RM_MAP[i].address, 32'h1 << b, v, rm_name(i));
+        rm_write_check(i, RM_MAP[i].address, '1, v, rm_name(i));
+        rm_write_check(i, RM_MAP[i].address, 0, v, rm_name(i));
+      end
+      test_end();
+    endtask
+
     task t_passthrough();
       int reads0, writes0;
       test_begin("passthrough");
@@ -2287,6 +2372,7 @@ module iecc_tb;
         tests.bring_up(32'h7);
         tests.t_random(1500);
       end
+      "registers": tests.t_registers();
       "workload": tests.t_workload();
       default: fail($sformatf("unknown test %s", test));
     endcase

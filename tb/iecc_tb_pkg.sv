@@ -36,6 +36,9 @@ package iecc_tb_pkg;
   localparam logic [7:0] G_MAPPED  = 8'h20;
   localparam logic [7:0] G_PRIVATE = 8'h40;
 
+  // register map, written from doc/registers.toml by scripts/regmap.py
+  `include "iecc_tb_regmap.svh"
+
   // write and read handling expected by the scoreboard
   localparam int K_NORMAL  = 0;  // data follows the shadow
   localparam int K_ERRZERO = 1;  // refused: SLVERR, zero read data, no effect

@@ -35,22 +35,25 @@ localparam rm_register_t RM_MAP [RM_REGISTERS] = '{
   '{12'h800, 1024, RM_RW, 1'b0, 32'h00000000, 32'h000000FF, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000}
 };
 
-localparam string RM_NAME [RM_REGISTERS] = '{
-  "ID",
-  "CTRL",
-  "STATUS",
-  "IRQ_STATUS",
-  "IRQ_ENABLE",
-  "REGION_ENABLE",
-  "REGION_PROTECTED",
-  "WATERMARK",
-  "CE_COUNT",
-  "UE_COUNT",
-  "ERR_ADDR",
-  "ERR_INFO",
-  "DESCRIPTOR",
-  "GRANULE"
-};
+function automatic string rm_name(int index);
+  case (index)
+    0: return "ID";
+    1: return "CTRL";
+    2: return "STATUS";
+    3: return "IRQ_STATUS";
+    4: return "IRQ_ENABLE";
+    5: return "REGION_ENABLE";
+    6: return "REGION_PROTECTED";
+    7: return "WATERMARK";
+    8: return "CE_COUNT";
+    9: return "UE_COUNT";
+    10: return "ERR_ADDR";
+    11: return "ERR_INFO";
+    12: return "DESCRIPTOR";
+    13: return "GRANULE";
+    default: return "?";
+  endcase
+endfunction
 
 localparam logic [11:0] RM_HOLE_FIRST [RM_HOLES] = '{12'h00C, 12'h500, 12'hC00};
 localparam logic [11:0] RM_HOLE_LAST [RM_HOLES] = '{12'h3FF, 12'h7FF, 12'hFFF};
