@@ -1607,6 +1607,80 @@ module iecc_tb;
       test_end();
     endtask
 
+    // The second review's case: a table access held up by stalled traffic while reg_rst_n is pulsed for
+    // its minimum of 8 cycles, and a new request in the first cycle after the release. Phase 0 stops the
+    // memory, so the tracker, the queues and the lookup credits fill up; phase 1 keeps the memory running
+    // so that bursts compete with the table access for lookup slots.
+    task t_reg_reset_busy_hold();
+      test_begin("reg_reset_busy_hold");
+      areas.delete();
+      add_area(rg_base[1], rg_size[1]);
+      add_area(PASS_BASE, 32'h1_0000);
+      for (int phase = 0; phase < 2; phase++) begin
+        int usual = 0;
+        if (phase == 0) begin
+          u_dram.random_mode = 1;
+          u_dram.ready_pct = 0;
+        end
+        fork random_traffic(100000, 12); join_none
+        wait_cycles(300);
+        if (phase == 0 && u_axi.reads_outstanding() + u_axi.writes_outstanding() < 12)
+          fail($sformatf("only %0d bursts outstanding with the memory stopped",
+                         u_axi.reads_outstanding() + u_axi.writes_outstanding()));
+        for (int k = 0; k < 8; k++) begin
+          bit we = k < 4;
+          logic [11:0] a1 = R_DESC + 12'(8 * 26 + 2 + k % 3);
+          logic [11:0] a2 = k % 4 < 2 ? R_IRQ_ENABLE : R_DESC + 12'(8 * 26 + 6);
+          logic [31:0] old1 = rand32(), new1 = rand32(), new2 = rand32() & (k % 4 < 2 ? 32'h1F : '1), d, v;
+          bit ok;
+
+          // the usual time of a table access under this traffic
+          rw(a1, old1);
+          if (u_reg.last_cycles > usual) usual = u_reg.last_cycles;
+          rr(a1, v);
+          if (u_reg.last_cycles > usual) usual = u_reg.last_cycles;
+          if (v != old1) fail($sformatf("table word %h holds %h, written %h", a1, v, old1));
+
+          // The port passes a request on at the second reg_clk edge after it is raised, so the pulse
+          // starts one edge before that or up to two edges after.
+          fork
+            u_reg.access(we, a1, new1, d, ok);
+            begin
+              repeat (k % 4 + 1) @(posedge reg_clk);
+              reg_reset(8);
+            end
+          join
+          u_reg.access(1, a2, new2, d, ok, 1);
+          if (!ok) fail($sformatf("write of %h in the first cycle after the register reset did not complete", a2));
+          else if (u_reg.last_cycles > usual + 6)
+            fail($sformatf("write in the first cycle after the register reset took %0d cycles, usual %0d",
+                           u_reg.last_cycles, usual));
+          expect_reg(a2, new2, '1, "write in the first cycle after a register reset during a table access");
+          rr(a1, v);
+          if (v != old1 && !(we && v == new1))
+            fail($sformatf("table word %h holds %h after a register reset (old %h new %h)", a1, v, old1, new1));
+        end
+
+        // The port first reads the core's busy level at the second reg_clk edge after its reset
+        // synchronizer releases, at least 500 ns after reg_rst_n asserts. An access acknowledged n cycles
+        // after its request had the core's acknowledge up at most 50 (n - 4) ns after the port passed it
+        // on, so up to 13 cycles it is up a whole reg_clk cycle before that sample.
+        $display("register table access under traffic, phase %0d: at most %0d reg_clk cycles", phase, usual);
+        if (usual > 13) fail($sformatf("a table access took %0d reg_clk cycles, more than the reset covers", usual));
+
+        if (phase == 0) begin
+          u_dram.random_mode = 0;
+          u_dram.ready_pct = 100;
+        end
+        stop_traffic();
+        u_axi.wait_idle();
+      end
+      rw(R_IRQ_ENABLE, 0);
+      flush();
+      check_storage(1);
+      test_end();
+    endtask
+
     task t_core_reset_reg_pending();
       test_begin("core_reset_reg_pending");
       for (int k = 0; k < 12; k++) begin
@@ -2347,6 +2421,7 @@ module iecc_tb;
       "resets": begin
         tests.bring_up(32'h2);
         if (selected("reg")) tests.t_reg_reset_each_cycle();
+        if (selected("busy")) tests.t_reg_reset_busy_hold();
         if (selected("pending")) tests.t_core_reset_reg_pending();
         region_map(32'h1_0000);
         if (selected("core")) tests.t_core_reset(4);
