@@ -8,11 +8,13 @@ include flow/route.mk
 include flow/own_checks.mk
 include flow/views.mk
 include model/model.mk
+include formal/formal.mk
 
 .PHONY: ci test model signoff-function signoff clean
 
-# the continuous-integration run: function checks, model tests and the flow through placement
-ci: test signoff-function flow-ci
+# the continuous-integration run: function checks, model tests, the register access proof and the flow
+# through placement
+ci: test signoff-function proof flow-ci
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -34,4 +36,4 @@ signoff: $(FINAL_VIEWS)
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 clean:
-	rm -rf build/flow build/tech build/signoff build/views build/checks
+	rm -rf build/flow build/tech build/signoff build/views build/checks build/formal
