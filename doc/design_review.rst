@@ -8,7 +8,8 @@ timing, clock and power budgets. Only faults that a failing case shows are
 listed. Rows R1 to R11 come from the first review and S1 to S6 from a second
 reading, and D1 to D7 from the reading made while *Design of the inline ECC
 engine* was written. These cases were worked from the plan. Row D8 comes
-from the crossing search of the first whole sign-off run. Rows M1 to M3
+from the crossing search of the first whole sign-off run, and row D9 from
+the proof that bounds a register access (``make proof``). Rows M1 to M3
 are counterexamples of the protocol models, and a model variant puts one
 wrong rule back and must fail with the named counterexample (``make
 model``). Every fix below is part of that specification, and rules H1 to
@@ -19,7 +20,9 @@ The last column names the testbench runs (``+test=NAME``, with
 the subtest that reports the result. The subtest ``model_counterexamples``
 of the review run replays the four model counterexamples on the RTL as
 sequences F1 to F4, which belong to rows D1, M1, D2 and M2. Every bench
-run named here passes on the current RTL.
+run named here passes on the current RTL, except ``+test=findings``, which
+shows the open fault of row D9 and is therefore not among the sign-off's
+bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +214,9 @@ run named here passes on the current RTL.
      - The core's busy level, high from request seen until acknowledge low,
        crosses to ``reg_clk``, and the port accepts no request until it is
        low. The minimum reset length covers both synchronizers.
-     - ``+test=review +only=s6`` (``s6_reg_reset_table_wait``)
+     - ``+test=review +only=s6`` (``s6_reg_reset_table_wait``);
+       ``+test=resets +only=busy`` (``reg_reset_busy_hold``) with the memory
+       stopped and with the lookup at full load; ``make proof``
    * - D1
      - A copy manager's write pieces W0 and W1 went to two lines of one
        check set. Looked up at allocation, they held both ways while they
@@ -314,6 +319,22 @@ run named here passes on the current RTL.
        the access state, so only one flop drives the synchronizer.
      - sign-off crossings check (``synchroniser`` entry); ``+test=resets``
        and ``+test=review +only=s6``
+   * - D9
+     - Region 3 was queued behind a flush, and software wrote and read back
+       a descriptor word of an unused region while the flush ended. The
+       register access reached its table state while the sweep's descriptor
+       fetch for region 3 was offered to the lookup, took that grant and the
+       fetch's read data as its own, and acknowledged. A write was never
+       made, and a read returned word 0 or 1 of region 3's descriptor. A
+       lost granule map or descriptor write leaves a region checked against
+       the wrong bounds or check bytes.
+     - high
+     - Open, since the RTL is frozen. The access should leave its table
+       state only on a grant of its own, that is while the fetch is idle.
+     - ``+test=findings +only=fetch``
+       (``table_access_during_descriptor_fetch``), which fails on the
+       current RTL: 3 of 20 trials at seed 1, all reads, and 5 at
+       ``+seed=3``, three of them lost writes
    * - M1
      - A full write and then a partial write went to one piece whose line
        was cached. The partial write's data arrived and its check bytes were
@@ -363,3 +384,47 @@ SRAM half-cycle paths (about 4.6 ns of slack estimated at the slow corner),
 the 8-in-9 stream arithmetic, the derates (1.113 and 1.166), the manager ID
 width for up to 24 entries, the cache geometry and the register crossing
 against its 12.5 ns bound.
+
+Surviving mutant of the busy synchronizer
+-----------------------------------------
+
+The sign-off's mutant check draws ``u_reg_port.u_busy_sync.meta`` stuck at
+0, and no bench run catches it. The port's copy of the core's busy level
+then leaves reset at 1 and reads 0 from its second edge on, so the port
+waits only for its copy of the acknowledge. The mutant is equivalent under
+the specification's clocks and minimum reset length, for these reasons.
+
+Outside a register port reset, the core is busy without acknowledge only
+between taking a request and acknowledging it, and the port's own request
+level is high throughout, so the port takes no new request whatever its
+copy of busy reads. After a port reset, both copies leave reset at 1 and
+first show the core's levels from the sample at the second ``reg_clk``
+edge after the port's reset synchronizer releases. With ``reg_rst_n`` held
+for its minimum of 8 cycles (400 ns), that sample falls at least 500 ns
+after the reset asserted. The reset clears the request level at once, so
+the core's request synchronizer can start an access at most two ``clk``
+edges (25 ns) later.
+
+The second review's case, a table access held up by stalled traffic for
+longer than any reset, cannot arise. A burst without queue credit makes no
+request, and the lookup's round robin grants a table request within two
+cycles whatever the bursts do. A table access waits besides only for a
+descriptor fetch that the sweep has started. ``make proof`` shows, on the
+register file and the lookup with every other input free, that the core
+acknowledges an access within 32 ``clk`` cycles of taking it (task
+``window``), and within 15 on the current logic (tasks ``exact`` and
+``short``), in which a table access can take the fetch's grant (row D9).
+The acknowledge is therefore up at least one ``reg_clk`` cycle before the
+port's first sample (25 + 400 ns against 450 ns). Busy and acknowledge
+then fall on the same core edge, so the copy of the acknowledge alone
+keeps the port from taking a request until the old access is over.
+
+The mutant stays a survivor because the sign-off's own proof takes every
+input sequence, resets shorter than the minimum among them. The subtest
+``+test=resets +only=busy`` (``reg_reset_busy_hold``) runs the case with the
+memory stopped, so that the tracker, the queues and the lookup credits are
+full, and with the lookup at full load. A table access took at most 8
+``reg_clk`` cycles in both (``+test=resets``, seed 1), under the 13 that the
+argument allows at the ports, and the request made in the first cycle after
+each 8-cycle pulse completed and took effect. The subtest passes with and
+without the mutant.

@@ -2094,6 +2094,49 @@ module iecc_tb;
       test_end();
     endtask
 
+    // A table access that reaches the table state while the sweep's descriptor fetch is offered takes
+    // the fetch's grant and read data as its own, so a write is never made and a read returns a
+    // descriptor word of the region about to sweep. Here the fetch starts as a flush ends with region 3
+    // queued behind it, while table writes and reads follow each other. Fails on the current RTL.
+    task t_fetch_grant();
+      int lost = 0;
+      test_begin("table_access_during_descriptor_fetch");
+      flush();
+      for (int trial = 0; trial < 20; trial++) begin
+        logic [31:0] v, st = 0;
+        int n = 0;
+
+        // dirty check lines and slow write-backs, so that the flush is still running when region 3 queues
+        write_fill(rg_base[0] + 32'(trial) * 32'h400, 32'h400);
+        u_dram.add_latency(CARVE_MAIN, CARVE_AUX + 32'h40_0000, 1, 1, 300);
+        rw(R_CTRL, 32'h3);
+        enable_regions(32'h8, 0);
+        wait_cycles(urange(0, 63));
+        do begin
+          logic [31:0] value = rand32();
+          rw(R_DESC + 12'(8 * 30 + 5), value);
+          rr(R_DESC + 12'(8 * 30 + 5), v);
+          if (v != value) begin
+            logic [31:0] again;
+            string how;
+            rr(R_DESC + 12'(8 * 30 + 5), again);
+            if (again == value) how = "the read took the fetch's data";
+            else how = "the write was not made";
+            lost++;
+            fail($sformatf("trial %0d: table word %h written %h reads %h, then %h (%s)", trial, R_DESC + 12'(8 * 30 + 5),
+                           value, v, again, how));
+          end
+          n++;
+          if (n % 4 == 0) rr(R_STATUS, st);
+        end while (!(st[0] && st[12:8] == 5'd3) && n < 400);
+        if (n >= 400) fail($sformatf("trial %0d: region 3 did not start its sweep", trial));
+        u_dram.clear_rules();
+        disable_regions(32'h8);
+      end
+      $display("table accesses that took the descriptor fetch's place: %0d", lost);
+      test_end();
+    endtask
+
     // counterexamples of the message and pipeline models
     task t_model_findings();
       logic [31:0] a, b, c, v;
@@ -2448,6 +2491,10 @@ module iecc_tb;
         tests.t_random(1500);
       end
       "registers": tests.t_registers();
+      "findings": begin
+        tests.bring_up(32'h1);
+        if (selected("fetch")) tests.t_fetch_grant();
+      end
       "workload": tests.t_workload();
       default: fail($sformatf("unknown test %s", test));
     endcase

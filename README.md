@@ -81,20 +81,34 @@ What is open:
 - short unaligned writes run at 0.049 beats per cycle, because consecutive
   short writes to one 64-byte piece are serialized; no limit covers it;
 - the register port's busy synchronizer cannot be observed at the ports at
-  the specified reset length, so a mutant of it survives;
+  the specified reset length, so a mutant of it survives; it is equivalent
+  under the specification's clocks and minimum reset length (review table,
+  section Surviving mutant of the busy synchronizer, and `make proof`);
+- a register table access that meets the start of the sweep's descriptor
+  fetch takes the fetch's grant, so a table write can be lost or a read can
+  return a descriptor word (review row D9, `+test=findings +only=fetch`,
+  which fails on the frozen RTL);
 - the sign-off's rtl check rests 172 of 93,627 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof.
 
 ## Building and checking
 
-The test command is `make ci`. It runs the model tests (pytest), the
-sign-off's function checks (`signoff run signoff/iecc.toml --only
-lock,design,bench,mutants,coverage`), and the flow through placement with
+The test command is `make ci`. It runs the model and register map tests
+(pytest), the sign-off's function checks (`signoff run signoff/iecc.toml
+--only lock,design,bench,mutants,coverage`), the proof that bounds a
+register access (`make proof`), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
 scan targets, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and each check seen to stop on a bad input).
 `.ci/run` installs what these need and calls `make ci`.
+
+The register map is described once in `doc/registers.toml`.
+`scripts/regmap.py` checks the description and writes the C header
+`sw/iecc_regs.h` and the testbench include `tb/iecc_tb_regmap.svh` from it.
+The tests fail when either committed file differs from a fresh run or the
+description disagrees with the interface specification, and the bench run
+`+test=registers` checks every register of the include against the RTL.
 
 `make signoff` builds the layout from a clean checkout to GDS (about 20
 minutes on 8 threads), runs the whole sign-off on it (about 45 minutes),
@@ -114,7 +128,7 @@ of each mode. Other targets: `make model` (Murphi models, outside CI),
 Required tools, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst` (with
-their versions and the step each runs), Verilator, Yosys, OpenROAD
-(pictures), KLayout (GDS merge), rumur (models), ImageMagick and Python 3
-with pytest. The sky130A kit is read from `$PDK_ROOT`; no kit file is
+their versions and the step each runs), Verilator, Yosys, SymbiYosys
+(`make proof`), OpenROAD (pictures), KLayout (GDS merge), rumur (models),
+ImageMagick, a C compiler (header test) and Python 3 with pytest. The sky130A kit is read from `$PDK_ROOT`; no kit file is
 copied into the repository.
