@@ -796,6 +796,91 @@ module iecc_tb;
       test_end();
     endtask
 
+    // every register of the generated map: reset value, writable and read-only bits, write-one-to-clear
+    function automatic logic [31:0] rm_after_write(int i, logic [31:0] previous, logic [31:0] data);
+      return (data & RM_MAP[i].rw_mask) | (previous & RM_MAP[i].ro_mask) | (previous & ~data & RM_MAP[i].w1c_mask);
+    endfunction
+
+    task rm_write_check(int i, logic [11:0] a, logic [31:0] data, inout logic [31:0] previous, input string what);
+      logic [31:0] found;
+      rw(a, data);
+      // a flush or a disable raises DRAINING; the next read waits until the drain is over
+      if (a == R_CTRL || a == R_REGION_EN) wait_draining_done();
+      rr(a, found);
+      if (found !== rm_after_write(i, previous, data))
+        fail($sformatf("%s at %h after writing %h over %h: read %h, expected %h", what, a, data, previous, found,
+                       rm_after_write(i, previous, data)));
+      previous = found;
+    endtask
+
+    task t_registers();
+      logic [31:0] v;
+      test_begin("register_description");
+
+      // reset values, before any write
+      for (int i = 0; i < RM_REGISTERS; i++)
+        if (RM_MAP[i].has_reset) expect_reg(RM_MAP[i].address, RM_MAP[i].reset, '1, {rm_name(i), " reset value"});
+
+      // addresses that no register covers
+      for (int h = 0; h < RM_HOLES; h++)
+        for (int k = 0; k < 3; k++) begin
+          logic [11:0] a = k == 0 ? RM_HOLE_FIRST[h] : k == 1 ? RM_HOLE_LAST[h] :
+                           RM_HOLE_FIRST[h] + (RM_HOLE_LAST[h] - RM_HOLE_FIRST[h]) / 2;
+          rw(a, '1);
+          expect_reg(a, 0, '1, "unlisted address");
+        end
+
+      // tables: entry 0, the last and every power of two, so that an index bit that aliases shows
+      for (int i = 0; i < RM_REGISTERS; i++) begin
+        int entries[$];
+        if (RM_MAP[i].count == 1) continue;
+        entries.push_back(0);
+        for (int e = 1; e < RM_MAP[i].count; e *= 2) entries.push_back(e);
+        entries.push_back(RM_MAP[i].count - 1);
+        foreach (entries[k]) begin
+          logic [11:0] a = RM_MAP[i].address + 12'(entries[k]);
+          v = 0;
+          rm_write_check(i, a, 0, v, {rm_name(i), " entry"});
+          rm_write_check(i, a, '1, v, {rm_name(i), " entry"});
+          rm_write_check(i, a, 0, v, {rm_name(i), " entry"});
+        end
+        foreach (entries[k]) rw(RM_MAP[i].address + 12'(entries[k]), 32'h5A3C_96E1 ^ (32'(k) * 32'h0101_0101));
+        foreach (entries[k])
+          expect_reg(RM_MAP[i].address + 12'(entries[k]), (32'h5A3C_96E1 ^ (32'(k) * 32'h0101_0101)) & RM_MAP[i].rw_mask,
+                     '1, {rm_name(i), " entry among others"});
+      end
+
+      // Enabling every region starts a sweep that reads descriptor words 0 and 1, so each region gets a
+      // 64 KB block of its own and a carve-out in a private granule before REGION_ENABLE is written.
+      for (int r = 0; r < 32; r++) begin
+        logic [31:0] base = 32'h9000_0000 + 32'(r) * 32'h1_0000;
+        rw(R_DESC + 12'(8 * r), {base[31:16], base[31:16]});
+        rw(R_DESC + 12'(8 * r + 1), 32'h9400_0000 + 32'(r) * 32'h2000);
+      end
+      rw(R_GRANULE + 12'h250, G_PRIVATE);
+
+      // a pass-through read that DRAM refuses sets IRQ_STATUS.DRAM_ERROR, ERR_ADDR and ERR_INFO
+      u_dram.add_error(PASS_BASE, PASS_BASE + 64, 0, 0, SLVERR, 1);
+      u_axi.read(4'd2, PASS_BASE, 8'd3, 3'd4, INCR, K_RESP, SLVERR);
+      u_axi.wait_idle();
+      u_dram.clear_rules();
+
+      // Zeros, ones and zeros again over each register. CTRL's ones start a flush, which raises
+      // DISABLE_DONE beside DRAM_ERROR, and IRQ_STATUS then clears one bit at a time.
+      for (int i = 0; i < RM_REGISTERS; i++) begin
+        if (RM_MAP[i].count != 1) continue;
+        rr(RM_MAP[i].address, v);
+        if (RM_MAP[i].w1c_mask != 0 && (v & RM_MAP[i].w1c_mask) == 0)
+          fail($sformatf("%s: no bit set to clear (read %h)", rm_name(i), v));
+        rm_write_check(i, RM_MAP[i].address, 0, v, rm_name(i));
+        for (int b = 0; b < 32; b++)
+          if (RM_MAP[i].w1c_mask[b]) rm_write_check(i, RM_MAP[i].address, 32'h1 << b, v, rm_name(i));
+        rm_write_check(i, RM_MAP[i].address, '1, v, rm_name(i));
+        rm_write_check(i, RM_MAP[i].address, 0, v, rm_name(i));
+      end
+      test_end();
+    endtask
+
     task t_passthrough();
       int reads0, writes0;
       test_begin("passthrough");
@@ -1522,6 +1607,80 @@ module iecc_tb;
       test_end();
     endtask
 
+    // The second review's case: a table access held up by stalled traffic while reg_rst_n is pulsed for
+    // its minimum of 8 cycles, and a new request in the first cycle after the release. Phase 0 stops the
+    // memory, so the tracker, the queues and the lookup credits fill up; phase 1 keeps the memory running
+    // so that bursts compete with the table access for lookup slots.
+    task t_reg_reset_busy_hold();
+      test_begin("reg_reset_busy_hold");
+      areas.delete();
+      add_area(rg_base[1], rg_size[1]);
+      add_area(PASS_BASE, 32'h1_0000);
+      for (int phase = 0; phase < 2; phase++) begin
+        int usual = 0;
+        if (phase == 0) begin
+          u_dram.random_mode = 1;
+          u_dram.ready_pct = 0;
+        end
+        fork random_traffic(100000, 12); join_none
+        wait_cycles(300);
+        if (phase == 0 && u_axi.reads_outstanding() + u_axi.writes_outstanding() < 12)
+          fail($sformatf("only %0d bursts outstanding with the memory stopped",
+                         u_axi.reads_outstanding() + u_axi.writes_outstanding()));
+        for (int k = 0; k < 8; k++) begin
+          bit we = k < 4;
+          logic [11:0] a1 = R_DESC + 12'(8 * 26 + 2 + k % 3);
+          logic [11:0] a2 = k % 4 < 2 ? R_IRQ_ENABLE : R_DESC + 12'(8 * 26 + 6);
+          logic [31:0] old1 = rand32(), new1 = rand32(), new2 = rand32() & (k % 4 < 2 ? 32'h1F : '1), d, v;
+          bit ok;
+
+          // the usual time of a table access under this traffic
+          rw(a1, old1);
+          if (u_reg.last_cycles > usual) usual = u_reg.last_cycles;
+          rr(a1, v);
+          if (u_reg.last_cycles > usual) usual = u_reg.last_cycles;
+          if (v != old1) fail($sformatf("table word %h holds %h, written %h", a1, v, old1));
+
+          // The port passes a request on at the second reg_clk edge after it is raised, so the pulse
+          // starts one edge before that or up to two edges after.
+          fork
+            u_reg.access(we, a1, new1, d, ok);
+            begin
+              repeat (k % 4 + 1) @(posedge reg_clk);
+              reg_reset(8);
+            end
+          join
+          u_reg.access(1, a2, new2, d, ok, 1);
+          if (!ok) fail($sformatf("write of %h in the first cycle after the register reset did not complete", a2));
+          else if (u_reg.last_cycles > usual + 6)
+            fail($sformatf("write in the first cycle after the register reset took %0d cycles, usual %0d",
+                           u_reg.last_cycles, usual));
+          expect_reg(a2, new2, '1, "write in the first cycle after a register reset during a table access");
+          rr(a1, v);
+          if (v != old1 && !(we && v == new1))
+            fail($sformatf("table word %h holds %h after a register reset (old %h new %h)", a1, v, old1, new1));
+        end
+
+        // The port first reads the core's busy level at the second reg_clk edge after its reset
+        // synchronizer releases, at least 500 ns after reg_rst_n asserts. An access acknowledged n cycles
+        // after its request had the core's acknowledge up at most 50 (n - 4) ns after the port passed it
+        // on, so up to 13 cycles it is up a whole reg_clk cycle before that sample.
+        $display("register table access under traffic, phase %0d: at most %0d reg_clk cycles", phase, usual);
+        if (usual > 13) fail($sformatf("a table access took %0d reg_clk cycles, more than the reset covers", usual));
+
+        if (phase == 0) begin
+          u_dram.random_mode = 0;
+          u_dram.ready_pct = 100;
+        end
+        stop_traffic();
+        u_axi.wait_idle();
+      end
+      rw(R_IRQ_ENABLE, 0);
+      flush();
+      check_storage(1);
+      test_end();
+    endtask
+
     task t_core_reset_reg_pending();
       test_begin("core_reset_reg_pending");
       for (int k = 0; k < 12; k++) begin
@@ -1936,6 +2095,49 @@ module iecc_tb;
       test_end();
     endtask
 
+    // A table access that reaches the table state while the sweep's descriptor fetch is offered takes
+    // the fetch's grant and read data as its own, so a write is never made and a read returns a
+    // descriptor word of the region about to sweep. Here the fetch starts as a flush ends with region 3
+    // queued behind it, while table writes and reads follow each other. Fails on the current RTL.
+    task t_fetch_grant();
+      int lost = 0;
+      test_begin("table_access_during_descriptor_fetch");
+      flush();
+      for (int trial = 0; trial < 20; trial++) begin
+        logic [31:0] v, st = 0;
+        int n = 0;
+
+        // dirty check lines and slow write-backs, so that the flush is still running when region 3 queues
+        write_fill(rg_base[0] + 32'(trial) * 32'h400, 32'h400);
+        u_dram.add_latency(CARVE_MAIN, CARVE_AUX + 32'h40_0000, 1, 1, 300);
+        rw(R_CTRL, 32'h3);
+        enable_regions(32'h8, 0);
+        wait_cycles(urange(0, 63));
+        do begin
+          logic [31:0] value = rand32();
+          rw(R_DESC + 12'(8 * 30 + 5), value);
+          rr(R_DESC + 12'(8 * 30 + 5), v);
+          if (v != value) begin
+            logic [31:0] again;
+            string how;
+            rr(R_DESC + 12'(8 * 30 + 5), again);
+            if (again == value) how = "the read took the fetch's data";
+            else how = "the write was not made";
+            lost++;
+            fail($sformatf("trial %0d: table word %h written %h reads %h, then %h (%s)", trial, R_DESC + 12'(8 * 30 + 5),
+                           value, v, again, how));
+          end
+          n++;
+          if (n % 4 == 0) rr(R_STATUS, st);
+        end while (!(st[0] && st[12:8] == 5'd3) && n < 400);
+        if (n >= 400) fail($sformatf("trial %0d: region 3 did not start its sweep", trial));
+        u_dram.clear_rules();
+        disable_regions(32'h8);
+      end
+      $display("table accesses that took the descriptor fetch's place: %0d", lost);
+      test_end();
+    endtask
+
     // counterexamples of the message and pipeline models
     task t_model_findings();
       logic [31:0] a, b, c, v;
@@ -2263,6 +2465,7 @@ module iecc_tb;
       "resets": begin
         tests.bring_up(32'h2);
         if (selected("reg")) tests.t_reg_reset_each_cycle();
+        if (selected("busy")) tests.t_reg_reset_busy_hold();
         if (selected("pending")) tests.t_core_reset_reg_pending();
         region_map(32'h1_0000);
         if (selected("core")) tests.t_core_reset(4);
@@ -2287,6 +2490,11 @@ module iecc_tb;
       "random": begin
         tests.bring_up(32'h7);
         tests.t_random(1500);
+      end
+      "registers": tests.t_registers();
+      "findings": begin
+        tests.bring_up(32'h1);
+        if (selected("fetch")) tests.t_fetch_grant();
       end
       "workload": tests.t_workload();
       default: fail($sformatf("unknown test %s", test));
