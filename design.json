@@ -70,6 +70,8 @@
       "+test=resets",
       "+test=review",
       "+test=registers",
+      "+test=findings",
+      "+test=findings +seed=3",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+11"

@@ -20,9 +20,8 @@ The last column names the testbench runs (``+test=NAME``, with
 the subtest that reports the result. The subtest ``model_counterexamples``
 of the review run replays the four model counterexamples on the RTL as
 sequences F1 to F4, which belong to rows D1, M1, D2 and M2. Every bench
-run named here passes on the current RTL, except ``+test=findings``, which
-shows the open fault of row D9 and is therefore not among the sign-off's
-bench runs.
+run named here passes on the current RTL and is among the sign-off's bench
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -330,12 +329,14 @@ bench runs.
        lost granule map or descriptor write leaves a region checked against
        the wrong bounds or check bytes.
      - high
-     - Open, since the RTL is frozen. The access should leave its table
-       state only on a grant of its own, that is while the fetch is idle.
+     - The access leaves its table state only on a grant of its own, that
+       is while the fetch is idle (RTL change after the freeze, made for
+       this row).
      - ``+test=findings +only=fetch``
-       (``table_access_during_descriptor_fetch``), which fails on the
-       current RTL: 3 of 20 trials at seed 1, all reads, and 5 at
-       ``+seed=3``, three of them lost writes
+       (``table_access_during_descriptor_fetch``), which failed on the RTL
+       frozen at b99bb50 in 3 of 20 trials at seed 1, all reads, and 5 at
+       ``+seed=3``, three of them lost writes, and passes since; both seeds
+       are bench runs
    * - M1
      - A full write and then a partial write went to one piece whose line
        was cached. The partial write's data arrived and its check bytes were
@@ -413,8 +414,9 @@ cycles whatever the bursts do. A table access waits besides only for a
 descriptor fetch that the sweep has started. ``make proof`` shows, on the
 register file and the lookup with every other input free, that the core
 acknowledges an access within 32 ``clk`` cycles of taking it (task
-``window``), and within 15 on the current logic (tasks ``exact`` and
-``short``), in which a table access can take the fetch's grant (row D9).
+``window``), and within 26 on the current logic (tasks ``exact`` and
+``short``; 15 before the fix of row D9, when an access could take the
+fetch's grant).
 The acknowledge is therefore up at least one ``reg_clk`` cycle before the
 port's first sample (25 + 400 ns against 450 ns). Busy and acknowledge
 then fall on the same core edge, so the copy of the acknowledge alone

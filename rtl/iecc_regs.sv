@@ -158,9 +158,10 @@ module iecc_regs
           end
         end
         ACCESS_TABLE: begin
+          // the grant is the access's own only while no descriptor fetch holds the table port
           if (!access_table) begin
             access <= ACCESS_ACK;
-          end else if (tab_valid && tab_ready) begin
+          end else if (tab_ready && fetch == SWEEP_IDLE) begin
             access <= ACCESS_TABLE_WAIT;
           end
         end

@@ -85,10 +85,6 @@ What is open:
   the specified reset length, so a mutant of it survives; it is equivalent
   under the specification's clocks and minimum reset length (review table,
   section Surviving mutant of the busy synchronizer, and `make proof`);
-- a register table access that meets the start of the sweep's descriptor
-  fetch takes the fetch's grant, so a table write can be lost or a read can
-  return a descriptor word (review row D9, `+test=findings +only=fetch`,
-  which fails on the frozen RTL);
 - the sign-off's rtl check rests 172 of 93,627 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof.
