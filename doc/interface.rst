@@ -454,8 +454,9 @@ been seen low. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must be stable
 from the rising edge of ``reg_req`` until ``reg_ack`` is seen high. An
 access to a control register takes about 6 ``reg_clk`` cycles from request
 to acknowledge. An access to the granule map or the descriptor table waits
-for a free lookup slot, which subordinate traffic can delay by at most one
-burst lookup.
+for a free lookup slot, which subordinate traffic can delay by at most two
+``clk`` cycles (one read and one write burst lookup go first in the round
+robin), and for a descriptor fetch of the sweep that has already started.
 
 Register map
 ~~~~~~~~~~~~
