@@ -1,5 +1,5 @@
-# the clock tree by hand: the same number of cells on every way from the root to a register, so the
-# branches balance by construction, and the levels are found by halving groups of loads by place
+# the clock tree by hand: below each unit gate a head buffer, two levels of inverters and the leaf
+# drivers, so the branches balance by construction; far groups get repeaters on the way
 
 proc pin_point {iterm} {
     set inst [$iterm getInst]
@@ -36,9 +36,10 @@ proc load_of {items} {
     expr {$pins + [microns $length] * $wire_load}
 }
 
-# groups whose load stays within the limit, cut in halves across the longer side
+# groups whose load stays within the limit, cut in halves across the longer side; far from the branch's
+# source the limit is cut, so that the latest ways get the faster stages
 proc clusters_of {items limit} {
-    if {[llength $items] == 1 || [load_of $items] <= $limit} {
+    if {[llength $items] == 1 || [load_of $items] <= [near_limit $items $limit]} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -47,6 +48,16 @@ proc clusters_of {items limit} {
     set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
     set half [expr {[llength $items] / 2}]
     concat [clusters_of [lrange $items 0 $half-1] $limit] [clusters_of [lrange $items $half end] $limit]
+}
+
+proc near_limit {items limit} {
+    global far_distance far_share
+    if {![info exists ::tree_source]} {
+        return $limit
+    }
+    lassign [centroid $items] x y
+    lassign $::tree_source source_x source_y
+    expr {[microns [expr {abs($x - $source_x) + abs($y - $source_y)}]] > $far_distance ? $limit * $far_share : $limit}
 }
 
 # a cell at x y that drives the given pins from its output; returns it as an item by its input pin
@@ -108,9 +119,8 @@ proc spoke_load {items x y} {
 }
 
 # groups for spokes at the source, halved until each spoke's load is within the limit
-proc spoke_groups {items x y} {
-    global spoke_limit
-    if {[llength $items] == 1 || [spoke_load $items $x $y] <= $spoke_limit} {
+proc spoke_groups {items x y limit} {
+    if {[llength $items] == 1 || [spoke_load $items $x $y] <= $limit} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -118,32 +128,67 @@ proc spoke_groups {items x y} {
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
     set half [expr {[llength $items] / 2}]
-    concat [spoke_groups [lrange $items 0 $half-1] $x $y] [spoke_groups [lrange $items $half end] $x $y]
+    concat [spoke_groups [lrange $items 0 $half-1] $x $y $limit] [spoke_groups [lrange $items $half end] $x $y $limit]
 }
 
-# upper levels of one branch, bottom up, each buffer drawn a share of the way toward the source,
-# until a few spokes at the source can drive what is left; returns the level count and the spokes' groups
-proc build_levels {prefix items source_x source_y} {
-    global upper_load spoke_limit top_fanout tree_master pull
-    set level 0
-    while {1} {
-        set spokes [spoke_groups $items $source_x $source_y]
-        if {[llength $spokes] <= $top_fanout && [tcl::mathfunc::max {*}[lmap group $spokes {spoke_load $group $source_x $source_y}]] <= $spoke_limit} {
-            return [list $level $spokes]
-        }
-        set groups [clusters_of $items $upper_load]
+# one branch below a source at x y: region inverters over groups of leaf drivers, upper inverters over
+# groups of regions, and head buffers beside the source, each sized by load; a group that no head can
+# reach gets repeaters on the way. Returns the heads' input pins.
+proc build_branch {prefix items x y} {
+    global region_load upper_load tree_inverter head_cell
+    set inverter [[ord::get_db] findMaster $tree_inverter]
+    set ::tree_source [list $x $y]
+    set level $items
+    foreach {name limit} [list region $region_load upper $upper_load] {
         set next {}
         set index 0
-        foreach group $groups {
-            lassign [centroid $group] x y
-            set x [expr {round($x + ($source_x - $x) * $pull)}]
-            set y [expr {round($y + ($source_y - $y) * $pull)}]
-            lappend next [drive_pins ${prefix}_level${level}_$index $tree_master $x $y [lmap item $group {lindex $item 2}]]
+        foreach group [clusters_of $level $limit] {
+            lassign [centroid $group] group_x group_y
+            lappend next [drive_pins ${prefix}_${name}_$index $inverter $group_x $group_y [lmap item $group {lindex $item 2}] A Y]
             incr index
         }
-        set items $next
-        incr level
+        set level $next
     }
+    unset ::tree_source
+    set index 0
+    set heads {}
+    foreach group [reach_groups $prefix $level $x $y] {
+        lappend heads [lindex [drive_pins ${prefix}_head_$index [[ord::get_db] findMaster $head_cell] $x [expr {$y + ($index % 2 ? -1 : 1) * [database_units 2.72]}] [lmap item $group {lindex $item 2}]] 2]
+        incr index
+    }
+    return $heads
+}
+
+# groups for the heads at x y. Items beyond a head's reach are grouped by place, so that neighbours
+# share one chain of inverters, spaced evenly toward the group and in pairs, which are faster than
+# buffers over the same reach; the chain's last inverter drives the group.
+proc reach_groups {prefix items x y} {
+    global head_load repeater_load tree_inverter
+    set near {}
+    set far {}
+    foreach item $items {
+        if {[spoke_load [list $item] $x $y] <= $head_load} {
+            lappend near $item
+        } else {
+            lappend far $item
+        }
+    }
+    set groups [expr {[llength $near] ? [spoke_groups $near $x $y $head_load] : {}}]
+    foreach group [expr {[llength $far] ? [clusters_of $far $repeater_load] : {}}] {
+        lassign [centroid $group] group_x group_y
+        set count [expr {int(ceil([spoke_load $group $x $y] / $repeater_load)) - 1}]
+        set count [expr {max(2, $count + $count % 2)}]
+        set targets [lmap item $group {lindex $item 2}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set repeater_x [expr {round($x + ($group_x - $x) * $fraction)}]
+            set repeater_y [expr {round($y + ($group_y - $y) * $fraction)}]
+            set cell [drive_pins ${prefix}_repeater_[incr ::repeater_count] [[ord::get_db] findMaster $tree_inverter] $repeater_x $repeater_y $targets A Y]
+            set targets [list [lindex $cell 2]]
+        }
+        lappend groups [list $cell]
+    }
+    return $groups
 }
 
 # late arrival of a pin's rising clock edge at one corner, in ns
@@ -163,9 +208,8 @@ proc subtree_latest {net corner port} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set name [$inst getName]
-        set output [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
-        if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} {
-            set below [subtree_latest [[$inst findITerm $output] getNet] $corner $port]
+        if {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} {
+            set below [subtree_latest [[output_of $inst] getNet] $corner $port]
             dict set latest $name $below
             dict lappend children [$net getName] $iterm
         } else {
@@ -177,12 +221,22 @@ proc subtree_latest {net corner port} {
     return $worst
 }
 
-# delay cells before the cells whose whole subtree is early, from the top down; returns the count
-proc balance_tree {net corner port} {
-    global balance_cells balance_tolerance
+# latest sink arrival below a net
+proc latest_arrival {net corner port} {
     set latest [dict create]
     set children [dict create]
-    set target [subtree_latest $net $corner $port]
+    subtree_latest $net $corner $port
+}
+
+# delay cells before the cells whose whole subtree arrives before the floor, from the top down, up to
+# the target; returns the count. The target lies a gap below the tree's own latest arrival, so the
+# latest way gets no delay cell and an estimate that proves a little short after routing makes no new
+# latest way; subtrees within the skew aim of the latest get none.
+proc balance_tree {net corner port target floor} {
+    global balance_cells balance_cells_heavy
+    set latest [dict create]
+    set children [dict create]
+    subtree_latest $net $corner $port
     set added 0
     set pending [list [list $net 0.0]]
     while {[llength $pending]} {
@@ -194,8 +248,10 @@ proc balance_tree {net corner port} {
             set late [expr {[dict get $latest [$inst getName]] + $shift}]
             set extra 0.0
             set previous [$iterm getNet]
-            foreach {master delay} $balance_cells {
-                while {$target - $late - $extra >= $delay + $balance_tolerance / 2} {
+            # a delay cell that drives an inverter's large input is slower, and has its own table
+            set cells [expr {[pin_capacitance $iterm] > 0.02 ? $balance_cells_heavy : $balance_cells}]
+            foreach {master delay} [expr {$late < $floor ? $cells : {}}] {
+                while {$target - $late - $extra >= $delay} {
                     lassign [$inst getLocation] x y
                     set cell [drive_pins [$inst getName]_balance_[incr added] [[ord::get_db] findMaster $master] $x $y [list $iterm]]
                     [lindex $cell 2] connect $previous
@@ -203,15 +259,15 @@ proc balance_tree {net corner port} {
                     set extra [expr {$extra + $delay}]
                 }
             }
-            set output [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
-            lappend pending [list [[$inst findITerm $output] getNet] [expr {$shift + $extra}]]
+            lappend pending [list [[output_of $inst] getNet] [expr {$shift + $extra}]]
         }
     }
     return $added
 }
 
 proc output_of {inst} {
-    $inst findITerm [expr {[string match *clkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]
+    set master [[$inst getMaster] getName]
+    $inst findITerm [expr {[string match *clkp* $master] ? "GCLK" : [string match *inv* $master] ? "Y" : "X"}]
 }
 
 proc pin_slew {iterm} {
@@ -225,11 +281,12 @@ proc split_slow_drivers {cells upper_limit sink_limit} {
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         set gate [string match *clkp* $master]
-        if {!$gate && ![string match *clkbuf* $master]} continue
-        lassign [expr {$gate ? {CLK GCLK} : {A X}}] input output
+        set inverter [string match *clkinv* $master]
+        if {!$gate && !$inverter && ![string match *clkbuf* $master]} continue
+        lassign [expr {$gate ? {CLK GCLK} : $inverter ? {A Y} : {A X}}] input output
         set loads [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}}]
         set sinks [lmap item $loads {
-            expr {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[[[lindex $item 2] getInst] getMaster] getName]] ? [continue] : $item}
+            expr {[regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|sdlclkp|dlclkp)_} [[[[lindex $item 2] getInst] getMaster] getName]] ? [continue] : $item}
         }]
         set limit [expr {[llength $sinks] ? $sink_limit : $upper_limit}]
         if {[llength $loads] < 2 || [tcl::mathfunc::max {*}[lmap item $loads {pin_slew [lindex $item 2]}]] <= $limit} continue

@@ -9,26 +9,38 @@ set rc_rules [dict create $slow_corner $rc_dir/rules.openrcx.sky130A.max.calibre
 # clock tree
 set clock_port clk
 set constant_ports {scan_en test_mode}
+set core_reset_mux u_core_reset.u_bypass
+set reset_tap_buffer sky130_fd_sc_hd__buf_8
 set unit_gate_pattern u_*_gate
 set unit_gate_spacing {12.42 5.44}
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_start 300.0
-set trunk_step 1200.0
-set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set head_cell sky130_fd_sc_hd__clkbuf_16
+set root_height 700.0
+set root_ring 60.0
+set trunk_count 1
+set root_inverter sky130_fd_sc_hd__clkinv_8
 set leaf_buffers {0.03 sky130_fd_sc_hd__clkbuf_4 0.06 sky130_fd_sc_hd__clkbuf_8 1.0 sky130_fd_sc_hd__clkbuf_16}
 set wire_load 0.00026
 set leaf_load 0.14
-set gate_load 0.06
-set upper_load 0.16
-set spoke_limit 0.13
-set top_fanout 8
-set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.00 sky130_fd_sc_hd__clkdlybuf4s25_1 0.66 sky130_fd_sc_hd__clkdlybuf4s15_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.32}
-set balance_tolerance 0.2
+set gate_load 0.045
+set region_load 0.20
+set upper_load 0.30
+set head_load 0.20
+set repeater_load 0.18
+set far_distance 1000.0
+set far_share 0.6
+set heads_per_gate 3
+set heads_per_buffer 4
+set root_fanout 16
+set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.99 sky130_fd_sc_hd__clkdlybuf4s25_1 0.66 sky130_fd_sc_hd__clkdlybuf4s15_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.31}
+set balance_cells_heavy {sky130_fd_sc_hd__clkdlybuf4s50_2 1.29 sky130_fd_sc_hd__clkdlybuf4s25_2 0.84 sky130_fd_sc_hd__clkdlybuf4s15_2 0.68 sky130_fd_sc_hd__clkbuf_2 0.49}
+set balance_gap 0.10
+set skew_aim 0.40
 set balance_rounds 3
 set split_slew 0.33
 set sink_split_slew 0.20
 set split_rounds 3
-set pull 0.3
 set clock_slew_limit 0.40
 set clock_skew_limit 0.60
 set insertion_limit 3.50
