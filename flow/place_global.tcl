@@ -4,7 +4,9 @@ read_sdc constraints/func.sdc
 estimate_with_rules $slow_rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# tie cells beside some cells break a well rule, so they keep a site free on each side
+# every cell keeps a site free on each side, which leaves room for the pin wiring where the centre is
+# crowded; tie cells beside some cells break a well rule, so they keep their own padding
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right $tie_padding
 
 # the scan enable gets its own tree once the chains are stitched

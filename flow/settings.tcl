@@ -26,7 +26,7 @@ set south_strip 60.0
 set north_strip 100.0
 
 # macro rows: instance path, orientation and west edge; north row packed from its first x
-set macro_gap 60.0
+set macro_gap 150.0
 set macro_halo 10.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
@@ -34,7 +34,7 @@ set north_macros {u_granule_map u_descriptor u_check_tag u_check_data0}
 set north_row_x 220.0
 set north_orient MX
 set south_macros {u_check_data1 u_check_data2 u_check_data3}
-set south_row_x {60.0 803.0 1546.0}
+set south_row_x {60.0 893.0 1726.0}
 set south_orient R0
 
 # pins
@@ -75,6 +75,7 @@ set scan_upper_buffer sky130_fd_sc_hd__buf_8
 
 # placement, with wire estimates from the extraction rules of the slow corner
 set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set place_density 0.60
+set place_density 0.50
+set cell_padding 1
 set tie_padding 1
 set threads 8
