@@ -1048,6 +1048,14 @@ buffers and port payload registers load only with their own enables, so
 that synthesis infers a gate for each, driving at most about 40
 flip-flops. The cache's state bits sit behind the check cache's gate.
 
+A unit gate's clock arrives early, about 0.7 ns after the pin at the slow
+corner, while the registers that compute its enable are clocked about 3 ns
+later, so an enable has about 9.5 ns. The core reset term of the enables
+comes from the reset synchronizer, whose output also drives thousands of
+reset pins through a long chain of buffers; its logic inputs, the enables
+among them, are therefore driven by a buffer of their own from the reset
+bypass multiplexer.
+
 Idle power
 ~~~~~~~~~~
 
@@ -1066,9 +1074,12 @@ through the gap to the root, 700 um above the core's south edge, in the
 central band just above the mouth of the gap. The root is placed low rather
 than at the centre, so that the registers of the south strip are not reached
 by way of the centre and back. At the root, a few ``clkinv_8`` root
-inverters drive the unit gates, and each unit gate is copied beside the root
-once for every three heads that its unit needs, the copies sharing the
-gate's enable and test enable.
+inverters drive the unit gates, and each unit gate is copied once for every
+three heads that its unit needs, the copies sharing the gate's enable and
+test enable. A gate copy serves heads whose loads lie in one direction, and
+it stands with them 60 um out from the root in that direction, so that the
+double-width trunk wires leave the root over a ring rather than from one
+point.
 
 Below each unit gate the tree is built from its loads upward. A row gate is
 copied once for each group of its flip-flops that lie near each other, so
@@ -1078,10 +1089,11 @@ in the place of a row gate. The copies and leaf buffers are grouped by place
 under region inverters (``clkinv_16``, at most 0.20 pF each), and the region
 inverters under upper inverters (at most 0.30 pF). Beyond 1 mm from the root
 both limits are cut to 0.6 of these, so that the latest ways get the faster
-stages. Head buffers (``clkbuf_16``, at most 0.22 pF) stand beside the gate
-copies and drive the upper inverters. An upper inverter that no head can
-reach gets a pair of ``clkinv_16`` repeaters spaced evenly on the way, since
-an inverter covers the same reach faster than a buffer. Every way from the
+stages. Head buffers (``clkbuf_16``, at most 0.20 pF) stand beside the gate
+copies and drive the upper inverters. Upper inverters that no head can
+reach are grouped by place, and each group shares a chain of ``clkinv_16``
+repeaters in pairs, spaced evenly on the way so that each drives at most
+0.18 pF, since an inverter covers the same reach faster than a buffer. Every way from the
 pin then passes the same cells: two trunk inverters, a gate, a head, an upper
 and a region inverter and the leaf driver, with a repeater pair on the far
 ways. The count of inverters on every way is even.
@@ -1089,7 +1101,7 @@ ways. The count of inverters on every way is even.
 Balancing delay cells go only on early branches. The tree is first built and
 its slow drivers doubled; the latest arrival at the slow corner with the aging
 derate is then taken, and a branch whose whole subtree arrives more than
-0.40 ns before it gets delay cells, from the top down, up to 0.15 ns before
+0.40 ns before it gets delay cells, from the top down, up to 0.10 ns before
 it. The way that sets the insertion therefore carries none, and a branch
 that proves a little slow after routing does not become a new latest way.
 The same rule runs again after the tree stage's repairs. Every net from the
@@ -1272,29 +1284,34 @@ central band and those of port 0 face the outer strip.
      - 59.80 to 742.90
    * - ``u_check_data2``
      - R0
-     - 803.16 to 1,486.26
+     - 892.86 to 1,575.96
    * - ``u_check_data3``
      - R0
-     - 1,546.06 to 2,229.16
+     - 1,725.92 to 2,409.02
    * - ``u_granule_map``
      - MX
      - 220.00 to 675.30
    * - ``u_descriptor``
      - MX
-     - 735.54 to 1,215.32
+     - 825.70 to 1,305.48
    * - ``u_check_tag``
      - MX
-     - 1,275.58 to 1,755.36
+     - 1,455.90 to 1,935.68
    * - ``u_check_data0``
      - MX
-     - 1,815.62 to 2,498.72
+     - 2,086.10 to 2,769.20
 
-Neighbouring macros are 60 um apart. The macros block met1 to met4, so every
-signal that crosses a row goes through these channels or round the row's
-ends, and the channels carry soft placement blockages. Each macro has a
-10 um halo, and the central band's cells run from 489.82 to 1,403.36. A
-channel holds about 130 met2 and 65 met4 tracks, enough for the roughly 80
-port 0 signals of each neighbouring check data macro. The macros' data
+Neighbouring macros are 150 um apart. The macros block met1 to met4, so
+every signal that crosses a row goes through these channels or round the
+row's ends, and the channels carry soft placement blockages. Each macro has
+a 10 um halo, and the central band's cells run from 489.82 to 1,403.36. A
+channel holds about 320 met2 and 160 met4 tracks. The first floorplan had
+60 um channels, and global routing found the channel between
+``u_descriptor`` and ``u_check_tag`` the most crowded place of the die (116
+to 135% of what detailed routing can fill), since the register port and the
+north row's port 0 logic reach the central band through it; at 150 um it is
+no longer among the crowded places (*Clock tree built to a stage budget*,
+section Placement). The macros' data
 outputs have a 0.028 pF load limit, about 200 um of wire, so their wrapper
 registers are placed beside the pins.
 
@@ -1307,6 +1324,12 @@ port 0 edge (bits 8:7 of the 32x512 and 7:4 of the 32x256). These pins are
 reached through the channels. In the north row the port 0 edge faces north,
 so the descriptor's region number bits are brought round through a channel
 to the top of the row.
+
+Global placement aims at a cell density of 50% and keeps one free site on
+each side of every cell. At 60% without padding it packed the middle of the
+central band, where the check merge meets the port 1 pins of the south row,
+and left the band's east end empty, and global routing then overflowed
+there.
 
 Pins
 ~~~~
