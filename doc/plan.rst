@@ -1088,7 +1088,7 @@ flip-flops and macro clock pins on a unit gate's own output get a leaf buffer
 in the place of a row gate. The copies and leaf buffers are grouped by place
 under region inverters (``clkinv_16``, at most 0.20 pF each), and the region
 inverters under upper inverters (at most 0.30 pF). Beyond 1 mm from the root
-both limits are cut to 0.6 of these, so that the latest ways get the faster
+both limits are cut to 0.45 of these, so that the latest ways get the faster
 stages. Head buffers (``clkbuf_16``, at most 0.20 pF) stand beside the gate
 copies and drive the upper inverters. Upper inverters that no head can
 reach are grouped by place, and each group shares a chain of ``clkinv_16``

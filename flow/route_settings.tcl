@@ -29,7 +29,7 @@ set upper_load 0.30
 set head_load 0.20
 set repeater_load 0.18
 set far_distance 1000.0
-set far_share 0.6
+set far_share 0.45
 set heads_per_gate 3
 set heads_per_buffer 4
 set root_fanout 16
