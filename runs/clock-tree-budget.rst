@@ -118,6 +118,74 @@ derate is 0.45 ns or more, so the two gate levels take about 1 ns of the
 3.5 ns. The wire from the pin needs four stages of about 0.7 mm each at the
 0.40 ns clock transition limit.
 
+Attempt 4: shared chains, a ring at the root, and the routed result
+-------------------------------------------------------------------
+
+Run 17 took attempt 3 through global routing on the new placement (section
+Placement): insertion 3.76 ns, skew 0.46 ns, but a clock slew of 0.42 ns at
+a repeater and, in detailed routing, 12,481 violations after five
+iterations, almost all on clock nets round the root. The tree had 365 heads
+and 123 gate copies there, each head net at double width and spacing
+leaving one point. Upper inverters beyond a head's reach now share a chain
+by place (207 heads, 72 gate copies), and each gate copy stands with its
+heads 60 um out from the root towards their loads (natural insertion 3.64
+ns against 3.76). Heads carry 0.20 pF and repeaters 0.18 pF, since the
+routed segments came out longer than estimated.
+
+Run 18 then missed setup by 1.07 ns on the unit gates' enables: the core
+reset term reached them at the far end of a chain of 25 repair buffers on
+the reset net, launched by a register clocked 2.7 ns after the gates. The
+11 logic inputs of that net now have a buffer of their own from the reset
+bypass multiplexer. Run 19 routed in six iterations of detailed routing to
+no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 19, ss_100C_1v60
+     - Tree stage
+     - After repairs
+     - Global route
+     - Detailed route and ECO (extracted)
+   * - insertion
+     - 3.557 ns
+     - 3.438 ns
+     - 3.464 ns
+     - 3.566 ns
+   * - skew
+     - 0.391 ns
+     - 0.393 ns
+     - 0.411 ns
+     - 0.444 ns
+   * - clock slew
+     - 0.363 ns
+     - 0.364 ns
+     - 0.359 ns
+     - 0.353 ns
+   * - setup, hold (ff)
+     - 
+     - +0.018, +0.220 ns
+     - +0.004, +0.100 ns
+     - +0.048, +0.102 ns
+
+The project's clock check on run 19 read the same: insertion 3.566 ns at
+ss, 1.965 at tt and 1.327 at ff, skew 0.445 ns, slew 0.353 ns. The latest
+way is the west end of the write path's buffer, 1.3 mm west and 0.5 mm north
+of the root: trunk and root 0.80 ns, unit gate copy 0.47, head 0.42, four
+repeaters 0.97, upper and region inverters 0.43 and the row gate copy 0.46.
+No balancing cell is on it.
+
+An ECO on the routed database of run 19 was tried for the last 0.07 ns:
+on every way later than 3.38 ns the lowest balancing cell stepped down one
+size or went (1,160 cells) and the region and upper inverters were split
+(721). Insertion rose to 3.72 ns and skew to 0.995 ns, because the removed
+cells left many subtrees early and the split inverters loaded the chains
+above them. The ECO was dropped. Cutting the far load limits from 0.6 to
+0.45 of their values took 0.05 ns off the latest way at the tree stage
+(3.583 against 3.635 ns without balancing); two heads for each gate copy
+(3.626), a 120 um ring (3.624), far groups from 0.8 mm (3.668) and fewer,
+larger root inverters (3.638) did not.
+
 Placement
 ---------
 
@@ -178,7 +246,7 @@ and its place are compared.
 
 Wider channels took the north channel off the list, and the padding spread
 the middle of the band. The flow now places at 50% with 150 um channels and
-one free site on each side of every cell (run 17). Its remaining crowded
+one free site on each side of every cell (runs 17 to 19). Its remaining crowded
 place, 106% at x 2,194 um and y 538 um and 0.2% of the die above 100%, holds
 the write path's check byte registers (``wr_check``) and the check merge's
 port 0 write data for ``u_check_data3``, 47% cell area. Every gcell edge has

@@ -130,3 +130,53 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - 74,282 cells; utilization 50.3 % with taps and fill
      - *Second whole sign-off*
+   * - 15, tree built to the budget (attempt 2)
+     - b99bb50
+     - global route
+     - +0.101
+     - 0
+     - not kept
+     - 2,608 over the adjusted capacity
+     - not routed
+     - placement of run 14
+     - *Clock tree built to a stage budget*
+   * - 16, faster far ways (attempt 3)
+     - b99bb50
+     - global route
+     - +0.329
+     - 0
+     - +0.100 at ff
+     - 4,902 over the adjusted capacity
+     - not routed
+     - placement of run 14
+     - *Clock tree built to a stage budget*
+   * - 17, 150 um channels, density 0.50, padding
+     - aa7ca2e
+     - detailed route, stopped at 12,481 violations
+     - +0.071 (global route)
+     - 0
+     - +0.067 at ff
+     - 6,502 over the adjusted capacity, none over the tracks
+     - 12,481 after five iterations
+     - 46.3 % after placement
+     - *Clock tree built to a stage budget*
+   * - 18, shared repeater chains, gate copies on a ring
+     - aa7ca2e
+     - global route
+     - -1.071 (unit gate enables)
+     - -4.73
+     - +0.100 at ff
+     - 7,592 over the adjusted capacity, none over the tracks
+     - not routed
+     - same
+     - *Clock tree built to a stage budget*
+   * - 19, own buffer for the core reset's logic inputs
+     - aa7ca2e
+     - GDS
+     - +0.048
+     - 0
+     - +0.102 at ff
+     - 7,748 over the adjusted capacity, none over the tracks
+     - 0
+     - same
+     - *Clock tree built to a stage budget*
