@@ -41,3 +41,17 @@ macros, over the core, and it is fixed in ``flow/settings.tcl``:
      - 46.06 %, before the clock tree
 
 Runs 9 and later were built on this outline.
+
+Change after the freeze
+-----------------------
+
+One RTL change was made after the freeze, at commit aa7ca2e, for review row
+D9. The bench run ``+test=findings +only=fetch``, written for the review of
+the register reset, failed on the frozen RTL: a register table access that
+reached its table state while the sweep's descriptor fetch was offered took
+the fetch's grant and read data, so a table write was lost or a read
+returned a descriptor word (3 of 20 trials at seed 1, 5 at seed 3). The
+access now leaves its table state only on a grant of its own. Both seeds of
+that run joined the sign-off's bench runs, and ``make proof`` bounds an
+access at 26 cycles instead of 15. Synthesis of the changed RTL gives 74,321
+cells; the outline stays as fixed.
