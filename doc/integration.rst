@@ -13,7 +13,7 @@ registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
 Every figure of the layout in this document comes from the whole sign-off
-of the layout of commit 3db206d (run 14), the project's own checks of that
+of the layout built from commit 3a5fc66, the project's own checks of that
 layout, the hand-off views written from it, and the check of those views
 against flat timing. These figures stand in the two tables of section
 Figures of the signed-off layout, which a later run replaces, and the rest
@@ -89,8 +89,8 @@ beside their pins.
      - ``vccd1``, ``vssd1``
      - a pin each
      - met5
-     - horizontal straps across the whole die, each strap part of the pin
-       over its whole length
+     - horizontal straps across the whole die; each strap's pin is a
+       1.6 um square at each of its two ends
 
 The SoC feeds both supplies at the west and east ends of the met5 straps.
 The extents of the pin groups and the place of ``clk`` are given in
@@ -478,11 +478,11 @@ full-load window at the same corner, against the specification's limit of
 15 %, and leaves the SRAMs out of the ratio.
 
 The static IR drop is taken at that power, with the same 5 mW added to
-each SRAM. The sign-off feeds each rail over its block pins, and these
-cover the whole length of every met5 strap, so the figure holds ideal
-supplies along every strap. The drop along the straps from the SoC's feed
-points at their west and east ends is not in it, and the SoC's own grid
-analysis must add it. The limit is 2 % of the supply on each rail. The
+each SRAM. The sign-off feeds each rail over its block pins, which are the
+squares at the west and east ends of the met5 straps, where the SoC joins
+them, so the figure includes the drop along the straps. The SoC's own grid
+up to those points is not in it. The limit is 2 % of the supply on each
+rail. The
 SRAMs' power and the drop are estimates, because the macros have no power
 views beyond the typical one. The figures are in the table.
 
@@ -536,21 +536,24 @@ Open items
 The block is not signed off. The sign-off command passed, but the
 following are open, and the figures of each are in the tables.
 
-* Clock insertion misses the specification's 3.5 ns at ss. The longest
-  way from the pin holds ten cells, set by the distance from the pin to
-  the far sinks and the two gate levels. The SoC's tree must allow for the
-  block's range of register arrivals as measured, not as specified.
-* The clock trunk rule is missed. The router narrows a number of trunk
-  nets to the default width on their way into pins, and a few nets keep
-  short segments on met1 and met2.
-* The cell count is about twice the planned 36,000 and above the
-  ceiling of 72,000. Area, power and timing are those of the counted
+* Clock insertion misses the specification's 3.5 ns at ss by about
+  0.1 ns. The far ends of the read and write buffers lie 2 mm of wire from
+  the tree's root, and the two gate levels take about 0.95 ns. The SoC's
+  tree must allow for the block's range of register arrivals as measured,
+  not as specified.
+* The clock trunk rule is missed. Round the tree's root, where many
+  double-width nets leave a small area, the router narrows parts of them
+  to the default width and takes short stretches onto met1 and met2.
+* The cell count, 74,321, is the specification's planned size at the
+  chosen depth; it is above the ``cells`` setting of 72,000 and within the
+  size check's 108,000. Area, power and timing are those of the counted
   netlist.
 * Short unaligned writes run far below one beat per cycle, because
   consecutive short writes to one 64-byte piece are serialized. No limit
   covers them.
 * The register port's busy synchronizer cannot be observed at the ports
-  at the specified reset length, so a mutant of it survives the bench.
+  at the specified reset length, so a mutant of it survives the bench; it
+  is equivalent under the specification's clocks and reset length.
 * The sign-off's check of the netlist against the RTL rests some compare
   points on random cycles rather than a proof. Its check of the netlist
   against synthesis is a full proof.
@@ -560,11 +563,12 @@ following are open, and the figures of each are in the tables.
 Figures of the signed-off layout
 --------------------------------
 
-The sources are the whole sign-off of the layout of commit 3db206d
-(run 14), with its report and its timing, power and IR output (*Second
-whole sign-off*), the project's own checks that ``make signoff`` ran on
-that layout, the hand-off views written from it, and the check of those
-views (*Timing models against flat timing*).
+The sources are the whole sign-off of the layout built from a clean
+checkout of commit 3a5fc66, with its report and its timing, power and IR
+output (*Third whole sign-off*), the project's own checks that ``make
+signoff`` ran on that layout, the hand-off views written from it, and the
+check of those views (*Timing models against flat timing*, section Rerun on
+the layout of the third sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -575,59 +579,60 @@ views (*Timing models against flat timing*).
      - ff_n40C_1v95
      - Source
    * - ``clk`` mean register arrival, the port budgets' reference
-     - 3.953 ns
-     - 2.138 ns
-     - 1.403 ns
+     - 3.037 ns
+     - 1.676 ns
+     - 1.131 ns
      - sign-off timing
-   * - ``clk`` earliest to latest register or macro clock pin
-     - 3.573 to 4.698 ns
-     - 1.888 to 2.520 ns
-     - 1.228 to 1.651 ns
+   * - ``clk`` earliest to latest register or macro clock pin, early and
+       late derates
+     - 2.700 to 3.598 ns
+     - 1.463 to 1.973 ns
+     - 0.977 to 1.332 ns
      - own clock check
    * - ``clk`` skew
-     - 0.530 ns
-     - 0.319 ns
-     - 0.220 ns
+     - 0.448 ns
+     - 0.267 ns
+     - 0.193 ns
      - own clock check
    * - ``reg_clk`` mean register arrival
-     - 0.825 ns
-     - 0.469 ns
-     - 0.322 ns
+     - 1.004 ns
+     - 0.574 ns
+     - 0.389 ns
      - sign-off timing
    * - ``reg_clk`` earliest to latest register clock pin
-     - 0.741 to 0.891 ns
-     - 0.419 to 0.507 ns
-     - 0.288 to 0.349 ns
+     - 0.882 to 1.035 ns
+     - 0.501 to 0.586 ns
+     - 0.341 to 0.397 ns
      - own clock check
    * - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.383 ns
-     - 0.245 ns
-     - 0.182 ns
+     - 0.364 ns
+     - 0.230 ns
+     - 0.175 ns
      - own clock check
    * - clock pin capacitance, ``clk`` and ``reg_clk``
-     - 75.3, 51.3 fF
-     - 69.9, 49.8 fF
-     - 65.5, 49.0 fF
+     - 43.0, 83.1 fF
+     - 42.4, 78.7 fF
+     - 42.1, 75.1 fF
      - views, Liberty models
    * - worst setup slack, functional mode
-     - +0.126 ns (``rst_n`` release)
-     - +1.045 ns
-     - +1.412 ns
+     - +0.103 ns (``rst_n`` recovery)
+     - +0.999 ns
+     - +1.374 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.250 ns
-     - +0.126 ns
-     - +0.071 ns
+     - +0.450 ns
+     - +0.208 ns
+     - +0.099 ns
      - sign-off timing
    * - model more lenient than sign-off timing, AXI input setup
-     - 0.140 ns
-     - 0.060 ns
-     - 0.032 ns
+     - 0.108 ns
+     - 0.049 ns
+     - 0.027 ns
      - views check
    * - model more lenient than sign-off timing, AXI output early arrival
-     - 0.218 ns
-     - 0.072 ns
-     - 0.035 ns
+     - 0.177 ns
+     - 0.062 ns
+     - 0.028 ns
      - views check
 
 The times count from the clock source's edge, with the constraints'
@@ -644,22 +649,24 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 3,193.78 x 2,137.92 um
      - sign-off
    * - ``clk`` pin
-     - south edge, met2, x = 1,546.22 to 1,546.36 um from the die's lower
-       left corner
+     - south edge, met2, x = 1,596.82 to 1,596.96 um from the die's lower
+       left corner, in the channel between ``u_check_data2`` and
+       ``u_check_data3``
      - views, LEF
    * - pin extents
-     - ``s_axi_`` y = 500.67 to 1,477.45 um; ``m_axi_`` y = 500.67 to
-       1,440.73 um; ``reg_`` x = 1,097.72 to 1,275.42 um; south pins
-       x = 39.26 to 2,749.72 um, ``rst_n`` at 1,502.52 um
-     - views, LEF
+     - ``s_axi_`` y = 500.82 to 1,477.30 um; ``m_axi_`` y = 500.82 to
+       1,420.18 um; ``reg_`` x = 1,163.11 to 1,405.07 um; south pins
+       x = 0.23 to 3,076.71 um, ``rst_n`` at 2,214.67 um
+     - final DEF
    * - supply pins
-     - 77 met5 straps for each of ``vccd1`` and ``vssd1``
-     - views, LEF
+     - a 1.6 um square at each end of 77 met5 straps of ``vccd1`` and 78 of
+       ``vssd1``
+     - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.244 ns
+     - within 0.147 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
-     - 132.3 ps
+     - 138.1 ps
      - sign-off
    * - crossings between ``clk`` and ``reg_clk``
      - 81
@@ -668,30 +675,31 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 198.3 mW, of which clock network 80.8 mW, SRAMs 61.9 mW (35.0 mW of
-       it the allowance), leakage 0.100 mW
+     - 225.7 mW, of which clock network 107.2 mW, SRAMs 61.9 mW (35.0 mW
+       of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 139.659 mW and 5.331 mW, 3.8 %; SRAMs by Liberty 26.931 and
+     - 167.090 mW and 7.694 mW, 4.6 %; SRAMs by Liberty 26.930 and
        0.157 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
-     - ``vssd1`` 0.846 mV (0.047 %), ``vccd1`` 0.802 mV (0.04 %)
+     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.1 mV (0.73 %)
      - sign-off IR
    * - scan chains
      - 17, with 30,929 flip-flops; lengths 1,928, 1,928, 1,927, 1,928,
-       1,927, 1,928, 1,927, 1,928, 1,929, 1,926, 1,928, 1,927, 1,928,
+       1,927, 1,930, 1,925, 1,928, 1,928, 1,927, 1,928, 1,927, 1,928,
        1,927, 1,928 and 1,927 for chains 0 to 15, and 88 for chain 16
      - own scan check
    * - cells
-     - 74,282 after synthesis, 121,467 placed
+     - 74,321 after synthesis, 127,401 placed
      - sign-off
    * - clock insertion (limit 3.5 ns at every corner)
-     - 4.698 ns at ss
+     - 3.598 ns at ss
      - own clock check
    * - clock trunk rule
-     - 418 of 6,262 trunk nets with default-width segments over 2 um on
-       met3 and met4; 12 nets with 31 um off met3 and met4, longest 4.6 um
+     - 632 of 6,130 trunk nets with default-width segments over 2 um on
+       met3 and met4; 101 nets with 407 um off met3 and met4, longest
+       12.9 um
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes
@@ -700,5 +708,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 27 of 30, 16 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 172 of 93,627 compare points on random cycles
+     - 211 of 93,734 compare points on random cycles
      - sign-off rtl check

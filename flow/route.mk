@@ -26,7 +26,18 @@ $(ROUTE_IMAGE): $(call sums,$(FLOW_DIR)/final.def flow/route_image.tcl)
 runs/iecc_routed.png: $(ROUTE_IMAGE)
 	convert $(ROUTE_IMAGE) -resize 800x -colors 64 -strip $@
 
-.PHONY: cts route-global route-detail eco finish route-image
+# the clock tree's cells and trunk nets over the floorplan, other cells left out
+TREE_IMAGE := $(FLOW_DIR)/final_clock_tree.png
+
+$(TREE_IMAGE): $(call sums,$(FLOW_DIR)/final.def flow/tree_image.tcl)
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_DIR) IMAGE_STAGE=final IMAGE_WIDTH=3000 IMAGE_FILE=$@ \
+		openroad -exit flow/tree_image.tcl > $(LOG_DIR)/tree_image.log 2>&1 || (tail $(LOG_DIR)/tree_image.log; exit 1)
+
+runs/iecc_clock_tree.png: $(TREE_IMAGE)
+	convert $(TREE_IMAGE) -resize 1000x -colors 64 -strip $@
+
+.PHONY: cts route-global route-detail eco finish route-image tree-image
 
 cts: $(FLOW_DIR)/4_1_cts.odb
 route-global: $(FLOW_DIR)/5_1_route_global.odb
@@ -34,3 +45,4 @@ route-detail: $(FLOW_DIR)/5_2_route_detail.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FINAL_VIEWS)
 route-image: runs/iecc_routed.png
+tree-image: runs/iecc_clock_tree.png

@@ -180,3 +180,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0
      - same
      - *Clock tree built to a stage budget*
+   * - 20, release build from a clean checkout; whole sign-off
+     - aa7ca2e
+     - GDS, whole sign-off
+     - +0.043 (flow), +0.103 (sign-off)
+     - 0
+     - +0.099 at ff
+     - 8,384 over the adjusted capacity, none over the tracks
+     - 0 (DRC and LVS clean)
+     - 74,321 cells; utilization 51.0 % with taps and fill
+     - *Third whole sign-off*

@@ -109,6 +109,30 @@ The fix is to write the views from the sign-off's parasitics, or to extract
 them the way the sign-off does, and it is not made here. Until then the
 interim margins of *Integration of the inline ECC engine* apply.
 
+Rerun on the layout of the third sign-off
+-----------------------------------------
+
+The flow then gave every cut the kit's typical resistance before any
+extraction, as the sign-off does (commit 0dc676c), and ``make views`` and
+``make views-check`` ran again on the layout of *Third whole sign-off*
+(commit 3a5fc66), with that run's parasitics. The models came closer to
+flat timing but still fail at ss and tt, so the via resistances explain
+only part of the gap:
+
+.. code-block:: text
+
+   corner        group    ports    setup     hold  out late  out early   worst port
+   ss_100C_1v60  s_axi_     415   +0.108   +0.056    -0.052     +0.127   s_axi_bvalid rise agrees by -0.077
+   ss_100C_1v60  m_axi_     401   +0.095   +0.021    -0.064     +0.177   m_axi_wstrb[4] fall agrees by -0.127
+   ss_100C_1v60  reg_        81   -0.012   +0.028    +0.058     +0.026   reg_rdata[29] rise agrees by -0.008
+   tt_025C_1v80  s_axi_     415   +0.049   +0.021    -0.004     +0.037   s_axi_awaddr[6] rise agrees by +0.001
+   tt_025C_1v80  m_axi_     401   +0.032   +0.013    +0.000     +0.062   m_axi_awprot[2] rise agrees by -0.012
+   tt_025C_1v80  reg_        81   -0.008   +0.017    +0.040     +0.009   reg_rdata[29] rise agrees by +0.010
+   ff_n40C_1v95  s_axi_     415   +0.027   +0.011    +0.003     +0.015   s_axi_awaddr[6] rise agrees by +0.023
+   ff_n40C_1v95  m_axi_     401   +0.017   +0.010    +0.002     +0.028   m_axi_awprot[2] rise agrees by +0.022
+   ff_n40C_1v95  reg_        81   -0.006   +0.011    +0.023     +0.004   reg_rdata[29] rise agrees by +0.027
+   FAIL views check: 7 faults
+
 Fault case
 ----------
 

@@ -20,11 +20,12 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit 3db206d (RTL frozen at b99bb50), from one
-`make signoff` run on the layout that it builds (`runs/second-signoff.rst`).
-The sign-off command gave **SIGNOFF PASS**, but the block is **not signed
-off**: the project's own clock check fails on insertion delay and on the
-clock trunk rule, and both stay open in `signoff/pending`.
+Figures come from commit 3a5fc66, from one `make signoff
+SIGNOFF_FLAGS=--record` run on a clean checkout of it with an empty build
+folder (`runs/third-signoff.rst`). The sign-off command gave **SIGNOFF
+PASS**, but the block is **not signed off**: the project's own clock check
+fails on insertion delay and on the clock trunk rule, and both stay open in
+`signoff/pending` with the views' timing models.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,62 +37,76 @@ clock trunk rule, and both stay open in `signoff/pending`.
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutant check |
-| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.126 ns | sign-off slack check |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.250 ns, +0.071 ns | same |
+| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.103 ns | sign-off slack check |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.450 ns, +0.099 ns | same |
 | slew, capacitance, fanout | kit and SDC limits, 0.75 ns data | met | sign-off electrical check |
-| clock skew at every corner and mode | at most 0.6 ns | 0.530 ns at ss | own clock check |
-| clock insertion at every corner and mode | at most 3.5 ns | **4.698 ns at ss**, 2.520 at tt, 1.651 at ff | own clock check, open |
-| clock transition at every tree pin | at most 0.40 ns | 0.383 ns at ss | own clock check |
-| clock trunks on met3 and met4 at double width | every trunk net | **418 of 6,262 nets with default-width pin approaches over 2 um, 12 with short met1 or met2 segments** | own clock check, open |
-| idle standard-cell power | at most 15 % of full load | 3.8 % | own idle power check |
-| static IR drop | at most 2 % per rail | 0.047 % | sign-off IR check |
+| clock skew at every corner and mode | at most 0.6 ns | 0.448 ns at ss | own clock check |
+| clock insertion at every corner and mode | at most 3.5 ns | **3.598 ns at ss**, 1.973 at tt, 1.332 at ff | own clock check, open |
+| clock transition at every tree pin | at most 0.40 ns | 0.364 ns at ss | own clock check |
+| clock trunks on met3 and met4 at double width | every trunk net | **632 of 6,130 nets with default-width segments over 2 um, 101 with 407 um off met3 and met4** | own clock check, open |
+| idle standard-cell power | at most 15 % of full load | 4.6 % | own idle power check |
+| static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
-| utilization at the floorplan | 44 % | 43.97 % | own utilization check |
+| utilization at the floorplan | 44 % | 43.96 % | own utilization check |
 | outline | about 3:2, fixed at RTL freeze | 3,193.78 x 2,137.92 um | `runs/rtl-freeze.rst` |
-| cells | about 36,000 planned, ceiling 72,000 | 74,282 after synthesis | sign-off size check |
+| cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,321 after synthesis | sign-off size check |
 
 SRAM timing, power and IR figures are estimates, since the macros have a
 typical view only.
 
-The RTL is frozen at commit b99bb50 (`runs/rtl-freeze.rst`), and the outline
-is fixed in `flow/settings.tcl` at 3,193.78 x 2,137.92 um (6.828 mm²), the
-3:2 rectangle at 44 % utilization for the frozen netlist. An RTL change now
-needs a reason from a report, a review row or a failing test.
+The RTL was frozen at commit b99bb50 and changed once since, at aa7ca2e,
+for review row D9, whose bench run failed on it (`runs/rtl-freeze.rst`).
+The outline is fixed in `flow/settings.tcl` at 3,193.78 x 2,137.92 um
+(6.828 mm²). An RTL change needs a reason from a report, a review row or a
+failing test.
 
 What is closed: the specification and interface documents, the review
 table, two Murphi models (`make model`) and the Python reference model; the
 full-size RTL with all seven macros and its self-checking bench; coverage
-and mutants; constraints for both modes with the long-life set-up; every
-flow stage from synthesis to GDS as scripts, with an ECO stage on the routed
-database; the whole sign-off of the routed block (SIGNOFF PASS, figures in
-`runs/signoff.csv`); the project's scan shift, four-state reset, idle power
-and utilization checks; the hand-off views.
+and mutants; the register map in one description with its C header and
+bench check; constraints for both modes with the long-life set-up; every
+flow stage from synthesis to GDS as scripts, with an ECO stage on the
+routed database; the whole sign-off of the routed block (SIGNOFF PASS,
+figures in `runs/signoff.csv`); the project's scan shift, four-state reset,
+idle power and utilization checks; the hand-off views and the integration
+notes (`doc/integration.rst`).
+
+The chosen depth of 14 tracker entries holds the rate goals, set at the
+bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
+reads, 38 for hit writes, 37 for the write stream and 32 for the read
+stream; the tracker depth limits all four (`runs/memory-latency.rst`,
+`make rates`).
 
 What is open:
 
-- clock insertion delay at ss is 4.698 ns against 3.5 ns. Three tree
-  structures missed it by 1.0 to 1.4 ns: the longest way from the pin
-  holds ten cells at 0.35 to 0.55 ns each, set by the 3.6 mm from the pin to
-  the far sinks and the two gate levels (`runs/clock-trunk.rst`);
-- the clock trunk rule: the router narrows 418 trunk nets to the default
-  width for more than 2 um on their way into pins, and 12 nets keep short
-  segments on met1 and met2 (31 um in all);
-- the cell count is about twice the plan's 36,000; no value of
-  `OUTSTANDING` from 8 to 24 reaches it, and the smallest value that meets
-  the rate goals (14) was chosen (`runs/first-synthesis.rst`);
+- clock insertion delay at ss is 3.598 ns against 3.5 ns (4.698 ns before
+  this tree; best seen 3.566 ns, run 19). The tree was built to a written
+  stage budget of 3.3 ns and departs from it at the repeaters: the far ends
+  of the read and write buffers lie 2 mm of wire from the root and need two
+  repeater pairs, and the two gate levels take about 0.95 ns
+  (`runs/clock-tree-budget.rst`, `runs/third-signoff.rst`);
+- the clock trunk rule: the router narrows 632 trunk nets to the default
+  width for more than 2 um and takes 101 off met3 and met4, most of them
+  round the root, where the gate copies and heads crowd double-width nets
+  into a small area;
+- global routing goes into detailed routing with no gcell edge over its
+  tracks but with 8,384 tracks over the capacity that the layer
+  adjustments leave, so the specification's rule of no overflow before
+  detailed routing is not met (`runs/clock-tree-budget.rst`, section
+  Placement);
 - short unaligned writes run at 0.049 beats per cycle, because consecutive
   short writes to one 64-byte piece are serialized; no limit covers it;
 - the register port's busy synchronizer cannot be observed at the ports at
   the specified reset length, so a mutant of it survives; it is equivalent
   under the specification's clocks and minimum reset length (review table,
   section Surviving mutant of the busy synchronizer, and `make proof`);
-- the sign-off's rtl check rests 172 of 93,627 compare points on random
+- the sign-off's rtl check rests 211 of 93,734 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
-  equiv check, netlist against synthesis, is a full proof.
+  equiv check, netlist against synthesis, is a full proof;
 - the hand-off timing models are faithful to the views' own parasitics but
-  not to the sign-off's: at ss their AXI input setup arcs are up to 0.14 ns
-  and their early AXI output arcs up to 0.22 ns more lenient than the
-  sign-off's timing of the same ports, so `make views-check` fails at ss
+  not to the sign-off's: at ss their AXI input setup arcs are up to
+  0.108 ns and their early AXI output arcs up to 0.177 ns more lenient than
+  the sign-off's timing of the same ports, so `make views-check` fails at ss
   and tt (`runs/views-check.rst`).
 
 ## Building and checking
@@ -112,8 +127,8 @@ The tests fail when either committed file differs from a fresh run or the
 description disagrees with the interface specification, and the bench run
 `+test=registers` checks every register of the include against the RTL.
 
-`make signoff` builds the layout from a clean checkout to GDS (about 20
-minutes on 8 threads), runs the whole sign-off on it (about 45 minutes),
+`make signoff` builds the layout from a clean checkout to GDS (about 18
+minutes on 8 threads), runs the whole sign-off on it (about an hour),
 then every own check (scan shift through all 17 chains, four-state reset,
 clock skew, insertion, slew and trunk rule at every corner and mode, idle
 power, utilization) and each one's bad-input case, and fails where any of
@@ -129,7 +144,8 @@ and fails where a model is more lenient by over 0.05 ns or a figure is
 missing (`make views-check-faults` shows it stop on an edited model). Other
 targets: `make model` (Murphi models, outside CI), `make synth`,
 `make place`, `make finish`, `make own-checks`, `make route-image` (the
-picture above), and `make rates` (outside CI: the workload run at memory
+picture above), `make tree-image` (the clock tree's cells and trunk nets,
+`runs/iecc_clock_tree.png`), and `make rates` (outside CI: the workload run at memory
 latencies of 32 to 60 cycles and `OUTSTANDING` of 14, 16 and 24, written to
 `runs/rates.rst` in about 20 seconds).
 
