@@ -1166,6 +1166,13 @@ aim is 0.45 ns against the limit of 0.6 ns.
      -
      - 3.30
 
+The built tree misses this budget (*Third whole sign-off*, section Clock
+tree against its budget). Its latest sinks are the far ends of the read
+and write buffers, 2.0 mm of wire from the ring at the root, which need two
+repeater pairs rather than one, and the trunk and root take 0.82 ns where
+the budget has 0.70 ns. Insertion is 3.598 ns at ss_100C_1v60 against the
+limit of 3.5 ns, with 0.448 ns of skew, so the target stays open.
+
 Floorplan
 ---------
 
