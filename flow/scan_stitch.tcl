@@ -164,12 +164,14 @@ proc port_net {name} {
 proc clear_of_macros {x} {
     global south_macros macro_gap
     set x [microns $x]
+    set core [[ord::get_db_block] getCoreArea]
     foreach path $south_macros {
         set box [[find_macro $path] getBBox]
         set west [expr {[microns [$box xMin]] - $macro_gap / 2}]
         set east [expr {[microns [$box xMax]] + $macro_gap / 2}]
         if {$x > $west && $x < $east} {
-            set x [expr {$x - $west < $east - $x ? $west : $east}]
+            # a channel that would lie outside the core, west of the first macro, is not taken
+            set x [expr {$x - $west < $east - $x && $west > [microns [$core xMin]] ? $west : $east}]
         }
     }
     return $x
