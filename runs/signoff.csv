@@ -12,16 +12,16 @@ iecc,bench_short_read_beats_per_cycle,0.39
 iecc,bench_short_write_beats_per_cycle,0.049167
 iecc,bench_stream_read_beats_per_cycle,0.888889
 iecc,bench_stream_write_beats_per_cycle,0.888889
-iecc,cell_area_um2,1.62156e+06
+iecc,cell_area_um2,1.624e+06
 iecc,core_area_um2,6.71572e+06
 iecc,die_area_um2,6.82805e+06
 iecc,excepted_endpoints,358
 iecc,exceptions,14
-iecc,hold_slack_ns,0.098711
+iecc,hold_slack_ns,0.097628
 iecc,max_delays_ns,12.5
 iecc,period_ns,12.5
-iecc,power_mw,225.713
-iecc,setup_slack_ns,0.102574
+iecc,power_mw,225.655
+iecc,setup_slack_ns,0.384414
 iecc,synth_cells,74321
-iecc,timed_endpoints,146116
-iecc,wire_length_um,8.7097e+06
+iecc,timed_endpoints,146112
+iecc,wire_length_um,8.65066e+06

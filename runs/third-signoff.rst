@@ -216,3 +216,83 @@ floorplan, other cells left out (``make tree-image``). The trunk leaves the
 pin at the bottom edge between ``u_check_data2`` and ``u_check_data3``; the
 bright knot above that gap is the root with its ring of gate copies and
 heads, where most of the trunk rule's narrow segments lie.
+
+Rebuild after the scan port fix
+-------------------------------
+
+The CI run on the commit after 3a5fc66 failed the floorplan check: with
+150 um channels, the channel west of ``u_check_data1`` falls outside the
+core, and ``scan_in[0]`` had been put at the die's corner. Commit c87a5ae
+moves such a port into the channel east of the macro. ``make signoff
+SIGNOFF_FLAGS=--record`` ran again on a clean checkout of c87a5ae, with the
+build folder of the run above, so that synthesis, the floorplan and global
+placement were kept (their inputs were unchanged) and every stage from the
+scan stitching on ran again. Its figures are those in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 167.73 ps (at most 150), u_read_path.check_bytes[131]$_DFFE_PP_/CLK; 3 of 30929 pins over
+           fail slew/shift/tt_025C_1v80: 167.73 ps (at most 150), u_read_path.check_bytes[131]$_DFFE_PP_/CLK; 3 of 30929 pins over
+   SIGNOFF FAIL iecc (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS scan shift: 17 chains, 30929 flops, each pattern out after exactly its chain's length
+   PASS reset outputs: 12 control outputs known in 9564 samples
+   FAIL ss_100C_1v60 func clk: insertion 3.579 ns over 3.50 ns at u_read_path.buffer_data[4985]/CLK
+   FAIL 638 trunk nets have segments on met3 and met4 at the default width over 2.0 um
+   FAIL 97 of 6196 trunk nets run 410 um off met3 and met4 in segments over 2.0 um,
+        longest clock_trunk_root_1_out 13.8 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3a5fc66
+     - c87a5ae
+   * - sign-off verdict
+     - PASS, 29 checks
+     - FAIL on clocks (clock pin slew at tt)
+   * - register clock pin slew at tt (limit 150 ps)
+     - 138.1 ps
+     - 167.7 ps at 3 pins
+   * - setup at ss, func
+     - +0.103 ns
+     - +0.384 ns (``rst_n`` recovery); +0.551 ns register to register
+   * - hold at ss and ff
+     - +0.450, +0.099 ns
+     - +0.339, +0.098 ns
+   * - clock insertion at ss, tt, ff
+     - 3.598, 1.973, 1.332 ns
+     - 3.579, 1.961, 1.332 ns
+   * - clock skew and slew at ss
+     - 0.448, 0.364 ns
+     - 0.479, 0.363 ns
+   * - trunk nets with default-width segments over 2 um
+     - 632 of 6,130
+     - 638 of 6,196
+   * - trunk wire off met3 and met4
+     - 407 um on 101 nets
+     - 410 um on 97 nets
+   * - static IR drop
+     - 0.731 %
+     - 0.733 %
+   * - power on the workload, tt; clock network
+     - 225.7 mW; 107.2 mW
+     - 225.7 mW; 107.6 mW
+   * - placed cells
+     - 127,401
+     - 127,955
+
+The worst setup path between registers at ss is now
+``u_sweep.sweep_next[6]`` to ``u_tracker.ar_below_watermark`` (+0.551 ns,
+the sweep's watermark compare), and the worst hold paths at ff are the
+lookup chain (``u_lookup.s3_addr[26]`` to ``s4_addr[26]``, +0.098 ns) and the
+read path's address stages (``u_read_path.s1_addr[23]`` to ``s2_addr[23]``,
++0.100 ns).
+
+The three slow clock pins hang on one row gate copy of the read path's
+check bytes. The flow doubles a tree cell whose sinks see more than
+0.20 ns at ss by its placement estimate; this copy's routed load came out
+heavier, and no later stage looks at the sinks' edges again. The miss is
+listed in ``signoff/pending``. Not run on this layout: ``make views`` and
+the views check, which stand on the layout of 3a5fc66.

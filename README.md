@@ -20,12 +20,15 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit 3a5fc66, from one `make signoff
-SIGNOFF_FLAGS=--record` run on a clean checkout of it with an empty build
-folder (`runs/third-signoff.rst`). The sign-off command gave **SIGNOFF
-PASS**, but the block is **not signed off**: the project's own clock check
-fails on insertion delay and on the clock trunk rule, and both stay open in
-`signoff/pending` with the views' timing models.
+Figures come from commit c87a5ae, from one `make signoff
+SIGNOFF_FLAGS=--record` run on a clean checkout of it
+(`runs/third-signoff.rst`, section Rebuild after the scan port fix). The
+block is **not signed off**. The sign-off command gave **SIGNOFF FAIL** on
+one check of 29: three register clock pins see a 167.7 ps edge at tt
+against 150 ps. The build of the commit before, 3a5fc66, which differs only
+in where one scan port stands, gave SIGNOFF PASS on all 29. The project's
+own clock check fails on insertion delay and on the clock trunk rule. All
+of these stay open in `signoff/pending`, with the views' timing models.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,13 +40,14 @@ fails on insertion delay and on the clock trunk rule, and both stay open in
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutant check |
-| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.103 ns | sign-off slack check |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.450 ns, +0.099 ns | same |
+| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.384 ns | sign-off slack check |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.339 ns, +0.098 ns | same |
+| register clock pin slew at tt | at most 150 ps | **167.7 ps at 3 of 30,929 pins** | sign-off clock check, open |
 | slew, capacitance, fanout | kit and SDC limits, 0.75 ns data | met | sign-off electrical check |
-| clock skew at every corner and mode | at most 0.6 ns | 0.448 ns at ss | own clock check |
-| clock insertion at every corner and mode | at most 3.5 ns | **3.598 ns at ss**, 1.973 at tt, 1.332 at ff | own clock check, open |
-| clock transition at every tree pin | at most 0.40 ns | 0.364 ns at ss | own clock check |
-| clock trunks on met3 and met4 at double width | every trunk net | **632 of 6,130 nets with default-width segments over 2 um, 101 with 407 um off met3 and met4** | own clock check, open |
+| clock skew at every corner and mode | at most 0.6 ns | 0.479 ns at ss | own clock check |
+| clock insertion at every corner and mode | at most 3.5 ns | **3.579 ns at ss**, 1.961 at tt, 1.332 at ff | own clock check, open |
+| clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
+| clock trunks on met3 and met4 at double width | every trunk net | **638 of 6,196 nets with default-width segments over 2 um, 97 with 410 um off met3 and met4** | own clock check, open |
 | idle standard-cell power | at most 15 % of full load | 4.6 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
@@ -79,18 +83,22 @@ stream; the tracker depth limits all four (`runs/memory-latency.rst`,
 
 What is open:
 
-- clock insertion delay at ss is 3.598 ns against 3.5 ns (4.698 ns before
+- three register clock pins of the read path see a 167.7 ps edge at tt
+  against the sign-off's 150 ps; the flow holds sink edges to 0.20 ns at
+  ss by its placement estimate, and one row gate copy's routed load came
+  out above it (3a5fc66 had 138.1 ps);
+- clock insertion delay at ss is 3.579 ns against 3.5 ns (4.698 ns before
   this tree; best seen 3.566 ns, run 19). The tree was built to a written
   stage budget of 3.3 ns and departs from it at the repeaters: the far ends
   of the read and write buffers lie 2 mm of wire from the root and need two
   repeater pairs, and the two gate levels take about 0.95 ns
   (`runs/clock-tree-budget.rst`, `runs/third-signoff.rst`);
-- the clock trunk rule: the router narrows 632 trunk nets to the default
-  width for more than 2 um and takes 101 off met3 and met4, most of them
+- the clock trunk rule: the router narrows 638 trunk nets to the default
+  width for more than 2 um and takes 97 off met3 and met4, most of them
   round the root, where the gate copies and heads crowd double-width nets
   into a small area;
 - global routing goes into detailed routing with no gcell edge over its
-  tracks but with 8,384 tracks over the capacity that the layer
+  tracks but with about 8,000 tracks over the capacity that the layer
   adjustments leave, so the specification's rule of no overflow before
   detailed routing is not met (`runs/clock-tree-budget.rst`, section
   Placement);
@@ -100,14 +108,17 @@ What is open:
   the specified reset length, so a mutant of it survives; it is equivalent
   under the specification's clocks and minimum reset length (review table,
   section Surviving mutant of the busy synchronizer, and `make proof`);
-- the sign-off's rtl check rests 211 of 93,734 compare points on random
+- the sign-off's rtl check rests about 210 of 93,734 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof;
 - the hand-off timing models are faithful to the views' own parasitics but
   not to the sign-off's: at ss their AXI input setup arcs are up to
   0.108 ns and their early AXI output arcs up to 0.177 ns more lenient than
   the sign-off's timing of the same ports, so `make views-check` fails at ss
-  and tt (`runs/views-check.rst`).
+  and tt (`runs/views-check.rst`, on the layout of 3a5fc66);
+- `signoff run --release` was not run to its end: given together with
+  `--record` it was refused, and the separate run on 3a5fc66 was stopped
+  when the scan port fault was found (`runs/release-1.0.rst`).
 
 ## Building and checking
 
