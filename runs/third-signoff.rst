@@ -242,6 +242,8 @@ scan stitching on ran again. Its figures are those in ``runs/signoff.csv``.
    FAIL 638 trunk nets have segments on met3 and met4 at the default width over 2.0 um
    FAIL 97 of 6196 trunk nets run 410 um off met3 and met4 in segments over 2.0 um,
         longest clock_trunk_root_1_out 13.8 um
+   PASS idle power: standard cells 7.543 mW at idle is 4.5% of 167.081 mW at full load, limit 15%
+   PASS utilization 43.96% at 2_4_scan, planned 44.0% within 2.0 points
 
 .. list-table::
    :header-rows: 1

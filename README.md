@@ -48,7 +48,7 @@ of these stay open in `signoff/pending`, with the views' timing models.
 | clock insertion at every corner and mode | at most 3.5 ns | **3.579 ns at ss**, 1.961 at tt, 1.332 at ff | own clock check, open |
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
 | clock trunks on met3 and met4 at double width | every trunk net | **638 of 6,196 nets with default-width segments over 2 um, 97 with 410 um off met3 and met4** | own clock check, open |
-| idle standard-cell power | at most 15 % of full load | 4.6 % | own idle power check |
+| idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
 | utilization at the floorplan | 44 % | 43.96 % | own utilization check |
