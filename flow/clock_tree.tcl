@@ -275,8 +275,9 @@ proc pin_slew {iterm} {
 }
 
 # a tree buffer or gate whose loads see too slow an edge gets a twin, fed from the same net, for half
-# of them; registers and macros are held to a tighter edge than the tree's own cells
-proc split_slow_drivers {cells upper_limit sink_limit} {
+# of them; registers and macros are held to a tighter edge than the tree's own cells. The output nets
+# that lost loads are kept in ::split_nets, since a routed net's wires still reach them
+proc split_slow_drivers {cells upper_limit sink_limit {tag split}} {
     set added 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
@@ -296,7 +297,8 @@ proc split_slow_drivers {cells upper_limit sink_limit} {
         set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
         set half [lrange $loads [expr {[llength $loads] / 2}] end]
         lassign [$inst getLocation] x y
-        set twin [[lindex [drive_pins [$inst getName]_split_[incr ::split_count] [$inst getMaster] $x $y [lmap item $half {lindex $item 2}] $input $output] 2] getInst]
+        lappend ::split_nets [[$inst findITerm $output] getNet]
+        set twin [[lindex [drive_pins [$inst getName]_${tag}_[incr ::split_count] [$inst getMaster] $x $y [lmap item $half {lindex $item 2}] $input $output] 2] getInst]
         [$twin findITerm $input] connect [[$inst findITerm $input] getNet]
         if {$gate} {
             [$twin findITerm GATE] connect [[$inst findITerm GATE] getNet]

@@ -1,4 +1,5 @@
 source flow/route_common.tcl
+source flow/clock_tree.tcl
 load_corners 5_2_route_detail
 read_constraints 1
 set report $reports/5_3_eco.txt
@@ -74,6 +75,22 @@ set before [cell_places]
 
 # the round: electrical repair, then setup and hold, with the global routes kept for the new cells
 global_route -start_incremental
+
+# gates and leaf buffers whose registers see too slow a clock edge on the extracted wires (a detour
+# round a crowded place) get a twin for half of their loads; the nets that lost loads are routed again
+lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
+set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
+set tree_cells [lmap name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
+    expr {[string match clock_trunk* $name] || [lsearch -sorted -exact $sink_cells $name] >= 0 ? [continue] : [$block findInst $name]}
+}]
+set ::split_nets {}
+set split [split_slow_drivers $tree_cells $clock_slew_limit $eco_sink_slew eco_split]
+puts "eco: $split clock drivers split for their loads' edge"
+foreach net $::split_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 unset_case_analysis [get_ports $constant_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_constraints 1

@@ -41,6 +41,10 @@ set balance_rounds 3
 set split_slew 0.33
 set sink_split_slew 0.20
 set split_rounds 3
+# on the routed wires, a register's clock edge at ss above this is split in the ECO round; on the layout
+# of c87a5ae a register clock pin's edge at ss was 1.53 to 1.86 times that at tt (sign-off's parasitics),
+# so 0.22 ns at ss keeps tt under 144 ps against the 150 ps that sign-off allows there
+set eco_sink_slew 0.22
 set clock_slew_limit 0.40
 set clock_skew_limit 0.60
 set insertion_limit 3.50
