@@ -36,5 +36,12 @@ signoff: $(FINAL_VIEWS)
 	$(MAKE) --no-print-directory own-check-faults || failed="$$failed own-check-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
+# the long-life grade excerpt in runs/, from the whole sign-off and the clock check of this checkout's
+# layout (run make signoff first)
+.PHONY: long-life
+long-life:
+	$(PYTHON) scripts/long_life_excerpt.py --signoff $(SIGNOFF_OUT) --checks $(CHECK_DIR)/clocks \
+		--rule $(TECH_DIR)/clock_trunk_ndr.tcl --commit $$(git rev-parse --short HEAD) --out runs/long-life-evidence.rst
+
 clean:
 	rm -rf build/flow build/tech build/signoff build/views build/checks build/formal

@@ -256,6 +256,7 @@ set length [dict create]
 set faults_before [llength $faults]
 set off_layer [dict create]
 set narrow_nets {}
+set narrow_counts [dict create]
 foreach net $trunk {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne $rule_name} {
@@ -306,6 +307,7 @@ foreach net $trunk {
     }
     if {$narrow} {
         lappend narrow_nets "[$net getName] ($narrow)"
+        dict set narrow_counts [$net getName] $narrow
     }
 }
 if {[llength $narrow_nets]} {
@@ -316,6 +318,12 @@ if {[dict size $off_layer]} {
     fault [format "%d of %d trunk nets run %.0f um off %s in segments over %s um, longest %s" [dict size $off_layer] [llength $trunk] \
         [tcl::mathop::+ {*}[dict values $off_layer]] [join $trunk_layers { and }] $::env(CLOCK_TRUNK_STUB) \
         [join [lmap {name microns} [lrange $worst 0 9] {format "%s %.1f um" $name $microns}] ", "]]
+}
+# every net outside the allowance, one line each, for the record
+foreach name [lsort -unique [concat [dict keys $narrow_counts] [dict keys $off_layer]]] {
+    note [format "trunk net outside the allowance: %s, %d default-width segments, %.1f um off %s" $name \
+        [expr {[dict exists $narrow_counts $name] ? [dict get $narrow_counts $name] : 0}] \
+        [expr {[dict exists $off_layer $name] ? [dict get $off_layer $name] : 0.0}] [join $trunk_layers { and }]]
 }
 set total [tcl::mathop::+ 0.0 {*}[dict values $length]]
 note [format "clk trunk: %d nets, %.0f um of wire: %s" [llength $trunk] $total \
