@@ -83,9 +83,23 @@ set sink_cells [lsort -unique [lmap pin $sinks {lindex [split $pin /] 0}]]
 set tree_cells [lmap name [lsort -unique [lmap pin $clock_pins {lindex [split $pin /] 0}]] {
     expr {[string match clock_trunk* $name] || [lsearch -sorted -exact $sink_cells $name] >= 0 ? [continue] : [$block findInst $name]}
 }]
+# the tree's nets are kept from repairs, so they are opened for the split and kept again after it,
+# with the twins and their nets
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 set ::split_nets {}
+set ::clock_tree_cells {}
 set split [split_slow_drivers $tree_cells $clock_slew_limit $eco_sink_slew eco_split]
-puts "eco: $split clock drivers split for their loads' edge"
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+foreach inst $::clock_tree_cells {
+    $inst setDoNotTouch 1
+    [[output_of $inst] getNet] setDoNotTouch 1
+}
+puts "eco: $split clock drivers split for their loads' edge: [lmap inst $::clock_tree_cells {$inst getName}]"
 foreach net $::split_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
