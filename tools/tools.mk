@@ -8,6 +8,12 @@ SYNTHESIZE := $(SYNTHESIS_TOOL) tools/synth.tcl
 # one layout stage script, run to its end
 LAY_OUT := LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit
 
+# the hand-off views' parasitics: OpenROAD's extraction, on the layout passed as DEF. laypnr's
+# extraction with the same rules files and cut resistances gave 8 % more wire capacitance than the
+# sign-off's (1,812 against 1,678 pF at ss on one layout), and the timing models written on it were
+# up to 0.18 ns more lenient than the sign-off's timing of the same ports.
+EXTRACT := LAYOUT_HOOKS=tools/layout_hooks.tcl openroad -no_splash -exit
+
 # messages of the layout tool that stop the flow (a constraint that matches nothing, a rule it refused)
 LAYOUT_FAULTS := tools/layout_faults.txt
 
