@@ -22,11 +22,11 @@ $(VIEW_SUM_DIR)/%.md5: FORCE
 
 .PRECIOUS: $(VIEW_SUM_DIR)/%.md5
 
-# one session of flow/write_views.tcl: its variables, its log
+# one session of flow/write_views.tcl: its variables, its log, and the tool if not the layout tool
 define write_view
 	@mkdir -p $(VIEW_LOG_DIR)
 	@rm -f $@
-	env FLOW_RESULTS=$(FLOW_DIR) VIEW_DIR=$(VIEWS_DIR) $(1) $(LAY_OUT) flow/write_views.tcl > $(VIEW_LOG_DIR)/$(2).log 2>&1 \
+	env FLOW_RESULTS=$(FLOW_DIR) VIEW_DIR=$(VIEWS_DIR) $(1) $(or $(3),$(LAY_OUT)) flow/write_views.tcl > $(VIEW_LOG_DIR)/$(2).log 2>&1 \
 		|| (rm -f $@; grep -h "FLOW-STOP\|ERROR\|Error" $(VIEW_LOG_DIR)/$(2).log | head; exit 1)
 	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(VIEW_LOG_DIR)/$(2).log || (rm -f $@; exit 1)
 	@test -s $@ || (echo "$@ was not written"; exit 1)
@@ -43,8 +43,9 @@ $(VIEWS_DIR)/$(TOP).lef: $(call view_sums,$(VIEW_SESSION))
 $(VIEWS_DIR)/$(TOP).v: $(call view_sums,$(VIEW_SESSION))
 	$(call write_view,VIEW_KIND=netlist,netlist)
 
-$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(call view_sums,$(VIEW_SESSION))
-	$(call write_view,VIEW_KIND=spef VIEW_CORNER=$*,spef_$*)
+# the parasitics are extracted from the layout as DEF, by the extraction tool of tools/tools.mk
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(call view_sums,$(VIEW_SESSION) $(FLOW_DIR)/final.def)
+	$(call write_view,VIEW_KIND=spef VIEW_CORNER=$* VIEW_FROM_DEF=1,spef_$*,$(EXTRACT))
 
 # each corner's timing model in a session of its own, on that corner's parasitics
 $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(call view_sums,$(VIEW_SESSION) constraints/func.sdc constraints/grade.sdc)

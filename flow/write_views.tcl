@@ -33,11 +33,12 @@ proc written {path} {
     puts "view [file tail $path]: [file size $path] bytes"
 }
 
-# the final database, timed by the cell libraries of the corners given; the srams have a typical view only
+# the final layout, timed by the cell libraries of the corners given; the srams have a typical view only.
+# With VIEW_FROM_DEF set it is read as DEF, for a tool that reads no database of the layout tool.
 proc load_final {{timing_corners {}}} {
     global tech_lef cell_lef tech_dir results
     set srams [lsort [glob $tech_dir/sky130_sram_*.lib]]
-    require [concat [list $results/final.odb] [lmap corner $timing_corners {corner_lib $corner}]]
+    require [concat [list $results/final.odb $results/final.def] [lmap corner $timing_corners {corner_lib $corner}]]
     if {[llength $timing_corners] > 1} {
         define_corners {*}$timing_corners
     }
@@ -52,7 +53,11 @@ proc load_final {{timing_corners {}}} {
             read_liberty {*}$only $lib
         }
     }
-    read_db $results/final.odb
+    if {[info exists ::env(VIEW_FROM_DEF)]} {
+        read_def $results/final.def
+    } else {
+        read_db $results/final.odb
+    }
     rename_nets
 }
 
