@@ -12,7 +12,7 @@ iecc,bench_short_read_beats_per_cycle,0.39
 iecc,bench_short_write_beats_per_cycle,0.049167
 iecc,bench_stream_read_beats_per_cycle,0.888889
 iecc,bench_stream_write_beats_per_cycle,0.888889
-iecc,cell_area_um2,1.624e+06
+iecc,cell_area_um2,1.62412e+06
 iecc,core_area_um2,6.71572e+06
 iecc,die_area_um2,6.82805e+06
 iecc,excepted_endpoints,358
@@ -20,8 +20,8 @@ iecc,exceptions,14
 iecc,hold_slack_ns,0.097628
 iecc,max_delays_ns,12.5
 iecc,period_ns,12.5
-iecc,power_mw,225.655
-iecc,setup_slack_ns,0.384414
+iecc,power_mw,225.661
+iecc,setup_slack_ns,0.386883
 iecc,synth_cells,74321
-iecc,timed_endpoints,146112
-iecc,wire_length_um,8.65066e+06
+iecc,timed_endpoints,146120
+iecc,wire_length_um,8.65128e+06
