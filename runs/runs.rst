@@ -200,3 +200,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - 74,321 cells; utilization 51.0 % with taps and fill
      - *Third whole sign-off*, section Rebuild after the scan port fix
+   * - 22, ECO split of gate copies whose registers see a slow edge; release build; whole sign-off
+     - aa7ca2e
+     - GDS, whole sign-off
+     - +0.307 (flow), +0.387 (sign-off)
+     - 0
+     - +0.098 at ff
+     - not read
+     - 0 (DRC and LVS clean)
+     - 74,321 cells; utilization 51.0 % with taps and fill
+     - *Release sign-off*

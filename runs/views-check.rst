@@ -1,6 +1,10 @@
 Timing models against flat timing
 =================================
 
+On the layout of release 1.0 the check passes at every corner (section
+Release layout). The sections before it record the earlier layouts, on
+which it failed.
+
 ``make views-check`` ran on the hand-off views that ``make views`` wrote
 from the layout of run 14 (commit 3db206d, RTL frozen at b99bb50), the
 layout of *Second whole sign-off*. For each corner it timed the routed
@@ -133,20 +137,71 @@ only part of the gap:
    ff_n40C_1v95  reg_        81   -0.006   +0.011    +0.023     +0.004   reg_rdata[29] rise agrees by +0.027
    FAIL views check: 7 faults
 
+Release layout
+--------------
+
+On the layout of release 1.0 (commit 6f52a38, *Release sign-off*),
+``make views`` ran with the layout tool's extraction first, and the
+models failed against the sign-off's parasitics as before (up to 0.100 ns
+on AXI input setup and 0.207 ns on AXI output early arrival at ss). The two
+extractions were then compared net by net at ss: the layout tool's SPEF
+held 1,812 pF of wire capacitance, OpenROAD's 1,678 pF, and OpenROAD's SPEF
+of the same layout equalled the sign-off's except for its date line. Both
+extractions used the same rules file and the kit's cut resistances, and
+naming the process corner as the sign-off does changed nothing in the
+layout tool's. So the gap was the layout tool's extraction, not
+the model writer: models written on the layout tool's SPEF agreed with
+flat timing on that SPEF within 7 ps.
+
+The views' SPEF is now extracted by OpenROAD from the final DEF (commits
+1d4c279 and 087a034; *Tools*, section Where laypnr was not used), and the
+models are written by the layout tool on it. ``make views`` and ``make
+views-check`` on that layout, against the sign-off's parasitics and report
+(commit 8027657, with the fault case below):
+
+.. code-block:: text
+
+   corner        group    ports    setup     hold  out late  out early   worst port
+   ss_100C_1v60  s_axi_     415   +0.000   +0.006    -0.009     -0.002   s_axi_wdata[19] fall agrees by +0.044
+   ss_100C_1v60  m_axi_     401   +0.000   +0.002    -0.008     -0.002   m_axi_bid[3] fall agrees by +0.048
+   ss_100C_1v60  reg_        81   +0.001   -0.001    -0.002     -0.000   reg_req fall agrees by +0.049
+   tt_025C_1v80  s_axi_     415   +0.003   +0.003    -0.007     -0.001   s_axi_wdata[19] fall agrees by +0.047
+   tt_025C_1v80  m_axi_     401   +0.000   +0.001    -0.007     -0.001   m_axi_bid[3] fall agrees by +0.049
+   tt_025C_1v80  reg_        81   +0.000   -0.000    -0.001     +0.000   reg_rst_n rise agrees by +0.050
+   ff_n40C_1v95  s_axi_     415   +0.004   +0.002    -0.006     -0.000   s_axi_wdata[74] rise agrees by +0.046
+   ff_n40C_1v95  m_axi_     401   +0.001   +0.001    -0.005     -0.000   m_axi_bid[3] rise agrees by +0.049
+   ff_n40C_1v95  reg_        81   -0.000   +0.000    -0.001     -0.000   reg_wdata[17] fall agrees by +0.050
+   PASS views check: every model within 0.050 ns of flat timing at 3 corners
+
+Every model is within 9 ps of the sign-off's timing of its ports, so the
+interim margins of earlier layouts no longer apply.
+
 Fault case
 ----------
 
 ``make views-check-faults`` edits a copy of the ss model with
 ``tests/cases/liberty_faults.sed``, which makes the setup arcs of
 ``s_axi_awaddr[0]`` 2 ns more lenient and takes the hold arcs of
-``m_axi_bvalid`` out, and checks it against the flat timing of the views'
-own parasitics, on which the unedited model passes. The check failed with:
+``m_axi_bvalid`` out, and checks it against flat timing on which the
+unedited model passes. The check failed with:
 
 .. code-block:: text
 
    FAIL ss_100C_1v60: s_axi_ setup: 2 arcs beyond the margin, the worst s_axi_awaddr[0] fall 2.001 ns optimistic
    FAIL ss_100C_1v60: m_axi_bvalid hold fall against clk is timed flat but missing from the model
    FAIL ss_100C_1v60: m_axi_bvalid hold rise against clk is timed flat but missing from the model
+
+On the release models the first form of the edit, which turned values
+near -1 ns into values near -3 ns, changed nothing in that pin's setup
+tables, whose values lie near -0.7 ns, and the case missed it. Since
+commit 8027657 the edit moves every negative value of the pin block 2 ns
+lower, and on the release models the check failed with:
+
+.. code-block:: text
+
+   FAIL ss_100C_1v60: m_axi_bvalid hold fall against clk is timed flat but missing from the model
+   FAIL ss_100C_1v60: m_axi_bvalid hold rise against clk is timed flat but missing from the model
+   FAIL ss_100C_1v60: s_axi_ setup: 2 arcs beyond the margin, the worst s_axi_awaddr[0] rise 2.000 ns optimistic
 
 A flat file cut short, one without a clock edge, and a parasitics path that
 does not exist also stopped it. Held to the sign-off's report while timing
