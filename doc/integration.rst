@@ -13,7 +13,7 @@ registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
 Every figure of the layout in this document comes from the whole sign-off
-of the layout built from commit 3a5fc66, the project's own checks of that
+of the layout built from commit 6f52a38 (release 1.0), the project's own checks of that
 layout, the hand-off views written from it, and the check of those views
 against flat timing. These figures stand in the two tables of section
 Figures of the signed-off layout, which a later run replaces, and the rest
@@ -190,7 +190,7 @@ A model's arcs count from its clock pin, so a top that times with the
 models needs the SoC's clock propagated to that pin and does not use the
 mean-arrival reference. The models carry the following conventions, which
 *Timing models against flat timing* confirmed port by port against flat
-timing on the views' own parasitics.
+timing on the sign-off's parasitics.
 
 * The setup and hold arcs hold the grade's derates (cell delays 1.113 late
   and 0.95 early, SRAMs 1.166 and 0.90, nets 1.05 and 0.95). The
@@ -212,16 +212,11 @@ timing on the views' own parasitics.
   ``m_axi_arlen``), on the unread inputs ``s_axi_wlast`` and
   ``m_axi_rlast``, or on ``scan_en`` and ``test_mode``.
 
-The models and the views' SPEF were written on the layout tool's
-extraction, which puts the ``clk`` tree later than the sign-off's
-extraction does. Against the sign-off's timing of the same ports, the
-setup arcs of the AXI inputs and the early clock-to-output arcs of the AXI
-outputs are more lenient than the 0.05 ns margin of the check, by up to the
-amounts in the figures table, and the register port stays within it. Until
-the views are written from the sign-off's parasitics, the SoC adds those
-amounts at each corner as setup margin on the paths into the ``s_axi_``
-and ``m_axi_`` inputs, and as hold margin on the paths that the ``s_axi_``
-and ``m_axi_`` outputs start.
+The views' SPEF is extracted from the final DEF as the sign-off extracts
+it, and equals the sign-off's parasitics; the models are timed on it.
+Against the sign-off's timing of the same ports, every arc of every model
+agrees within the figure in the table, well inside the check's 0.05 ns, so
+the SoC needs no margin for the models beyond its own uncertainty.
 
 Clock domain crossings
 ----------------------
@@ -533,8 +528,9 @@ netlist and sees each one come out after exactly its chain's length.
 Open items
 ----------
 
-The block is not signed off. The sign-off command passed, but the
-following are open, and the figures of each are in the tables.
+The sign-off command passed all of its checks on the release layout, but
+the project's own clock check fails, and the following are open; the
+figures of each are in the tables.
 
 * Clock insertion misses the specification's 3.5 ns at ss by about
   0.1 ns. The far ends of the read and write buffers lie 2 mm of wire from
@@ -557,18 +553,16 @@ following are open, and the figures of each are in the tables.
 * The sign-off's check of the netlist against the RTL rests some compare
   points on random cycles rather than a proof. Its check of the netlist
   against synthesis is a full proof.
-* The Liberty models are more lenient than the sign-off's timing at ss and
-  tt (section Timing models), and ``make views-check`` fails.
 
 Figures of the signed-off layout
 --------------------------------
 
 The sources are the whole sign-off of the layout built from a clean
-checkout of commit 3a5fc66, with its report and its timing, power and IR
-output (*Third whole sign-off*), the project's own checks that ``make
-signoff`` ran on that layout, the hand-off views written from it, and the
-check of those views (*Timing models against flat timing*, section Rerun on
-the layout of the third sign-off).
+checkout of commit 6f52a38, release 1.0, with its report and its timing,
+power and IR output (*Release sign-off*), the project's own checks that
+``make signoff`` ran on that layout, the hand-off views written from it,
+and the check of those views (*Timing models against flat timing*, section
+Release layout).
 
 .. list-table::
    :header-rows: 1
@@ -579,60 +573,61 @@ the layout of the third sign-off).
      - ff_n40C_1v95
      - Source
    * - ``clk`` mean register arrival, the port budgets' reference
-     - 3.037 ns
-     - 1.676 ns
-     - 1.131 ns
+     - 3.030 ns
+     - 1.671 ns
+     - 1.129 ns
      - sign-off timing
    * - ``clk`` earliest to latest register or macro clock pin, early and
        late derates
-     - 2.700 to 3.598 ns
-     - 1.463 to 1.973 ns
-     - 0.977 to 1.332 ns
+     - 2.660 to 3.588 ns
+     - 1.456 to 1.963 ns
+     - 0.974 to 1.333 ns
      - own clock check
    * - ``clk`` skew
-     - 0.448 ns
-     - 0.267 ns
-     - 0.193 ns
+     - 0.488 ns
+     - 0.268 ns
+     - 0.197 ns
      - own clock check
    * - ``reg_clk`` mean register arrival
-     - 1.004 ns
-     - 0.574 ns
-     - 0.389 ns
+     - 0.645 ns
+     - 0.373 ns
+     - 0.261 ns
      - sign-off timing
    * - ``reg_clk`` earliest to latest register clock pin
-     - 0.882 to 1.035 ns
-     - 0.501 to 0.586 ns
-     - 0.341 to 0.397 ns
+     - 0.581 to 0.690 ns
+     - 0.333 to 0.398 ns
+     - 0.228 to 0.276 ns
      - own clock check
    * - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.364 ns
+     - 0.363 ns
      - 0.230 ns
      - 0.175 ns
      - own clock check
    * - clock pin capacitance, ``clk`` and ``reg_clk``
-     - 43.0, 83.1 fF
-     - 42.4, 78.7 fF
-     - 42.1, 75.1 fF
+     - 42.8, 47.4 fF
+     - 42.2, 46.6 fF
+     - 41.8, 45.9 fF
      - views, Liberty models
    * - worst setup slack, functional mode
-     - +0.103 ns (``rst_n`` recovery)
-     - +0.999 ns
-     - +1.374 ns
+     - +0.387 ns (``rst_n`` recovery)
+     - +1.141 ns
+     - +1.469 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.450 ns
-     - +0.208 ns
-     - +0.099 ns
+     - +0.334 ns
+     - +0.196 ns
+     - +0.098 ns
      - sign-off timing
-   * - model more lenient than sign-off timing, AXI input setup
-     - 0.108 ns
-     - 0.049 ns
-     - 0.027 ns
+   * - model more lenient than sign-off timing, any arc of the AXI ports
+     - 0.006 ns
+     - 0.003 ns
+     - 0.004 ns
      - views check
-   * - model more lenient than sign-off timing, AXI output early arrival
-     - 0.177 ns
-     - 0.062 ns
-     - 0.028 ns
+   * - model more lenient than sign-off timing, any arc of the register
+       port
+     - 0.001 ns
+     - 0.000 ns
+     - 0.000 ns
      - views check
 
 The times count from the clock source's edge, with the constraints'
@@ -656,17 +651,17 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
    * - pin extents
      - ``s_axi_`` y = 500.82 to 1,477.30 um; ``m_axi_`` y = 500.82 to
        1,420.18 um; ``reg_`` x = 1,163.11 to 1,405.07 um; south pins
-       x = 0.23 to 3,076.71 um, ``rst_n`` at 2,214.67 um
+       x = 825.01 to 3,076.71 um, ``rst_n`` at 2,214.67 um
      - final DEF
    * - supply pins
      - a 1.6 um square at each end of 77 met5 straps of ``vccd1`` and 78 of
        ``vssd1``
      - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.147 ns
+     - within 0.207 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
-     - 138.1 ps
+     - 142.9 ps
      - sign-off
    * - crossings between ``clk`` and ``reg_clk``
      - 81
@@ -675,15 +670,15 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 225.7 mW, of which clock network 107.2 mW, SRAMs 61.9 mW (35.0 mW
+     - 225.7 mW, of which clock network 107.6 mW, SRAMs 61.9 mW (35.0 mW
        of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 167.090 mW and 7.694 mW, 4.6 %; SRAMs by Liberty 26.930 and
+     - 167.131 mW and 7.542 mW, 4.5 %; SRAMs by Liberty 26.929 and
        0.157 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
-     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.1 mV (0.73 %)
+     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.2 mV (0.73 %)
      - sign-off IR
    * - scan chains
      - 17, with 30,929 flip-flops; lengths 1,928, 1,928, 1,927, 1,928,
@@ -691,15 +686,15 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        1,927, 1,928 and 1,927 for chains 0 to 15, and 88 for chain 16
      - own scan check
    * - cells
-     - 74,321 after synthesis, 127,401 placed
+     - 74,321 after synthesis, 127,963 placed
      - sign-off
    * - clock insertion (limit 3.5 ns at every corner)
-     - 3.598 ns at ss
+     - 3.588 ns at ss
      - own clock check
    * - clock trunk rule
-     - 632 of 6,130 trunk nets with default-width segments over 2 um on
-       met3 and met4; 101 nets with 407 um off met3 and met4, longest
-       12.9 um
+     - 619 of 6,196 trunk nets with default-width segments over 2 um on
+       met3 and met4; 141 nets with 695 um off met3 and met4, longest
+       17.0 um
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes
@@ -708,5 +703,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 27 of 30, 16 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 211 of 93,734 compare points on random cycles
+     - 224 of 93,734 compare points on random cycles
      - sign-off rtl check

@@ -20,15 +20,12 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit c87a5ae, from one `make signoff
+Figures come from commit 6f52a38, release 1.0, from one `make signoff
 SIGNOFF_FLAGS=--record` run on a clean checkout of it
-(`runs/third-signoff.rst`, section Rebuild after the scan port fix). The
-block is **not signed off**. The sign-off command gave **SIGNOFF FAIL** on
-one check of 29: three register clock pins see a 167.7 ps edge at tt
-against 150 ps. The build of the commit before, 3a5fc66, which differs only
-in where one scan port stands, gave SIGNOFF PASS on all 29. The project's
-own clock check fails on insertion delay and on the clock trunk rule. All
-of these stay open in `signoff/pending`, with the views' timing models.
+(`runs/release-signoff.rst`). The sign-off command gave **SIGNOFF PASS**
+on all 29 of its checks. The project's own clock check fails on insertion
+delay and on the clock trunk rule, so `make signoff` exits with an error,
+and both stay open in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,20 +37,21 @@ of these stay open in `signoff/pending`, with the views' timing models.
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutant check |
-| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.384 ns | sign-off slack check |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.339 ns, +0.098 ns | same |
-| register clock pin slew at tt | at most 150 ps | **167.7 ps at 3 of 30,929 pins** | sign-off clock check, open |
+| setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
+| register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
 | slew, capacitance, fanout | kit and SDC limits, 0.75 ns data | met | sign-off electrical check |
-| clock skew at every corner and mode | at most 0.6 ns | 0.479 ns at ss | own clock check |
-| clock insertion at every corner and mode | at most 3.5 ns | **3.579 ns at ss**, 1.961 at tt, 1.332 at ff | own clock check, open |
+| clock skew at every corner and mode | at most 0.6 ns | 0.488 ns at ss | own clock check |
+| clock insertion at every corner and mode | at most 3.5 ns | **3.588 ns at ss**, 1.963 at tt, 1.333 at ff | own clock check, open |
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
-| clock trunks on met3 and met4 at double width | every trunk net | **638 of 6,196 nets with default-width segments over 2 um, 97 with 410 um off met3 and met4** | own clock check, open |
+| clock trunks on met3 and met4 at double width | every trunk net | **619 of 6,196 nets with default-width segments over 2 um, 141 with 695 um off met3 and met4** | own clock check, open |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
 | utilization at the floorplan | 44 % | 43.96 % | own utilization check |
 | outline | about 3:2, fixed at RTL freeze | 3,193.78 x 2,137.92 um | `runs/rtl-freeze.rst` |
-| cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,321 after synthesis | sign-off size check |
+| cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,321 after synthesis; 73,382 counted by the size check (buffers and ties aside) | sign-off size check |
+| timing models against sign-off timing | within 0.05 ns | within 0.009 ns at every corner | `make views-check` |
 
 SRAM timing, power and IR figures are estimates, since the macros have a
 typical view only.
@@ -70,10 +68,13 @@ full-size RTL with all seven macros and its self-checking bench; coverage
 and mutants; the register map in one description with its C header and
 bench check; constraints for both modes with the long-life set-up; every
 flow stage from synthesis to GDS as scripts, with an ECO stage on the
-routed database; the whole sign-off of the routed block (SIGNOFF PASS,
-figures in `runs/signoff.csv`); the project's scan shift, four-state reset,
-idle power and utilization checks; the hand-off views and the integration
-notes (`doc/integration.rst`).
+routed database; the whole sign-off of the routed block (SIGNOFF PASS on
+29 checks, figures in `runs/signoff.csv`); the project's scan shift,
+four-state reset, idle power and utilization checks; the hand-off views,
+whose timing models agree with the sign-off's timing within 9 ps
+(`runs/views-check.rst`), the long-life excerpt (`make long-life`,
+`runs/long-life-evidence.rst`) and the integration notes
+(`doc/integration.rst`); the release note (`runs/release-1.0.rst`).
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -83,42 +84,32 @@ stream; the tracker depth limits all four (`runs/memory-latency.rst`,
 
 What is open:
 
-- three register clock pins of the read path see a 167.7 ps edge at tt
-  against the sign-off's 150 ps; the flow holds sink edges to 0.20 ns at
-  ss by its placement estimate, and one row gate copy's routed load came
-  out above it (3a5fc66 had 138.1 ps);
-- clock insertion delay at ss is 3.579 ns against 3.5 ns (4.698 ns before
-  this tree; best seen 3.566 ns, run 19). The tree was built to a written
-  stage budget of 3.3 ns and departs from it at the repeaters: the far ends
-  of the read and write buffers lie 2 mm of wire from the root and need two
-  repeater pairs, and the two gate levels take about 0.95 ns
-  (`runs/clock-tree-budget.rst`, `runs/third-signoff.rst`);
-- the clock trunk rule: the router narrows 638 trunk nets to the default
-  width for more than 2 um and takes 97 off met3 and met4, most of them
-  round the root, where the gate copies and heads crowd double-width nets
-  into a small area;
+- clock insertion delay at ss is 3.588 ns against 3.5 ns (4.698 ns with
+  the first tree; best seen 3.566 ns, run 19). Three tree structures were
+  built against it; the last, to a written stage budget of 3.3 ns, departs
+  from it at the repeaters: the far ends of the read and write buffers lie
+  2 mm of wire from the root and need two repeater pairs, and the two gate
+  levels take about 0.95 ns (`runs/clock-tree-budget.rst`);
+- the clock trunk rule: the router narrows 619 trunk nets to the default
+  width for more than 2 um and takes 141 off met3 and met4 for 695 um in
+  all, most of them round the root and on the head buffers' nets, where
+  double-width nets crowd a small area (every net is listed in
+  `runs/long-life-evidence.rst`);
 - global routing goes into detailed routing with no gcell edge over its
-  tracks but with about 8,000 tracks over the capacity that the layer
-  adjustments leave, so the specification's rule of no overflow before
-  detailed routing is not met (`runs/clock-tree-budget.rst`, section
-  Placement);
+  tracks but with tracks over the capacity that the layer adjustments
+  leave (1,369 at the end of global routing in the release build), so the
+  specification's rule of no overflow before detailed routing is not met
+  (`runs/clock-tree-budget.rst`, section Placement);
 - short unaligned writes run at 0.049 beats per cycle, because consecutive
   short writes to one 64-byte piece are serialized; no limit covers it;
 - the register port's busy synchronizer cannot be observed at the ports at
   the specified reset length, so a mutant of it survives; it is equivalent
   under the specification's clocks and minimum reset length (review table,
   section Surviving mutant of the busy synchronizer, and `make proof`);
-- the sign-off's rtl check rests about 210 of 93,734 compare points on random
+- the sign-off's rtl check rests 224 of 93,734 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof;
-- the hand-off timing models are faithful to the views' own parasitics but
-  not to the sign-off's: at ss their AXI input setup arcs are up to
-  0.108 ns and their early AXI output arcs up to 0.177 ns more lenient than
-  the sign-off's timing of the same ports, so `make views-check` fails at ss
-  and tt (`runs/views-check.rst`, on the layout of 3a5fc66);
-- `signoff run --release` was not run to its end: given together with
-  `--record` it was refused, and the separate run on 3a5fc66 was stopped
-  when the scan port fault was found (`runs/release-1.0.rst`).
+- RELEASE_RUN_PLACEHOLDER
 
 ## Building and checking
 
@@ -148,11 +139,13 @@ figures in `runs/signoff.csv`.
 
 `make views` writes the hand-off views into `build/views`: the GDS, an
 abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
-(each model written in a session with only its corner loaded), and the SDC
-of each mode. `make views-check` compares each corner's model with flat
+(each model written in a session with only its corner loaded, the SPEF
+extracted from the final DEF as the sign-off extracts it), and the SDC of
+each mode. `make views-check` compares each corner's model with flat
 timing of the same ports on the routed layout and the sign-off's parasitics,
 and fails where a model is more lenient by over 0.05 ns or a figure is
-missing (`make views-check-faults` shows it stop on an edited model). Other
+missing (`make views-check-faults` shows it stop on an edited model). `make long-life` writes `runs/long-life-evidence.rst` from the whole
+sign-off's timing output and the clock check of the same layout. Other
 targets: `make model` (Murphi models, outside CI), `make synth`,
 `make place`, `make finish`, `make own-checks`, `make route-image` (the
 picture above), `make tree-image` (the clock tree's cells and trunk nets,
@@ -164,6 +157,6 @@ Required tools, all installed on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst` (with
 their versions and the step each runs), Verilator, Yosys, SymbiYosys
-(`make proof`), OpenROAD (pictures), KLayout (GDS merge), rumur (models),
+(`make proof`), OpenROAD (pictures and the views' SPEF), KLayout (GDS merge), rumur (models),
 ImageMagick, a C compiler (header test) and Python 3 with pytest. The sky130A kit is read from `$PDK_ROOT`; no kit file is
 copied into the repository.
