@@ -41,7 +41,8 @@ functional constraints without their driving cells.
      - netlist, without tap, fill and decap cells; antenna diodes stay
    * - ``iecc_CORNER.spef``
      - parasitics for ss_100C_1v60 (max rules), tt_025C_1v80 (nominal) and
-       ff_n40C_1v95 (min)
+       ff_n40C_1v95 (min), extracted with the kit's cut resistances as the
+       sign-off extracts them; equal to the sign-off's parasitics
    * - ``iecc_CORNER.lib``
      - timing model of each corner, functional mode
    * - ``iecc_func.sdc``, ``iecc_shift.sdc``

@@ -1,17 +1,18 @@
 Release 1.0
 ===========
 
-Release 1.0 of the inline ECC engine is commit c87a5ae, tagged ``v1.0``.
+Release 1.0 of the inline ECC engine is commit 6f52a38, tagged ``v1.0``.
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
-run on a clean checkout of that commit (*Third whole sign-off*, section
-Rebuild after the scan port fix). Commits after it add records and
-documents only.
+run on a clean checkout of that commit (*Release sign-off*). The commits
+after it change records, documents, the writing of the hand-off views'
+SPEF (``flow/views.mk``, ``flow/write_views.tcl``, ``tools/``) and the
+views check's fault case; none of them is an input of the layout or of the
+sign-off. The hand-off views and their check come from commit 8027657 on
+the layout of 6f52a38.
 
-The block is not signed off. The sign-off command failed one check of 29:
-three register clock pins see a 167.7 ps edge at tt against 150 ps. The
-project's own clock check fails on insertion delay and the trunk rule. The
-build of commit 3a5fc66, which differs only in the place of one scan port,
-passed all 29 checks of the sign-off command.
+The sign-off command passed all 29 of its checks (SIGNOFF PASS). The
+project's own clock check fails on insertion delay and on the trunk rule,
+so ``make signoff`` exits with an error; these two stay open.
 
 Figures
 -------
@@ -26,66 +27,51 @@ Figures
    * - address and read latency
      - 6 and 4 cycles
    * - setup at ss_100C_1v60, OCV and aging
-     - +0.384 ns (``rst_n`` recovery), +0.551 ns register to register
+     - +0.387 ns (``rst_n`` recovery), +0.547 ns register to register
    * - hold at ss_100C_1v60 and ff_n40C_1v95
-     - +0.339 ns and +0.098 ns
-   * - clock insertion at ss, tt, ff
-     - 3.579, 1.961, 1.332 ns (limit 3.5 ns)
-   * - clock skew and transition at ss
-     - 0.479 ns and 0.363 ns
+     - +0.334 ns and +0.098 ns
    * - register clock pin slew at tt
-     - 167.7 ps at 3 of 30,929 pins (limit 150 ps)
+     - 142.9 ps (limit 150 ps)
+   * - clock insertion at ss, tt, ff
+     - 3.588, 1.963, 1.333 ns (limit 3.5 ns)
+   * - clock skew and tree pin transition at ss
+     - 0.488 ns and 0.363 ns
    * - static IR drop, straps fed at their ends
      - 0.73 %
-   * - power on the workload, tt
-     - 225.7 mW
+   * - power on the workload, tt; idle standard-cell power
+     - 225.7 mW; 4.5 % of full load
    * - DRC, LVS
      - clean
    * - cells after synthesis; placed
-     - 74,321; 127,955
+     - 74,321; 127,963
    * - coverage; mutants
      - 99.13 % lines, 98.91 % branches; 27 of 30 and 16 of 20
+   * - timing models against the sign-off's timing
+     - within 0.009 ns at every corner (limit 0.05 ns)
 
 Listed misses
 -------------
 
-- ``iecc:clocks:slew/*/tt_025C_1v80``: 167.7 ps at three clock pins of the
-  read path against 150 ps at tt.
-- ``clock_insertion``: 3.579 ns at ss against 3.5 ns; the far ends of the
-  read and write buffers need two repeater pairs and the two gate levels
-  take about 1 ns (*Clock tree built to a stage budget*).
-- ``clock_trunk_rule``: 638 of 6,196 trunk nets narrowed to the default
-  width for over 2 um and 97 nets with 410 um off met3 and met4, most round
-  the tree's root.
-- ``views_timing``: on the layout of 3a5fc66, the Liberty models are up to
-  0.108 ns (input setup) and 0.177 ns (output early arrival) more lenient
-  than the sign-off's timing at ss; the integration notes give the margins
-  to add.
+- ``clock_insertion``: 3.588 ns at ss against 3.5 ns. Three tree
+  structures were built against it; in the last, the far ends of the read
+  and write buffers need two repeater pairs and the two gate levels take
+  about 1 ns (*Clock tree built to a stage budget*).
+- ``clock_trunk_rule``: 619 of 6,196 trunk nets narrowed to the default
+  width for over 2 um and 141 nets with 695 um off met3 and met4, most
+  round the tree's root and on the head buffers' nets (*Long-life grade
+  evidence* lists every net).
 
 Also open, without a limit or a pending row: global routing goes into
-detailed routing with thousands of tracks over the capacity that the layer
-adjustments keep, though no gcell edge over its tracks; short unaligned
-writes run at 0.049 beats per cycle; the busy synchronizer's mutant
-survives, equivalent under the specification; the sign-off's rtl check
-rests about 210 of 93,734 compare points on random cycles. The hand-off
-views and their check stand on the layout of 3a5fc66 and were not written
-again from the layout of c87a5ae.
+detailed routing with tracks over the capacity that the layer adjustments
+keep (1,369 at the end of global routing), though no gcell edge over its
+tracks; short unaligned writes run at 0.049 beats per cycle; the busy
+synchronizer's mutant survives, equivalent under the specification; the
+sign-off's rtl check rests 224 of 93,734 compare points on random cycles.
 
 Release check
 -------------
 
-``signoff run signoff/iecc.toml --release`` has no verdict to record. It
-ran first on the build of 3a5fc66 and was stopped, by hand, when CI
-found the scan port fault; by then 14 checks had passed (lock, design,
-size, bench, coverage, structure, grid, placement, mutants, crossings,
-macros, gatesim, equiv, antenna) and none had failed. Given together with ``--record`` on c87a5ae it was refused before
-any check ran:
-
-.. code-block:: text
-
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-A separate release run, which takes about an hour, was not made.
+RELEASE_CHECK_PLACEHOLDER
 
 Rebuilding
 ----------
@@ -96,10 +82,14 @@ From a clean checkout of ``v1.0`` on a machine with the tools of
 .. code-block:: text
 
    make signoff      # layout to GDS, whole sign-off, own checks and their bad inputs
+   make long-life    # the long-life excerpt from that sign-off
    make views        # GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode
    make views-check  # the models against flat timing on the sign-off's parasitics
    make ci           # the test command of CI
 
-``make signoff`` took about 18 minutes for the flow on 8 threads and about
-an hour for the sign-off; it exits with an error while the clock check
-fails.
+``make views`` and ``make views-check`` as described here need the views'
+SPEF rule of the commits after ``v1.0``; on ``v1.0`` itself they write
+the views' SPEF with the layout tool's extraction, whose models fail the
+check at ss and tt (*Timing models against flat timing*). ``make signoff``
+took about 18 minutes for the flow on 8 threads and about 50 minutes for
+the sign-off; it exits with an error while the clock check fails.
