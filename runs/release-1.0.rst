@@ -71,7 +71,26 @@ sign-off's rtl check rests 224 of 93,734 compare points on random cycles.
 Release check
 -------------
 
-RELEASE_CHECK_PLACEHOLDER
+``signoff run signoff/iecc.toml --release -D flowdir=build/flow --out
+build/signoff/release`` ran once, alone, on a clean checkout of commit
+b964c22, the commit that adds this run's record to ``runs/signoff.csv``,
+with the layout of 6f52a38 (the flow's inputs are the same in both
+commits, so no stage ran again). It took about 55 minutes, and its report
+holds ``"verdict": "PASS"``, ``"release": true`` and nothing left unrun:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1750 s
+   PASS  drc          3 of 3 items passed, 3176 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS iecc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The earlier attempts are kept for the record: on the build of 3a5fc66 the
+release run was stopped by hand when CI found the scan port fault, and
+given together with ``--record`` on c87a5ae it was refused ("CI and
+releases compare figures with the record; write it in a run of your
+own").
 
 Rebuilding
 ----------

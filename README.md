@@ -20,10 +20,13 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit 6f52a38, release 1.0, from one `make signoff
+Figures come from commit 6f52a38, release 1.0 (tag `v1.0`), from one `make signoff
 SIGNOFF_FLAGS=--record` run on a clean checkout of it
 (`runs/release-signoff.rst`). The sign-off command gave **SIGNOFF PASS**
-on all 29 of its checks. The project's own clock check fails on insertion
+on all 29 of its checks, and `signoff run signoff/iecc.toml --release`,
+run once on that layout after the record was committed, gave **SIGNOFF
+PASS** with the release bars, its comparison with the record passing 28 of
+28 items (`runs/release-1.0.rst`). The project's own clock check fails on insertion
 delay and on the clock trunk rule, so `make signoff` exits with an error,
 and both stay open in `signoff/pending`.
 
@@ -109,7 +112,6 @@ What is open:
 - the sign-off's rtl check rests 224 of 93,734 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof;
-- RELEASE_RUN_PLACEHOLDER
 
 ## Building and checking
 
