@@ -5,8 +5,8 @@ Release 1.0 of the inline ECC engine is commit 6f52a38, tagged ``v1.0``.
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
 run on a clean checkout of that commit (*Release sign-off*). The commits
 after it change records, documents, the writing of the hand-off views'
-SPEF (``flow/views.mk``, ``flow/write_views.tcl``, ``tools/``) and the
-views check's fault case; none of them is an input of the layout or of the
+SPEF (``flow/views.mk``, ``flow/write_views.tcl``, ``tools/``), the
+views check's fault case and the CI script's install of pytest; none of them is an input of the layout or of the
 sign-off. The hand-off views and their check come from commit 8027657 on
 the layout of 6f52a38.
 
