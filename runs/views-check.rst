@@ -154,9 +154,9 @@ the model writer: models written on the layout tool's SPEF agreed with
 flat timing on that SPEF within 7 ps.
 
 The views' SPEF is now extracted by OpenROAD from the final DEF (commits
-1d4c279 and 087a034; *Tools*, section Where laypnr was not used), and the
-models are written by the layout tool on it. ``make views`` and ``make
-views-check`` on that layout, against the sign-off's parasitics and report
+1d4c279 and 087a034; *Tools*, the section on steps outside the layout
+tool), and the models are written by the layout tool on it. ``make views``
+and ``make views-check`` on that layout, against the sign-off's parasitics and report
 (commit 8027657, with the fault case below):
 
 .. code-block:: text
