@@ -1,5 +1,5 @@
-# the clock tree by hand: a shared distribution of inverters to taps over the sinks, copies of the unit
-# gates at the taps, two levels of inverters and the leaf drivers, so the ways balance by construction
+# the clock tree by hand: below each unit gate a head buffer, two levels of inverters and the leaf
+# drivers, so the branches balance by construction; far groups get repeaters on the way
 
 proc pin_point {iterm} {
     set inst [$iterm getInst]
@@ -36,9 +36,10 @@ proc load_of {items} {
     expr {$pins + [microns $length] * $wire_load}
 }
 
-# groups whose load stays within the limit, cut in halves across the longer side
+# groups whose load stays within the limit, cut in halves across the longer side; far from the branch's
+# source the limit is cut, so that the latest ways get the faster stages
 proc clusters_of {items limit} {
-    if {[llength $items] == 1 || [load_of $items] <= $limit} {
+    if {[llength $items] == 1 || [load_of $items] <= [near_limit $items $limit]} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -47,6 +48,16 @@ proc clusters_of {items limit} {
     set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
     set half [expr {[llength $items] / 2}]
     concat [clusters_of [lrange $items 0 $half-1] $limit] [clusters_of [lrange $items $half end] $limit]
+}
+
+proc near_limit {items limit} {
+    global far_distance far_share
+    if {![info exists ::tree_source]} {
+        return $limit
+    }
+    lassign [centroid $items] x y
+    lassign $::tree_source source_x source_y
+    expr {[microns [expr {abs($x - $source_x) + abs($y - $source_y)}]] > $far_distance ? $limit * $far_share : $limit}
 }
 
 # a cell at x y that drives the given pins from its output; returns it as an item by its input pin
@@ -100,9 +111,16 @@ proc build_gate_copies {gate} {
     return $clocks
 }
 
-# items split into parts by halving across the longer side, each part a list of items
-proc split_parts {items parts} {
-    if {$parts <= 1 || [llength $items] <= 1} {
+# load on a spoke at the source that drives the items: a wire to their centroid, then one to each
+proc spoke_load {items x y} {
+    global wire_load
+    lassign [centroid $items] centre_x centre_y
+    expr {[load_of $items] + [microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] * $wire_load}
+}
+
+# groups for spokes at the source, halved until each spoke's load is within the limit
+proc spoke_groups {items x y limit} {
+    if {[llength $items] == 1 || [spoke_load $items $x $y] <= $limit} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 0}]
@@ -110,115 +128,67 @@ proc split_parts {items parts} {
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
     set half [expr {[llength $items] / 2}]
-    concat [split_parts [lrange $items 0 $half-1] [expr {$parts / 2}]] [split_parts [lrange $items $half end] [expr {$parts / 2}]]
+    concat [spoke_groups [lrange $items 0 $half-1] $x $y $limit] [spoke_groups [lrange $items $half end] $x $y $limit]
 }
 
-# The levels above a source's leaf drivers, each a list of name, load limit and cell, from the leaves
-# up; returns the top level's input pins as items.
-proc build_levels {prefix items levels} {
+# one branch below a source at x y: region inverters over groups of leaf drivers, upper inverters over
+# groups of regions, and head buffers beside the source, each sized by load; a group that no head can
+# reach gets repeaters on the way. Returns the heads' input pins.
+proc build_branch {prefix items x y} {
+    global region_load upper_load tree_inverter head_cell
+    set inverter [[ord::get_db] findMaster $tree_inverter]
+    set ::tree_source [list $x $y]
     set level $items
-    foreach {name limit master} $levels {
+    foreach {name limit} [list region $region_load upper $upper_load] {
         set next {}
         set index 0
         foreach group [clusters_of $level $limit] {
             lassign [centroid $group] group_x group_y
-            set output [expr {[string match *inv* $master] ? "Y" : "X"}]
-            lappend next [drive_pins ${prefix}_${name}_$index [[ord::get_db] findMaster $master] $group_x $group_y [lmap item $group {lindex $item 2}] A $output]
+            lappend next [drive_pins ${prefix}_${name}_$index $inverter $group_x $group_y [lmap item $group {lindex $item 2}] A Y]
             incr index
         }
         set level $next
     }
-    return $level
+    unset ::tree_source
+    set index 0
+    set heads {}
+    foreach group [reach_groups $prefix $level $x $y] {
+        lappend heads [lindex [drive_pins ${prefix}_head_$index [[ord::get_db] findMaster $head_cell] $x [expr {$y + ($index % 2 ? -1 : 1) * [database_units 2.72]}] [lmap item $group {lindex $item 2}]] 2]
+        incr index
+    }
+    return $heads
 }
 
-# items grouped by place, halved across the longer side until each lies within reach of its group's
-# centre
-proc reach_groups {items reach} {
-    lassign [centroid $items] x y
-    set far [tcl::mathfunc::max {*}[lmap item $items {expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}}]]
-    if {[llength $items] == 1 || $far <= $reach} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
-    set half [expr {[llength $items] / 2}]
-    concat [reach_groups [lrange $items 0 $half-1] $reach] [reach_groups [lrange $items $half end] $reach]
-}
-
-# The shared distribution from the root at x y down to the loads. Every level splits each group of
-# loads into the level's count of parts and puts an inverter at each part's centre; the last level's
-# inverters are the taps and drive the loads. Each level gets the same count of repeater inverters on
-# every one of its ways, evenly spaced, so that every way from the root passes the same count of
-# inverters. Returns the count of inversions on a way and the input pins of the first level's ways, one for each root driver.
-proc build_distribution {items x y fanouts reach} {
-    global distribution_cell
-    set inverter [[ord::get_db] findMaster $distribution_cell]
-    set output [expr {[string match *inv* $distribution_cell] ? "Y" : "X"}]
-
-    # the groups of each level, with the point of their parent
-    set groups [list [list $items $x $y -1]]
-    set levels {}
-    foreach parts $fanouts {
-        set next {}
-        set index 0
-        foreach group $groups {
-            lassign $group group_items parent_x parent_y
-            lassign [centroid $group_items] centre_x centre_y
-            foreach part [split_parts $group_items $parts] {
-                lassign [centroid $part] part_x part_y
-                lappend next [list $part $part_x $part_y [lindex $group 3] $centre_x $centre_y]
-            }
+# groups for the heads at x y. Items beyond a head's reach are grouped by place, so that neighbours
+# share one chain of inverters, spaced evenly toward the group and in pairs, which are faster than
+# buffers over the same reach; the chain's last inverter drives the group.
+proc reach_groups {prefix items x y} {
+    global head_load repeater_load tree_inverter
+    set near {}
+    set far {}
+    foreach item $items {
+        if {[spoke_load [list $item] $x $y] <= $head_load} {
+            lappend near $item
+        } else {
+            lappend far $item
         }
-        set groups [lmap group $next {list [lindex $group 0] [lindex $group 1] [lindex $group 2] [incr index] [lindex $group 3] [lindex $group 4] [lindex $group 5]}]
-        lappend levels $groups
     }
-
-    # repeaters per level from the longest way between a part's centre and its parent's centre; the
-    # first level's parent is the root
-    set repeaters {}
-    set level_index 0
-    foreach groups $levels {
-        set longest 0
-        foreach group $groups {
-            lassign $group part part_x part_y index parent parent_x parent_y
-            if {$level_index == 0} {
-                set parent_x $x
-                set parent_y $y
-            }
-            set longest [expr {max($longest, abs($part_x - $parent_x) + abs($part_y - $parent_y))}]
-        }
-        lappend repeaters [expr {max(0, int(ceil([microns $longest] / $reach)) - 1)}]
-        incr level_index
-    }
-    puts "clock distribution: [llength $fanouts] levels of [join $fanouts {, }] parts, repeaters [join $repeaters {, }]"
-
-    # taps first, then each level up, so that a level's inverters exist before their parents drive them
-    set inputs [dict create]
-    for {set level [expr {[llength $levels] - 1}]} {$level >= 0} {incr level -1} {
-        set count [lindex $repeaters $level]
-        foreach group [lindex $levels $level] {
-            lassign $group part part_x part_y index parent parent_x parent_y
-            if {$level == 0} {
-                set parent_x $x
-                set parent_y $y
-            }
-            set name clock_trunk_level${level}_$index
-            set targets [expr {$level == [llength $levels] - 1 ? [lmap item $part {lindex $item 2}] : [dict get $inputs $level,$index]}]
-            set cell [drive_pins $name $inverter $part_x $part_y $targets A $output]
+    set groups [expr {[llength $near] ? [spoke_groups $near $x $y $head_load] : {}}]
+    foreach group [expr {[llength $far] ? [clusters_of $far $repeater_load] : {}}] {
+        lassign [centroid $group] group_x group_y
+        set count [expr {int(ceil([spoke_load $group $x $y] / $repeater_load)) - 1}]
+        set count [expr {max(2, $count + $count % 2)}]
+        set targets [lmap item $group {lindex $item 2}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set fraction [expr {double($step) / ($count + 1)}]
+            set repeater_x [expr {round($x + ($group_x - $x) * $fraction)}]
+            set repeater_y [expr {round($y + ($group_y - $y) * $fraction)}]
+            set cell [drive_pins ${prefix}_repeater_[incr ::repeater_count] [[ord::get_db] findMaster $tree_inverter] $repeater_x $repeater_y $targets A Y]
             set targets [list [lindex $cell 2]]
-            for {set step 1} {$step <= $count} {incr step} {
-                set fraction [expr {double($step) / ($count + 1)}]
-                set repeater_x [expr {round($part_x + ($parent_x - $part_x) * $fraction)}]
-                set repeater_y [expr {round($part_y + ($parent_y - $part_y) * $fraction)}]
-                set cell [drive_pins ${name}_repeater_$step $inverter $repeater_x $repeater_y $targets A $output]
-                set targets [list [lindex $cell 2]]
-            }
-            dict lappend inputs [expr {$level - 1}],$parent {*}$targets
         }
+        lappend groups [list $cell]
     }
-    list [expr {[string match *inv* $distribution_cell] ? [llength $fanouts] + [tcl::mathop::+ {*}$repeaters] : 0}] [dict get $inputs -1,-1]
+    return $groups
 }
 
 # late arrival of a pin's rising clock edge at one corner, in ns

@@ -11,6 +11,7 @@ set row_height [database_units 2.72]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set trunk_master [$db findMaster $trunk_buffer]
 
 proc add_cell {name master x y input {input_pin A} {output_pin X}} {
     set block [ord::get_db_block]
@@ -74,29 +75,54 @@ foreach gate $unit_gates {
     }
 }
 
-# trunk: an inverter beside the pin drives an open wire north through the gap to the root drivers, one
-# for each way of the distribution's first level
+# trunk: inverters beside the pin drive open wires north through the gap to the root inverters, which
+# drive the unit gates; the root sits low in the central band, so that the south strip's registers are
+# not reached by way of the die's centre
 set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set free_loads [loads_of $clock_net]
 set inverter_master [$db findMaster $tree_inverter]
 set core [$block getCoreArea]
-set pin_cell [add_cell clock_trunk_pin_0 $inverter_master $pin_x [expr {[$core yMin] + $row_height}] $clock_net A Y]
-set pin_net [[$pin_cell findITerm Y] getNet]
-set free_loads [lmap iterm $free_loads {expr {[lsearch -exact $unit_gates [$iterm getInst]] >= 0 ? [continue] : $iterm}}]
+set pin_cells {}
+for {set index 0} {$index < $trunk_count} {incr index} {
+    lappend pin_cells [add_cell clock_trunk_pin_$index $inverter_master $pin_x [expr {[$core yMin] + ($index + 1) * $row_height}] $clock_net A Y]
+}
+set root_x $pin_x
+set root_y [database_units $root_height]
+set root_master [$db findMaster $root_inverter]
+set root_cell [add_cell clock_trunk_root $root_master $root_x $root_y [[[lindex $pin_cells 0] findITerm Y] getNet] A Y]
+set root_net [[$root_cell findITerm Y] getNet]
+set trunk_cells [concat $pin_cells [list $root_cell]]
+
+# the unit gates stand in a block of three by three around the root, the free branch's head beside them
+lassign $unit_gate_spacing step_x step_y
+set index 0
+foreach gate $unit_gates {
+    set x [expr {$root_x + ($index % 3 - 1) * [database_units $step_x]}]
+    set y [expr {$root_y + ($index / 3 - 1) * [database_units $step_y] + $row_height * 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $root_net
+    incr index
+}
+set free_loads [lmap iterm $free_loads {expr {[string match *clkp* [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $unit_gates [$iterm getInst]] >= 0 ? [continue] : $iterm}}]
 
 # leaves: each row gate drives its registers through copies of itself, and registers and macros
-# straight on a branch get a leaf buffer in the gates' place; the branch levels above them
+# straight on a branch get a leaf buffer in the gates' place, so that every way down has the same count
+# of cells; the trunk ends at the leaf drivers
 set ::clock_tree_cells {}
-set sources [concat $unit_gates [list free]]
-set tops {}
-set direct_copies {}
+set ::repeater_count 0
+set free_head [drive_pins clock_free_head $trunk_master [expr {$root_x + [database_units 40]}] $root_y {}]
+[lindex $free_head 2] connect $root_net
+set free_net [[[[lindex $free_head 2] getInst] findITerm X] getNet]
+move_loads $free_loads $free_net
+set sources [concat [lmap gate $unit_gates {[$gate findITerm GCLK] getNet}] [list $free_net]]
 set index 0
 foreach source $sources {
-    set loads [expr {$source eq "free" ? $free_loads : [loads_of [[$source findITerm GCLK] getNet]]}]
     set items {}
     set direct {}
-    foreach iterm $loads {
+    foreach iterm [loads_of $source] {
         set inst [$iterm getInst]
         if {[string match *clkp* [[$inst getMaster] getName]]} {
             lappend items {*}[build_gate_copies $inst]
@@ -110,103 +136,79 @@ foreach source $sources {
         lappend items [drive_pins clock_branch${index}_leaf_$group_index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
         incr group_index
     }
-    set level_items [build_levels clock_branch$index $items $branch_levels]
-    if {$unit_copy_load > 0} {
-        set count 0
-        foreach group [clusters_of $level_items $unit_copy_load] {
-            lassign [centroid $group] x y
-            set iterms [lmap item $group {lindex $item 2}]
-            incr count
-            if {$source eq "free"} {
-                lappend direct_copies [drive_pins clock_free_$count [$db findMaster $free_driver] $x $y $iterms]
-            } elseif {$count == 1} {
-                [$source findITerm CLK] disconnect
-                $source setLocation $x $y
-                $source setPlacementStatus PLACED
-                set net [[$source findITerm GCLK] getNet]
-                foreach iterm $iterms {
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-                lappend direct_copies [pin_point [$source findITerm CLK]]
-            } else {
-                set driver [drive_pins [$source getName]_copy_$count [$source getMaster] $x $y $iterms CLK GCLK]
-                set copy [[lindex $driver 2] getInst]
-                [$copy findITerm GATE] connect [[$source findITerm GATE] getNet]
-                [$copy findITerm SCE] connect [[$source findITerm SCE] getNet]
-                lappend direct_copies $driver
+    set driver [lindex [$source getITerms] [lsearch -exact [lmap iterm [$source getITerms] {$iterm isOutputSignal}] 1]]
+    lassign [pin_point $driver] x y
+    set heads [build_branch clock_branch$index $items $x $y]
+
+    # a gate drives a few heads, and further heads hang on copies of it. The heads are taken in order of
+    # the direction of their loads, so that each copy serves one direction, and the copy and its heads
+    # stand a little way out from the root that way: the trunk wires then leave the root over a ring
+    # rather than from one point, where the router could not fit their double width and spacing.
+    set source_cell [$driver getInst]
+    set gate [string match *clkp* [[$source_cell getMaster] getName]]
+    lassign [$source_cell getLocation] x y
+    set ordered {}
+    foreach head $heads {
+        set loads [lmap iterm [loads_of [[output_of [$head getInst]] getNet]] {pin_point $iterm}]
+        lassign [centroid $loads] load_x load_y
+        lappend ordered [list [expr {atan2($load_y - $y, $load_x - $x)}] $head]
+    }
+    set heads [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
+    set copies 0
+    set per_driver [expr {$gate ? $heads_per_gate : $heads_per_buffer}]
+    for {set first 0} {$first < [llength $heads]} {incr first $per_driver} {
+        set chunk [lrange $heads $first [expr {$first + $per_driver - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach head $chunk {
+            lassign [centroid [lmap iterm [loads_of [[output_of [$head getInst]] getNet]] {pin_point $iterm}]] load_x load_y
+            set length [expr {max(1.0, hypot($load_x - $x, $load_y - $y))}]
+            set sum_x [expr {$sum_x + ($load_x - $x) / $length}]
+            set sum_y [expr {$sum_y + ($load_y - $y) / $length}]
+        }
+        set length [expr {max(1e-6, hypot($sum_x, $sum_y))}]
+        set place_x [expr {round($x + [database_units $root_ring] * $sum_x / $length)}]
+        set place_y [expr {round($y + [database_units $root_ring] * $sum_y / $length)}]
+        set net $source
+        if {$first > 0} {
+            set copy [odb::dbInst_create $block [$source_cell getMaster] [$source_cell getName]_copy_[incr copies]]
+            set net [odb::dbNet_create $block [$copy getName]_out]
+            [$copy findITerm [expr {$gate ? "GCLK" : "X"}]] connect $net
+            [$copy findITerm [expr {$gate ? "CLK" : "A"}]] connect $root_net
+            if {$gate} {
+                [$copy findITerm GATE] connect [[$source_cell findITerm GATE] getNet]
+                [$copy findITerm SCE] connect [[$source_cell findITerm SCE] getNet]
             }
-        }
-        puts "clock branch $index: [llength $items] leaf drivers, $count gate copies"
-    } else {
-        foreach top $level_items {
-            lappend tops [linsert $top end $source]
-        }
-        puts "clock branch $index: [llength $items] leaf drivers"
-    }
-    incr index
-}
-
-# Taps: the branches' top drivers are grouped by place, each group within reach of its centre, and a
-# tap driver at the centre drives one copy of the unit gate for each top driver of the group, the
-# copies stacked beside it. A copy's load is then one small input and a wire of at most the reach.
-# The free branch takes a buffer in the gate's place.
-set tap_inputs $direct_copies
-set tap_index 0
-set copy_count [dict create]
-foreach group [expr {[llength $tops] ? [reach_groups $tops [database_units $tap_reach]] : {}}] {
-    lassign [centroid $group] x y
-    set offset 1
-    set copies {}
-    foreach top $group {
-        lassign $top top_x top_y iterm source
-        set copy_y [expr {$y + $offset * $row_height}]
-        set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
-        dict incr copy_count $source
-        set count [dict get $copy_count $source]
-        if {$source eq "free"} {
-            lappend copies [drive_pins clock_free_$count [$db findMaster $free_driver] $x $copy_y [list $iterm]]
-        } elseif {$count == 1} {
-            [$source findITerm CLK] disconnect
-            $source setLocation $x $copy_y
-            $source setPlacementStatus PLACED
-            $iterm connect [[$source findITerm GCLK] getNet]
-            lappend copies [pin_point [$source findITerm CLK]]
+            lappend ::clock_tree_cells $copy
         } else {
-            set driver [drive_pins [$source getName]_copy_$count [$source getMaster] $x $copy_y [list $iterm] CLK GCLK]
-            set copy [[lindex $driver 2] getInst]
-            [$copy findITerm GATE] connect [[$source findITerm GATE] getNet]
-            [$copy findITerm SCE] connect [[$source findITerm SCE] getNet]
-            lappend copies $driver
+            set copy $source_cell
+        }
+        $copy setLocation $place_x $place_y
+        $copy setPlacementStatus PLACED
+        set offset 1
+        foreach head $chunk {
+            $head connect $net
+            [$head getInst] setLocation $place_x [expr {$place_y + $offset * $row_height}]
+            set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
         }
     }
-    set output [expr {[string match *inv* $tap_driver] ? "Y" : "X"}]
-    lappend tap_inputs [drive_pins clock_tap_$tap_index [$db findMaster $tap_driver] $x $y [lmap copy $copies {lindex $copy 2}] A $output]
-    incr tap_index
-}
-puts "clock taps: $tap_index, [llength $tap_inputs] loads of the distribution"
-
-# the distribution, rooted above the pin at the loads' height
-set root_x $pin_x
-set root_y [database_units $root_height]
-lassign [build_distribution $tap_inputs $root_x $root_y $distribution_fanouts $distribution_reach] inversions firsts
-
-# the root drivers are inverters or buffers, whichever makes the count of inverters on every way even
-foreach {name limit master} $branch_levels {
-    incr inversions [string match *inv* $master]
-}
-if {[llength $tops]} {
-    incr inversions [string match *inv* $tap_driver]
-}
-set root_master [$db findMaster [expr {$inversions % 2 ? $root_buffer : $root_inverter}]]
-set root_output [expr {$inversions % 2 ? "X" : "Y"}]
-set index 0
-foreach first $firsts {
-    set root [add_cell clock_trunk_root_$index $root_master $root_x [expr {$root_y + ($index % 2 ? -1 : 1) * (($index + 1) / 2) * $row_height}] $pin_net A $root_output]
-    move_loads [list $first] [[$root findITerm $root_output] getNet]
+    puts "clock branch $index: [llength $items] leaf drivers, [llength $heads] heads, [expr {$copies + 1}] drivers at the root"
     incr index
 }
-puts "clock tree: [llength $::clock_tree_cells] cells by hand, [llength $firsts] root drivers"
+# the root inverter is copied until each copy drives a few gates, the copies shared among the trunks
+set root_loads [lmap iterm [loads_of $root_net] {pin_point $iterm}]
+set root_groups [expr {int(ceil([llength $root_loads] / double($root_fanout)))}]
+set root_loads [lsort -integer -index 0 $root_loads]
+for {set group 1} {$group < $root_groups} {incr group} {
+    set first [expr {$group * [llength $root_loads] / $root_groups}]
+    set last [expr {($group + 1) * [llength $root_loads] / $root_groups - 1}]
+    set pin_cell [lindex $pin_cells [expr {$group % $trunk_count}]]
+    set copy [add_cell clock_trunk_root_$group $root_master $root_x [expr {$root_y - $group * $row_height}] [[$pin_cell findITerm Y] getNet] A Y]
+    move_loads [lmap item [lrange $root_loads $first $last] {lindex $item 2}] [[$copy findITerm Y] getNet]
+    lappend trunk_cells $copy
+}
+set trunk_cells [concat $trunk_cells $::clock_tree_cells]
+puts "clock tree: [llength $::clock_tree_cells] cells by hand, $::repeater_count repeaters, $root_groups root inverters"
 
 detailed_placement
 

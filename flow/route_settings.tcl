@@ -12,26 +12,31 @@ set constant_ports {scan_en test_mode}
 set core_reset_mux u_core_reset.u_bypass
 set reset_tap_buffer sky130_fd_sc_hd__buf_8
 set unit_gate_pattern u_*_gate
+set unit_gate_spacing {12.42 5.44}
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_inverter sky130_fd_sc_hd__clkinv_16
-set root_inverter sky130_fd_sc_hd__clkinv_16
-set root_buffer sky130_fd_sc_hd__clkbuf_16
-set free_driver sky130_fd_sc_hd__clkbuf_4
-set tap_driver sky130_fd_sc_hd__clkinv_8
-set tap_reach 150.0
-set unit_copy_load 0
-set root_height 900.0
-set distribution_cell sky130_fd_sc_hd__clkinv_16
-set distribution_fanouts {4 3 3}
-set distribution_reach 1400.0
+set head_cell sky130_fd_sc_hd__clkbuf_16
+set root_height 700.0
+set root_ring 60.0
+set trunk_count 1
+set root_inverter sky130_fd_sc_hd__clkinv_8
 set leaf_buffers {0.03 sky130_fd_sc_hd__clkbuf_4 0.06 sky130_fd_sc_hd__clkbuf_8 1.0 sky130_fd_sc_hd__clkbuf_16}
 set wire_load 0.00026
 set leaf_load 0.14
-set gate_load 0.039
-set branch_levels {region 0.28 sky130_fd_sc_hd__clkbuf_16}
+set gate_load 0.045
+set region_load 0.20
+set upper_load 0.30
+set head_load 0.20
+set repeater_load 0.18
+set far_distance 1000.0
+set far_share 0.45
+set heads_per_gate 3
+set heads_per_buffer 4
+set root_fanout 16
 set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.99 sky130_fd_sc_hd__clkdlybuf4s25_1 0.66 sky130_fd_sc_hd__clkdlybuf4s15_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.31}
 set balance_cells_heavy {sky130_fd_sc_hd__clkdlybuf4s50_2 1.29 sky130_fd_sc_hd__clkdlybuf4s25_2 0.84 sky130_fd_sc_hd__clkdlybuf4s15_2 0.68 sky130_fd_sc_hd__clkbuf_2 0.49}
 set balance_gap 0.10
-set skew_aim 0.45
+set skew_aim 0.40
 set balance_rounds 3
 set split_slew 0.33
 set sink_split_slew 0.20
