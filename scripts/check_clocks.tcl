@@ -84,16 +84,17 @@ if {[info exists ::env(CHECK_FAULT)]} {
     source $::env(CHECK_FAULT)
 }
 
-# the tree from a clock port: buffers, inverters and clock gates pass it on, any other load is a sink
+# the tree from a clock port: buffers, inverters and clock gates pass it on, any other load is a sink;
+# each sink is kept with the count of inverters on its way
 proc clock_tree {port} {
     set block [ord::get_db_block]
-    set pending [list [[$block findBTerm $port] getNet]]
+    set pending [list [list [[$block findBTerm $port] getNet] 0]]
     set tree_pins {}
     set sinks {}
     set trunk {}
     set seen [dict create]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inversions
         set pending [lrange $pending 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
@@ -128,11 +129,11 @@ proc clock_tree {port} {
                 lappend tree_pins $pin
                 set out_net [[$inst findITerm $next] getNet]
                 if {$out_net ne "NULL"} {
-                    lappend pending $out_net
+                    lappend pending [list $out_net [expr {$inversions + [regexp {__(clk)?inv|__bufinv} [$master getName]]}]]
                 }
             } else {
                 set kind [expr {[$master isBlock] ? "macro" : ([[$iterm getMTerm] getName] eq "CLK" ? "register" : "other")}]
-                lappend sinks [list $pin $kind]
+                lappend sinks [list $pin $kind $inversions]
                 lappend tree_pins $pin
                 set leaf 1
             }
@@ -165,6 +166,12 @@ foreach clock $clocks {
     }
     if {![dict get $kinds register]} {
         fault "$clock reaches no register"
+    }
+    set inverted [lmap sink $sinks {expr {[lindex $sink 2] % 2 ? [lindex $sink 0] : [continue]}}]
+    if {[llength $inverted]} {
+        fault "$clock: [llength $inverted] clock pins receive an inverted edge, an odd count of inverters on their way: [lrange $inverted 0 4]"
+    } else {
+        note "$clock: every clock pin has an even count of inverters on its way"
     }
 }
 
