@@ -1173,6 +1173,98 @@ repeater pairs rather than one, and the trunk and root take 0.82 ns where
 the budget has 0.70 ns. Insertion is 3.598 ns at ss_100C_1v60 against the
 limit of 3.5 ns, with 0.448 ns of skew, so the target stays open.
 
+Shared distribution
+~~~~~~~~~~~~~~~~~~~
+
+A fourth structure was designed to take the head stage out of every way and
+the crowd of heads and gate copies away from the root. The root drives an
+ungated distribution of ``clkinv_16`` levels on double-width met3 and met4.
+Each level splits the loads below it by place into a fixed count of parts
+and puts an inverter at each part's centre, and every way of a level carries
+the same count of repeaters, so every way passes the same count of
+inverters. The distribution ends at taps. A tap is a group of region
+drivers within 150 um of its centre, and its inverter (``clkinv_8``) drives
+one copy of the unit gate for each region driver of the group, the copies
+stacked beside it. A copy's load is then one ``clkbuf_16`` input and at most
+150 um of wire, 0.045 pF at most. Region drivers are ``clkbuf_16`` buffers
+(at most 0.28 pF) over the row gate copies, whose groups are held to
+0.039 pF, since routing adds about a fifth to such a net and the
+``sdlclkp_4`` edge at tt passes 150 ps at 0.047 pF. The root drivers are
+inverters or buffers, whichever makes the count of inverters on every way
+even. The budget, at ss_100C_1v60 with the aging derate at the tree stage,
+was set to 3.25 ns, which keeps 0.16 ns for routing, as release 1.0 needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load and reach
+     - Budget (ns)
+     - Built (ns)
+   * - port driver into the pin
+     - ``buf_4`` of the constraints
+     - one pin inverter
+     - 0.15
+     - 0.16
+   * - trunk
+     - ``clkinv_16`` beside the pin
+     - 0.9 mm and four root inverters, 0.29 pF
+     - 0.30
+     - 0.34
+   * - root
+     - ``clkinv_16``, one for each first-level way
+     - 0.25 pF
+     - 0.25
+     - 0.42
+   * - distribution, three levels of 4, 3 and 3 parts
+     - ``clkinv_16``
+     - 0.25 pF each
+     - 0.90
+     - 1.29
+   * - tap
+     - ``clkinv_8``
+     - copies stacked beside it, 0.03 pF
+     - 0.15
+     - 0.30
+   * - unit gate copy
+     - ``sdlclkp_4``
+     - one region driver within 150 um
+     - 0.40
+     - 0.50
+   * - region driver
+     - ``clkbuf_16``
+     - 0.28 pF
+     - 0.40
+     - 0.52
+   * - leaf driver
+     - row gate copy ``sdlclkp_4``
+     - 0.039 pF of flip-flops
+     - 0.45
+     - 0.51
+   * - total
+     -
+     -
+     - 3.00
+     - 4.04
+
+The built column is one late way of the best build of this structure at the
+tree stage, to a register of the read tracker, whose latest sink arrived at
+4.24 ns (*Clock tree round a shared distribution*). Every stage misses its
+budget, and the distribution most. A level that fans out over its part
+drives 0.18 to 0.58 pF, not 0.25 pF, because the wire from a part's centre
+to the centres of its sub-parts grows with the part, and such a level takes
+0.31 to 0.60 ns. The root inverters see a 0.30 ns edge from the pin
+inverter, which drives the trunk and four root inputs. The release 1.0 tree
+reaches its farthest upper inverter in 2.7 ns with the gate copies at the
+root, where the fan-out costs no wire. A shared distribution must fan out
+to every tap before the gate, about 160 of them, and that costs three or
+four loaded levels more than the chains of 1.0. The structure was therefore
+not taken to routing, and the release keeps the 1.0 tree. Its idle cost
+(about 60 distribution inverters, 160 taps, 480 gate copies and 30 mm of
+wire, about 5 mW at tt) and its trunk nets (2,371 to 4,442 in the builds,
+against 6,196 in 1.0) were estimated but not measured on a routed layout.
+
 Floorplan
 ---------
 

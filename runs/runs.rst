@@ -210,3 +210,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - 74,321 cells; utilization 51.0 % with taps and fill
      - *Release sign-off*
+   * - 23, shared distribution to taps with unit gate copies at the taps (13 tree-stage builds on the placement of run 22)
+     - aa7ca2e
+     - tree, before repairs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 8,611 to 10,765 clock cells built by hand
+     - *Clock tree round a shared distribution*

@@ -1,0 +1,102 @@
+Clock tree round a shared distribution
+======================================
+
+Release 1.0 misses the clock insertion limit by 0.088 ns (3.588 ns at
+ss_100C_1v60, routed and extracted) and the trunk rule round the root, where
+72 unit gate copies and 207 head buffers leave one small area on
+double-width wires. The structure of the specification's section *Shared
+distribution* was built to take the head stage out of every way and the
+crowd away from the root: the root drives an ungated distribution of
+inverter levels to taps, and each tap drives copies of the unit gates next
+to the region drivers that they feed.
+
+Thirteen variants were built at the tree stage on the detailed placement of
+run 22 (the layout of commit 6f52a38), by ``flow/cts.tcl`` of commit 5b4b453
+cut before the repairs, with wires estimated from placement by the slow
+extraction rules at ss_100C_1v60 with the aging derate. The figure is the
+latest arrival over every register and macro clock pin before balancing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Structure
+     - Latest arrival (ns)
+     - Clock slew (ns)
+   * - a
+     - as planned: three levels of 4 parts, repeaters 3, 1, 1; a copy beside each upper inverter; upper and region ``clkinv_16``
+     - 4.643
+     - 0.426
+   * - b
+     - a, with one ``clkbuf_16`` region level in place of the upper and region inverters (parity kept by the root cell)
+     - 4.254
+     - 0.464
+   * - c
+     - copies stacked at taps (``clkbuf_16``), taps within 130 um of their region drivers, two levels of 4
+     - 4.376
+     - 0.727
+   * - d
+     - c with three levels of 4, 4 and 3 and region drivers up to 0.28 pF
+     - 4.272
+     - 0.508
+   * - e
+     - d with ``clkbuf_16`` in the distribution
+     - 5.083
+     - 0.512
+   * - f1, f2, f3
+     - d with ``clkinv_8`` taps; f2 with levels of 2, 4 and 4; f3 with the root 900 um up
+     - 4.305, 4.663, 4.384
+     - 0.529, 0.662, 0.494
+   * - g1, g3
+     - no region level: unit gate copies drive up to 0.039 pF of row gate copies, four levels
+     - 4.304, 4.753
+     - 0.493, 0.665
+   * - h1
+     - f3 without repeaters (reach 1.4 mm)
+     - 4.360
+     - 0.515
+   * - h2
+     - h1 with levels of 4, 3 and 3 and taps within 150 um
+     - 4.240
+     - 0.640
+   * - h3
+     - h1 with six levels of 2
+     - 4.468
+     - 0.407
+
+Release 1.0's tree came to 3.560 ns at this point on the same placement
+(the tree-stage log of run 22), so every variant is 0.7 to 1.5 ns later. The way
+of h2 to ``u_tracker.u_ar_pieces.cur_piece[28]`` (the rising edge at ss,
+arrivals from the timer after legalization):
+
+.. code-block:: text
+
+   clock_trunk_pin_0/Y                  fall 0.499
+   clock_trunk_root_1/Y                 rise 0.922
+   clock_trunk_level0_2/Y               fall 1.306
+   clock_trunk_level1_4/Y               rise 1.614
+   clock_trunk_level2_7/Y               fall 2.211   10 taps, 0.58 pF
+   clock_tap_66/Y                       rise 2.508
+   u_tracker_gate.u_cell_copy_29/GCLK   rise 3.009
+   clock_branch7_region_30/X            rise 3.528
+   clockgate$_93_copy_8/GCLK            rise 4.040
+
+The cause is the fan-out before the gate. In 1.0 the unit gate copies
+stand at the root, so the fan-out from one root to 72 copies and 207 heads
+costs cells but almost no wire, and the distance is then covered by chains
+of repeaters that each drive one load. A shared distribution must reach
+every tap, 157 to 192 of them (or 2,641 gate copies in g), before any
+gating, so each of its levels drives a spread of sub-parts, 0.18 to 0.58 pF,
+and takes 0.31 to 0.60 ns rather than the 0.30 ns of the budget. Splitting
+finer adds levels (h3), and coarser loads each level more (f2, g3). The
+gate copy, the region driver and the row gate copy below the tap take
+1.5 ns together and the tap 0.3 ns, so within the 3.25 ns budget the
+distribution would have had to reach the farthest tap in about 1.4 ns from
+the pin, against 2.2 ns in h2.
+
+The structure was not taken to routing, since the specification allows
+detailed routing only with the tree within its limits. The flow went back to
+the 1.0 tree in commit abe5870, so the release layout is that of 6f52a38, and
+clock insertion and the trunk rule stay open with their 1.0 figures. Not
+measured: idle power, setup and hold and the routed trunk rule of this
+structure.
