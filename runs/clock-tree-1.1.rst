@@ -100,3 +100,49 @@ the 1.0 tree in commit abe5870, so the release layout is that of 6f52a38, and
 clock insertion and the trunk rule stay open with their 1.0 figures. Not
 measured: idle power, setup and hold and the routed trunk rule of this
 structure.
+
+A wider ring round the release 1.0 tree
+---------------------------------------
+
+The trunk rule's misses were read on the release layout segment by segment
+(the trunk nets' routed paths, as the clock check reads them). Of 2,730
+default-width segments over 2 um on met3 and met4, 2,093 lie within
+250 um of the root, and all but one of the 48 over 20 um are head buffers'
+nets there.
+Elsewhere the segments are 2 to 5 um long at cell pins: the router narrows
+a net with a non-default rule to the default width inside a box of three
+track pitches round each pin's access points, and no command of the router
+sets that box, so a pin approach on met3 or met4 can run longer than 2 um
+at the default width whatever the placement.
+
+Run 24 took the 1.0 tree through routing and the ECO with the unit gate
+copies and heads on a ring of 150 um rather than 60 um and a root inverter
+for every 8 gates rather than 16 (the clock check at ss_100C_1v60 on the
+final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (ring 60 um)
+     - Run 24 (ring 150 um)
+   * - trunk nets with default-width segments over 2 um
+     - 619
+     - 483
+   * - such segments within 250 um of the root, and over 5 um
+     - 2,093, 1,116
+     - 439, 466
+   * - trunk nets off met3 and met4 in segments over 2 um
+     - 141, 695 um
+     - 18, 50 um
+   * - insertion at ss, routed
+     - 3.588 ns
+     - 3.701 ns
+   * - clock slew at ss
+     - 0.363 ns
+     - 0.408 ns at the root inverters' inputs (over the limit)
+
+The wider ring removes most of the crowding round the root, but its longer
+wires from the root inverters, and the pin inverter's load of 12 root
+inputs, cost 0.11 ns of insertion and break the clock slew limit. It was
+not kept. The remaining narrow segments are the router's pin approaches.

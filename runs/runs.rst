@@ -220,3 +220,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - not routed
      - 8,611 to 10,765 clock cells built by hand
      - *Clock tree round a shared distribution*
+   * - 24, release 1.0 tree with a 150 um ring round the root
+     - aa7ca2e
+     - GDS (flow only)
+     - not read
+     - not read
+     - not read
+     - 1,324 over the adjusted capacity, none over the tracks
+     - 0 (router)
+     - 74,321 cells
+     - *Clock tree round a shared distribution*, section A wider ring round the release 1.0 tree
