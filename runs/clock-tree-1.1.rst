@@ -94,8 +94,42 @@ gate copy, the region driver and the row gate copy below the tap take
 distribution would have had to reach the farthest tap in about 1.4 ns from
 the pin, against 2.2 ns in h2.
 
-The structure was not taken to routing, since the specification allows
-detailed routing only with the tree within its limits. The flow went back to
+Build h2 was also taken through the tree stage's repairs and global
+routing (flow of commit 5b4b453, against the release build's own logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing, ss_100C_1v60 unless named
+     - Release 1.0
+     - h2
+   * - insertion at ss, ff
+     - 3.460 ns, 1.422 ns
+     - 4.125 ns, 1.713 ns
+   * - skew at ss
+     - 0.455 ns
+     - 0.548 ns
+   * - clock slew
+     - 0.361 ns
+     - 0.665 ns at a tap's input
+   * - trunk nets
+     - 6,196
+     - 2,713
+   * - setup, hold at ss, hold at ff
+     - +0.314, +0.365, +0.102 ns
+     - -0.476 (TNS -9.23), +0.348, +0.065 ns
+   * - overflow against the adjusted capacity
+     - 1,369 tracks
+     - 5,395 tracks
+
+Setup misses on paths whose launch is clocked late by the slower tree, and
+the taps' inputs break the clock slew limit, where a level's inverter
+drives ten taps. Tt insertion, register clock pin slew at tt, clock power
+and the idle ratio were not measured, since the build stopped at global
+routing.
+
+The structure was not taken to detailed routing, since the specification
+allows that only with the tree within its limits and no overflow. The flow went back to
 the 1.0 tree in commit abe5870, so the release layout is that of 6f52a38, and
 clock insertion and the trunk rule stay open with their 1.0 figures. Not
 measured: idle power, setup and hold and the routed trunk rule of this
