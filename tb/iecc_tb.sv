@@ -255,6 +255,9 @@ module iecc_tb;
 
 
 
+  // write entries of the tracker (OUTSTANDING)
+  localparam int WRITE_ENTRIES = 14;
+
   // address map
   localparam logic [31:0] PASS_BASE  = 32'h8100_0000;   // granule 0x204, unmapped
   localparam logic [31:0] CARVE_MAIN = 32'h8400_0000;   // granule 0x210, private
@@ -1477,6 +1480,48 @@ module iecc_tb;
       test_end();
     endtask
 
+    // A partial write over an uncorrectable word at every word position of a piece, each position once
+    // in every write entry, so that each poison bit of each entry is set once. The writes go one at a
+    // time, so that each takes the next entry of the ring.
+    task t_err_poison_positions();
+      logic [31:0] base = rg_base[0] + 32'h8000;
+      logic [31:0] bad [$];
+      int ue = 0;
+      test_begin("poison_every_word");
+      clear_error_state();
+      flush();
+      for (int w = 0; w < 8; w++)
+        for (int n = 0; n < WRITE_ENTRIES; n++) begin
+          logic [31:0] a = base + 32'(w * WRITE_ENTRIES + n) * 64 + 32'(8 * w);
+          int b0 = urange(0, 31), b1 = urange(32, 63);
+          u_dram.flip_bit(a + 32'(b0 / 8), b0 % 8);
+          u_dram.flip_bit(a + 32'(b1 / 8), b1 % 8);
+          u_axi.sb_set_ue(a, u_dram.peek_word(a));
+          u_axi.stage_beat({rand32(), rand32(), rand32(), rand32()}, a[3] ? 16'h3C00 : 16'h003C);
+          u_axi.write(4'(n), {a[31:4], 4'h0}, 8'd0, 3'd4, INCR, K_NORMAL, SLVERR);
+          u_axi.wait_idle();
+          poisoned[a[31:3]] = 1;
+          bad.push_back(a);
+          ue++;
+        end
+      expect_reg(R_UE_COUNT, 32'(ue), 32'hFFFF, "UE_COUNT after partial writes over bad words");
+
+      // each merged word reads back as uncorrectable, and its check byte in DRAM is poisoned
+      foreach (bad[k]) begin
+        while (u_axi.reads_outstanding() > 8) @(posedge clk);
+        u_axi.read(4'(k), {bad[k][31:4], 4'h0}, 8'd0);
+      end
+      u_axi.wait_idle();
+      flush();
+      check_storage(0);
+
+      foreach (bad[k]) repair(bad[k]);
+      clear_error_state();
+      flush();
+      check_storage(0);
+      test_end();
+    endtask
+
     task core_reset_probe(int cycles, bit also_reg = 0);
       stop_traffic();
       #(period_ns * real'(urange(5, 95)) / 100.0);
@@ -2461,6 +2506,7 @@ module iecc_tb;
         if (selected("dram")) tests.t_err_dram_live();
         if (selected("saturate")) tests.t_err_saturate();
         if (selected("regions")) tests.t_err_region_numbers();
+        if (selected("poison")) tests.t_err_poison_positions();
       end
       "resets": begin
         tests.bring_up(32'h2);
