@@ -873,6 +873,13 @@ Reads stay open until the writes are done, because a manager may send the
 data of an accepted write only after its own reads return. Holding those
 reads at once would hang the drain.
 
+The write-back walk of step 3 looks at one line in each cycle. At a dirty
+line it takes a tag pipeline slot for the write-back and then waits five
+cycles, until the resolution has marked the line clean, before it looks
+again. A drain of an idle engine whose cache holds no dirty line therefore
+holds read requests (``s_axi_arready`` low) for the 128 steps and the few
+cycles of the drain states, at most 136 cycles.
+
 Resets
 ------
 

@@ -258,6 +258,9 @@ module iecc_tb;
   // write entries of the tracker (OUTSTANDING)
   localparam int WRITE_ENTRIES = 14;
 
+  // reads held by a flush of an idle engine whose cache has no dirty line
+  localparam int FLUSH_CLEAN_CYCLES = 136;
+
   // address map
   localparam logic [31:0] PASS_BASE  = 32'h8100_0000;   // granule 0x204, unmapped
   localparam logic [31:0] CARVE_MAIN = 32'h8400_0000;   // granule 0x210, private
@@ -2183,6 +2186,37 @@ module iecc_tb;
       test_end();
     endtask
 
+    // The walk of a flush takes one line a cycle and stops only at dirty lines, so on a cache with no
+    // dirty line the port holds read requests for the 128 steps and the end of the drain. The hold shows
+    // as ARREADY low, whether or not a read is offered.
+    task t_flush_walk();
+      int most = 0;
+      test_begin("flush_walk_time");
+      for (int trial = 0; trial < 4; trial++) begin
+        int n = 0;
+        flush();
+        if (trial % 2 == 1) read_back(rg_base[trial / 2] + 32'h1000, 32'h1000);
+        if (s_axi_arready !== 1'b1) fail("ARREADY low with the engine idle");
+        fork
+          rw(R_CTRL, 32'h3);
+          begin
+            do @(posedge clk); while (s_axi_arready);
+            while (!s_axi_arready && n < 100000) begin
+              @(posedge clk);
+              n++;
+            end
+          end
+        join
+        wait_draining_done();
+        if (trial % 2 == 1) $display("flush of a cache with clean lines: ARREADY low for %0d cycles", n);
+        else $display("flush of an empty cache: ARREADY low for %0d cycles", n);
+        if (n > most) most = n;
+      end
+      if (most > FLUSH_CLEAN_CYCLES)
+        fail($sformatf("a flush without dirty lines held reads for %0d cycles, more than %0d", most, FLUSH_CLEAN_CYCLES));
+      test_end();
+    endtask
+
     // counterexamples of the message and pipeline models
     task t_model_findings();
       logic [31:0] a, b, c, v;
@@ -2532,6 +2566,7 @@ module iecc_tb;
         if (selected("r6")) tests.t_r6_tracker_full();
         if (selected("s3")) tests.t_s3_sweep_reorder();
         if (selected("model")) tests.t_model_findings();
+        if (selected("flush")) tests.t_flush_walk();
       end
       "random": begin
         tests.bring_up(32'h7);
