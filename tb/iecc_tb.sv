@@ -2217,6 +2217,57 @@ module iecc_tb;
       test_end();
     endtask
 
+    // Two writes with slow responses hold both ways of a check set, and reads of four other lines of that
+    // set then miss and wait. The first of them to wait reserves the set, so it takes the first way that
+    // frees and its line is the next check line fetched, whichever waiting read is retried first.
+    task t_reserved_set();
+      logic [31:0] line [6];
+      logic [25:0] want [3];
+      test_begin("reserved_set_first_way");
+      line[0] = rg_base[0] + 32'h1000;
+      line[1] = rg_base[0] + 32'h9000;
+      line[2] = rg_base[1] + 32'h1000;
+      line[3] = rg_base[1] + 32'h9000;
+      line[4] = rg_base[2] + 32'h1000;
+      line[5] = rg_base[2] + 32'h9000;
+      for (int trial = 0; trial < 4; trial++) begin
+        logic [31:0] piece = 32'(trial) * 64;
+        flush();
+        u_dram.clear_fills();
+        u_dram.fill_lo = CARVE_MAIN;
+        u_dram.fill_hi = CARVE_MAIN + 32'h8000;
+
+        // both ways held by writes until their responses, the second much later than the first
+        u_dram.add_latency(line[0] + piece, line[0] + piece + 64, 1, 0, 300 + 37 * trial);
+        u_dram.add_latency(line[1] + piece, line[1] + piece + 64, 1, 0, 900);
+        u_axi.write(4'd1, line[0] + piece, 8'd3);
+        u_axi.write(4'd2, line[1] + piece, 8'd3);
+        wait_cycles(150);
+
+        // the first read to miss, then three more that keep the retries going round
+        u_axi.read(4'd3, line[2] + piece, 8'd3);
+        wait_cycles(20);
+        for (int k = 3; k < 6; k++) u_axi.read(4'(k + 1), line[k] + piece, 8'd3);
+        u_axi.wait_idle();
+        u_dram.clear_rules();
+        u_dram.fill_hi = 0;
+
+        want[0] = 26'(carve_addr(0, line[0]) >> 6);
+        want[1] = 26'(carve_addr(0, line[1]) >> 6);
+        want[2] = 26'(carve_addr(1, line[2]) >> 6);
+        if (u_dram.fill_order.size() < 3 || u_dram.fill_order[0] != want[0] || u_dram.fill_order[1] != want[1])
+          fail($sformatf("trial %0d: the writes did not take both ways first (fills %p)", trial, u_dram.fill_order));
+        else if (u_dram.fill_order[2] != want[2])
+          fail($sformatf("trial %0d: check line %h fetched after the ways freed, expected %h of the first waiting read",
+                         trial, {u_dram.fill_order[2], 6'd0}, {want[2], 6'd0}));
+      end
+      flush();
+      check_storage(0);
+      check_storage(1);
+      check_storage(2);
+      test_end();
+    endtask
+
     // counterexamples of the message and pipeline models
     task t_model_findings();
       logic [31:0] a, b, c, v;
@@ -2567,6 +2618,7 @@ module iecc_tb;
         if (selected("s3")) tests.t_s3_sweep_reorder();
         if (selected("model")) tests.t_model_findings();
         if (selected("flush")) tests.t_flush_walk();
+        if (selected("reserve")) tests.t_reserved_set();
       end
       "random": begin
         tests.bring_up(32'h7);

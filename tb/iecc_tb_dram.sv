@@ -124,6 +124,7 @@ module iecc_tb_dram
   int      live_write_beats = 0;
   int      err_responses = 0;
   int      fill_count [bit [25:0]];
+  logic [25:0] fill_order [$];
   logic [31:0] fill_lo = 0, fill_hi = 0;
   logic [31:0] forbid_lo = 0, forbid_hi = 0;
   logic [31:0] live_forbid_lo = 0, live_forbid_hi = 0;
@@ -207,6 +208,7 @@ module iecc_tb_dram
 
   function automatic void clear_fills();
     fill_count.delete();
+    fill_order.delete();
   endfunction
 
   function automatic bit idle();
@@ -431,6 +433,7 @@ module iecc_tb_dram
             line = araddr[31:6];
             if (fill_count.exists(line)) fill_count[line]++;
             else fill_count[line] = 1;
+            fill_order.push_back(line);
           end
         end else live_reads++;
       end
