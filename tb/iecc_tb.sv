@@ -2268,6 +2268,50 @@ module iecc_tb;
       test_end();
     endtask
 
+    // cycles between the manager AWs of the two single-beat pieces of a 2-beat burst at 0x30 of a piece
+    task piece_aw_gap(logic [31:0] addr, output int gap);
+      longint first = -1;
+      gap = -1;
+      u_axi.write(4'd5, addr, 8'd1);
+      for (int n = 0; n < 2000 && gap < 0; n++) begin
+        @(posedge clk);
+        if (m_axi_awvalid && m_axi_awready && !m_axi_awid[5]) begin
+          if (first < 0) first = cyc;
+          else gap = int'(cyc - first);
+        end
+      end
+      u_axi.wait_idle();
+    endtask
+
+    // A write piece below the watermark is checked and never waits (mode table of the allocation), also
+    // while the sweep has pieces in flight, so the second piece of a burst is allocated as it would be on
+    // a protected region. Each burst goes into the 1 KB block of the watermark, below it.
+    task t_write_below_watermark();
+      int usual, gap, trials = 0;
+      logic [31:0] wm, prot;
+      test_begin("write_below_watermark");
+      flush();
+      piece_aw_gap(rg_base[0] + 32'h5030, usual);
+      disable_regions(32'h2);
+      enable_regions(32'h2, 0);
+      do begin
+        rr(R_WATERMARK, wm);
+        if (wm >= rg_base[1] + 32'h400 && wm < rg_base[1] + rg_size[1] && wm[9:8] == 2'd1) begin
+          piece_aw_gap({wm[31:10], 10'h030}, gap);
+          if (gap != usual)
+            fail($sformatf("pieces of a write at %h, below the watermark %h, went out %0d cycles apart, %0d on a protected region",
+                           {wm[31:10], 10'h030}, wm, gap, usual));
+          trials++;
+        end
+        rr(R_REGION_PROT, prot);
+      end while (!prot[1]);
+      $display("writes below the watermark of a sweeping region: %0d, pieces %0d cycles apart", trials, usual);
+      if (trials < 8) fail($sformatf("only %0d writes placed below the watermark", trials));
+      flush();
+      check_storage(1);
+      test_end();
+    endtask
+
     // counterexamples of the message and pipeline models
     task t_model_findings();
       logic [31:0] a, b, c, v;
@@ -2619,6 +2663,7 @@ module iecc_tb;
         if (selected("model")) tests.t_model_findings();
         if (selected("flush")) tests.t_flush_walk();
         if (selected("reserve")) tests.t_reserved_set();
+        if (selected("watermark")) tests.t_write_below_watermark();
       end
       "random": begin
         tests.bring_up(32'h7);
