@@ -431,3 +431,110 @@ full, and with the lookup at full load. A table access took at most 8
 argument allows at the ports, and the request made in the first cycle after
 each 8-cycle pulse completed and took effect. The subtest passes with and
 without the mutant.
+
+Mutants that survived the bench
+-------------------------------
+
+The sign-off's mutant draw left six mutants besides the busy synchronizer's
+that no bench run caught. Four change what the ports show and now have a
+subtest each, which fails on the mutant applied by hand to a copy of the
+RTL. Two change no port or register outcome and are shown equivalent by a
+proof of ``make proof``, which also runs each proof on a bad input that must
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Mutant
+     - Behaviour it breaks
+     - Covering subtest or proof
+     - Result on the mutant
+   * - ``rtl/iecc_write_path.sv:374``, the poison bit of the lower word of
+       beat 2 in write entry 2 never set
+     - a partial write over an uncorrectable word returns SLVERR and writes
+       poisoned check bits (*Interface of the inline ECC engine*, section
+       Response codes)
+     - ``+test=errors +only=poison`` (``poison_every_word``): each of the
+       eight word positions once in each write entry, read back and checked
+       in DRAM
+     - B resp 0 for 2 on the write of ``80008ea0``, the read of that word
+       OKAY, and its check byte ``af`` where the poisoned ``ac`` belongs
+   * - ``rtl/iecc_check_cache.sv:1349``, bit 2 of the flush wait forced to 1
+       whenever the walk finds it at zero
+     - the write-back walk looks at one line a cycle, so a drain of an idle
+       engine with no dirty line holds reads for at most 136 cycles
+       (*Design of the inline ECC engine*, section Region enable, disable
+       and flush)
+     - ``+test=review +only=flush`` (``flush_walk_time``): ARREADY low for
+       133 cycles in each of four flushes
+     - ARREADY low for 641 cycles in each flush
+   * - ``rtl/iecc_check_cache.sv:612``, the set reservation dropped one
+       cycle after it is taken
+     - the first miss that waits takes the first way that frees in its set
+       (H10)
+     - ``+test=review +only=reserve`` (``reserved_set_first_way``): the fill
+       order on the manager port while four reads wait on a set that two
+       slow writes hold
+     - in trials 0 and 3 the line of a later read (``84006200``,
+       ``84005200``) is fetched before ``84004200`` of the first
+   * - ``rtl/iecc_tracker.sv:119``, the less-than of address bits 9:8 stuck
+       at 0 in the compare of the generator's write piece with the oldest
+       sweep piece in flight
+     - a write piece below the watermark is checked and does not wait
+       (*Design of the inline ECC engine*, section Allocation), so the
+       pieces of one burst are allocated two cycles apart
+     - ``+test=review +only=watermark`` (``write_below_watermark``): 37
+       two-piece bursts into the watermark's 1 KB block while region 1
+       sweeps, their manager AWs 2 cycles apart as on a protected region
+     - 3 cycles apart in all 37 bursts
+   * - ``rtl/iecc.sv:390``, the lookup's gate enable stuck at 1
+     - none at the ports; idle power only
+     - equivalent, ``make proof`` task ``lookup_gate_open``; the task
+       ``lookup_gate_no_table`` must fail
+     - as the real RTL
+   * - ``rtl/iecc_sweep.sv:181``, the sweep's last piece loaded at every
+       edge of its clock
+     - none
+     - equivalent, ``make proof`` task ``sweep_limit_held``; the task
+       ``sweep_limit_no_idle`` must fail
+     - as the real RTL
+
+In the sign-off's mutant check, run with ``--only bench,mutants`` on commit
+d2cf0c9, the review run catches the flush, reservation and watermark mutants
+and the errors run catches the poison mutant, for 28 of 30 and 19 of 20
+caught. The lookup gate and the last piece remain survivors there, because
+the check's own proof takes the whole block and is undecided after its
+minute.
+
+Lookup gate held open
+~~~~~~~~~~~~~~~~~~~~~
+
+With the enable stuck at 1, the lookup is clocked in every cycle, so the
+mutant differs from the design only at the edges that the gate would remove.
+In such a cycle there is no AR, AW or table request, the lookup pipeline is
+empty, and the tracker holds no piece and no queued burst, so neither piece
+generator can pop its queue. No grant is made, no credit moves and no valid
+is loaded, and the payload registers load only with their valids. The proof
+runs the lookup and both piece generators on the free clock, with every
+input free and the live entry count free, and shows that over each edge
+whose enable is low every flop of the lookup and of its two SRAM wrappers
+keeps its value, that no macro port is enabled and that no wrapper waits for
+read data. A macro that is not enabled at an edge does nothing at the
+following falling edge, so the extra edges change neither the macros nor
+any output. The gate's purpose is idle power, which the idle power check
+measures on the layout.
+
+Sweep last piece loaded at every edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep's last piece is loaded from the register file's sweep limit when a
+sweep starts and is read only while the sweep is active, to set the flag
+that the last piece has been issued. The mutant loads it at every edge of the
+sweep's clock. The register file loads the sweep limit only during a
+descriptor fetch, and a fetch starts only while the sweep is idle and no
+start is pending, so the limit cannot change while a sweep is active and the
+mutant reads the value that the design loaded at the start. The proof runs
+the register file and the sweep behind their own clock gates, with the
+enables formed as the top forms them, on a free clock and reset, and shows
+that the last piece equals the sweep limit throughout every active sweep.

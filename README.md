@@ -39,7 +39,7 @@ and both stay open in `signoff/pending`.
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutant check |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check, run with `--only bench,mutants` on commit d2cf0c9 |
 | setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
@@ -105,10 +105,13 @@ What is open:
   (`runs/clock-tree-budget.rst`, section Placement);
 - short unaligned writes run at 0.049 beats per cycle, because consecutive
   short writes to one 64-byte piece are serialized; no limit covers it;
-- the register port's busy synchronizer cannot be observed at the ports at
-  the specified reset length, so a mutant of it survives; it is equivalent
-  under the specification's clocks and minimum reset length (review table,
-  section Surviving mutant of the busy synchronizer, and `make proof`);
+- three mutants survive the bench and change nothing at the ports. The
+  register port's busy synchronizer cannot be observed at the specified
+  reset length (review table, section Surviving mutant of the busy
+  synchronizer). The lookup's gate held open costs only idle power, and the
+  sweep's last piece loaded at every edge reads a limit that cannot change
+  during a sweep (section Mutants that survived the bench). `make proof`
+  covers all three;
 - the sign-off's rtl check rests 224 of 93,734 compare points on random
   cycles rather than a proof (decoder syndrome registers among them); its
   equiv check, netlist against synthesis, is a full proof;
@@ -117,8 +120,9 @@ What is open:
 
 The test command is `make ci`. It runs the model and register map tests
 (pytest), the sign-off's function checks (`signoff run signoff/iecc.toml
---only lock,design,bench,mutants,coverage`), the proof that bounds a
-register access (`make proof`), and the flow through placement with
+--only lock,design,bench,mutants,coverage`), the proofs of `make proof`
+(the bound on a register access, and the lookup gate and sweep limit
+behind two equivalent mutants), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
 scan targets, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and each check seen to stop on a bad input).
