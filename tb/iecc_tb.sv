@@ -2193,20 +2193,24 @@ module iecc_tb;
       int most = 0;
       test_begin("flush_walk_time");
       for (int trial = 0; trial < 4; trial++) begin
-        int n = 0;
+        int n = 0, waited = 0;
         flush();
         if (trial % 2 == 1) read_back(rg_base[trial / 2] + 32'h1000, 32'h1000);
         if (s_axi_arready !== 1'b1) fail("ARREADY low with the engine idle");
         fork
           rw(R_CTRL, 32'h3);
           begin
-            do @(posedge clk); while (s_axi_arready);
+            while (s_axi_arready && waited < 1000) begin
+              @(posedge clk);
+              waited++;
+            end
             while (!s_axi_arready && n < 100000) begin
               @(posedge clk);
               n++;
             end
           end
         join
+        if (waited >= 1000) fail("ARREADY did not fall after the flush request");
         wait_draining_done();
         if (trial % 2 == 1) $display("flush of a cache with clean lines: ARREADY low for %0d cycles", n);
         else $display("flush of an empty cache: ARREADY low for %0d cycles", n);
