@@ -501,7 +501,7 @@ fail.
      - as the real RTL
 
 In the sign-off's mutant check, run with ``--only bench,mutants`` on commit
-d2cf0c9, the review run catches the flush, reservation and watermark mutants
+8e778ac, the review run catches the flush, reservation and watermark mutants
 and the errors run catches the poison mutant, for 28 of 30 and 19 of 20
 caught. The lookup gate and the last piece remain survivors there, because
 the check's own proof takes the whole block and is undecided after its

@@ -39,7 +39,7 @@ and both stay open in `signoff/pending`.
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check, run with `--only bench,mutants` on commit d2cf0c9 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check, run with `--only bench,mutants` on commit 8e778ac |
 | setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
