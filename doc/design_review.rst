@@ -387,6 +387,64 @@ the 8-in-9 stream arithmetic, the derates (1.113 and 1.166), the manager ID
 width for up to 24 entries, the cache geometry and the register crossing
 against its 12.5 ns bound.
 
+Clock tree round a shared distribution
+--------------------------------------
+
+The plan of a fourth clock tree (*Design of the inline ECC engine*, section
+Shared distribution) was reviewed in the same way, its stages recomputed
+from the kit's Liberty tables with the aging derate. The structure missed
+its budget at the tree stage and was not taken to the layout, so the fixes
+below were built and measured only at that stage, and the release keeps
+the tree of section Tree and trunk rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - C1
+     - A unit gate copy at a tap drove the area's ``clkinv_16`` upper
+       inverters directly. Two uppers 50 um apart load it with 0.090 pF,
+       and the ``sdlclkp_4`` edge at ss is then 0.43 ns, over the 0.40 ns
+       clock limit. Even one inverter beside it costs 0.50 to 0.58 ns,
+       against 0.47 ns for the gate copy of the 1.0 tree.
+     - serious
+     - One copy for each driver of the level below, its load at most
+       0.045 pF. In the build the copies stand beside the tap and each
+       drives one ``clkbuf_16`` region driver (0.0075 pF input) within
+       150 um. The gate stage was budgeted at 0.40 ns.
+     - tree-stage builds c to h3 (*Clock tree round a shared
+       distribution*): on the reported late ways the copies took 0.39 to
+       0.50 ns and drove 0.028 to 0.040 pF; not routed
+   * - C2
+     - A copy that drives a region inverter directly leaves an odd count of
+       inverters on its way. Its registers then clock on the falling edge,
+       6.25 ns from all others, and every path to them becomes a half-cycle
+       path.
+     - serious
+     - Every way has an even count of inverters. The distribution gives
+       every way the same count, and the root drivers are inverters or
+       buffers to make the total even.
+     - the project's clock check fails on any clock pin with an odd count
+       of inverters on its way, and fails on the fault case that adds an
+       inverter before one register's clock pin (``make own-check-faults``);
+       every clock pin of the release layout has an even count
+   * - C3
+     - A row gate copy's group grown past its cap breaks the 150 ps
+       register clock pin slew at tt. The ``sdlclkp_4`` edge at tt is
+       151 ps at 0.047 pF and 159 ps at 0.050 pF, and routing turned an
+       estimated 0.045 pF into 0.054 pF in release 1.0 (167.7 ps).
+     - minor
+     - Groups up to 0.039 pF at the tree stage, 0.045 pF as the hard cap,
+       in the shared-distribution build. The 1.0 tree that the release
+       keeps groups up to 0.045 pF and splits, in its ECO, every gate copy
+       whose registers see more than 0.22 ns at ss on the routed wires.
+     - the sign-off's register clock pin slew at tt on the release layout
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 
