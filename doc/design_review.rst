@@ -558,12 +558,12 @@ fail.
        ``sweep_limit_no_idle`` must fail
      - as the real RTL
 
-In the sign-off's mutant check, run with ``--only bench,mutants`` on commit
-8e778ac, the review run catches the flush, reservation and watermark mutants
-and the errors run catches the poison mutant, for 28 of 30 and 19 of 20
-caught. The lookup gate and the last piece remain survivors there, because
-the check's own proof takes the whole block and is undecided after its
-minute.
+In the sign-off's mutant check of the whole sign-off of release 1.1
+(commit 5b7a11b), the review run catches the flush, reservation and
+watermark mutants and the errors run catches the poison mutant, for 28 of
+30 and 19 of 20 caught. The lookup gate and the last piece remain
+survivors there, because the check's own proof takes the whole block and
+is undecided after its minute.
 
 Lookup gate held open
 ~~~~~~~~~~~~~~~~~~~~~

@@ -13,8 +13,9 @@ registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
 Every figure of the layout in this document comes from the whole sign-off
-of the layout built from commit 6f52a38 (release 1.0), the project's own checks of that
-layout, the hand-off views written from it, and the check of those views
+of release 1.1 (commit 5b7a11b, whose layout is that of release 1.0,
+commit 6f52a38), the project's own checks of that layout, the hand-off
+views written from it, and the check of those views
 against flat timing. These figures stand in the two tables of section
 Figures of the signed-off layout, which a later run replaces, and the rest
 of the document refers to them by their rows. Limits, budgets and reset
@@ -124,7 +125,7 @@ derates on every cell and net.
 
 The ``clk`` tree starts at the pin in the south edge and runs north
 through the channel between ``u_check_data2`` and ``u_check_data3`` to a
-root at the centre of the core. From there each branch passes its unit's
+root low in the central band, 700 um above the core's south edge. From there each branch passes its unit's
 clock gate, or stays on the free clock, and then row gates or leaf buffers
 before it reaches the registers and macro clock pins. Its insertion is the
 time from the clock pin to the registers. The table of figures gives, for
@@ -548,9 +549,11 @@ figures of each are in the tables.
 * Short unaligned writes run far below one beat per cycle, because
   consecutive short writes to one 64-byte piece are serialized. No limit
   covers them.
-* The register port's busy synchronizer cannot be observed at the ports
-  at the specified reset length, so a mutant of it survives the bench; it
-  is equivalent under the specification's clocks and reset length.
+* Three mutants survive the bench and change nothing at the ports: the
+  register port's busy synchronizer, unobservable at the specified reset
+  length, the lookup's clock gate held open, which costs only idle power,
+  and the sweep's last piece loaded at every edge. Each is shown equivalent
+  by a proof.
 * The sign-off's check of the netlist against the RTL rests some compare
   points on random cycles rather than a proof. Its check of the netlist
   against synthesis is a full proof.
@@ -559,8 +562,8 @@ Figures of the signed-off layout
 --------------------------------
 
 The sources are the whole sign-off of the layout built from a clean
-checkout of commit 6f52a38, release 1.0, with its report and its timing,
-power and IR output (*Release sign-off*), the project's own checks that
+checkout of commit 5b7a11b, release 1.1, with its report and its timing,
+power and IR output (*Release 1.1*), the project's own checks that
 ``make signoff`` ran on that layout, the hand-off views written from it,
 and the check of those views (*Timing models against flat timing*, section
 Release layout).
@@ -701,7 +704,7 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 0.39 reads, 0.049 writes
      - sign-off bench
    * - mutants caught
-     - 27 of 30, 16 of 20 in control logic
+     - 28 of 30, 19 of 20 in control logic
      - sign-off
    * - netlist against RTL
      - 224 of 93,734 compare points on random cycles

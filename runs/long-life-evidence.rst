@@ -2,7 +2,7 @@ Long-life grade evidence
 ========================
 
 Written by ``scripts/long_life_excerpt.py`` from the whole sign-off of the layout built from
-a clean checkout of commit 6f52a38 (folders ``timing/func`` and ``timing/shift`` of that
+a clean checkout of commit 5b7a11b (folders ``timing/func`` and ``timing/shift`` of that
 run, which hold for each corner the constraints as the timer applied them and the setup and
 hold reports), and from the project's clock check on the same layout. Do not edit by hand.
 

@@ -176,6 +176,11 @@ and ``make views-check`` on that layout, against the sign-off's parasitics and r
 Every model is within 9 ps of the sign-off's timing of its ports, so the
 interim margins of earlier layouts no longer apply.
 
+``make views`` and ``make views-check`` ran again on a clean checkout of
+commit 5b7a11b, release 1.1, whose layout is the same. No view was written
+again, since no input of the views had changed, and the check against that
+release's sign-off printed the table above, figure for figure.
+
 Fault case
 ----------
 

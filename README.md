@@ -20,15 +20,14 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit 6f52a38, release 1.0 (tag `v1.0`), from one `make signoff
+Figures come from commit 5b7a11b, release 1.1, from one `make signoff
 SIGNOFF_FLAGS=--record` run on a clean checkout of it
-(`runs/release-signoff.rst`). The sign-off command gave **SIGNOFF PASS**
-on all 29 of its checks, and `signoff run signoff/iecc.toml --release`,
-run once on that layout after the record was committed, gave **SIGNOFF
-PASS** with the release bars, its comparison with the record passing 28 of
-28 items (`runs/release-1.0.rst`). The project's own clock check fails on insertion
-delay and on the clock trunk rule, so `make signoff` exits with an error,
-and both stay open in `signoff/pending`.
+(`runs/release-1.1.rst`). Its layout is that of release 1.0 (commit
+6f52a38), since no input of a flow stage changed. The sign-off command
+gave **SIGNOFF PASS** on all 29 of its checks. The project's own clock
+check fails on insertion delay and on the clock trunk rule, so `make
+signoff` exits with an error, and both stay open in `signoff/pending`.
+The block is not signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,7 +38,7 @@ and both stay open in `signoff/pending`.
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check, run with `--only bench,mutants` on commit 8e778ac |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check |
 | setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
@@ -47,6 +46,7 @@ and both stay open in `signoff/pending`.
 | clock skew at every corner and mode | at most 0.6 ns | 0.488 ns at ss | own clock check |
 | clock insertion at every corner and mode | at most 3.5 ns | **3.588 ns at ss**, 1.963 at tt, 1.333 at ff | own clock check, open |
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
+| clock polarity | every clock pin on the rising edge | every way has an even count of inverters | own clock check |
 | clock trunks on met3 and met4 at double width | every trunk net | **619 of 6,196 nets with default-width segments over 2 um, 141 with 695 um off met3 and met4** | own clock check, open |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
@@ -77,7 +77,10 @@ four-state reset, idle power and utilization checks; the hand-off views,
 whose timing models agree with the sign-off's timing within 9 ps
 (`runs/views-check.rst`), the long-life excerpt (`make long-life`,
 `runs/long-life-evidence.rst`) and the integration notes
-(`doc/integration.rst`); the release note (`runs/release-1.0.rst`).
+(`doc/integration.rst`); the release notes (`runs/release-1.0.rst`,
+`runs/release-1.1.rst`). Release 1.1 added a bench subtest or a proof for
+each mutant that had survived the bench, and a clock check that fails on
+any clock pin reached through an odd count of inverters.
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -88,15 +91,23 @@ stream; the tracker depth limits all four (`runs/memory-latency.rst`,
 What is open:
 
 - clock insertion delay at ss is 3.588 ns against 3.5 ns (4.698 ns with
-  the first tree; best seen 3.566 ns, run 19). Three tree structures were
-  built against it; the last, to a written stage budget of 3.3 ns, departs
-  from it at the repeaters: the far ends of the read and write buffers lie
-  2 mm of wire from the root and need two repeater pairs, and the two gate
-  levels take about 0.95 ns (`runs/clock-tree-budget.rst`);
+  the first tree; best seen 3.566 ns, run 19). Four tree structures were
+  built against it. The third, which the layout keeps, departs from its
+  stage budget of 3.3 ns at the repeaters: the far ends of the read and
+  write buffers lie 2 mm of wire from the root and need two repeater
+  pairs, and the two gate levels take about 0.95 ns
+  (`runs/clock-tree-budget.rst`). The fourth, a shared distribution to
+  taps with the unit gate copies at the taps, reached 4.24 ns at the tree
+  stage against a budget of 3.25 ns, because the distribution must fan out
+  to about 160 taps before any gating (`runs/clock-tree-1.1.rst`);
 - the clock trunk rule: the router narrows 619 trunk nets to the default
   width for more than 2 um and takes 141 off met3 and met4 for 695 um in
-  all, most of them round the root and on the head buffers' nets, where
-  double-width nets crowd a small area (every net is listed in
+  all. 2,093 of the 2,730 narrow segments lie round the root, where the
+  head buffers' double-width nets crowd a small area; a ring of 150 um
+  rather than 60 um round the root cleared most of them but cost 0.11 ns of
+  insertion and broke the clock slew limit (run 24). The rest are the
+  router's pin approaches, which it narrows inside a box of three track
+  pitches round each pin (every net is listed in
   `runs/long-life-evidence.rst`);
 - global routing goes into detailed routing with no gcell edge over its
   tracks but with tracks over the capacity that the layer adjustments
