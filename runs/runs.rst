@@ -230,3 +230,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (router)
      - 74,321 cells
      - *Clock tree round a shared distribution*, section A wider ring round the release 1.0 tree
+   * - 25, release 1.1 from a clean checkout, the layout of run 22 unchanged; whole sign-off
+     - aa7ca2e
+     - GDS, whole sign-off
+     - +0.387 (sign-off)
+     - 0
+     - +0.098 at ff
+     - 1,369 over the adjusted capacity (run 22's routing), none over the tracks
+     - 0 (DRC and LVS clean)
+     - 74,321 cells; utilization 51.0 % with taps and fill
+     - *Release 1.1*
