@@ -193,6 +193,27 @@ keep (1,369 at the end of global routing), though no gcell edge over its
 tracks; short unaligned writes run at 0.049 beats per cycle; the sign-off's
 rtl check rests 224 of 93,734 compare points on random cycles.
 
+Release check
+-------------
+
+``signoff run signoff/iecc.toml --release -D flowdir=build/flow --out
+build/signoff/release`` ran once, alone, on a clean checkout of commit
+758fcea, which adds this note's records to the release commit, with the
+same build folder (the flow's inputs are the same, so no stage ran again).
+It took about 53 minutes, and its report holds ``"verdict": "PASS"``,
+``"release": true`` and nothing left unrun:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1353 s
+   PASS  drc          3 of 3 items passed, 2618 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS iecc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release is identified by its commit. This repository carries no tags,
+so release 1.0 is found by its commit, 6f52a38, as well.
+
 Pictures
 --------
 

@@ -24,7 +24,10 @@ Figures come from commit 5b7a11b, release 1.1, from one `make signoff
 SIGNOFF_FLAGS=--record` run on a clean checkout of it
 (`runs/release-1.1.rst`). Its layout is that of release 1.0 (commit
 6f52a38), since no input of a flow stage changed. The sign-off command
-gave **SIGNOFF PASS** on all 29 of its checks. The project's own clock
+gave **SIGNOFF PASS** on all 29 of its checks, and `signoff run
+signoff/iecc.toml --release`, run once on commit 758fcea with that
+layout, gave **SIGNOFF PASS** with the release bars, its comparison with
+the record passing 28 of 28 items. The project's own clock
 check fails on insertion delay and on the clock trunk rule, so `make
 signoff` exits with an error, and both stay open in `signoff/pending`.
 The block is not signed off.
