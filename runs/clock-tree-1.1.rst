@@ -180,3 +180,10 @@ The wider ring removes most of the crowding round the root, but its longer
 wires from the root inverters, and the pin inverter's load of 12 root
 inputs, cost 0.11 ns of insertion and break the clock slew limit. It was
 not kept. The remaining narrow segments are the router's pin approaches.
+
+The ECO's reroutes add to the off-layer wire. On the release build's
+database before the ECO (detailed routing's own output) the clock check at
+ss read 639 narrowed nets and 98 nets with 412 um off met3 and met4; after
+it, 619 and 141 nets with 695 um. The rerouted nets keep the trunk rule and
+the tree stage's layer range, and the router still leads some of their
+pin approaches over met1 and met2 round the crowded root.
