@@ -185,5 +185,5 @@ The ECO's reroutes add to the off-layer wire. On the release build's
 database before the ECO (detailed routing's own output) the clock check at
 ss read 639 narrowed nets and 98 nets with 412 um off met3 and met4; after
 it, 619 and 141 nets with 695 um. The rerouted nets keep the trunk rule and
-the tree stage's layer range, and the router still leads some of their
-pin approaches over met1 and met2 round the crowded root.
+the tree stage's layer range, and the router still takes parts of them
+over met1 and met2. Where those parts lie was not read.
