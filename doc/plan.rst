@@ -1262,12 +1262,14 @@ budget, and the distribution most. A level that fans out over its part
 drives 0.18 to 0.58 pF, not 0.25 pF, because the wire from a part's centre
 to the centres of its sub-parts grows with the part, and such a level takes
 0.31 to 0.60 ns. The root inverters see a 0.30 ns edge from the pin
-inverter, which drives the trunk and four root inputs. The release 1.0 tree
-reaches its farthest upper inverter in 2.7 ns with the gate copies at the
-root, where the fan-out costs no wire. A shared distribution must fan out
-to every tap before the gate, about 160 of them, and that costs three or
-four loaded levels more than the chains of 1.0. The structure was therefore
-not taken to routing, and the release keeps the 1.0 tree. Its idle cost
+inverter, which drives the trunk and four root inputs. The release 1.0 tree has
+its gate copies at the root, where the fan-out costs almost no wire, and
+its latest way reaches the input of its upper inverter, past the gate copy,
+at 2.76 ns. A shared distribution must fan out to every tap, about 160 of
+them, before the gate, and the way above reaches the matching point, the
+region driver's input past the gate copy, at 3.01 ns. The structure was
+therefore not taken to detailed routing, and the release keeps the 1.0
+tree. Its idle cost
 (about 60 distribution inverters, 160 taps, 480 gate copies and 30 mm of
 wire, about 5 mW at tt) and its trunk nets (2,371 to 4,442 in the builds,
 against 6,196 in 1.0) were estimated but not measured on a routed layout.
