@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of the inline ECC engine is commit 6f52a38, tagged ``v1.0``.
+Release 1.0 of the inline ECC engine is commit 6f52a38 (the repository
+carries no tags).
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
 run on a clean checkout of that commit (*Release sign-off*). The commits
 after it change records, documents, the writing of the hand-off views'
@@ -95,7 +96,7 @@ own").
 Rebuilding
 ----------
 
-From a clean checkout of ``v1.0`` on a machine with the tools of
+From a clean checkout of 6f52a38 on a machine with the tools of
 ``tools/README.rst`` and the sky130A kit in ``$PDK_ROOT``:
 
 .. code-block:: text
@@ -107,7 +108,7 @@ From a clean checkout of ``v1.0`` on a machine with the tools of
    make ci           # the test command of CI
 
 ``make views`` and ``make views-check`` as described here need the views'
-SPEF rule of the commits after ``v1.0``; on ``v1.0`` itself they write
+SPEF rule of the commits after 6f52a38; on 6f52a38 itself they write
 the views' SPEF with the layout tool's extraction, whose models fail the
 check at ss and tt (*Timing models against flat timing*). ``make signoff``
 took about 18 minutes for the flow on 8 threads and about 50 minutes for
