@@ -475,8 +475,8 @@ reads 0 and ignores writes.
    * - 0x000
      - ID
      - RO
-     - 0x1ECC0100
-     - block identifier and version
+     - 0x1ECC0102
+     - block identifier 0x1ECC in bits 31:16 and version in bits 15:0
    * - 0x001
      - CTRL
      - RW
@@ -527,7 +527,7 @@ reads 0 and ignores writes.
      - ERR_ADDR
      - RO
      - 0
-     - address of the 64-bit word of the last logged error (bits 2:0 zero);
+     - address of the 64-bit word of the logged error (bits 2:0 zero);
        for a DRAM error, the address of the transaction
    * - 0x00B
      - ERR_INFO
@@ -546,10 +546,73 @@ reads 0 and ignores writes.
      - none
      - bits 7:0 are the granule map entry of granule ``g`` at 0x800 + g
 
-Errors are logged in the order in which the decoders see them. Each
-corrected word counts once in CE_COUNT, and each uncorrectable word once in
-UE_COUNT. ERR_ADDR and ERR_INFO hold the last error of any kind. The
-counters saturate at 0xFFFF.
+The version field reads 0x0102 from release 1.2 on, whose error log holds
+uncorrectable and DRAM errors as described below. Releases 1.0 and 1.1 read
+0x0100.
+
+Error log
+~~~~~~~~~
+
+Each corrected word counts once in CE_COUNT, and each uncorrectable word
+once in UE_COUNT. The counters saturate at 0xFFFF. Every error sets its bit
+in IRQ_STATUS, and a bit that an error sets in the cycle of a write that
+clears it stays set.
+
+ERR_ADDR and ERR_INFO hold one record. In normal operation each error
+replaces the record, in the order in which the engine sees the errors. A
+record of an uncorrectable or a DRAM error is held, so that later corrected
+errors cannot overwrite its address before software reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - ERR_INFO
+     - IRQ_STATUS bit set
+     - Record held while
+   * - corrected word
+     - 8 and 9 are 0
+     - 0 CORRECTED
+     - never held
+   * - uncorrectable word
+     - 8 UNCORRECTED
+     - 1 UNCORRECTED
+     - bit 1 is set
+   * - error response of DRAM to a data read or write, a check line fill
+       or write-back, or an access of the sweep
+     - 9 DRAM_ERROR
+     - 2 DRAM_ERROR
+     - bit 2 is set
+
+While a record is held, no error is written to ERR_ADDR or ERR_INFO. Every
+error is still counted and still sets its IRQ_STATUS bit. A record is
+released only by the clearing of its own bit. Where events meet, the
+outcome is as follows.
+
+* Several errors in one cycle. One record is written, taken from the first
+  of write responses, then the engine's own reads and writes, then decoded
+  beats. Each error still sets its bit, and each decoded word is counted.
+* Two words of one decoded beat. When one word is uncorrectable and the
+  other corrected, the uncorrectable word is logged. When both words have
+  an error of the same kind, the upper word (address bit 3 set) is logged.
+* A write to IRQ_STATUS that clears the bit of the held record releases the
+  hold in the cycle of the write. An error in that same cycle is logged, and
+  if it is uncorrectable or a DRAM error it sets its bit again and is held.
+* A write that clears only the other bit leaves the record held.
+* A core reset clears the record, the counters and IRQ_STATUS together, so
+  the first error after it is logged. A reset of the register port alone
+  changes none of them.
+
+Software reads the log in this order: ERR_INFO first, then ERR_ADDR, and it
+clears a bit of IRQ_STATUS only after it has read the record of that bit.
+While ERR_INFO shows UNCORRECTED or DRAM_ERROR and the matching bit is set,
+ERR_ADDR belongs to that record. A record of a corrected error can be
+replaced between the two reads, which take about six ``reg_clk`` cycles
+each, so its address may belong to a later error.
+
+In releases 1.0 and 1.1 (ID 0x1ECC0100), ERR_ADDR and ERR_INFO hold the
+last error of any kind, and of two words with errors in one beat the upper
+one is logged.
 
 Performance
 -----------
