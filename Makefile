@@ -10,6 +10,7 @@ include flow/views.mk
 include model/model.mk
 include tb/rates.mk
 include formal/formal.mk
+include eco/eco.mk
 
 .PHONY: ci test model signoff-function signoff clean
 

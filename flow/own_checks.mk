@@ -8,8 +8,10 @@ KIT_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v
 SRAM_MODELS := $(foreach sram,$(SRAMS),models/$(sram).v)
 RTL_MODELS := $(wildcard models/*.v)
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# the design description whose rtl and bench the simulations take; an ECO names its patched copy's
+OWN_DESIGN ?= design.json
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(OWN_DESIGN)"))["bench"]["files"]))')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(OWN_DESIGN)"))["bench"]["top"])')
 
 # the specification's limits
 SCAN_CHAIN_COUNT := 17
@@ -54,7 +56,7 @@ own-check-scan: $(CHECK_NETLIST) $(FLOW_DIR)/3_2_scan_chains.odb
 		| tee $(CHECK_DIR)/scan.txt; exit $${PIPESTATUS[0]}
 
 # control outputs known from the end of each minimum reset on, four-state, on the rtl
-RESET_OUTPUTS = $(PYTHON) scripts/reset_outputs.py --models $(RTL_MODELS)
+RESET_OUTPUTS = $(PYTHON) scripts/reset_outputs.py --design $(OWN_DESIGN) --models $(RTL_MODELS)
 
 own-check-reset:
 	@mkdir -p $(CHECK_DIR)

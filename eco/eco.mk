@@ -1,0 +1,83 @@
+# Release 1.2, the held error log, made as an ECO on release 1.1's routed layout. The RTL, testbench
+# and model changes are patches, applied to a copy under build/eco/src; the copy's RTL is synthesized
+# as the reference of the equivalence check, and eco/error_log.tcl makes the change on the routed
+# database. Included after the flow's makefiles, whose stage rules and variables it uses.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_BENCH_RUNS := +test=error_log
+
+# the copy: rtl from eco/rtl.patch alone, so that synthesis waits on no bench change
+$(ECO_SRC)/rtl.done: $(call sums,eco/rtl.patch $(RTL))
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp --parents $(RTL) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/rtl.done ;
+
+# testbench, model and the model's tests, and the design description of the copy
+ECO_BENCH_SOURCES := $(wildcard tb/*.sv tb/*.svh) model/iecc_model.py tests/test_model.py
+
+$(ECO_SRC)/bench.done: $(call sums,eco/tb.patch eco/model.patch eco/design.py design.json $(ECO_BENCH_SOURCES)) $(ECO_SRC)/rtl.done
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	cp --parents $(ECO_BENCH_SOURCES) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/model.patch
+	$(PYTHON) eco/design.py --copy $(ECO_SRC) $(addprefix --run ,$(ECO_BENCH_RUNS)) --out $(ECO_SRC)/design.json
+	touch $@
+
+# the patched rtl, synthesized as the first netlist was
+$(ECO_FLOW)/1_synth.v: $(call sums,$(ECO_RTL) design.json tools/synth.tcl constraints/func.sdc constraints/grade.sdc $(TECH_VIEWS))
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	$(SYNTHESIZE) $(TOP) $@ $(ECO_FLOW)/hints $(ECO_FLOW)/reports $(ECO_RTL) > $(ECO_LOGS)/1_synth.log 2>&1 || (tail -20 $(ECO_LOGS)/1_synth.log; exit 1)
+	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(ECO_LOGS)/1_synth.log
+	$(PYTHON) scripts/cell_count.py $@ | tee $(ECO_FLOW)/reports/1_synth_cells.txt
+
+# the change on release 1.1's routed database; the floorplan stages and scan chains that the own
+# checks read are release 1.1's, since the ECO moves no cell and adds no flop
+ECO_LAYOUT := $(addprefix $(ECO_FLOW)/,final.odb final.def final.gds 7_1_error_log_placed.odb)
+ECO_KEPT := 2_4_scan.odb 3_2_scan_chains.odb reports/scan_chains.tsv
+
+$(ECO_LAYOUT) &: $(call sums,eco/error_log.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def flow/merge_gds.py $(ROUTE_COMMON) $(FLOW_COMMON))
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	for kept in $(ECO_KEPT); do ln -sfnr $(FLOW_DIR)/$$kept $(ECO_FLOW)/$$kept; done
+	ln -sfnr $(FLOW_DIR)/final.odb $(ECO_FLOW)/7_0_start.odb
+	FLOW_RESULTS=$(ECO_FLOW) $(LAY_OUT) eco/error_log.tcl > $(ECO_LOGS)/7_1_error_log.log 2>&1 \
+		|| (grep -h "FLOW-STOP\|ERROR\|Error" $(ECO_LOGS)/7_1_error_log.log | head -20; exit 1)
+	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(ECO_LOGS)/7_1_error_log.log
+	@test -s $(ECO_FLOW)/final.gds && test -s $(ECO_FLOW)/final.def
+
+# the changed netlist against the patched rtl, on the placed database that the ECO writes before it
+# routes; release 1.1's synthesis hints pair the registers, which the ECO keeps
+$(ECO_FLOW)/equivalence.ok: $(call sums,$(ECO_FLOW)/7_1_error_log_placed.odb $(ECO_RTL) flow/write_netlist.tcl $(EQUIVALENCE))
+	FLOW_RESULTS=$(ECO_FLOW) NETLIST_STAGE=7_1_error_log_placed $(LAY_OUT) flow/write_netlist.tcl > $(ECO_LOGS)/7_1_netlist.log 2>&1 \
+		|| (tail $(ECO_LOGS)/7_1_netlist.log; exit 1)
+	$(EQUIVALENCE) $(ECO_FLOW)/equivalence $(ECO_FLOW)/7_1_error_log_placed_functional.v $(FLOW_DIR)/hints $(TOP) $(ECO_RTL) \
+		> $(ECO_LOGS)/equivalence.log 2>&1 || (tail -5 $(ECO_LOGS)/equivalence.log; exit 1)
+	tail -1 $(ECO_LOGS)/equivalence.log
+	touch $@
+
+# the ECO layout's views, and the own checks on it, by the same rules as release 1.1's; its final
+# database is never remade by those rules, which would start the flow in the ECO's folder
+ECO_OLD := $(addprefix -o ,$(ECO_LAYOUT) $(addprefix $(ECO_FLOW)/,$(ECO_KEPT)))
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) $(ECO_OLD)
+
+.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-own-checks eco-function
+
+eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-layout: $(ECO_LAYOUT)
+eco-equivalence: $(ECO_FLOW)/equivalence.ok
+
+eco-views: $(ECO_LAYOUT)
+	$(ECO_MAKE) view-files
+
+eco-own-checks: $(ECO_LAYOUT) $(ECO_SRC)/bench.done
+	$(ECO_MAKE) OWN_DESIGN=$(ECO_SRC)/design.json own-checks
