@@ -81,7 +81,7 @@ VIEW_CHECK_MARGIN := 0.05
 VIEW_CHECK_GROUPS := s_axi_ m_axi_ reg_
 VIEW_CHECK_FLAT := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tsv)
 VIEW_CHECK = $(PYTHON) scripts/views_check.py --groups $(VIEW_CHECK_GROUPS) --margin $(VIEW_CHECK_MARGIN) \
-	--allowed signoff/iecc.toml $(if $(VIEW_CHECK_REPORT),--signoff-report $(VIEW_CHECK_REPORT))
+	--allowed signoff/iecc-common.toml $(if $(VIEW_CHECK_REPORT),--signoff-report $(VIEW_CHECK_REPORT))
 
 $(VIEW_CHECK_FLAT): $(VIEW_CHECK_DIR)/flat_%.tsv: FORCE
 	@mkdir -p $(VIEW_CHECK_DIR)
