@@ -71,7 +71,7 @@ own-check-clocks: $(CHECK_DATABASE) $(TECH_VIEWS)
 	@failed=""; for corner in $(CLOCK_CORNERS); do \
 		echo "clocks at $$corner"; \
 		CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_DIR)/clocks $(CHECK_CLOCKS) > $(CHECK_DIR)/clocks/$$corner.log 2>&1 || failed="$$failed $$corner"; \
-		grep -E "^(PASS|FAIL|FLOW-STOP)|insertion|clock slew at most|trunk:" $(CHECK_DIR)/clocks/$$corner.log | cut -c1-400; \
+		grep -E "^(PASS|FAIL|FLOW-STOP)|insertion|clock slew at most|even count of inverters|trunk:" $(CHECK_DIR)/clocks/$$corner.log | cut -c1-400; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock targets missed at$$failed"; exit 1; fi
 
