@@ -264,6 +264,7 @@ set faults_before [llength $faults]
 set off_layer [dict create]
 set narrow_nets {}
 set narrow_counts [dict create]
+set narrow_segments {}
 foreach net $trunk {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne $rule_name} {
@@ -302,6 +303,7 @@ foreach net $trunk {
                 dict set length $layer [expr {[dict exists $length $layer] ? [dict get $length $layer] + $step : $step}]
                 if {$layer in $trunk_layers && !$ruled && $step > $::env(CLOCK_TRUNK_STUB)} {
                     incr narrow
+                    lappend narrow_segments [list $net $layer {*}$point {*}$next]
                 }
                 if {$layer ni $trunk_layers && $step > $::env(CLOCK_TRUNK_STUB)} {
                     dict set off_layer [$net getName] [expr {[dict exists $off_layer [$net getName]] ? [dict get $off_layer [$net getName]] + $step : $step}]
@@ -332,6 +334,48 @@ foreach name [lsort -unique [concat [dict keys $narrow_counts] [dict keys $off_l
         [expr {[dict exists $narrow_counts $name] ? [dict get $narrow_counts $name] : 0}] \
         [expr {[dict exists $off_layer $name] ? [dict get $off_layer $name] : 0.0}] [join $trunk_layers { and }]]
 }
+
+# The router narrows a ruled net inside a box of three track pitches round each pin. A narrow segment
+# with either end more than 250 um of routing from the root inverter is counted by whether it lies
+# wholly inside such a box round a pin of its own net.
+set root_reach 250.0
+set root [$block findInst clock_trunk_root]
+if {$root ne "NULL"} {
+    set root_box [$root getBBox]
+    set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+    set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2}]
+    set margins [dict create]
+    foreach layer $trunk_layers {
+        dict set margins $layer [expr {3 * [[[ord::get_db_tech] findLayer $layer] getPitch]}]
+    }
+    set away 0
+    set boxed 0
+    foreach segment $narrow_segments {
+        lassign $segment net layer x0 y0 x1 y1
+        set reach [microns [expr {max(abs($x0 - $root_x) + abs($y0 - $root_y), abs($x1 - $root_x) + abs($y1 - $root_y))}]]
+        if {$reach <= $root_reach} continue
+        incr away
+
+        set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend pin_boxes {*}[$bpin getBoxes]
+            }
+        }
+        set margin [dict get $margins $layer]
+        foreach box $pin_boxes {
+            if {min($x0, $x1) >= [$box xMin] - $margin && max($x0, $x1) <= [$box xMax] + $margin
+                && min($y0, $y1) >= [$box yMin] - $margin && max($y0, $y1) <= [$box yMax] + $margin} {
+                incr boxed
+                break
+            }
+        }
+    }
+    note [format "clk trunk: %d of %d default-width segments lie more than %.0f um from the root inverter; %d of them lie wholly inside three track pitches of a pin of their net (%s), %d do not" \
+        $away [llength $narrow_segments] $root_reach $boxed \
+        [join [lmap {layer margin} $margins {format "%s %.2f um" $layer [microns $margin]}] ", "] [expr {$away - $boxed}]]
+}
+
 set total [tcl::mathop::+ 0.0 {*}[dict values $length]]
 note [format "clk trunk: %d nets, %.0f um of wire: %s" [llength $trunk] $total \
     [join [lmap {layer microns} $length {format "%s %.0f um" $layer $microns}] ", "]]
