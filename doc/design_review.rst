@@ -445,6 +445,74 @@ the tree of section Tree and trunk rule.
        whose registers see more than 0.22 ns at ss on the routed wires.
      - the sign-off's register clock pin slew at tt on the release layout
 
+Far ways gated at the end of shared chains
+------------------------------------------
+
+The budget of a fifth clock tree, whose far ways leave the root on shared
+chains of repeater pairs and are gated at the end of each chain, was
+reviewed against the kit's Liberty tables with the aging derate. Its far
+way came to no better than the 1.0 tree's, and the structure was not
+built, so no row has a fix or a covering run (*Clock tree round a shared
+distribution*, section Far ways gated at the end of shared chains).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - T1
+     - Each shared chain's first repeater is a ``clkinv_16`` input of about
+       0.041 pF, ten times a gate copy's 0.004 pF clock pin. Ten chains add
+       about 0.57 pF to a root level of about 0.50 pF, and the root stage
+       goes from 0.31 to 0.47 ns.
+     - serious
+     - None, the structure was not built.
+     - none: not built
+   * - T2
+     - The two repeater pairs of a far chain each drive about 0.17 to
+       0.18 pF and take 1.06 to 1.11 ns, against 0.97 ns for the four
+       repeaters of the 1.0 tree's latest way.
+     - serious
+     - None, the structure was not built. From the loaded root inverter's
+       0.37 ns edge the tables give 1.16 to 1.21 ns.
+     - none: not built
+   * - T3
+     - A tap of 12 gate copies at the end of a chain leaves 0.13 pF. A
+       further level breaks the even count of inverters if it is one
+       inverter, or adds 0.45 to 0.49 ns if it is a pair.
+     - serious
+     - None, the structure was not built.
+     - none: not built
+   * - T4
+     - The gate copies' enable window was read at the copy's output rather
+       than at its clock pin.
+     - minor
+     - None, the structure was not built.
+     - none: not built
+   * - T5
+     - 25 um of wire from a gate copy to its upper inverter makes its load
+       0.047 pF, over the 0.045 pF cap.
+     - minor
+     - None, the structure was not built.
+     - none: not built
+   * - T6
+     - The stage figures mix routed figures with figures at the tree stage.
+     - minor
+     - None, the structure was not built. Priced wholly at the tables and
+       caps, this far way comes to 3.61 to 3.66 ns and the 1.0 way to 3.96
+       to 4.01 ns.
+     - none: not built
+   * - T7
+     - The trunk rule's baseline was taken from a run with a 150 um ring
+       round the root, not the release layout's 60 um.
+     - minor
+     - None, the structure was not built.
+     - none: not built
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 

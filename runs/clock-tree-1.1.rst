@@ -187,3 +187,133 @@ ss read 639 narrowed nets and 98 nets with 412 um off met3 and met4; after
 it, 619 and 141 nets with 695 um. The rerouted nets keep the trunk rule and
 the tree stage's layer range, and the router still takes parts of them
 over met1 and met2. Where those parts lie was not read.
+
+Far ways gated at the end of shared chains
+------------------------------------------
+
+A fifth structure was budgeted and not built. Its far ways leave the root
+on shared chains of ``clkinv_16`` repeater pairs and are gated at the end
+of each chain, where a unit gate copy drives one upper inverter. Its budget
+review put the far way at about 3.45 to 3.55 ns at the tree stage at
+ss_100C_1v60 with the 1.113 derate, against 3.55 ns for the 1.0 tree on
+the same stage figures (run 19's latest way, *Clock tree built to a stage
+budget*, section Attempt 4: shared chains, a ring at the root, and the
+routed result).
+
+The stages that the review recomputed were looked up here in the kit's
+ss_100C_1v60 Liberty tables, interpolated linearly in input slew and load.
+Each delay is the table value times 1.113, and each output transition is
+the next stage's input slew. Wire delay is left out. The root level is the
+review's 0.50 pF on five ``clkinv_8`` root inverters, one for each 16
+gates, with the 0.57 pF of ten chains' first inputs spread over them, and
+their input edge is the 0.30 ns that the specification gives there. The
+port, pin inverter and trunk take run 19's 0.80 ns for trunk and root less
+the root's 0.31 ns. The upper and region inverters and the row gate copy
+are run 19's figures, as in the review. The ranges are for repeaters that
+drive 0.17 and 0.18 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Input slew (ns)
+     - Table delay (ns)
+     - Delay x 1.113 (ns)
+     - Output slew (ns)
+   * - port, pin inverter and trunk
+     - ``buf_4``, ``clkinv_16``
+     - run 19
+     -
+     -
+     - 0.49
+     -
+   * - root, rising
+     - ``clkinv_8``
+     - 0.214
+     - 0.300
+     - 0.415
+     - 0.462
+     - 0.371
+   * - repeater 1, falling
+     - ``clkinv_16``
+     - 0.17 to 0.18
+     - 0.371
+     - 0.317 to 0.326
+     - 0.353 to 0.363
+     - 0.217 to 0.225
+   * - repeater 2, rising
+     - ``clkinv_16``
+     - 0.17 to 0.18
+     - 0.217 to 0.225
+     - 0.246 to 0.257
+     - 0.273 to 0.286
+     - 0.184 to 0.192
+   * - repeater 3, falling
+     - ``clkinv_16``
+     - 0.17 to 0.18
+     - 0.184 to 0.192
+     - 0.243 to 0.254
+     - 0.270 to 0.283
+     - 0.194 to 0.204
+   * - repeater 4, rising
+     - ``clkinv_16``
+     - 0.17 to 0.18
+     - 0.194 to 0.204
+     - 0.235 to 0.246
+     - 0.261 to 0.274
+     - 0.183 to 0.191
+   * - gate copy, rising
+     - ``sdlclkp_4``
+     - 0.047, one upper inverter 25 um away
+     - 0.183 to 0.191
+     - 0.487 to 0.490
+     - 0.542 to 0.546
+     - 0.250
+   * - upper and region inverters
+     - ``clkinv_16``
+     - run 19
+     -
+     -
+     - 0.43
+     -
+   * - row gate copy
+     - ``sdlclkp_4``
+     - run 19
+     -
+     -
+     - 0.46
+     -
+   * - total
+     -
+     -
+     -
+     -
+     - 3.54 to 3.59
+     -
+
+The tables bear out the review's single figures. A ``clkinv_16`` input is
+0.0408 pF on the rising edge against 0.0042 pF for the ``sdlclkp_4`` clock
+pin, 25 um of wire makes the gate copy's load 0.047 pF, the root inverter
+takes 0.31 ns at 0.10 pF and 0.46 ns at 0.214 pF, and the gate copy takes
+0.54 to 0.55 ns. The four repeaters take 1.06 to 1.11 ns only when the
+first sees their own 0.18 to 0.19 ns edge. The loaded root inverter hands
+it 0.37 ns, which adds 0.10 ns.
+
+The far way therefore comes to 3.54 to 3.59 ns. That does not confirm
+the review's 3.45 to 3.55 ns, being 0.04 to 0.09 ns later, and the
+structure is no better than the 3.55 ns of the 1.0 tree on the same stage
+figures. Over the six root inverters of the release layout (0.178 pF each)
+the root takes 0.42 ns and the way 3.47 to 3.52 ns, within the review's
+range and at most 0.08 ns earlier than the 1.0 tree.
+
+The comparison rests on run 19's figures for the stages that both trees
+share. Priced wholly at table values and the specification's caps below
+the trunk (upper 0.135 pF, region 0.09 pF, row gate copy 0.045 pF), the
+far way of this structure comes to 3.61 to 3.66 ns, and the 1.0 way, with
+a gate copy at 0.045 pF, a head at 0.20 pF and the same repeaters, to 3.96
+to 4.01 ns against its measured 3.55 ns. On that basis this structure
+would be about 0.35 ns earlier, most of it the head stage that it drops
+(0.56 ns at 0.20 pF, 0.42 ns in run 19). The wire in the chains' 0.57 pF
+at the root and the chains' real loads were not checked.

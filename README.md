@@ -102,7 +102,12 @@ What is open:
   (`runs/clock-tree-budget.rst`). The fourth, a shared distribution to
   taps with the unit gate copies at the taps, reached 4.24 ns at the tree
   stage against a budget of 3.25 ns, because the distribution must fan out
-  to about 160 taps before any gating (`runs/clock-tree-1.1.rst`);
+  to about 160 taps before any gating (`runs/clock-tree-1.1.rst`). A
+  fifth structure (far ways gated at the end of shared chains) was
+  budgeted and not built, because the chains' first inputs load the root
+  and the taps at the chains' ends limit the fan-out, and its far way came
+  to about 3.54 to 3.59 ns at the tree stage, no better than the 3.55 ns
+  of the 1.0 tree on the same stage figures;
 - the clock trunk rule: the router narrows 619 trunk nets to the default
   width for more than 2 um and takes 141 off met3 and met4 for 695 um in
   all. 2,093 of the 2,730 narrow segments lie round the root, where the
