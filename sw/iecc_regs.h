@@ -12,7 +12,7 @@
 
 /* ID: Block identifier and version (RO) */
 #define IECC_ID                                      0x000u
-#define IECC_ID_RESET                                0x1ECC0100u
+#define IECC_ID_RESET                                0x1ECC0102u
 #define IECC_ID_ID_SHIFT                             0u
 #define IECC_ID_ID_WIDTH                             32u
 #define IECC_ID_ID_MASK                              0xFFFFFFFFu  /* RO */

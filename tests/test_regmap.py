@@ -24,8 +24,14 @@ def test_generated_files_current(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "scripts" / "regmap.py"), "--description",
                     str(ROOT / regmap.DESCRIPTION), "--header", str(header), "--include", str(include)],
                    check=True)
-    for fresh, committed in ((header, regmap.HEADER), (include, regmap.INCLUDE)):
-        assert fresh.read_text() == (ROOT / committed).read_text(), f"{committed} is not what the description gives"
+    assert header.read_text() == (ROOT / regmap.HEADER).read_text(), f"{regmap.HEADER} is not what the description gives"
+
+    # tb/ stays at release 1.1; the release 1.2 bench is tb/ with eco/tb.patch applied
+    bench = tmp_path / "bench"
+    shutil.copytree(ROOT / "tb", bench / "tb")
+    subprocess.run(["patch", "-s", "-p1", "-i", str(ROOT / "eco" / "tb.patch")], cwd=bench, check=True)
+    assert include.read_text() == (bench / regmap.INCLUDE).read_text(), \
+        f"{regmap.INCLUDE} with eco/tb.patch is not what the description gives"
 
 
 def test_header_compiles(tmp_path):
