@@ -1,10 +1,9 @@
 --- a/tb/iecc_tb.sv
 +++ b/tb/iecc_tb.sv
-@@ -466,6 +466,24 @@ module iecc_tb;
+@@ -467,6 +467,25 @@
  
  
- 
-+  //
+   //
 +  // error log run
 +  //
 +  // reg_clk cycles from a timed trial's reference edge to its write of IRQ_STATUS, and the clk cycles
@@ -17,15 +16,17 @@
 +  longint trial_start = 0;
 +  longint trial_r = -1, trial_b = -1;
 +
++  // blocking, since the trials clear these from their tasks
 +  always @(posedge clk) begin
-+    if (s_axi_rvalid && s_axi_rready && s_axi_rid == 4'd1 && trial_r < 0) trial_r <= cyc - trial_start;
-+    if (m_axi_bvalid && m_axi_bready && !m_axi_bid[5] && trial_b < 0) trial_b <= cyc - trial_start;
++    if (s_axi_rvalid && s_axi_rready && s_axi_rid == 4'd1 && trial_r < 0) trial_r = cyc - trial_start;
++    if (m_axi_bvalid && m_axi_bready && !m_axi_bid[5] && trial_b < 0) trial_b = cyc - trial_start;
 +  end
 +
-   //
++  //
    // runs
    //
-@@ -761,10 +779,10 @@ module iecc_tb;
+   // the tests and their helpers are methods, so that each is compiled once
+@@ -761,10 +780,10 @@
      task t_register_map();
        logic [31:0] v;
        test_begin("register_map");
@@ -38,7 +39,7 @@
        for (int i = 0; i < 7; i++) begin
          logic [11:0] a = i == 0 ? 12'h00C : i == 1 ? 12'h0FF : i == 2 ? 12'h3FF : i == 3 ? 12'h200 :
                           i == 4 ? 12'h500 : i == 5 ? 12'hC00 : 12'hFFF;
-@@ -1342,6 +1360,15 @@ module iecc_tb;
+@@ -1342,6 +1361,15 @@
        u_axi.read(4'd1, {above[31:4], 4'h0}, 8'd0);
        u_axi.wait_idle();
        expect_reg(R_CE_COUNT, 0, 32'hFFFF, "word changed before the sweep reached it reads clean");
@@ -54,7 +55,7 @@
        u_axi.read(4'd1, {below_ce[31:4], 4'h0}, 8'd0);
        u_axi.wait_idle();
        expect_logged(below_ce, HSIAO_COL[27], 0, 0, 1, 1, 0, "flip below the watermark");
-@@ -1444,6 +1471,8 @@ module iecc_tb;
+@@ -1444,6 +1472,8 @@
            b0 = urange(0, 31);
            b1 = urange(32, 63);
            a = base + 32'(n) * 32'h48;
@@ -63,7 +64,7 @@
            u_dram.flip_bit(a + 32'(b0 / 8), b0 % 8);
            u_dram.flip_bit(a + 32'(b1 / 8), b1 % 8);
            u_axi.sb_set_ue(a, u_dram.peek_word(a));
-@@ -1457,6 +1486,7 @@ module iecc_tb;
+@@ -1457,6 +1487,7 @@
          end
  
          // eight writes in flight, same syndrome on every word
@@ -71,7 +72,7 @@
          b0 = urange(0, 31);
          b1 = urange(32, 63);
          for (int n = 0; n < 8; n++) begin
-@@ -2404,6 +2434,540 @@ module iecc_tb;
+@@ -2404,6 +2435,540 @@
        test_end();
      endtask
  
@@ -612,7 +613,7 @@
      task t_random(int n);
        test_begin("random_traffic");
        dram_random(1, 30);
-@@ -2679,6 +3243,17 @@ module iecc_tb;
+@@ -2679,6 +3244,17 @@
          if (selected("fetch")) tests.t_fetch_grant();
        end
        "workload": tests.t_workload();
@@ -632,7 +633,7 @@
      finish_run();
 --- a/tb/iecc_tb_regmap.svh
 +++ b/tb/iecc_tb_regmap.svh
-@@ -19,7 +19,7 @@ localparam int RM_REGISTERS = 14;
+@@ -19,7 +19,7 @@
  localparam int RM_HOLES = 3;
  
  localparam rm_register_t RM_MAP [RM_REGISTERS] = '{
