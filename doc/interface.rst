@@ -590,8 +590,12 @@ released only by the clearing of its own bit. Where events meet, the
 outcome is as follows.
 
 * Several errors in one cycle. One record is written, taken from the first
-  of write responses, then the engine's own reads and writes, then decoded
-  beats. Each error still sets its bit, and each decoded word is counted.
+  of write responses, then the engine's own reads and writes (check line
+  fills and write-backs, sweep accesses), then decoded beats. A data read
+  that DRAM answers with an error response counts as a decoded beat. Each
+  error still sets its bit, and each decoded word is counted.
+* A check line fill that DRAM answers with an error response is one error
+  for each of its four beats, in four cycles.
 * Two words of one decoded beat. When one word is uncorrectable and the
   other corrected, the uncorrectable word is logged. When both words have
   an error of the same kind, the upper word (address bit 3 set) is logged.

@@ -48,10 +48,11 @@
    always_ff @(posedge gclk or negedge rst_n) begin
      if (!rst_n) begin
        irq_status <= '0;
-@@ -414,21 +423,23 @@
+@@ -413,22 +422,24 @@
+       end else if (decode_valid) begin
          ue_count <= (ue_count > 16'hffff - 16'(ue_add)) ? 16'hffff : ue_count + 16'(ue_add);
        end
-       // the last error of the cycle wins: write responses, then engine reads, then decoded beats
+-      // the last error of the cycle wins: write responses, then engine reads, then decoded beats
 -      if (write_err_valid) begin
 -        err_addr <= write_err_addr;
 -        err_info <= {11'd0, write_err_region, 6'd0, 2'b10, 8'd0};
@@ -67,6 +68,7 @@
 -      end else if (decode_valid) begin
 -        err_addr <= decode_addr;
 -        err_info <= {11'd0, decode_region, 4'd0, 1'b0, decode_from_write, decode_dram, decode_ue, decode_syndrome};
++      // one error a cycle is logged, by priority: write responses, then engine reads, then decoded beats
 +      if (!log_held) begin
 +        if (write_err_valid) begin
 +          err_addr <= write_err_addr;
