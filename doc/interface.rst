@@ -595,7 +595,7 @@ outcome is as follows.
   that DRAM answers with an error response counts as a decoded beat. Each
   error still sets its bit, and each decoded word is counted.
 * A check line fill that DRAM answers with an error response is one error
-  for each of its four beats, in four cycles.
+  for each of its four beats.
 * Two words of one decoded beat. When one word is uncorrectable and the
   other corrected, the uncorrectable word is logged. When both words have
   an error of the same kind, the upper word (address bit 3 set) is logged.

@@ -69,7 +69,13 @@ $(ECO_FLOW)/equivalence.ok: $(call sums,$(ECO_FLOW)/7_1_error_log_placed.odb $(E
 ECO_OLD := $(addprefix -o ,$(ECO_LAYOUT) $(addprefix $(ECO_FLOW)/,$(ECO_KEPT)))
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) $(ECO_OLD)
 
-.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-own-checks eco-function
+.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-own-checks eco-own-check-faults eco-function
+
+# in CI: the release 1.2 configuration's function checks and the patched model's tests on the copy, so
+# that a later change which breaks a patch fails
+eco-function: $(ECO_SRC)/bench.done
+	$(PYTHON) -m pytest -q $(ECO_SRC)/tests
+	signoff run signoff/iecc-eco.toml --only lock,design,bench --out build/signoff/eco-function
 
 eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
 eco-synth: $(ECO_FLOW)/1_synth.v
@@ -79,5 +85,25 @@ eco-equivalence: $(ECO_FLOW)/equivalence.ok
 eco-views: $(ECO_LAYOUT)
 	$(ECO_MAKE) view-files
 
+# the ECO makes neither clock target of release 1.1 worse: the clock check's figures of both layouts,
+# compared; run after the own checks of both layouts
+ECO_CLOCK_COMPARE = $(PYTHON) scripts/compare_clocks.py --before $(CHECK_DIR)/clocks --corners $(CLOCK_CORNERS)
+
 eco-own-checks: $(ECO_LAYOUT) $(ECO_SRC)/bench.done
-	$(ECO_MAKE) OWN_DESIGN=$(ECO_SRC)/design.json own-checks
+	@failed=""; \
+	$(ECO_MAKE) OWN_DESIGN=$(ECO_SRC)/design.json own-checks || failed="$$failed own-checks"; \
+	$(ECO_CLOCK_COMPARE) --after $(ECO_CHECKS)/clocks > $(ECO_CHECKS)/clocks_compared.txt || failed="$$failed clock-comparison"; \
+	tail -1 $(ECO_CHECKS)/clocks_compared.txt; \
+	if [ -n "$$failed" ]; then echo "ECO own checks failed:$$failed"; exit 1; fi
+
+# the comparison is seen to stop on a worse insertion and trunk count
+eco-own-check-faults:
+	@mkdir -p $(ECO_CHECKS)/faults/clocks
+	cp $(ECO_CHECKS)/clocks/*.log $(ECO_CHECKS)/faults/clocks/
+	sed -i -f tests/cases/clock_compare_faults.sed $(ECO_CHECKS)/faults/clocks/ss_100C_1v60.log
+	@if $(ECO_CLOCK_COMPARE) --after $(ECO_CHECKS)/faults/clocks > $(ECO_CHECKS)/faults/clocks_compared.txt 2>&1; then \
+		echo "the clock comparison passed a worse layout"; exit 1; fi
+	@grep -E "^FAIL clock comparison" $(ECO_CHECKS)/faults/clocks_compared.txt | cut -c1-300
+	@grep -q "insertion ns: [0-9.]* -> 3.999" $(ECO_CHECKS)/faults/clocks_compared.txt || (echo "the comparison missed the insertion"; exit 1)
+	@grep -q "narrowed trunk nets: .* -> 9999" $(ECO_CHECKS)/faults/clocks_compared.txt || (echo "the comparison missed the trunk count"; exit 1)
+views: eco-views

@@ -1,0 +1,59 @@
+import argparse
+import pathlib
+import re
+import sys
+
+INSERTION = re.compile(r"^(\S+) (\S+) (\S+) \([\d.]+ ns\): insertion ([\d.]+) ns at .*, skew ([\d.]+) ns ")
+NARROWED = re.compile(r"^(?:FAIL|PASS) (\d+) trunk nets have segments on .* at the default width")
+OFF_LAYER = re.compile(r"^(?:FAIL|PASS) (\d+) of \d+ trunk nets run (\d+) um off ")
+
+
+def figures(folder, corners):
+    found = {}
+    for corner in corners:
+        path = pathlib.Path(folder) / f"{corner}.log"
+        if not path.exists():
+            sys.exit(f"FAIL clock comparison: {path} is missing")
+        for line in path.read_text().splitlines():
+            if match := INSERTION.match(line):
+                corner_name, mode, clock = match.group(1, 2, 3)
+                found[f"{corner_name} {mode} {clock} insertion ns"] = float(match.group(4))
+                found[f"{corner_name} {mode} {clock} skew ns"] = float(match.group(5))
+            elif match := NARROWED.match(line):
+                found[f"{corner} narrowed trunk nets"] = int(match.group(1))
+            elif match := OFF_LAYER.match(line):
+                found[f"{corner} trunk nets off met3 and met4"] = int(match.group(1))
+                found[f"{corner} trunk wire off met3 and met4 um"] = int(match.group(2))
+        if f"{corner} narrowed trunk nets" not in found or f"{corner} trunk nets off met3 and met4" not in found:
+            sys.exit(f"FAIL clock comparison: {path} has no trunk rule lines")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--before", required=True, help="clock check folder of the start layout")
+    parser.add_argument("--after", required=True, help="clock check folder of the changed layout")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--tolerance", type=float, default=0.001, help="ns, the check's rounding")
+    args = parser.parse_args()
+
+    before = figures(args.before, args.corners)
+    after = figures(args.after, args.corners)
+    worse = []
+    for name in sorted(before):
+        if name not in after:
+            worse.append(f"{name}: not measured on the changed layout")
+            continue
+        allowed = before[name] + (args.tolerance if name.endswith(" ns") else 0)
+        marker = "worse" if after[name] > allowed else "same or better"
+        print(f"{name}: {before[name]} -> {after[name]} ({marker})")
+        if after[name] > allowed:
+            worse.append(f"{name}: {before[name]} -> {after[name]}")
+    if worse:
+        print(f"FAIL clock comparison: {len(worse)} figures worse than the start layout's: " + "; ".join(worse))
+        sys.exit(1)
+    print(f"PASS clock comparison: {len(before)} figures no worse than the start layout's")
+
+
+if __name__ == "__main__":
+    main()
