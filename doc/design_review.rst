@@ -513,6 +513,93 @@ distribution*, section Far ways gated at the end of shared chains).
      - None, the structure was not built.
      - none: not built
 
+Held error log
+--------------
+
+The change of release 1.2, which holds an uncorrectable or DRAM error record
+in ERR_ADDR and ERR_INFO until software clears its interrupt bit, was
+reviewed before it was made, hunting faults at limits, errors and mode
+changes. The change is made as an ECO on release 1.1's layout, so its RTL,
+testbench and model changes are patches (*Interface of the inline ECC
+engine*, section Error log, gives the behaviour). The bench runs named
+below are those of the patched testbench, which the release 1.2
+configuration runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - E1
+     - Record A (uncorrectable) is held with IRQ_STATUS bit 1 set, and
+       software writes 0x2 to IRQ_STATUS in the cycle that uncorrectable
+       error B is decoded. The new error wins over the clear, so bit 1 stays
+       set and the hold still reads true. B is not logged, and the handler
+       reads A again and clears it, so B's address is lost silently.
+     - serious
+     - A write that clears the holding bit releases the hold in its own
+       cycle, so B is logged and held. The ECO's gates take the clear's
+       decode that the register file already has.
+     - ``+test=error_log``, subtests ``error_log_release_uncorrected`` and
+       ``error_log_release_dram``: the error is swept over 48 cycles round
+       the clearing write, and the offset where it lands in the write's
+       cycle is found from the interrupt bit and checked
+   * - E2
+     - A beat with a double-bit error in word 0 and a single-bit error in
+       word 1. The read path logs word 1 whenever it has any error, so
+       ERR_INFO shows a corrected record while UE_COUNT and bit 1 rise, the
+       hold never engages, and the next corrected error overwrites the log.
+     - serious
+     - Word 1 is logged only if it is uncorrectable or word 0 is not. The
+       read path joins the RTL patch, and the specification states the
+       order within a beat.
+     - ``+test=error_log``, subtest ``error_log_beat_words``: both orders
+       on reads and on partial-write merges
+   * - E3
+     - The bench expects the last error of any kind. The errors run's 16
+       partial writes over bad words check ERR_ADDR after each without
+       clearing bit 1, and the sweep's error leaves bit 2 set before a
+       corrected error is checked, so the bench, the netlist simulations
+       and the mutants would all fail under the change.
+     - serious
+     - The testbench patch clears the holding bit before each next record,
+       still checks every logged error, and checks that the sweep's record
+       is held over the corrected error first. The reference model and its
+       tests are patched to match.
+     - ``+test=errors``, subtests ``error_sweep`` and
+       ``error_region_numbers``, in the release 1.2 configuration's bench,
+       netlist and mutant checks
+   * - E4
+     - The ID register still read 0x1ECC0100, so a driver could not tell
+       held logging from last-error logging.
+     - minor
+     - The version field reads 0x0102.
+     - ``+test=error_log``, subtest ``error_log_id``, subtest
+       ``register_map`` of ``+test=basic`` and the reset values of
+       ``+test=registers``
+   * - E5
+     - ERR_ADDR and ERR_INFO are two register reads about six register
+       clocks apart, so an uncorrectable error can replace an unheld
+       corrected record between them, and software pairs the old address
+       with UNCORRECTED.
+     - minor
+     - The specification gives the read order: ERR_INFO first, then
+       ERR_ADDR, which is stable while ERR_INFO shows a held kind, and a
+       bit is cleared only after its own record is read.
+     - none: a rule for software
+
+Found sound: clearing the other bit (each record is held by its own bit
+only), a core reset alone (it clears the log and IRQ_STATUS together), a
+register port reset alone (the core's state is untouched), the register
+file's clock gate (its wake term covers every error and every access), scan
+(no flop is added) and the frozen table (the gates change a clock gate's
+enable, not the tree). The equivalence check fails on any undecided point,
+so it runs on the changed netlist before routing.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 
