@@ -476,8 +476,10 @@ list, including 0x500 to 0x7FF, reads 0 and ignores writes.
 
 The read path reports each corrected or uncorrectable word, with its address
 and syndrome, in the order the decoders see them, and ``iecc_regs`` updates
-the counters, ERR_ADDR, ERR_INFO and IRQ_STATUS. The interrupt level is
-synchronized to ``reg_clk`` before ``reg_irq``.
+the counters, ERR_ADDR, ERR_INFO and IRQ_STATUS. From release 1.2 an
+uncorrectable or DRAM error record is held until software clears its
+interrupt bit (section Release 1.2, the held error log). The interrupt level
+is synchronized to ``reg_clk`` before ``reg_irq``.
 
 Hazard and ordering rules
 -------------------------
@@ -1598,3 +1600,67 @@ OUTSTANDING*).
 
 The planned size is above the ``cells`` setting and within the size
 check's bound. The outline was fixed at RTL freeze from the measured area.
+
+Release 1.2, the held error log
+-------------------------------
+
+Release 1.2 changes the error log so that an uncorrectable or DRAM error
+record stays in ERR_ADDR and ERR_INFO until software clears its interrupt
+bit, logs the uncorrectable word of a beat whose other word is corrected,
+and reads version 0x0102 in the ID register (*Interface of the inline ECC
+engine*, section Error log). The change is made as an ECO on the routed
+database of release 1.1. The frozen RTL, testbench and flow stay as they
+are, so that ``make`` still builds release 1.1, and the RTL, testbench and
+model changes are patches in ``eco/`` that ``make`` applies to a copy under
+``build/eco/src``. The copy's RTL is synthesized as the equivalence
+reference, and its bench, with a run of its own for the error log, is the
+bench of the release 1.2 configuration.
+
+The ECO stage (``eco/error_log.tcl``) finds every net and cell by query from
+register names and the shape of the logic round them, and stops if a shape
+is not the expected one. It adds eleven cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Where they take and give their signals
+   * - hold
+     - ``and3``, ``a31o``, ``and2b``
+     - ERR_INFO bits 8 and 9 and IRQ_STATUS bits 1 and 2; the register
+       file's existing NAND of the IRQ_STATUS write strobe and each data
+       bit, which releases the hold in the clearing write's cycle; the
+       result masks the one net that enables the 18 clock gates of ERR_ADDR
+       and ERR_INFO
+   * - word of a beat
+     - ``and2b``, ``or2``
+     - a new select of word 1 (uncorrectable, or corrected while word 0 is
+       not uncorrectable) for the log's address, syndrome and kind; the old
+       select (word 1 has an error) stays on the log's valid flag, whose
+       path is the read path's slowest and whose value the change does not
+       alter
+   * - version
+     - three ``or4``, an ``or3`` and a ``buf_8`` by the address register,
+       and an ``and2`` by the read data mux
+     - read data bit 1 is set on a control read of address 0; the decode
+       sends one driven wire of about 700 um to the mux
+
+The new cells are placed at the middle of the cells that drive and take
+their signals, and only they are legalized; every other cell keeps its
+place and fill closes the rows again. Their nets and the nets whose pins
+change lose their wires and are routed again, and the router may move a few
+neighbours aside. No clock net is touched. The equivalence check compares
+the changed netlist, written before routing, with the patched RTL.
+
+The release 1.2 configuration (``signoff/iecc-eco.toml``) includes the same
+limits and the shared part of release 1.1's configuration, names the ECO's
+layout, bench and synthesis, and holds the layout to release 1.1's by its
+frozen table (ports, pins and their order, outline, placement and clock
+tree). Its own goals bound the frozen check's figures: at most 16 cells
+added (the eleven above and room for antenna diodes or drive buffers that
+the reroutes may need), none removed, resized or moved, and at most 100
+nets routed again. Clock insertion and the trunk rule stay open for both
+layouts, and a comparison of the clock check's figures holds the ECO's
+layout to release 1.1's.
+
