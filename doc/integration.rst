@@ -408,16 +408,26 @@ region is enabled.
 Error logs
 ~~~~~~~~~~
 
-Errors are logged in the order the decoders see them. CE_COUNT counts
-corrected 64-bit words and UE_COUNT uncorrectable ones, each saturating at
-0xFFFF and cleared by any write. ERR_ADDR and ERR_INFO hold the last error
-of any kind: the word's address (for a DRAM error, the transaction's), and
-in ERR_INFO the syndrome (7:0), UNCORRECTED (8), DRAM_ERROR (9),
-FROM_WRITE for a read-modify-write (10), FROM_SWEEP (11) and the region
-(20:16). Check line fill and write-back errors are logged with region 0,
-and a sweep read error with FROM_SWEEP and the sweep's region.
-The error responses that each case returns are given in *Interface of the
-inline ECC engine*, section Response codes.
+CE_COUNT counts corrected 64-bit words and UE_COUNT uncorrectable ones,
+each saturating at 0xFFFF and cleared by any write. ERR_ADDR holds the
+word's address (for a DRAM error, the transaction's), and ERR_INFO the
+syndrome (7:0), UNCORRECTED (8), DRAM_ERROR (9), FROM_WRITE for a
+read-modify-write (10), FROM_SWEEP (11) and the region (20:16). Check line
+fill and write-back errors are logged with region 0, and a sweep read error
+with FROM_SWEEP and the sweep's region.
+
+Release 1.2 (ID 0x1ECC0102) holds an uncorrectable or DRAM error record
+until software clears its interrupt bit, so that corrected errors that
+follow under a scrub or a stream cannot overwrite the address that needs
+action. While ERR_INFO shows UNCORRECTED and IRQ_STATUS bit 1 is set, or
+DRAM_ERROR and bit 2, no later error is logged, though every error is still
+counted and sets its bit. A handler reads ERR_INFO first, then ERR_ADDR,
+and clears the error's bit only after it has read the record. Of a beat
+with an uncorrectable and a corrected word, the uncorrectable word is
+logged. Releases 1.0 and 1.1 (ID 0x1ECC0100) hold the last error of any
+kind, so a driver that serves both reads the ID first. The rules where
+events meet are given in *Interface of the inline ECC engine*, section
+Error log, and the error responses in its section Response codes.
 
 Interrupt
 ~~~~~~~~~

@@ -45,6 +45,8 @@ $(ECO_FLOW)/1_synth.v: $(call sums,$(ECO_RTL) design.json tools/synth.tcl constr
 ECO_LAYOUT := $(addprefix $(ECO_FLOW)/,final.odb final.def final.gds 7_1_error_log_placed.odb)
 ECO_KEPT := 2_4_scan.odb 3_2_scan_chains.odb reports/scan_chains.tsv
 
+# the rules below are release 1.1's flow rules again when the own checks run with the ECO's folder
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
 $(ECO_LAYOUT) &: $(call sums,eco/error_log.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def flow/merge_gds.py $(ROUTE_COMMON) $(FLOW_COMMON))
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	for kept in $(ECO_KEPT); do ln -sfnr $(FLOW_DIR)/$$kept $(ECO_FLOW)/$$kept; done
@@ -63,6 +65,7 @@ $(ECO_FLOW)/equivalence.ok: $(call sums,$(ECO_FLOW)/7_1_error_log_placed.odb $(E
 		> $(ECO_LOGS)/equivalence.log 2>&1 || (tail -5 $(ECO_LOGS)/equivalence.log; exit 1)
 	tail -1 $(ECO_LOGS)/equivalence.log
 	touch $@
+endif
 
 # the ECO layout's views, and the own checks on it, by the same rules as release 1.1's; its final
 # database is never remade by those rules, which would start the flow in the ECO's folder

@@ -220,13 +220,14 @@ set log_data [lmap name [dict keys $registers u_read_path.log_*] {
     expr {[regexp {log_(addr|syndrome|ue)} $name] ? [register_of $name] : [continue]}
 }]
 
-# loads of the old select that reach the log's data and nothing else, within three cells
-proc reaches_only {inst targets} {
+# the registers that a cell's output reaches through logic; a cone deeper than eight cells stops
+proc registers_reached {inst} {
     if {[[$inst getMaster] isSequential]} {
-        return [expr {[lsearch -exact $targets $inst] >= 0}]
+        return [list $inst]
     }
+    set reached {}
     set pending [list $inst]
-    for {set depth 0} {$depth < 3 && [llength $pending]} {incr depth} {
+    for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
         set next {}
         foreach cell $pending {
             foreach iterm [$cell getITerms] {
@@ -235,24 +236,34 @@ proc reaches_only {inst targets} {
                     if {![$load isInputSignal]} continue
                     set other [$load getInst]
                     if {[[$other getMaster] isSequential]} {
-                        if {[lsearch -exact $targets $other] < 0} {
-                            return 0
-                        }
+                        lappend reached $other
                     } else {
                         lappend next $other
                     }
                 }
             }
         }
-        set pending $next
+        set pending [lsort -unique $next]
     }
-    return [expr {[llength $pending] == 0}]
+    if {[llength $pending]} {
+        stop "the cone of [$inst getName] is deeper than eight cells"
+    }
+    lsort -unique $reached
 }
+
+# each load of the old select feeds either the valid flag alone or the log's data alone
+set log_valid [register_of u_read_path.log_valid]
 set moved {}
 foreach iterm [$select_net getITerms] {
-    if {[$iterm isInputSignal] && [reaches_only [$iterm getInst] $log_data]} {
-        lappend moved $iterm
+    if {![$iterm isInputSignal]} continue
+    set reached [registers_reached [$iterm getInst]]
+    if {$reached eq [list $log_valid]} continue
+    foreach register $reached {
+        if {[lsearch -exact $log_data $register] < 0} {
+            stop "[[$iterm getInst] getName] on the select of word 1 also reaches [$register getName]"
+        }
     }
+    lappend moved $iterm
 }
 set corrected_only [add_cell log_word_corrected and2b_1 [list A_N $uncorrected_0 B [pin_net $select [lindex {A B} [lsearch -exact $select_pins $corrected_1]]]]]
 set word_select [add_cell log_word_select or2_1 [list A $corrected_only B [pin_net $select [lindex {A B} [lsearch -exact $select_pins $uncorrected_1]]]]]
@@ -261,7 +272,7 @@ foreach iterm $moved {
     $iterm connect $word_select
 }
 lappend changed_nets $select_net
-puts "eco: [llength $moved] of [llength [$select_net getITerms]] pins on [$select_net getName] moved to [$word_select getName]"
+puts "eco: [llength $moved] pins of [$select_net getName] moved to [$word_select getName], [llength [$select_net getITerms]] left on it"
 
 # version 0x0102: read data bit 1 is set for address 0 on a control read. The read data mux of a bit
 # is an a2bb2o whose A pins are the control read's select, shared by every bit, and the bit's own
