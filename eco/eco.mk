@@ -42,7 +42,7 @@ $(ECO_FLOW)/1_synth.v: $(call sums,$(ECO_RTL) design.json tools/synth.tcl constr
 
 # the change on release 1.1's routed database; the floorplan stages and scan chains that the own
 # checks read are release 1.1's, since the ECO moves no cell and adds no flop
-ECO_LAYOUT := $(addprefix $(ECO_FLOW)/,final.odb final.def final.gds 7_1_error_log_placed.odb)
+ECO_LAYOUT := $(addprefix $(ECO_FLOW)/,final.odb final.def final.gds 7_1_error_log_placed.odb 7_1_error_log_placed.def)
 ECO_KEPT := 2_4_scan.odb 3_2_scan_chains.odb reports/scan_chains.tsv
 
 # the rules below are release 1.1's flow rules again when the own checks run with the ECO's folder
@@ -56,14 +56,13 @@ $(ECO_LAYOUT) &: $(call sums,eco/error_log.tcl $(FLOW_DIR)/final.odb $(FLOW_DIR)
 	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(ECO_LOGS)/7_1_error_log.log
 	@test -s $(ECO_FLOW)/final.gds && test -s $(ECO_FLOW)/final.def
 
-# the changed netlist against the patched rtl, on the placed database that the ECO writes before it
-# routes; release 1.1's synthesis hints pair the registers, which the ECO keeps
-$(ECO_FLOW)/equivalence.ok: $(call sums,$(ECO_FLOW)/7_1_error_log_placed.odb $(ECO_RTL) flow/write_netlist.tcl $(EQUIVALENCE))
-	FLOW_RESULTS=$(ECO_FLOW) NETLIST_STAGE=7_1_error_log_placed $(LAY_OUT) flow/write_netlist.tcl > $(ECO_LOGS)/7_1_netlist.log 2>&1 \
-		|| (tail $(ECO_LOGS)/7_1_netlist.log; exit 1)
-	$(EQUIVALENCE) $(ECO_FLOW)/equivalence $(ECO_FLOW)/7_1_error_log_placed_functional.v $(FLOW_DIR)/hints $(TOP) $(ECO_RTL) \
-		> $(ECO_LOGS)/equivalence.log 2>&1 || (tail -5 $(ECO_LOGS)/equivalence.log; exit 1)
-	tail -1 $(ECO_LOGS)/equivalence.log
+# the changed netlist against the patched rtl's synthesis, by the sign-off's equivalence check on the
+# placed layout that the ECO writes before it routes. The flow's own equivalence run, which proves
+# release 1.1's placed netlist, ended undecided on release 1.1's routed netlist (the designs differ
+# from some power-up state), so it does not serve here.
+$(ECO_FLOW)/equivalence.ok: $(call sums,$(ECO_FLOW)/7_1_error_log_placed.def $(ECO_FLOW)/1_synth.v signoff/iecc-eco.toml)
+	signoff run signoff/iecc-eco.toml --only equiv -D flowdir=$(FLOW_DIR) -D ecodir=$(ECO_FLOW) -D ecolayout=7_1_error_log_placed \
+		--out build/signoff/eco-placed
 	touch $@
 endif
 

@@ -3,13 +3,15 @@ name = "iecc-eco"
 design = "build/eco/src/design.json"
 patience = 4
 
+# ecolayout = 7_1_error_log_placed judges the changed netlist before it is routed
 [vars]
 flowdir = "build/flow"
 ecodir = "build/eco/flow"
+ecolayout = "final"
 
 [files]
 synth = "$ecodir/1_synth.v"
-def = "$ecodir/final.def"
+def = "$ecodir/$ecolayout.def"
 gds = "$ecodir/final.gds"
 
 [frozen]
