@@ -71,7 +71,7 @@ endif
 ECO_OLD := $(addprefix -o ,$(ECO_LAYOUT) $(addprefix $(ECO_FLOW)/,$(ECO_KEPT)))
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) $(ECO_OLD)
 
-.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-own-checks eco-own-check-faults eco-function
+.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-views-check eco-own-checks eco-own-check-faults eco-function
 
 # in CI: the release 1.2 configuration's function checks and the patched model's tests on the copy, so
 # that a later change which breaks a patch fails
@@ -86,6 +86,10 @@ eco-equivalence: $(ECO_FLOW)/equivalence.ok
 
 eco-views: $(ECO_LAYOUT)
 	$(ECO_MAKE) view-files
+
+# the ECO's timing models against flat timing with the release 1.2 sign-off's parasitics
+eco-views-check: $(ECO_LAYOUT)
+	$(ECO_MAKE) VIEW_CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/%.spef VIEW_CHECK_REPORT=$(ECO_SIGNOFF_OUT)/report.json views-check
 
 # the ECO makes neither clock target of release 1.1 worse: the clock check's figures of both layouts,
 # compared; run after the own checks of both layouts
