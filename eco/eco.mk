@@ -71,7 +71,14 @@ endif
 ECO_OLD := $(addprefix -o ,$(ECO_LAYOUT) $(addprefix $(ECO_FLOW)/,$(ECO_KEPT)))
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_CHECKS) $(ECO_OLD)
 
-.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-views-check eco-own-checks eco-own-check-faults eco-function
+# the area round the new cells, their nets highlighted; the selection needs the layout viewer's window,
+# drawn off screen
+runs/eco_error_log.png: $(call sums,$(ECO_FLOW)/final.def eco/eco_image.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(ECO_FLOW) IMAGE_WIDTH=1200 IMAGE_FILE=$(ECO_FLOW)/eco_error_log.png \
+		openroad -gui eco/eco_image.tcl > $(ECO_LOGS)/eco_image.log 2>&1 || (tail $(ECO_LOGS)/eco_image.log; exit 1)
+	convert $(ECO_FLOW)/eco_error_log.png -resize 400x -colors 64 -strip $@
+
+.PHONY: eco-src eco-synth eco-layout eco-equivalence eco-views eco-views-check eco-image eco-own-checks eco-own-check-faults eco-function
 
 # in CI: the release 1.2 configuration's function checks and the patched model's tests on the copy, so
 # that a later change which breaks a patch fails
@@ -82,6 +89,7 @@ eco-function: $(ECO_SRC)/bench.done
 eco-src: $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-layout: $(ECO_LAYOUT)
+eco-image: runs/eco_error_log.png
 eco-equivalence: $(ECO_FLOW)/equivalence.ok
 
 eco-views: $(ECO_LAYOUT)
