@@ -23,7 +23,7 @@ $(ECO_SRC)/rtl.done: $(call sums,eco/rtl.patch $(RTL))
 $(ECO_RTL): $(ECO_SRC)/rtl.done ;
 
 # testbench, model and the model's tests, and the design description of the copy
-ECO_BENCH_SOURCES := $(wildcard tb/*.sv tb/*.svh) model/iecc_model.py tests/test_model.py
+ECO_BENCH_SOURCES := $(wildcard tb/*.sv tb/*.svh) model/iecc_model.py tests/test_model.py tests/cases/hsiao_vectors.hex tests/cases/piece_vectors.txt
 
 $(ECO_SRC)/bench.done: $(call sums,eco/tb.patch eco/model.patch eco/design.py design.json $(ECO_BENCH_SOURCES)) $(ECO_SRC)/rtl.done
 	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
