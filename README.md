@@ -108,14 +108,16 @@ What is open:
   and the taps at the chains' ends limit the fan-out, and its far way came
   to about 3.54 to 3.59 ns at the tree stage, no better than the 3.55 ns
   of the 1.0 tree on the same stage figures;
-- the clock trunk rule: the router narrows 619 trunk nets to the default
-  width for more than 2 um and takes 141 off met3 and met4 for 695 um in
-  all. 2,093 of the 2,730 narrow segments lie round the root, where the
-  head buffers' double-width nets crowd a small area; a ring of 150 um
-  rather than 60 um round the root cleared most of them but cost 0.11 ns of
-  insertion and broke the clock slew limit (run 24). The rest are the
-  router's pin approaches, which it narrows inside a box of three track
-  pitches round each pin (every net is listed in
+- the clock trunk rule, on both layouts: the router narrows 619 trunk
+  nets to the default width for more than 2 um and takes 141 off met3 and
+  met4 for 695 um in all. 2,095 of the 2,730 narrow segments lie within
+  250 um of the root, where the head buffers' double-width nets crowd a
+  small area; a ring of 150 um rather than 60 um round the root cleared
+  most of them but cost 0.11 ns of insertion and broke the clock slew limit
+  (run 24). Of the 635 further out, 62 lie inside the box of three track
+  pitches round a pin of their net (2.04 um on met3, 2.76 um on met4) in
+  which the router narrows such a net, and 573 do not, so most of them are
+  not pin approaches and their cause is not known (every net is listed in
   `runs/long-life-evidence.rst`);
 - global routing goes into detailed routing with no gcell edge over its
   tracks but with tracks over the capacity that the layer adjustments
@@ -139,7 +141,8 @@ What is open:
 
 The test command is `make ci`. It runs the model and register map tests
 (pytest), the sign-off's function checks (`signoff run signoff/iecc.toml
---only lock,design,bench,mutants,coverage`), the proofs of `make proof`
+--only lock,design,bench,mutants,coverage`), the release 1.2 function
+checks on the patched copy (`make eco-function`), the proofs of `make proof`
 (the bound on a register access, and the lookup gate and sweep limit
 behind two equivalent mutants), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
@@ -147,20 +150,39 @@ scan targets, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and each check seen to stop on a bad input).
 `.ci/run` installs what these need and calls `make ci`.
 
-The register map is described once in `doc/registers.toml`.
-`scripts/regmap.py` checks the description and writes the C header
+The register map is described once in `doc/registers.toml`, as of release
+1.2. `scripts/regmap.py` checks the description and writes the C header
 `sw/iecc_regs.h` and the testbench include `tb/iecc_tb_regmap.svh` from it.
-The tests fail when either committed file differs from a fresh run or the
+The testbench is frozen at release 1.1, so its include holds the old ID,
+and the testbench patch of `eco/` brings it to release 1.2. The tests fail
+when the header or the patched include differs from a fresh run or the
 description disagrees with the interface specification, and the bench run
 `+test=registers` checks every register of the include against the RTL.
 
-`make signoff` builds the layout from a clean checkout to GDS (about 18
-minutes on 8 threads), runs the whole sign-off on it (about an hour),
-then every own check (scan shift through all 17 chains, four-state reset,
-clock skew, insertion, slew and trunk rule at every corner and mode, idle
-power, utilization) and each one's bad-input case, and fails where any of
-them fails. `make signoff SIGNOFF_FLAGS=--record` also records the run's
-figures in `runs/signoff.csv`.
+`make signoff` builds release 1.1's layout from a clean checkout to GDS
+(about 18 minutes on 8 threads) and release 1.2's ECO on it, runs the
+whole sign-off of release 1.1 (`signoff/iecc.toml`, about an hour), every
+own check (scan shift through all 17 chains, four-state reset, clock skew,
+insertion, slew and trunk rule at every corner and mode, idle power,
+utilization) and each one's bad-input case, then the ECO's equivalence
+before routing, the whole sign-off of release 1.2 (`signoff/iecc-eco.toml`,
+about an hour) and the own checks on its layout with the clock comparison
+and its bad-input case, and fails where any of them fails. `make signoff
+SIGNOFF_FLAGS=--record` also records both runs' figures in
+`runs/signoff.csv`.
+
+Release 1.2 is an ECO on release 1.1's routed layout (`eco/`). `make
+eco-layout` applies the RTL patch to a copy under `build/eco/src`,
+synthesizes it as the equivalence reference, and runs `eco/error_log.tcl`
+on release 1.1's routed database (about 3 minutes); `make eco-equivalence`
+runs the sign-off's equiv check on the ECO's placed layout before routing;
+`make eco-function` (in CI) runs the patched model's tests and the release
+1.2 configuration's lock, design and bench checks on the patched copy;
+`make eco-own-checks` runs the own checks on the ECO layout and compares
+its clock figures with release 1.1's; `make eco-views` and `make
+eco-views-check` write and check its views in `build/eco/views`, and
+`make eco-image` draws the area round the new cells
+(`runs/eco_error_log.png`).
 
 `make views` writes the hand-off views into `build/views`: the GDS, an
 abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
