@@ -13,10 +13,11 @@ registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
 Every figure of the layout in this document comes from the whole sign-off
-of release 1.1 (commit 5b7a11b, whose layout is that of release 1.0,
-commit 6f52a38), the project's own checks of that layout, the hand-off
-views written from it, and the check of those views
-against flat timing. These figures stand in the two tables of section
+of release 1.2 (commit 3a497d4), whose layout is an ECO of eleven cells on
+release 1.1's (commit 6f52a38), the project's own checks of that layout,
+the hand-off views written from it (``build/eco/views``), and the check of
+those views against flat timing. Release 1.1's layout gives the same
+figures at the ports, clocks, power and IR drop. These figures stand in the two tables of section
 Figures of the signed-off layout, which a later run replaces, and the rest
 of the document refers to them by their rows. Limits, budgets and reset
 lengths are the specification's and do not change between runs.
@@ -24,9 +25,11 @@ lengths are the specification's and do not change between runs.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed layout. Each
-Liberty model is written in a session with only its corner loaded, from the
-functional constraints without their driving cells.
+``make views`` writes the hand-off views from the routed layouts: release
+1.2's in ``build/eco/views``, which are the hand-off, and release 1.1's in
+``build/views``. Each Liberty model is written in a session with only its
+corner loaded, from the functional constraints without their driving
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +555,8 @@ figures of each are in the tables.
 * The clock trunk rule is missed. Round the tree's root, where many
   double-width nets leave a small area, the router narrows parts of them
   to the default width and takes short stretches onto met1 and met2.
-* The cell count, 74,321, is the specification's planned size at the
-  chosen depth; it is above the ``cells`` setting of 72,000 and within the
+* The cell count, 74,361 after synthesis of release 1.2's RTL, is the
+  specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
   netlist.
 * Short unaligned writes run far below one beat per cycle, because
@@ -571,12 +574,11 @@ figures of each are in the tables.
 Figures of the signed-off layout
 --------------------------------
 
-The sources are the whole sign-off of the layout built from a clean
-checkout of commit 5b7a11b, release 1.1, with its report and its timing,
-power and IR output (*Release 1.1*), the project's own checks that
-``make signoff`` ran on that layout, the hand-off views written from it,
-and the check of those views (*Timing models against flat timing*, section
-Release layout).
+The sources are the whole sign-off of release 1.2's layout, built from a
+clean checkout of commit 3a497d4, with its report and its timing, power and
+IR output (*Release 1.2*), the project's own checks that ``make signoff``
+ran on that layout, the hand-off views written from it, and the check of
+those views (``make eco-views-check``).
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +702,8 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        1,927, 1,928 and 1,927 for chains 0 to 15, and 88 for chain 16
      - own scan check
    * - cells
-     - 74,321 after synthesis, 127,963 placed
+     - 74,361 after synthesis of the patched RTL, 127,974 placed (11
+       added by the ECO)
      - sign-off
    * - clock insertion (limit 3.5 ns at every corner)
      - 3.588 ns at ss
@@ -717,5 +720,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 28 of 30, 19 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 224 of 93,734 compare points on random cycles
+     - 193 of 93,734 compare points on random cycles
      - sign-off rtl check

@@ -240,3 +240,23 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - 74,321 cells; utilization 51.0 % with taps and fill
      - *Release 1.1*
+   * - 26, release 1.2 ECO on run 25's routed database, first build; whole sign-off of the release 1.2 configuration
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, GDS, sign-off stopped during LVS
+     - +0.279 (flow, ss)
+     - 0
+     - +0.096 at ff (flow)
+     - incremental, 58 nets
+     - 0 (router and sign-off DRC); LVS not run
+     - 11 cells added
+     - *ECO of release 1.2*, section First build: gatesim, equiv and rtl failed on a wrong select
+   * - 27, release 1.2 from a clean checkout: release 1.1's layout and the rebuilt ECO on it; whole sign-off of both configurations
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, GDS, whole sign-off of both
+     - +0.387 (sign-off, both layouts)
+     - 0
+     - +0.098 at ff (both layouts)
+     - incremental, 54 nets (run 22's routing otherwise)
+     - 0 (DRC and LVS clean on both)
+     - 11 cells added; 127,974 placed; utilization 51.04 %
+     - *Release 1.2*, *ECO of release 1.2*
