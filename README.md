@@ -20,17 +20,26 @@ records are in `runs/`.
 
 ## Status
 
-Figures come from commit 5b7a11b, release 1.1, from one `make signoff
-SIGNOFF_FLAGS=--record` run on a clean checkout of it
-(`runs/release-1.1.rst`). Its layout is that of release 1.0 (commit
-6f52a38), since no input of a flow stage changed. The sign-off command
-gave **SIGNOFF PASS** on all 29 of its checks, and `signoff run
-signoff/iecc.toml --release`, run once on commit 758fcea with that
+Release 1.2 (commit 3a497d4) holds an uncorrectable or DRAM error record
+in the error log until software clears its interrupt bit and reads version
+0x0102 (`runs/release-1.2.rst`). It is an ECO on release 1.1's routed
+layout, and its layout and views (`build/eco/views`) are the hand-off.
+Figures come from one `make signoff SIGNOFF_FLAGS=--record` run on a clean
+checkout of commit 3a497d4, which built release 1.1's layout (that of
+commit 6f52a38, unchanged since release 1.0) and the ECO on it. The
+sign-off command gave **SIGNOFF PASS** on all 29 checks of release 1.1's
+configuration and on all 30 of release 1.2's (`signoff/iecc-eco.toml`,
+with the frozen check against release 1.1's layout). `signoff run
+signoff/iecc-eco.toml --release`, run once on commit e0a41b8 with that
 layout, gave **SIGNOFF PASS** with the release bars, its comparison with
-the record passing 28 of 28 items. The project's own clock
-check fails on insertion delay and on the clock trunk rule, so `make
-signoff` exits with an error, and both stay open in `signoff/pending`.
-The block is not signed off.
+the record passing 28 of 28 items. The
+project's own clock check fails on insertion delay and on the clock trunk
+rule on both layouts, with the same figures, so `make signoff` exits with
+an error, and both stay open in `signoff/pending`. The block is not signed
+off.
+
+The table gives the hand-off layout's figures. Release 1.1's layout gives
+the same, to the digits shown, except where the table says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,8 +49,9 @@ The block is not signed off.
 | write stream, beats per cycle | at least 0.888888 | 0.888889 | same |
 | address latency | at most 7 cycles | 6 | same |
 | read latency | at most 5 cycles | 4 | same |
-| coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage check |
+| coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % of the patched RTL | sign-off coverage check |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check |
+| ECO against release 1.1's layout | ports, pins, outline, placement and clock tree kept; at most 16 cells added, 100 nets rerouted | all kept; 11 cells added, none moved, removed or resized; 54 nets rerouted | sign-off frozen check and goals |
 | setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
 | hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
@@ -51,19 +61,23 @@ The block is not signed off.
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
 | clock polarity | every clock pin on the rising edge | every way has an even count of inverters | own clock check |
 | clock trunks on met3 and met4 at double width | every trunk net | **619 of 6,196 nets with default-width segments over 2 um, 141 with 695 um off met3 and met4** | own clock check, open |
+| ECO's clock figures | no worse than release 1.1's | all 33 equal | own clock comparison |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
 | utilization at the floorplan | 44 % | 43.96 % | own utilization check |
 | outline | about 3:2, fixed at RTL freeze | 3,193.78 x 2,137.92 um | `runs/rtl-freeze.rst` |
-| cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,321 after synthesis; 73,382 counted by the size check (buffers and ties aside) | sign-off size check |
-| timing models against sign-off timing | within 0.05 ns | within 0.009 ns at every corner | `make views-check` |
+| cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,361 after synthesis of the patched RTL (74,321 for release 1.1); 127,974 placed (127,963) | sign-off size check |
+| timing models against sign-off timing | within 0.05 ns | within 0.009 ns at every corner, on the views of both layouts | `make views-check`, `make eco-views-check` |
 
 SRAM timing, power and IR figures are estimates, since the macros have a
 typical view only.
 
 The RTL was frozen at commit b99bb50 and changed once since, at aa7ca2e,
 for review row D9, whose bench run failed on it (`runs/rtl-freeze.rst`).
+Release 1.2's change stands as patches in `eco/` (RTL, testbench, reference
+model and its tests), applied to a copy, so that `make` still builds
+release 1.1.
 The outline is fixed in `flow/settings.tcl` at 3,193.78 x 2,137.92 um
 (6.828 mm²). An RTL change needs a reason from a report, a review row or a
 failing test.
@@ -74,16 +88,21 @@ full-size RTL with all seven macros and its self-checking bench; coverage
 and mutants; the register map in one description with its C header and
 bench check; constraints for both modes with the long-life set-up; every
 flow stage from synthesis to GDS as scripts, with an ECO stage on the
-routed database; the whole sign-off of the routed block (SIGNOFF PASS on
-29 checks, figures in `runs/signoff.csv`); the project's scan shift,
+routed database; the whole sign-off of both layouts (SIGNOFF PASS on 29 and 30 checks,
+figures in `runs/signoff.csv`); the project's scan shift,
 four-state reset, idle power and utilization checks; the hand-off views,
 whose timing models agree with the sign-off's timing within 9 ps
 (`runs/views-check.rst`), the long-life excerpt (`make long-life`,
 `runs/long-life-evidence.rst`) and the integration notes
 (`doc/integration.rst`); the release notes (`runs/release-1.0.rst`,
-`runs/release-1.1.rst`). Release 1.1 added a bench subtest or a proof for
-each mutant that had survived the bench, and a clock check that fails on
-any clock pin reached through an odd count of inverters.
+`runs/release-1.1.rst`, `runs/release-1.2.rst`). Release 1.1 added a bench
+subtest or a proof for each mutant that had survived the bench, and a clock
+check that fails on any clock pin reached through an odd count of
+inverters. Release 1.2 added the held error log as an ECO of eleven cells
+on release 1.1's routed database (review rows E1 to E5, `runs/eco-1.2.rst`),
+its own sign-off configuration with a frozen check and goals, a bench run
+of the error log that fails on release 1.1's RTL, and a comparison that
+holds the ECO's clock figures to release 1.1's.
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -133,9 +152,14 @@ What is open:
   sweep's last piece loaded at every edge reads a limit that cannot change
   during a sweep (section Mutants that survived the bench). `make proof`
   covers all three;
-- the sign-off's rtl check rests 224 of 93,734 compare points on random
-  cycles rather than a proof (decoder syndrome registers among them); its
-  equiv check, netlist against synthesis, is a full proof;
+- the sign-off's rtl check rests 193 of 93,734 compare points on random
+  cycles rather than a proof on release 1.2's layout (224 on release
+  1.1's; decoder syndrome registers among them); its equiv check, netlist
+  against synthesis, is a full proof on both;
+- the flow's own equivalence run, which proves release 1.1's placed
+  netlist in CI, ends undecided on routed netlists (release 1.1's and the
+  ECO's), so the ECO is judged by the sign-off's equiv check on its placed
+  layout instead (`runs/eco-1.2.rst`);
 
 ## Building and checking
 
