@@ -12,7 +12,8 @@ release 1.2*). The hand-off is the ECO's layout and its views
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
 run on a clean checkout of that commit, which began from a copy of the
 build folder in which the ECO had been built and checked. The run brought
-every stage up to date without running one again: release 1.1's layout is
+every stage up to date without running one again, and made only the
+patched copy of the testbench and model afresh: release 1.1's layout is
 that of commit 6f52a38, and the ECO's that of the stage's one build on the
 same inputs. It then ran the whole sign-off of release 1.1
 (``signoff/iecc.toml``), the own checks on its layout and their bad-input
@@ -135,9 +136,11 @@ check reads the floorplan, which the ECO shares with release 1.1.
 Worst paths
 -----------
 
-The ECO adds no path to the worst five of either corner. Its own paths are
-given in *ECO of release 1.2*, section Timing, and release 1.1's worst
-paths in *Release 1.1*, section Worst paths.
+The five worst setup paths at ss_100C_1v60 and the five worst hold paths
+at ff_n40C_1v95, read from both runs' timing reports, are the same paths
+with the same slacks on both layouts; they are listed with their classes in
+*Release 1.1*, section Worst paths. The ECO's own paths are given in *ECO
+of release 1.2*, section Timing.
 
 The worst setup path at ss_100C_1v60 is ``rst_n`` to
 ``u_core_reset.meta`` and ``.released`` (+0.387 ns, port, reset recovery)
