@@ -11,3 +11,8 @@ proc hold_net_layers {nets range} {
         set_net_routing -layers $range [get_nets $nets]
     }
 }
+
+# opens, dead ends and rings of the routed wires, found by metal alone; returns their count
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
