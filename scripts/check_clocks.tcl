@@ -145,6 +145,36 @@ proc clock_tree {port} {
     return [list $tree_pins $sinks $trunk]
 }
 
+# the nets from a clock pin back to the clock port, through the one input of each tree cell
+set way_margin 0.015
+proc clock_way {pin} {
+    set block [ord::get_db_block]
+    set iterm [$block findITerm $pin]
+    set nets {}
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch -exact $nets [$net getName]] >= 0} break
+        lappend nets [$net getName]
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set input [$inst findITerm CLK]
+            if {$input eq "NULL"} {
+                foreach candidate [$inst getITerms] {
+                    if {[$candidate isInputSignal]} {
+                        set input $candidate
+                        break
+                    }
+                }
+            }
+            set next $input
+        }
+        set iterm $next
+    }
+    return $nets
+}
+
 proc figure {pin property} {
     set value [get_property [get_pins $pin] $property]
     if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -210,6 +240,23 @@ foreach mode $modes {
         set line [format "%s %s %s (%s ns): insertion %.3f ns at %s, skew %.3f ns from %s, early to late %.3f ns, %d clock pins" \
             $corner $mode $clock [get_property [get_clocks $clock] period] $insertion $last $skew $first $spread [llength $late]]
         note $line
+        # the nets on the ways to the clock pins that set insertion and skew, within a margin, for
+        # changes of the layout that must leave those ways alone
+        if {$mode eq "func" && $clock eq "clk"} {
+            set ways [dict create]
+            foreach item $late {
+                lassign $item arrival pin
+                if {$arrival >= $insertion - $way_margin || $arrival <= $first_late + $way_margin} {
+                    foreach net [clock_way $pin] {
+                        dict set ways $net 1
+                    }
+                }
+            }
+            set file [open $out/${corner}_ways.txt w]
+            puts $file [join [lsort [dict keys $ways]] "\n"]
+            close $file
+            note [format "%s: %d nets on the ways to clock pins within %.3f ns of the latest and the earliest arrival" $corner [dict size $ways] $way_margin]
+        }
         foreach item [lsearch -all -inline -index 2 $late macro] {
             note [format "  macro clock pin %s: %.3f ns" [lindex $item 1] [lindex $item 0]]
         }
@@ -249,6 +296,21 @@ foreach mode $modes {
             }
         }
         note [format "%s %s %s: clock slew at most %.3f ns at %s over %d pins" $corner $mode $clock $worst $worst_pin [llength $tree_pins]]
+
+        # the edge that the registers and macros see
+        set edge 0.0
+        set edge_pin ""
+        set clock_pins 0
+        foreach sink $sinks {
+            if {[lindex $sink 1] ni {register macro}} continue
+            incr clock_pins
+            set slew [figure [lindex $sink 0] slew_max]
+            if {$slew ne "" && $slew > $edge} {
+                set edge $slew
+                set edge_pin [lindex $sink 0]
+            }
+        }
+        note [format "%s %s %s: clock pin slew at most %.3f ns at %s over %d register and macro clock pins" $corner $mode $clock $edge $edge_pin $clock_pins]
         if {[llength $over]} {
             fault "$corner $mode $clock: [llength $over] tree pins over $slew_limit ns: [lrange $over 0 9]"
         }
@@ -265,6 +327,8 @@ set off_layer [dict create]
 set narrow_nets {}
 set narrow_counts [dict create]
 set narrow_segments {}
+set narrow_steps {}
+set off_steps {}
 foreach net $trunk {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne $rule_name} {
@@ -304,8 +368,10 @@ foreach net $trunk {
                 if {$layer in $trunk_layers && !$ruled && $step > $::env(CLOCK_TRUNK_STUB)} {
                     incr narrow
                     lappend narrow_segments [list $net $layer {*}$point {*}$next]
+                    lappend narrow_steps [list $step [$net getName]]
                 }
                 if {$layer ni $trunk_layers && $step > $::env(CLOCK_TRUNK_STUB)} {
+                    lappend off_steps [list $step [$net getName]]
                     dict set off_layer [$net getName] [expr {[dict exists $off_layer [$net getName]] ? [dict get $off_layer [$net getName]] + $step : $step}]
                 }
             }
@@ -321,13 +387,23 @@ foreach net $trunk {
 }
 if {[llength $narrow_nets]} {
     fault "[llength $narrow_nets] trunk nets have segments on [join $trunk_layers { and }] at the default width over $::env(CLOCK_TRUNK_STUB) um: [lrange $narrow_nets 0 9]"
+} else {
+    note "PASS 0 trunk nets have segments on [join $trunk_layers { and }] at the default width over $::env(CLOCK_TRUNK_STUB) um"
 }
 if {[dict size $off_layer]} {
     set worst [lsort -real -decreasing -stride 2 -index 1 $off_layer]
     fault [format "%d of %d trunk nets run %.0f um off %s in segments over %s um, longest %s" [dict size $off_layer] [llength $trunk] \
         [tcl::mathop::+ {*}[dict values $off_layer]] [join $trunk_layers { and }] $::env(CLOCK_TRUNK_STUB) \
         [join [lmap {name microns} [lrange $worst 0 9] {format "%s %.1f um" $name $microns}] ", "]]
+} else {
+    note "PASS 0 of [llength $trunk] trunk nets run 0 um off [join $trunk_layers { and }] in segments over $::env(CLOCK_TRUNK_STUB) um, longest none 0.0 um"
 }
+foreach {kind steps} [list "default-width segments on [join $trunk_layers { and }]" $narrow_steps "segments off [join $trunk_layers { and }]" $off_steps] {
+    set longest [lindex [lsort -real -decreasing -index 0 $steps] 0]
+    note [format "clk trunk: %d %s over %s um, %.1f um in all, longest %.1f um (%s)" [llength $steps] $kind $::env(CLOCK_TRUNK_STUB) \
+        [tcl::mathop::+ 0.0 {*}[lmap step $steps {lindex $step 0}]] [expr {[llength $longest] ? [lindex $longest 0] : 0.0}] [lindex $longest 1]]
+}
+
 # every net outside the allowance, one line each, for the record
 foreach name [lsort -unique [concat [dict keys $narrow_counts] [dict keys $off_layer]]] {
     note [format "trunk net outside the allowance: %s, %d default-width segments, %.1f um off %s" $name \

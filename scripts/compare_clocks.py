@@ -5,7 +5,13 @@ import sys
 
 INSERTION = re.compile(r"^(\S+) (\S+) (\S+) \([\d.]+ ns\): insertion ([\d.]+) ns at .*, skew ([\d.]+) ns ")
 NARROWED = re.compile(r"^(?:FAIL|PASS) (\d+) trunk nets have segments on .* at the default width")
-OFF_LAYER = re.compile(r"^(?:FAIL|PASS) (\d+) of \d+ trunk nets run (\d+) um off ")
+OFF_LAYER = re.compile(r"^(?:FAIL|PASS) (\d+) of \d+ trunk nets run (\d+) um off .*?, longest \S+ ([\d.]+) um")
+SLEW = re.compile(r"^(\S+) (\S+) (\S+): (clock slew|clock pin slew) at most ([\d.]+) ns ")
+SEGMENTS = re.compile(r"^clk trunk: (\d+) (default-width segments|segments off) .* over [\d.]+ um, ([\d.]+) um in all, longest ([\d.]+) um")
+
+
+# um figures are printed to 0.1 um, the total off the trunk layers to 1 um
+ROUNDING_UM = 0.5
 
 
 def figures(folder, corners):
@@ -24,8 +30,20 @@ def figures(folder, corners):
             elif match := OFF_LAYER.match(line):
                 found[f"{corner} trunk nets off met3 and met4"] = int(match.group(1))
                 found[f"{corner} trunk wire off met3 and met4 um"] = int(match.group(2))
-        if f"{corner} narrowed trunk nets" not in found or f"{corner} trunk nets off met3 and met4" not in found:
-            sys.exit(f"FAIL clock comparison: {path} has no trunk rule lines")
+                found[f"{corner} most trunk wire of one net off met3 and met4 um"] = float(match.group(3))
+            elif match := SLEW.match(line):
+                corner_name, mode, clock, kind = match.group(1, 2, 3, 4)
+                found[f"{corner_name} {mode} {clock} {kind} ns"] = float(match.group(5))
+            elif match := SEGMENTS.match(line):
+                kind = "narrow trunk segments" if match.group(2) == "default-width segments" else "trunk segments off met3 and met4"
+                found[f"{corner} {kind}"] = int(match.group(1))
+                found[f"{corner} {kind} length um"] = float(match.group(3))
+                found[f"{corner} longest of the {kind} um"] = float(match.group(4))
+        for needed in ("narrowed trunk nets", "trunk nets off met3 and met4", "narrow trunk segments", "trunk segments off met3 and met4"):
+            if f"{corner} {needed}" not in found:
+                sys.exit(f"FAIL clock comparison: {path} has no figure for {needed}")
+        if not any(name.startswith(corner) and name.endswith("clock pin slew ns") for name in found):
+            sys.exit(f"FAIL clock comparison: {path} has no clock pin slew")
     return found
 
 
@@ -44,7 +62,7 @@ def main():
         if name not in after:
             worse.append(f"{name}: not measured on the changed layout")
             continue
-        allowed = before[name] + (args.tolerance if name.endswith(" ns") else 0)
+        allowed = before[name] + (args.tolerance if name.endswith(" ns") else ROUNDING_UM if name.endswith(" um") else 0)
         marker = "worse" if after[name] > allowed else "same or better"
         print(f"{name}: {before[name]} -> {after[name]} ({marker})")
         if after[name] > allowed:
