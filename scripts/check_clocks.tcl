@@ -205,6 +205,22 @@ foreach clock $clocks {
     }
 }
 
+# the clock source's share: every clock figure counts from the edge at the input of the port's driving
+# cell, so the arrival at the pins on the port's net is the driver's delay into the pin
+set_mode func
+foreach clock $clocks {
+    set port_net [[$block findBTerm $clock] getNet]
+    foreach iterm [$port_net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        note [format "%s func %s port: driver's share %.3f ns, edge %.3f ns at %s" $corner $clock \
+            [figure $pin arrival_max_rise] [figure $pin slew_max] $pin]
+    }
+    with_output_to_variable net_text {report_net -digits 4 [get_nets [$port_net getName]]}
+    if {[regexp {Total capacitance:\s*([0-9.]+)} $net_text -> load]} {
+        note "$corner func $clock port: load on the port [format %.4f $load] pF"
+    }
+}
+
 # insertion, skew and slew in each mode, from the timer's arrivals and slews at every pin
 foreach mode $modes {
     set_mode $mode
