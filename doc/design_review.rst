@@ -600,6 +600,83 @@ file's clock gate (its wake term covers every error and every access), scan
 enable, not the tree). The equivalence check fails on any undecided point,
 so it runs on the changed netlist before routing.
 
+Trunk rule by a metal-only ECO
+------------------------------
+
+The plan of release 1.3, which takes the clock trunk rule on with a change
+of metal alone on release 1.2's routed layout, was reviewed in its first
+draft, hunting faults at limits, corners and budgets. The draft measured
+insertion from the ``clk`` port's arrival and fixed the trunk rule by
+rerouting the trunk nets. The plan was changed as below (*Design of the
+inline ECC engine*, section Release 1.3, the trunk rule by metal alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - M1
+     - The draft took the driving cell's delay into the ``clk`` pin off
+       every sink's arrival, so 3.588 ns would have become about 3.37 ns
+       and insertion would have left the open list with no change to the
+       tree. The stage budget has counted from the driving cell's input
+       since the first tree, so the draft moved the origin of a figure
+       that had missed.
+     - serious
+     - Insertion keeps its origin and stays open at 3.588 ns. The
+       integration notes state the origin of the clock figures once and
+       give the driver's share, the pin's load and the edge at the pin at
+       each corner, for information.
+     - the clock check, whose port lines give the share, load and edge
+       (``runs/trunk-rule-1.3.rst``)
+   * - M2
+     - Restoring the rule's width and spacing round the root pushes other
+       nets aside. A leaf net of a row gate copy was led round the crowded
+       root in 1.0 and needed a twin gate, a new cell that a metal-only
+       change cannot add, and the edge at the register clock pins at tt has
+       7.1 ps of margin.
+     - serious
+     - Leaf clock nets and other nets are not moved. The ECO's layout is
+       kept only if insertion, skew, clock slew and the register clock pin
+       edge are no worse than release 1.2's at every corner and mode.
+     - the ECO stage's guard, which removes the layout on a regression;
+       ``make trunk-own-checks``; the release 1.3 configuration's sign-off
+   * - M3
+     - The flow's timing ECO rerouted trunk nets with the rule and layer
+       range in force and made the wire off met3 and met4 worse (98 nets
+       and 412 um before, 141 and 695 um after). With goals only on cells
+       and nets, a layout with fewer narrow nets but more wire off the
+       trunk layers would pass.
+     - serious
+     - A trial on the root's nets comes first. Every trunk figure (narrow
+       nets, narrow segments and their length, nets and wire off met3 and
+       met4, the longest segment of each kind) is guarded, each no worse
+       than release 1.2's.
+     - the trials of ``runs/trunk-rule-1.3.rst`` (two reroutes that made
+       the off-layer wire worse and were dropped, and ``make
+       trunk-trial``); the clock comparison, seen to fail on a worse log
+   * - M4
+     - The driver's share depends on the edge and the load at the pin: a
+       ``buf_4`` with no input ramp gives about a 0.20 ns edge into the
+       pin at ss, and at the grade's 0.40 ns clock edge the first inverter
+       takes about 0.09 ns longer.
+     - minor
+     - The integration notes give the edge and the load with the share.
+     - none: figures for the integrator, from the clock check's run
+
+Found sound: skew does not depend on the origin; the timing models' pin
+capacitance includes the pin's wire and the first inverter's input; shift
+mode shares the tree and its origin; a frozen table that keeps the base
+layers allows a change on met1 to met4 with fill untouched, and its clock
+tree item covers the tree's cells, places and sinks, not its wires;
+antenna misses on trunk nets can be mended by a layer change; hold at ff
+(+0.098 ns) shares about 0.87 ns of tree above the split, so a trunk change
+there cancels.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 

@@ -1664,3 +1664,56 @@ nets routed again. Clock insertion and the trunk rule stay open for both
 layouts, and a comparison of the clock check's figures holds the ECO's
 layout to release 1.1's.
 
+
+Release 1.3, the trunk rule by metal alone
+------------------------------------------
+
+Release 1.3 changes only wire on met3 and met4 of release 1.2's routed
+layout, so that more clock trunk segments keep the trunk rule's width. Every
+cell stays where it is, fill and clock tree cells included, and no net
+gains or loses a pin. The RTL, testbench and bench are release 1.2's.
+
+The router writes a trunk net's wire at the default width wherever it could
+not keep the rule's width and spacing when it routed that net, and its log
+gives the total (16,851 um of 495 nets on release 1.1's layout). Many of
+those places have room in the finished layout, because wire laid later was
+spread away from them. The ECO stage therefore widens segments as they lie.
+A narrow segment over 2 um on met3 or met4 takes the rule's width (0.6 um,
+with the rule's end extension of half the width) where that wire keeps the
+rule's spacing (0.6 um) from every shape of every other net, from the
+supply grid and from the macros, and the layer's own spacing from any piece
+of its own net that it does not join. Each widened segment counts as a
+shape for those after it. Segments on the nets that set insertion and skew
+are left as they are, and so are segments within 1.5 um of those nets,
+since a wider wire there adds load or coupling to the ways that decide the
+two figures. These nets are the ways to every register clock pin within
+15 ps of the latest or the earliest arrival, at every corner, as the clock
+check finds them on release 1.2's layout.
+
+The stage runs in three steps. ``eco/trunk_fit.tcl`` lists the segments
+that fit, ``eco/widen_def.py`` drops the default-width mark (``TAPER``) of
+exactly those paths in release 1.2's DEF, and ``eco/trunk_rule.tcl`` reads
+the result, stops on any wiring fault, design rule violation or antenna
+violation, and writes the database, DEF and GDS. The layout becomes the
+final one only if the clock check, run on it at every corner, gives no
+clock or trunk figure worse than release 1.2's: insertion, skew, clock
+slew and the register clock pin edge in every mode, narrow nets, narrow
+segments and their length, nets and wire off met3 and met4, and the
+longest segment of each kind. Otherwise the stage removes it and fails.
+
+The release 1.3 configuration (``signoff/iecc-trunk.toml``) includes the
+same limits and the shared part of release 1.1's configuration and names
+release 1.2's bench, patched RTL and synthesis. Its frozen table starts
+from release 1.2's DEF and keeps ports, pins and their order, outline,
+netlist, placement, base layers, clock tree and the wire of every layer
+but met3 and met4. Its goals allow no cell added, removed, resized or
+moved, and at most 619 nets changed, the count of trunk nets with narrow
+segments on release 1.2's layout.
+
+What metal alone cannot reach stays open. Segments that are blocked by
+another double-width net, by a piece of their own net, by the supply grid
+or by signal wires would need those wires moved, and two reroutes of the
+root's trunk nets with the same router moved over 1,300 other nets and
+added wire off met3 and met4 (``runs/trunk-rule-1.3.rst``). Wire off met3
+and met4 follows the global route where its guide lies on met1 or met2, or
+approaches a pin whose way up is taken, and is not changed here.
