@@ -38,7 +38,7 @@ signoff: $(TRUNK_LAYOUT) $(ECO_FLOW)/1_synth.v $(ECO_SRC)/bench.done
 	@failed=""; \
 	signoff run signoff/iecc-trunk.toml --out $(TRUNK_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory trunk-own-checks || failed="$$failed own-checks"; \
-	$(TRUNK_MAKE) OWN_DESIGN=$(ECO_SRC)/design.json own-check-faults || failed="$$failed own-check-faults"; \
+	$(TRUNK_MAKE) own-check-faults || failed="$$failed own-check-faults"; \
 	$(MAKE) --no-print-directory trunk-own-check-faults || failed="$$failed clock-comparison-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
