@@ -13,11 +13,13 @@ registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
 Every figure of the layout in this document comes from the whole sign-off
-of release 1.2 (commit 3a497d4), whose layout is an ECO of eleven cells on
-release 1.1's (commit 6f52a38), the project's own checks of that layout,
-the hand-off views written from it (``build/eco/views``), and the check of
-those views against flat timing. Release 1.1's layout gives the same
-figures at the ports, clocks, power and IR drop. These figures stand in the two tables of section
+of release 1.3, whose layout widens narrow clock trunk wire of release
+1.2's (commit 3a497d4) by metal alone, release 1.2's being an ECO of eleven
+cells on release 1.1's (commit 6f52a38); from the project's own checks of
+that layout, the hand-off views written from it (``build/trunk/views``),
+and the check of those views against flat timing. The layouts of releases
+1.1 and 1.2 give the same figures at the ports, clocks, power and IR drop.
+These figures stand in the two tables of section
 Figures of the signed-off layout, which a later run replaces, and the rest
 of the document refers to them by their rows. Limits, budgets and reset
 lengths are the specification's and do not change between runs.
@@ -25,9 +27,9 @@ lengths are the specification's and do not change between runs.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed layouts: release
-1.2's in ``build/eco/views``, which are the hand-off, and release 1.1's in
-``build/views``. Each Liberty model is written in a session with only its
+``make views`` writes the views of the routed layouts: release 1.3's in
+``build/trunk/views``, which are the hand-off, release 1.2's in
+``build/eco/views`` and release 1.1's in ``build/views``. Each Liberty model is written in a session with only its
 corner loaded, from the functional constraints without their driving
 cells.
 
@@ -137,6 +139,61 @@ earliest to the latest register or macro clock pin. The SoC's tree is
 balanced so that the SoC's registers on paths to and from the block are
 clocked at the block's mean arrival, because every port budget counts from
 it (section Port budgets). The ``reg_clk`` tree is two levels deep.
+
+Every clock figure of this document, insertion, skew, the mean arrival and
+the ranges, counts from the clock source's edge at the input of the
+``sky130_fd_sc_hd__buf_4`` that the constraints set as the driving cell of
+each clock pin. The time that this driver takes to bring the edge to the
+block's first tree pin is therefore inside every figure. A SoC whose own
+buffer drives the pin replaces that share with its own buffer's delay into
+the same load. The share depends on the edge and the load at the pin, so
+the three are given together. They come from the project's clock check on
+the release layout, with wires extracted by the kit's rules at each corner
+and the grade's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - driver's share, to the first tree pin
+     - 0.157 ns
+     - 0.094 ns
+     - 0.068 ns
+   * - ``clk``
+     - edge at the first tree pin
+     - 0.201 ns
+     - 0.124 ns
+     - 0.092 ns
+   * - ``clk``
+     - load on the pin's net, wire and the first inverter's input
+     - 38.1 fF
+     - 37.2 fF
+     - 37.0 fF
+   * - ``reg_clk``
+     - driver's share, to the first tree pin
+     - 0.169 ns
+     - 0.101 ns
+     - 0.073 ns
+   * - ``reg_clk``
+     - edge at the first tree pin
+     - 0.217 ns
+     - 0.133 ns
+     - 0.099 ns
+   * - ``reg_clk``
+     - load on the pin's net
+     - 44.2 fF
+     - 42.9 fF
+     - 42.1 fF
+
+The timing models give the pins a somewhat larger capacitance (42.8 fF
+for ``clk`` at ss, figures table). With a slower edge at the pin the first
+inverter also takes longer, so a driver whose edge is slower than the
+``buf_4``'s adds more to the figures than its own delay.
 
 Port budgets
 ------------
@@ -553,8 +610,11 @@ figures of each are in the tables.
   tree must allow for the block's range of register arrivals as measured,
   not as specified.
 * The clock trunk rule is missed. Round the tree's root, where many
-  double-width nets leave a small area, the router narrows parts of them
-  to the default width and takes short stretches onto met1 and met2.
+  double-width nets leave a small area, and in other places where the
+  router could not keep the rule, parts of trunk nets stay at the default
+  width, and short stretches run on met1 and met2. Release 1.3 widened
+  such parts where the rule fits as they lie, with no clock figure
+  changed.
 * The cell count, 74,361 after synthesis of release 1.2's RTL, is the
   specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
@@ -574,11 +634,11 @@ figures of each are in the tables.
 Figures of the signed-off layout
 --------------------------------
 
-The sources are the whole sign-off of release 1.2's layout, built from a
-clean checkout of commit 3a497d4, with its report and its timing, power and
-IR output (*Release 1.2*), the project's own checks that ``make signoff``
-ran on that layout, the hand-off views written from it, and the check of
-those views (``make eco-views-check``).
+The sources are the whole sign-off of release 1.3's layout, built from a
+clean checkout of commit 41a4974 with an empty build folder, with its report
+and its timing, power and IR output (*Release 1.3*), the project's own
+checks that ``make signoff`` ran on that layout, the hand-off views written
+from it, and the check of those views (``make trunk-views-check``).
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +649,8 @@ those views (``make eco-views-check``).
      - ff_n40C_1v95
      - Source
    * - ``clk`` mean register arrival, the port budgets' reference
-     - 3.030 ns
-     - 1.671 ns
+     - 3.031 ns
+     - 1.672 ns
      - 1.129 ns
      - sign-off timing
    * - ``clk`` earliest to latest register or macro clock pin, early and
@@ -627,10 +687,10 @@ those views (``make eco-views-check``).
    * - worst setup slack, functional mode
      - +0.387 ns (``rst_n`` recovery)
      - +1.141 ns
-     - +1.469 ns
+     - +1.468 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.334 ns
+     - +0.335 ns
      - +0.196 ns
      - +0.098 ns
      - sign-off timing
@@ -674,7 +734,7 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        ``vssd1``
      - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.207 ns
+     - within 0.206 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
      - 142.9 ps
@@ -686,11 +746,11 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 225.7 mW, of which clock network 107.6 mW, SRAMs 61.9 mW (35.0 mW
+     - 225.7 mW, of which clock network 107.7 mW, SRAMs 61.9 mW (35.0 mW
        of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 167.131 mW and 7.542 mW, 4.5 %; SRAMs by Liberty 26.929 and
+     - 167.161 mW and 7.544 mW, 4.5 %; SRAMs by Liberty 26.929 and
        0.157 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
@@ -709,9 +769,9 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 3.588 ns at ss
      - own clock check
    * - clock trunk rule
-     - 619 of 6,196 trunk nets with default-width segments over 2 um on
-       met3 and met4; 141 nets with 695 um off met3 and met4, longest
-       17.0 um
+     - 532 of 6,196 trunk nets with default-width segments over 2 um on
+       met3 and met4 (2,235 segments); 141 nets with 695 um off met3 and
+       met4, at most 17.0 um for one net
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes

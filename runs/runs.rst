@@ -260,3 +260,33 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean on both)
      - 11 cells added; 127,974 placed; utilization 51.04 %
      - *Release 1.2*, *ECO of release 1.2*
+   * - 28, two reroutes of the root's 345 trunk nets with narrow segments on release 1.2's database, routed first with and without the router's timing; not kept
+     - aa7ca2e with the RTL patch of ``eco/``
+     - detailed route, clock check
+     - not timed
+     - not timed
+     - not timed
+     - incremental
+     - 0 (router)
+     - 606 and 577 narrowed trunk nets against 619; 202 and 210 nets off met3 and met4 against 141; 1,373 and 1,480 other nets changed
+     - *Trunk rule of release 1.3*, section Trials
+   * - 29, trial: root's narrow segments widened as they lie, within 250 um of the root
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, clock check
+     - clock figures equal to release 1.2's
+     - 0
+     - clock figures equal
+     - none (no routing)
+     - 0 (router)
+     - 291 segments of 168 nets widened; 600 narrowed trunk nets
+     - *Trunk rule of release 1.3*, section Trials
+   * - 30, release 1.3 from a clean checkout with an empty build folder: releases 1.1 and 1.2 rebuilt, the trunk ECO on release 1.2's layout; whole sign-off of release 1.3
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, GDS, whole sign-off
+     - +0.387 (sign-off)
+     - 0
+     - +0.098 at ff
+     - none (no routing; run 22's routing otherwise)
+     - 0 (DRC and LVS clean)
+     - no cell changed; 294 nets widened; 532 narrowed trunk nets
+     - *Release 1.3*, *Trunk rule of release 1.3*
