@@ -3,7 +3,7 @@ source flow/route_common.tcl
 # the widened layout, read from its DEF onto the libraries of release 1.2's stage
 set candidate $::env(TRUNK_CANDIDATE)
 load_libraries
-read_def -continue_on_errors $::env(TRUNK_DEF)
+read_def $::env(TRUNK_DEF)
 set block [ord::get_db_block]
 
 # the widening changes wires only: every net stays connected, no rule is broken, no antenna appears
