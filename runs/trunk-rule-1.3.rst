@@ -239,6 +239,20 @@ the latest or earliest arrival at the three corners; 187 narrow segments
 lie on them. The frozen check of the sign-off counts 294 nets changed and
 no cell added, removed, resized or moved.
 
+The guard and the own checks use the same comparison
+(``scripts/compare_clocks.py``), which now reads the register clock pin
+edge, the narrow and off-layer segment counts, their lengths and the
+longest of each besides insertion, skew and clock slew. Its bad-input case
+(``make trunk-own-check-faults``, ``tests/cases/clock_compare_faults.sed``)
+worsens the ss and tt logs of release 1.3's own check, and the comparison
+stopped on each planted figure:
+
+.. code-block:: text
+
+   FAIL clock comparison: 8 figures worse than the start layout's: ss_100C_1v60 func clk insertion ns: 3.588 -> 3.999;
+   ss_100C_1v60 longest of the trunk segments off met3 and met4 um: 14.5 -> 99.9; ss_100C_1v60 narrowed trunk nets: 619 -> 9999;
+   ss_100C_1v60 trunk nets off met3 and met4: 141 -> 9999; tt_025C_1v80 func clk clock pin slew ns: 0.13 -> 0.999; ...
+
 Two earlier builds of the stage were refused on the way:
 
 * With no spacing kept to pieces of the segment's own net, 1,038 segments

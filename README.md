@@ -20,26 +20,30 @@ records are in `runs/`.
 
 ## Status
 
-Release 1.2 (commit 3a497d4) holds an uncorrectable or DRAM error record
-in the error log until software clears its interrupt bit and reads version
-0x0102 (`runs/release-1.2.rst`). It is an ECO on release 1.1's routed
-layout, and its layout and views (`build/eco/views`) are the hand-off.
+Release 1.3 (commit 41a4974) is the hand-off. It is a metal-only ECO on
+release 1.2's routed layout that widens 495 narrow clock trunk segments of
+294 nets on met3 and met4 to the trunk rule's width where the rule fits as
+they lie (`runs/trunk-rule-1.3.rst`, `runs/release-1.3.rst`). Cells,
+netlist and RTL are release 1.2's, which holds an uncorrectable or DRAM
+error record in the error log until software clears its interrupt bit and
+reads version 0x0102 (`runs/release-1.2.rst`), and every clock figure is
+release 1.2's. Its layout and views (`build/trunk/views`) are the hand-off.
 Figures come from one `make signoff SIGNOFF_FLAGS=--record` run on a clean
-checkout of commit 3a497d4, which built release 1.1's layout (that of
-commit 6f52a38, unchanged since release 1.0) and the ECO on it. The
-sign-off command gave **SIGNOFF PASS** on all 29 checks of release 1.1's
-configuration and on all 30 of release 1.2's (`signoff/iecc-eco.toml`,
-with the frozen check against release 1.1's layout). `signoff run
-signoff/iecc-eco.toml --release`, run once on commit e0a41b8 with that
-layout, gave **SIGNOFF PASS** with the release bars, its comparison with
-the record passing 28 of 28 items. The
-project's own clock check fails on insertion delay and on the clock trunk
-rule on both layouts, with the same figures, so `make signoff` exits with
-an error, and both stay open in `signoff/pending`. The block is not signed
-off.
+checkout of commit 41a4974 with an empty build folder, which built release
+1.1's layout (the same as commit 6f52a38's), release 1.2's ECO on it and
+release 1.3's ECO on that. The sign-off command gave **SIGNOFF PASS** on all 30 checks of release
+1.3's configuration (`signoff/iecc-trunk.toml`, with the frozen check
+against release 1.2's layout). `signoff run signoff/iecc-trunk.toml
+--release`, run on commit 90d1293 (41a4974 with the record and documents)
+in the same build folder, gave **SIGNOFF PASS** with the release bars, its
+comparison with the record passing 28 of 28 items. The project's own clock check
+fails on insertion delay and on the clock trunk rule, so `make signoff`
+exits with an error, and both stay open in `signoff/pending`. The block is
+not signed off.
 
-The table gives the hand-off layout's figures. Release 1.1's layout gives
-the same, to the digits shown, except where the table says otherwise.
+The table gives the hand-off layout's figures. The layouts of releases 1.1
+and 1.2 give the same, to the digits shown, except where the table says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,24 +55,24 @@ the same, to the digits shown, except where the table says otherwise.
 | read latency | at most 5 cycles | 4 | same |
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % of the patched RTL | sign-off coverage check |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutant check |
-| ECO against release 1.1's layout | ports, pins, outline, placement and clock tree kept; at most 16 cells added, 100 nets rerouted | all kept; 11 cells added, none moved, removed or resized; 54 nets rerouted | sign-off frozen check and goals |
+| ECO against release 1.2's layout | ports, pins, outline, netlist, placement, base layers, clock tree and every layer but met3 and met4 kept; no cell added, removed, resized or moved; at most 619 nets changed | all kept; no cell changed; 294 nets changed | sign-off frozen check and goals |
 | setup at ss_100C_1v60, OCV and aging | no negative slack | +0.387 ns | sign-off slack check |
-| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.334 ns, +0.098 ns | same |
+| hold at ss_100C_1v60 and ff_n40C_1v95 | no negative slack | +0.335 ns (+0.334 ns on the earlier layouts), +0.098 ns | same |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clock check |
 | slew, capacitance, fanout | kit and SDC limits, 0.75 ns data | met | sign-off electrical check |
 | clock skew at every corner and mode | at most 0.6 ns | 0.488 ns at ss | own clock check |
 | clock insertion at every corner and mode | at most 3.5 ns | **3.588 ns at ss**, 1.963 at tt, 1.333 at ff | own clock check, open |
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
 | clock polarity | every clock pin on the rising edge | every way has an even count of inverters | own clock check |
-| clock trunks on met3 and met4 at double width | every trunk net | **619 of 6,196 nets with default-width segments over 2 um, 141 with 695 um off met3 and met4** | own clock check, open |
-| ECO's clock figures | no worse than release 1.1's | all 33 equal | own clock comparison |
+| clock trunks on met3 and met4 at double width | every trunk net | **532 of 6,196 nets with 2,235 default-width segments over 2 um (619 nets, 2,730 segments on release 1.2's layout), 141 nets with 695 um off met3 and met4** | own clock check, open |
+| ECO's clock and trunk figures | no worse than release 1.2's | all 78 no worse: every clock figure equal, the narrow trunk figures lower | own clock comparison |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
 | utilization at the floorplan | 44 % | 43.96 % | own utilization check |
 | outline | about 3:2, fixed at RTL freeze | 3,193.78 x 2,137.92 um | `runs/rtl-freeze.rst` |
 | cells | planned 74,000 at OUTSTANDING 14; size check 108,000 | 74,361 after synthesis of the patched RTL (74,321 for release 1.1); 127,974 placed (127,963) | sign-off size check |
-| timing models against sign-off timing | within 0.05 ns | within 0.009 ns at every corner, on the views of both layouts | `make views-check`, `make eco-views-check` |
+| timing models against sign-off timing | within 0.05 ns | within 0.009 ns at every corner on the hand-off views, as on those of releases 1.1 and 1.2 | `make trunk-views-check` (`make views-check`, `make eco-views-check`) |
 
 SRAM timing, power and IR figures are estimates, since the macros have a
 typical view only.
@@ -88,21 +92,27 @@ full-size RTL with all seven macros and its self-checking bench; coverage
 and mutants; the register map in one description with its C header and
 bench check; constraints for both modes with the long-life set-up; every
 flow stage from synthesis to GDS as scripts, with an ECO stage on the
-routed database; the whole sign-off of both layouts (SIGNOFF PASS on 29 and 30 checks,
-figures in `runs/signoff.csv`); the project's scan shift,
+routed database; the whole sign-off of the hand-off layout (figures in
+`runs/signoff.csv`, where the rows of releases 1.1 and 1.2 also stand); the project's scan shift,
 four-state reset, idle power and utilization checks; the hand-off views,
 whose timing models agree with the sign-off's timing within 9 ps
 (`runs/views-check.rst`), the long-life excerpt (`make long-life`,
 `runs/long-life-evidence.rst`) and the integration notes
 (`doc/integration.rst`); the release notes (`runs/release-1.0.rst`,
-`runs/release-1.1.rst`, `runs/release-1.2.rst`). Release 1.1 added a bench
+`runs/release-1.1.rst`, `runs/release-1.2.rst`, `runs/release-1.3.rst`). Release 1.1 added a bench
 subtest or a proof for each mutant that had survived the bench, and a clock
 check that fails on any clock pin reached through an odd count of
 inverters. Release 1.2 added the held error log as an ECO of eleven cells
 on release 1.1's routed database (review rows E1 to E5, `runs/eco-1.2.rst`),
 its own sign-off configuration with a frozen check and goals, a bench run
 of the error log that fails on release 1.1's RTL, and a comparison that
-holds the ECO's clock figures to release 1.1's.
+holds the ECO's clock figures to release 1.1's. Release 1.3 added the
+diagnosis of the trunk rule by class with its trials, the metal-only ECO
+that widens narrow trunk segments where the rule fits (review rows M1 to
+M4), its own sign-off configuration with a frozen check on release 1.2's
+layout, a guard that keeps the ECO's layout only if no clock or trunk
+figure is worse, and the clock origin, the driver's share, the edge and
+the load at each clock pin in the integration notes.
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -127,16 +137,20 @@ What is open:
   and the taps at the chains' ends limit the fan-out, and its far way came
   to about 3.54 to 3.59 ns at the tree stage, no better than the 3.55 ns
   of the 1.0 tree on the same stage figures;
-- the clock trunk rule, on both layouts: the router narrows 619 trunk
-  nets to the default width for more than 2 um and takes 141 off met3 and
-  met4 for 695 um in all. 2,095 of the 2,730 narrow segments lie within
-  250 um of the root, where the head buffers' double-width nets crowd a
-  small area; a ring of 150 um rather than 60 um round the root cleared
-  most of them but cost 0.11 ns of insertion and broke the clock slew limit
-  (run 24). Of the 635 further out, 62 lie inside the box of three track
-  pitches round a pin of their net (2.04 um on met3, 2.76 um on met4) in
-  which the router narrows such a net, and 573 do not, so most of them are
-  not pin approaches and their cause is not known (every net is listed in
+- the clock trunk rule: on the hand-off layout 532 trunk nets keep 2,235
+  default-width segments over 2 um on met3 and met4, and 141 nets run
+  695 um off met3 and met4. The router writes a trunk net's wire at the
+  default width where it could not keep the rule when it routed the net;
+  release 1.3 widened every such segment where the rule fits as it lies,
+  away from the ways that set insertion and skew. The segments left would
+  come too near a piece of their own net (760), are crowded by another
+  double-width net (571, most of them round the root), by the supply grid
+  (163) or by signal wire (204), or lie on or beside the ways that set
+  insertion and skew (537). Each needs other wire moved, and two reroutes
+  of the root's nets with the same router moved over 1,300 other nets and
+  took more wire off met3 and met4. The wire off the trunk layers approaches
+  pins whose way up is taken, follows the global route's guide on met1 or
+  met2, or detours (`runs/trunk-rule-1.3.rst`; every net is listed in
   `runs/long-life-evidence.rst`);
 - global routing goes into detailed routing with no gcell edge over its
   tracks but with tracks over the capacity that the layer adjustments
@@ -166,7 +180,8 @@ What is open:
 The test command is `make ci`. It runs the model and register map tests
 (pytest), the sign-off's function checks (`signoff run signoff/iecc.toml
 --only lock,design,bench,mutants,coverage`), the release 1.2 function
-checks on the patched copy (`make eco-function`), the proofs of `make proof`
+checks on the patched copy (`make eco-function`), the release 1.3
+configuration's lock and design checks (`make trunk-function`), the proofs of `make proof`
 (the bound on a register access, and the lookup gate and sweep limit
 behind two equivalent mutants), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
@@ -183,17 +198,33 @@ when the header or the patched include differs from a fresh run or the
 description disagrees with the interface specification, and the bench run
 `+test=registers` checks every register of the include against the RTL.
 
-`make signoff` builds release 1.1's layout from a clean checkout to GDS
-(about 18 minutes on 8 threads) and release 1.2's ECO on it, runs the
-whole sign-off of release 1.1 (`signoff/iecc.toml`, about an hour), every
-own check (scan shift through all 17 chains, four-state reset, clock skew,
-insertion, slew and trunk rule at every corner and mode, idle power,
-utilization) and each one's bad-input case, then the ECO's equivalence
-before routing, the whole sign-off of release 1.2 (`signoff/iecc-eco.toml`,
-about an hour) and the own checks on its layout with the clock comparison
-and its bad-input case, and fails where any of them fails. `make signoff
-SIGNOFF_FLAGS=--record` also records both runs' figures in
-`runs/signoff.csv`.
+`make signoff` builds release 1.1's layout from a clean checkout to GDS,
+release 1.2's ECO on it and release 1.3's ECO on that, runs the whole
+sign-off of the hand-off layout (`signoff/iecc-trunk.toml`, about an hour),
+every own check on it (scan shift through all 17 chains, four-state reset,
+clock skew, insertion, slew and trunk rule at every corner and mode, idle
+power, utilization) with the comparison of its clock and trunk figures with
+release 1.2's, and each check's bad-input case, and fails where any of them
+fails. `make signoff SIGNOFF_FLAGS=--record` also records the run's figures
+in `runs/signoff.csv`. The earlier layouts' own sign-off runs are targets of
+their own: `make signoff-1.1` (release 1.1's configuration, own checks and
+their bad inputs) and `make signoff-1.2` (release 1.2's equivalence before
+routing, its configuration, its own checks and its clock comparison with
+release 1.1).
+
+Release 1.3 is an ECO on release 1.2's routed layout (`eco/trunk.mk`).
+`make trunk-layout` runs the clock check on release 1.2's layout, lists the
+narrow trunk segments that take the rule's width as they lie
+(`eco/trunk_fit.tcl`), widens them in release 1.2's DEF
+(`eco/widen_def.py`), reads and checks the result (`eco/trunk_rule.tcl`)
+and keeps it only if the clock check on it gives no clock or trunk figure
+worse than release 1.2's; `make trunk-trial` repeats it on the root's nets
+alone; `make trunk-function` (in CI) checks the configuration against the
+lock; `make trunk-own-checks` runs the own checks on the layout with the
+comparison; `make trunk-views` and `make trunk-views-check` write and check
+its views in `build/trunk/views`; and `make trunk-pictures` draws the
+root's area by class (`runs/trunk_root.png`) and one widened net
+(`runs/trunk_sample.png`).
 
 Release 1.2 is an ECO on release 1.1's routed layout (`eco/`). `make
 eco-layout` applies the RTL patch to a copy under `build/eco/src`,
@@ -201,22 +232,25 @@ synthesizes it as the equivalence reference, and runs `eco/error_log.tcl`
 on release 1.1's routed database (about 3 minutes); `make eco-equivalence`
 runs the sign-off's equiv check on the ECO's placed layout before routing;
 `make eco-function` (in CI) runs the patched model's tests and the release
-1.2 configuration's lock, design and bench checks on the patched copy;
+1.2 configuration's lock, design and bench checks on the patched copy,
+which is release 1.3's bench too;
 `make eco-own-checks` runs the own checks on the ECO layout and compares
 its clock figures with release 1.1's; `make eco-views` and `make
 eco-views-check` write and check its views in `build/eco/views`, and
 `make eco-image` draws the area round the new cells
 (`runs/eco_error_log.png`).
 
-`make views` writes the hand-off views into `build/views`: the GDS, an
+`make views` writes the views of each layout, the hand-off's into
+`build/trunk/views`, release 1.2's into `build/eco/views` and release
+1.1's into `build/views`: the GDS, an
 abstract LEF, the netlist, SPEF and a Liberty timing model for each corner
 (each model written in a session with only its corner loaded, the SPEF
 extracted from the final DEF as the sign-off extracts it), and the SDC of
 each mode. `make views-check` compares each corner's model with flat
 timing of the same ports on the routed layout and the sign-off's parasitics,
 and fails where a model is more lenient by over 0.05 ns or a figure is
-missing (`make views-check-faults` shows it stop on an edited model). `make long-life` writes `runs/long-life-evidence.rst` from the whole
-sign-off's timing output and the clock check of the same layout. Other
+missing (`make views-check-faults` shows it stop on an edited model). `make long-life` writes `runs/long-life-evidence.rst` from the hand-off
+layout's whole sign-off, its timing output and its clock check. Other
 targets: `make model` (Murphi models, outside CI), `make synth`,
 `make place`, `make finish`, `make own-checks`, `make route-image` (the
 picture above), `make tree-image` (the clock tree's cells and trunk nets,
