@@ -16,7 +16,9 @@ release 1.3's ECO on that, ran the whole sign-off of release 1.3
 comparison against release 1.2's figures, and every own check's bad-input
 case. The rebuilt layouts of releases 1.1 and 1.2 equal those of the
 earlier runs: their final DEFs match line for line but for the header. The
-commits after 41a4974 change only documents and the record.
+commits after 41a4974 change documents and the record, and one changes the
+ECO stage's reading of the widened DEF (c0ce0a5), after which the stage,
+run again, wrote the same DEF.
 
 The release 1.3 configuration passed every check (SIGNOFF PASS, 30
 checks). The own clock check fails on insertion delay and on the trunk rule,
