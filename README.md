@@ -167,13 +167,14 @@ What is open:
   during a sweep (section Mutants that survived the bench). `make proof`
   covers all three;
 - the sign-off's rtl check rests 193 of 93,734 compare points on random
-  cycles rather than a proof on release 1.2's layout (224 on release
-  1.1's; decoder syndrome registers among them); its equiv check, netlist
-  against synthesis, is a full proof on both;
+  cycles rather than a proof on the layouts of releases 1.2 and 1.3 (224
+  on release 1.1's; decoder syndrome registers among them); its equiv
+  check, netlist against synthesis, is a full proof on all three;
 - the flow's own equivalence run, which proves release 1.1's placed
   netlist in CI, ends undecided on routed netlists (release 1.1's and the
-  ECO's), so the ECO is judged by the sign-off's equiv check on its placed
-  layout instead (`runs/eco-1.2.rst`);
+  first ECO's), so release 1.2's ECO is judged by the sign-off's equiv
+  check on its placed layout instead (`runs/eco-1.2.rst`); release 1.3
+  changes no cell or connection, which its frozen check confirms;
 
 ## Building and checking
 
