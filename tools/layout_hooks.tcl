@@ -16,3 +16,10 @@ proc hold_net_layers {nets range} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# detailed routing with the given nets routed first and giving way last, in the router's order
+# without timing so that they keep their guides' layers and their rule's spacing; antennas are
+# cured by metal alone, with no diode and no repeater
+proc route_nets_first {nets options} {
+    detailed_route {*}$options -first_nets $nets -no_timing -bridge_antennas
+}

@@ -32,3 +32,7 @@ build_bench = $(SIMULATOR) verilate --binary --timing -Wno-fatal -j 4 --top-modu
 
 # a netlist of kit cells in the simulator: functional models, no specify blocks
 GATE_LEVEL_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify
+
+# the detailed router's totals of wire that could not keep a non-default rule and of nets off their
+# layer range, from its log: LOG
+ROUTER_NARROW_TOTALS := grep -h "DRT-9919\|DRT-9860\|DRT-9922"
