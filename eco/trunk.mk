@@ -149,7 +149,7 @@ trunk-own-check-faults:
 		echo "the clock comparison passed a worse layout"; exit 1; fi
 	@grep -E "^FAIL clock comparison" $(TRUNK_CHECKS)/faults/clocks_compared.txt | cut -c1-300
 	@for figure in "ss_100C_1v60 func clk insertion ns" "tt_025C_1v80 func clk clock pin slew ns" "narrowed trunk nets" \
-		"trunk nets off met3 and met4" "longest of the trunk segments off met3 and met4 um"; do \
+		"trunk nets off met3 and met4" "longest of the trunk segments off met3 and met4 um" "shapes within the rule's spacing of trunk wire"; do \
 		grep -q "$$figure: .* (worse)" $(TRUNK_CHECKS)/faults/clocks_compared.txt || { echo "the comparison missed: $$figure"; exit 1; }; done
 	@echo "the clock comparison stopped on every planted regression"
 views: trunk-views

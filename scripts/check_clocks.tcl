@@ -420,6 +420,125 @@ foreach {kind steps} [list "default-width segments on [join $trunk_layers { and 
         [tcl::mathop::+ 0.0 {*}[lmap step $steps {lindex $step 0}]] [expr {[llength $longest] ? [lindex $longest 0] : 0.0}] [lindex $longest 1]]
 }
 
+# The rule's spacing: shapes of other nets on met3 and met4 (wires, vias, supply straps) closer to a
+# trunk segment than the rule allows. The routing check holds the rule's nets to the layer's own
+# spacing only, so this is counted here. Each shape counts once, with the longest run beside one segment.
+set rule [$block findNonDefaultRule $rule_name]
+set rule_spacing [dict create]
+foreach layer $trunk_layers {
+    dict set rule_spacing $layer [[$rule getLayerRule [[ord::get_db_tech] findLayer $layer]] getSpacing]
+}
+set bin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set shapes {}
+set bins [dict create]
+proc add_shape {layer net kind x0 y0 x1 y1} {
+    global shapes bins bin
+    set index [llength $shapes]
+    lappend shapes [list $net $kind $x0 $y0 $x1 $y1]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            dict lappend bins "$layer,$bx,$by" $index
+        }
+    }
+}
+set clock_names [dict create]
+foreach clock $clocks {
+    foreach pin [lindex [dict get $trees $clock] 0] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set clock_names [[$iterm getNet] getName] 1
+        }
+    }
+}
+set trunk_names [dict create]
+foreach net $trunk {
+    dict set trunk_names [$net getName] 1
+}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set segments {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    set kind [expr {[dict exists $clock_names $name] ? "clock" : "signal"}]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set boxes [expr {$via eq "NULL" ? [[[$shape getVia] getBlockVia] getBoxes] : [$via getBoxes]}]
+            lassign [$shape getViaXY] vx vy
+            foreach box $boxes {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in $trunk_layers} {
+                    add_shape $layer $name $kind [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]
+                }
+            }
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $trunk_layers} continue
+        add_shape $layer $name $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        if {[dict exists $trunk_names $name]} {
+            lappend segments [list $name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+            foreach part $parts {
+                set layer [[$part getTechLayer] getName]
+                if {$layer in $trunk_layers} {
+                    add_shape $layer [$net getName] supply [$part xMin] [$part yMin] [$part xMax] [$part yMax]
+                }
+            }
+        }
+    }
+}
+set near [dict create]
+set near_nets [dict create]
+set longest 0
+set longest_pair ""
+foreach segment $segments {
+    lassign $segment name layer x0 y0 x1 y1
+    set space [dict get $rule_spacing $layer]
+    set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+    for {set bx [expr {($x0 - $space) / $bin}]} {$bx <= ($x1 + $space) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $space) / $bin}]} {$by <= ($y1 + $space) / $bin} {incr by} {
+            if {![dict exists $bins "$layer,$bx,$by"]} continue
+            foreach index [dict get $bins "$layer,$bx,$by"] {
+                lassign [lindex $shapes $index] other kind ox0 oy0 ox1 oy1
+                if {$other eq $name} continue
+                set gap [expr {hypot(max($ox0 - $x1, $x0 - $ox1, 0), max($oy0 - $y1, $y0 - $oy1, 0))}]
+                if {$gap >= $space} continue
+                dict set near $index $kind
+                dict set near_nets $name 1
+                set run [expr {$along_x ? min($x1, $ox1) - max($x0, $ox0) : min($y1, $oy1) - max($y0, $oy0)}]
+                if {$run > $longest} {
+                    set longest $run
+                    set longest_pair [format "%s beside %s on %s at (%.2f, %.2f)" $other $name $layer [microns $ox0] [microns $oy0]]
+                }
+            }
+        }
+    }
+}
+set by_kind [dict create signal 0 clock 0 supply 0]
+foreach kind [dict values $near] {
+    dict incr by_kind $kind
+}
+set spacing_line [format "%d shapes of other nets lie within the rule's spacing (%s) of trunk wire on %s (%d signal, %d clock, %d supply), beside %d of %d trunk nets, longest run %.2f um (%s)" \
+    [dict size $near] [join [lmap {layer space} $rule_spacing {format "%s %.2f um" $layer [microns $space]}] ", "] [join $trunk_layers { and }] \
+    [dict get $by_kind signal] [dict get $by_kind clock] [dict get $by_kind supply] [dict size $near_nets] [llength $trunk] [microns $longest] \
+    [expr {$longest_pair eq "" ? "none" : $longest_pair}]]
+if {[dict size $near]} {
+    fault $spacing_line
+} else {
+    note "PASS $spacing_line"
+}
+note [format "clk trunk: %d segments on %s checked against %d shapes of every net" [llength $segments] [join $trunk_layers { and }] [llength $shapes]]
+
 # every net outside the allowance, one line each, for the record
 foreach name [lsort -unique [concat [dict keys $narrow_counts] [dict keys $off_layer]]] {
     note [format "trunk net outside the allowance: %s, %d default-width segments, %.1f um off %s" $name \

@@ -7,6 +7,7 @@ INSERTION = re.compile(r"^(\S+) (\S+) (\S+) \([\d.]+ ns\): insertion ([\d.]+) ns
 NARROWED = re.compile(r"^(?:FAIL|PASS) (\d+) trunk nets have segments on .* at the default width")
 OFF_LAYER = re.compile(r"^(?:FAIL|PASS) (\d+) of \d+ trunk nets run (\d+) um off .*?, longest \S+ ([\d.]+) um")
 SLEW = re.compile(r"^(\S+) (\S+) (\S+): (clock slew|clock pin slew) at most ([\d.]+) ns ")
+SPACING = re.compile(r"^(?:FAIL|PASS) (\d+) shapes of other nets lie within the rule's spacing .* longest run ([\d.]+) um")
 SEGMENTS = re.compile(r"^clk trunk: (\d+) (default-width segments|segments off) .* over [\d.]+ um, ([\d.]+) um in all, longest ([\d.]+) um")
 
 
@@ -34,12 +35,16 @@ def figures(folder, corners):
             elif match := SLEW.match(line):
                 corner_name, mode, clock, kind = match.group(1, 2, 3, 4)
                 found[f"{corner_name} {mode} {clock} {kind} ns"] = float(match.group(5))
+            elif match := SPACING.match(line):
+                found[f"{corner} shapes within the rule's spacing of trunk wire"] = int(match.group(1))
+                found[f"{corner} longest run within the rule's spacing um"] = float(match.group(2))
             elif match := SEGMENTS.match(line):
                 kind = "narrow trunk segments" if match.group(2) == "default-width segments" else "trunk segments off met3 and met4"
                 found[f"{corner} {kind}"] = int(match.group(1))
                 found[f"{corner} {kind} length um"] = float(match.group(3))
                 found[f"{corner} longest of the {kind} um"] = float(match.group(4))
-        for needed in ("narrowed trunk nets", "trunk nets off met3 and met4", "narrow trunk segments", "trunk segments off met3 and met4"):
+        for needed in ("narrowed trunk nets", "trunk nets off met3 and met4", "narrow trunk segments", "trunk segments off met3 and met4",
+                       "shapes within the rule's spacing of trunk wire"):
             if f"{corner} {needed}" not in found:
                 sys.exit(f"FAIL clock comparison: {path} has no figure for {needed}")
         if not any(name.startswith(corner) and name.endswith("clock pin slew ns") for name in found):
@@ -53,6 +58,7 @@ def main():
     parser.add_argument("--after", required=True, help="clock check folder of the changed layout")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=0.001, help="ns, the check's rounding")
+    parser.add_argument("--insertion-tolerance", type=float, help="ns allowed on insertion, if other than --tolerance")
     args = parser.parse_args()
 
     before = figures(args.before, args.corners)
@@ -62,7 +68,8 @@ def main():
         if name not in after:
             worse.append(f"{name}: not measured on the changed layout")
             continue
-        allowed = before[name] + (args.tolerance if name.endswith(" ns") else ROUNDING_UM if name.endswith(" um") else 0)
+        tolerance = args.insertion_tolerance if args.insertion_tolerance is not None and name.endswith(" insertion ns") else args.tolerance
+        allowed = before[name] + (tolerance if name.endswith(" ns") else ROUNDING_UM if name.endswith(" um") else 0)
         marker = "worse" if after[name] > allowed else "same or better"
         print(f"{name}: {before[name]} -> {after[name]} ({marker})")
         if after[name] > allowed:

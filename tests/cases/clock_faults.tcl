@@ -18,3 +18,22 @@ $clock_pin disconnect
 $clock_pin connect $inverted_net
 [$inverter findITerm A] connect $clock_net
 [$inverter findITerm Y] connect $inverted_net
+
+# a strap of a new supply net 0.45 um beside the longest met3 segment of the first 200 ruled nets,
+# inside the rule's spacing
+set longest {0}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [lrange [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" ? $net : [continue]}}] 0 199] {
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met3" && [$shape xMax] - [$shape xMin] > [lindex $longest 0]} {
+            set longest [list [expr {[$shape xMax] - [$shape xMin]}] [$shape xMin] [$shape yMax] [$shape xMax]]
+        }
+    }
+}
+lassign $longest length x0 top x1
+set neighbour [odb::dbNet_create $block fault_neighbour]
+$neighbour setSpecial
+set strap [odb::dbSWire_create $neighbour ROUTED]
+odb::dbSBox_create $strap [[ord::get_db_tech] findLayer met3] $x0 [expr {$top + 450}] $x1 [expr {$top + 750}] STRIPE
