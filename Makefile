@@ -12,12 +12,13 @@ include tb/rates.mk
 include formal/formal.mk
 include eco/eco.mk
 include eco/trunk.mk
+include eco/reroute.mk
 
 .PHONY: ci test model signoff-function signoff clean
 
 # the continuous-integration run: function checks, model tests, the register access proof and the flow
 # through placement
-ci: test signoff-function eco-function trunk-function proof flow-ci
+ci: test signoff-function eco-function trunk-function reroute-function proof flow-ci
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -70,4 +71,4 @@ long-life:
 		--rule $(TECH_DIR)/clock_trunk_ndr.tcl --commit $$(git rev-parse --short HEAD) --out runs/long-life-evidence.rst
 
 clean:
-	rm -rf build/flow build/tech build/signoff build/views build/checks build/formal build/eco build/trunk
+	rm -rf build/flow build/tech build/signoff build/views build/checks build/formal build/eco build/trunk build/reroute
