@@ -677,6 +677,96 @@ antenna misses on trunk nets can be mended by a layer change; hold at ff
 (+0.098 ns) shares about 0.87 ns of tree above the split, so a trunk change
 there cancels.
 
+Clock nets routed first
+-----------------------
+
+The plan of release 1.4, which routes every wire of release 1.3's layout
+again with the clock nets first, was reviewed in its first draft, in which
+each clock net was routed alone and held as fixed wiring while the signals
+were routed. The plan was changed as below (*Design of the inline ECC
+engine*, section Release 1.4, clock nets routed first). Rows F1 to F5 here
+are not the bench sequences F1 to F4 named above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - F1
+     - The router moves wire already in the design, fixed or not, so
+       clock wire can be held only as special wiring, which keeps the
+       technology's 0.3 um spacing alone. A signal on the next met4 track
+       then lies 0.47 um from a 0.6 um trunk wire, legal by the LEF and
+       against the rule. The sign-off's routing check holds rule nets to
+       the LEF's spacing and the clock check counted width and layer only,
+       so nothing would see it.
+     - serious
+     - No held special wire: the clock nets are routed first in the same
+       run with their rule. The clock check counts other nets' shapes
+       within the rule's spacing of trunk wire on met3 and met4, with the
+       longest run, and the clock comparison guards both figures.
+     - the clock check on release 1.3's layout (5,904 shapes) and on the
+       stage's trial layout (6,160); its bad-input case, a strap planted
+       0.45 um beside a trunk segment; the comparison's planted count
+   * - F2
+     - The draft kept the netlist frozen yet allowed diodes and timing
+       repair, so the first diode or hold buffer fails the frozen check.
+       The router cures antennas with repeaters unless told not to, which
+       on a clock net also changes the tree.
+     - serious
+     - Metal only: antennas are cured by metal alone, with no diode,
+       repeater or timing repair. The stage compares every cell with the
+       start and stops on any change, and the configuration's goals allow
+       no cell added, removed, resized or moved.
+     - the stage's cell comparison; the frozen check and goals of the
+       release 1.4 configuration
+   * - F3
+     - A clock-only global route takes tracks with no signal demand in
+       view. About 100 um from the root some 855 met3 and met4 crossings
+       are left after the straps and the adjustments, and the 207 head
+       nets need about 621 of them at the rule's width and spacing.
+     - serious
+     - One global route of all nets, the clock nets detail-routed first on
+       its guides. The stage stops before detailed routing if overflow
+       against the adjusted capacity is above 1,369 tracks.
+     - the stage's overflow read (6,826 tracks on release 1.3's netlist,
+       so the stage stopped, ``runs/reroute-1.4.rst``)
+   * - F4
+     - The clock check's own register clock pin edge at tt reads about
+       13 ps below the sign-off's (0.130 ns against 142.9 ps on release
+       1.3), against 7.1 ps of margin, so a candidate could pass the
+       guard and fail sign-off after the layout is written.
+     - serious
+     - The candidate is read by the sign-off's clocks and slack checks
+       before it is kept.
+     - the sign-off's clocks and slack checks on the candidate, then the
+       whole sign-off; the stage stopped before a candidate, and on the
+       trial's layout those checks passed (136.1 ps at tt) while the
+       electrical check failed
+   * - F5
+     - The rule's width on the ways that set insertion costs 1 to 2 ps
+       (3.590 against 3.588 ns at ss in release 1.3's build), so a guard
+       with no tolerance fails on the release's own change, and the stop
+       rule had no number.
+     - serious
+     - Insertion may be at most 5 ps later than release 1.3's at each
+       corner. The release is made only if nets with narrow segments fall
+       to 266 or fewer and nets off met3 and met4 to 70 or fewer, within
+       the guards.
+     - the stage's guard on the clock check at three corners; the counts
+       of the run record
+
+Found sound: equivalence and scan, since the netlist and placement do not
+change and the reference stays release 1.2's patched synthesis; the frozen
+clock tree item, since no tree cell moves; pin approaches as a cause of
+wire off the trunk layers; shift setup at ss (+9.06 ns); the margins of
+clock slew and skew (37 ps and 112 ps); setup and hold read at ss and ff
+in both modes.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 

@@ -1717,3 +1717,49 @@ root's trunk nets with the same router moved over 1,300 other nets and
 added wire off met3 and met4 (``runs/trunk-rule-1.3.rst``). Wire off met3
 and met4 follows the global route where its guide lies on met1 or met2, or
 approaches a pin whose way up is taken, and is not changed here.
+
+Release 1.4, clock nets routed first
+------------------------------------
+
+Release 1.4 was planned to route every wire of release 1.3's layout again
+on its cells and placement, with the clock nets routed first, so that
+fewer trunk segments are written at the default width and fewer leave
+met3 and met4. It changes metal alone: no cell is added, removed, resized
+or moved, and the netlist, the tree and the supply grid stay as they are.
+The stage (``eco/reroute.mk``) keeps release 1.3 buildable.
+
+``eco/reroute_global.tcl`` removes every routed wire of release 1.3's
+database, keeping cells, fill, taps, diodes, the supply grid and the pins,
+and runs one global route of all nets with the flow's layer adjustments
+and every trunk net held to met3 and met4. The overflow against the
+adjusted capacity is read from the congestion report, and the stage stops
+before detailed routing if it is above 1,369 tracks, the figure with which
+the flow's first global route went on (review row F3).
+``eco/reroute_detail.tcl`` routes every clock net of both clocks, trunk
+and leaf, first and lets them give way last, in the router's order without
+its timing so that they keep their guides' layers and their rule's
+spacing, with every signal net in the same run. Antennas are cured by
+metal alone. The stage stops on any changed cell, wiring fault, design
+rule violation or antenna violation.
+
+The layout is kept only if no trunk figure is worse than release 1.3's
+(narrow nets, segments, their length and the longest, nets and wire off
+met3 and met4, the longest segment off them, and other nets' shapes within
+the rule's spacing with their longest run), insertion at each corner is
+at most 5 ps later (the cost of the rule's width on the ways that set it,
+review row F5), every other clock figure is no worse, and the sign-off's
+clocks, slack and electrical checks pass on it (review row F4). Release
+1.4 is made only if nets with narrow segments fall to 266 or fewer and
+nets off met3 and met4 to 70 or fewer within these guards. Its
+configuration (``signoff/iecc-reroute.toml``) starts its frozen table from
+release 1.3's DEF, keeps ports, pins and their order, outline, netlist,
+placement, base layers, clock tree, via4 and met5, and allows no cell
+change and at most 8.827e6 um of wire (release 1.3's 8.654e6 um and 2 %).
+
+On release 1.3's netlist the global route is 6,826 tracks over the
+adjusted capacity, against 1,369 on the netlist before the flow's repairs
+added 7,449 nets, so the stage stops there. A trial past that guard left
+the router's narrow wire as it was and missed the release rule
+(``runs/reroute-1.4.rst``), so release 1.3 stays the hand-off. The narrow
+wire lies where the rule's nets crowd each other round the root, which
+only a change of the ring's and heads' placement can relieve.

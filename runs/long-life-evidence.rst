@@ -117,6 +117,7 @@ the router's way into a pin. The check's lines:
    clk trunk: 6196 nets, 553489 um of wire: met4 227576 um, met3 319721 um, met2 3854 um, met1 2337 um
    FAIL 532 trunk nets have segments on met3 and met4 at the default width over 2.0 um: {clk (2)} {clock_trunk_root_out (11)} {clock_trunk_root_1_out (12)} {clock_trunk_root_2_out (11)} {clock_trunk_root_3_out (4)} {clock_trunk_root_4_out (8)} {clock_trunk_root_5_out (7)} {_000403_ (6)} ...
    FAIL 141 of 6196 trunk nets run 695 um off met3 and met4 in segments over 2.0 um, longest clock_branch0_head_39_out 17.0 um, clock_branch3_head_42_out 17.0 um, clock_branch3_head_31_out 16.6 um, clock_branch2_head_2_out 14.5 um, clock_trunk_root_1_out 13.8 um
+   FAIL 5904 shapes of other nets lie within the rule's spacing (met3 0.60 um, met4 0.60 um) of trunk wire on met3 and met4 (886 signal, 3118 clock, 1900 supply), beside 592 of 6196 trunk nets, longest run 22.41 um (net49024 beside clock_branch3_head_69_out on met3 at (1713.12, 768.33))
 
 Nets outside the allowance, by the stage of the tree that drives them:
 

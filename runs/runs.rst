@@ -290,3 +290,23 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - no cell changed; 294 nets widened; 532 narrowed trunk nets
      - *Release 1.3*, *Trunk rule of release 1.3*
+   * - 31, release 1.4's stage on release 1.3's layout: every wire removed, one global route of all nets
+     - aa7ca2e with the RTL patch of ``eco/``
+     - global route; stopped by the overflow guard
+     - not timed
+     - not timed
+     - not timed
+     - 0 over the tracks; 6,826 over the adjusted capacity against the guard's 1,369
+     - not routed
+     - no cell changed
+     - *Release 1.4 stage*
+   * - 32, trial past the guard: the clock nets routed first on run 31's guides, without the router's timing, antennas by metal alone; not kept
+     - aa7ca2e with the RTL patch of ``eco/``
+     - detailed route, clock check, sign-off's clocks, slack and electrical checks
+     - +0.410 (sign-off slack check)
+     - 0
+     - +0.095 at ff
+     - as run 31
+     - 0 (router); 1 antenna violation left
+     - no cell changed; 637 narrowed trunk nets, 96 nets off met3 and met4; 292 pins over the slew limit at ss
+     - *Release 1.4 stage*

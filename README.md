@@ -41,6 +41,20 @@ fails on insertion delay and on the clock trunk rule, so `make signoff`
 exits with an error, and both stay open in `signoff/pending`. The block is
 not signed off.
 
+Release 1.4 was not made. Its stage, which routes every wire of the
+hand-off layout again with the clock nets first and by metal alone
+(`eco/reroute.mk`), stopped at its global route guard: 6,826 tracks over
+the adjusted capacity on release 1.3's netlist, against the limit of 1,369
+that the flow's first global route gave before its repairs added 7,449
+nets. A trial past the guard left the router's narrow trunk wire as it was
+and gave 637 narrow trunk nets and 96 nets off met3 and met4 against the
+release rule's 266 and 70, with 292 pins over the slew limit at ss
+(`runs/reroute-1.4.rst`). The clock check now also counts other nets'
+shapes within the trunk rule's 0.6 um spacing of trunk wire: 5,904 on the
+hand-off layout, from `make trunk-own-checks` with the clock check of commit c8d53bc on
+the layout of commit 41a4974 (rebuilt, its DEF equal but for the header),
+which also gave the 84-figure clock comparison below.
+
 The table gives the hand-off layout's figures. The layouts of releases 1.1
 and 1.2 give the same, to the digits shown, except where the table says
 otherwise.
@@ -64,8 +78,8 @@ otherwise.
 | clock insertion at every corner and mode | at most 3.5 ns | **3.588 ns at ss**, 1.963 at tt, 1.333 at ff | own clock check, open |
 | clock transition at every tree pin | at most 0.40 ns | 0.363 ns at ss | own clock check |
 | clock polarity | every clock pin on the rising edge | every way has an even count of inverters | own clock check |
-| clock trunks on met3 and met4 at double width | every trunk net | **532 of 6,196 nets with 2,235 default-width segments over 2 um (619 nets, 2,730 segments on release 1.2's layout), 141 nets with 695 um off met3 and met4** | own clock check, open |
-| ECO's clock and trunk figures | no worse than release 1.2's | all 78 no worse: every clock figure equal, the narrow trunk figures lower | own clock comparison |
+| clock trunks on met3 and met4 at double width and spacing | every trunk net | **532 of 6,196 nets with 2,235 default-width segments over 2 um (619 nets, 2,730 segments on release 1.2's layout), 141 nets with 695 um off met3 and met4, 5,904 shapes of other nets within the rule's spacing (longest run 22.41 um)** | own clock check, open |
+| ECO's clock and trunk figures | no worse than release 1.2's | all 84 no worse: every clock figure and the spacing count equal, the narrow trunk figures lower | own clock comparison |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
 | static IR drop, straps fed at their ends | at most 2 % per rail | 0.73 % | sign-off IR check |
 | DRC, LVS | clean | clean | sign-off DRC and LVS |
@@ -112,7 +126,12 @@ that widens narrow trunk segments where the rule fits (review rows M1 to
 M4), its own sign-off configuration with a frozen check on release 1.2's
 layout, a guard that keeps the ECO's layout only if no clock or trunk
 figure is worse, and the clock origin, the driver's share, the edge and
-the load at each clock pin in the integration notes.
+the load at each clock pin in the integration notes. The clock check now
+counts other nets' shapes within the trunk rule's spacing, and the clock
+comparison guards that count (review row F1). Release 1.4's stage, which
+routes every wire again with the clock nets first, stands with its guards,
+configuration, review rows F1 to F5 and run record, though it wrote no
+layout.
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -123,7 +142,8 @@ stream; the tracker depth limits all four (`runs/memory-latency.rst`,
 What is open:
 
 - clock insertion delay at ss is 3.588 ns against 3.5 ns (4.698 ns with
-  the first tree; best seen 3.566 ns, run 19). Four tree structures were
+  the first tree; best seen 3.553 ns on release 1.4's trial route, which
+  was not kept, and 3.566 ns in run 19). Four tree structures were
   built against it. The third, which the layout keeps, departs from its
   stage budget of 3.3 ns at the repeaters: the far ends of the read and
   write buffers lie 2 mm of wire from the root and need two repeater
@@ -138,8 +158,9 @@ What is open:
   to about 3.54 to 3.59 ns at the tree stage, no better than the 3.55 ns
   of the 1.0 tree on the same stage figures;
 - the clock trunk rule: on the hand-off layout 532 trunk nets keep 2,235
-  default-width segments over 2 um on met3 and met4, and 141 nets run
-  695 um off met3 and met4. The router writes a trunk net's wire at the
+  default-width segments over 2 um on met3 and met4, 141 nets run 695 um
+  off met3 and met4, and 5,904 shapes of other nets lie within the rule's
+  spacing of trunk wire. The router writes a trunk net's wire at the
   default width where it could not keep the rule when it routed the net;
   release 1.3 widened every such segment where the rule fits as it lies,
   away from the ways that set insertion and skew. The segments left would
@@ -148,15 +169,20 @@ What is open:
   (163) or by signal wire (204), or lie on or beside the ways that set
   insertion and skew (537). Each needs other wire moved, and two reroutes
   of the root's nets with the same router moved over 1,300 other nets and
-  took more wire off met3 and met4. The wire off the trunk layers approaches
+  took more wire off met3 and met4. Routing every wire again from an empty
+  die with the clock nets first (release 1.4's trial) left the router's
+  narrow wire as it was, in the same band round the root, where only a
+  placement change can give the rule's nets room. The wire off the trunk layers approaches
   pins whose way up is taken, follows the global route's guide on met1 or
   met2, or detours (`runs/trunk-rule-1.3.rst`; every net is listed in
   `runs/long-life-evidence.rst`);
 - global routing goes into detailed routing with no gcell edge over its
   tracks but with tracks over the capacity that the layer adjustments
-  leave (1,369 at the end of global routing in the release build), so the
-  specification's rule of no overflow before detailed routing is not met
-  (`runs/clock-tree-budget.rst`, section Placement);
+  leave (1,369 at the end of global routing in the release build, 6,826
+  for a global route of release 1.3's netlist, which has 7,449 more nets
+  from the flow's repairs), so the specification's rule of no overflow
+  before detailed routing is not met (`runs/clock-tree-budget.rst`,
+  section Placement; `runs/reroute-1.4.rst`);
 - short unaligned writes run at 0.049 beats per cycle, because consecutive
   short writes to one 64-byte piece are serialized; no limit covers it;
 - three mutants survive the bench and change nothing at the ports. The
@@ -182,7 +208,8 @@ The test command is `make ci`. It runs the model and register map tests
 (pytest), the sign-off's function checks (`signoff run signoff/iecc.toml
 --only lock,design,bench,mutants,coverage`), the release 1.2 function
 checks on the patched copy (`make eco-function`), the release 1.3
-configuration's lock and design checks (`make trunk-function`), the proofs of `make proof`
+configuration's lock and design checks (`make trunk-function`), those of
+release 1.4's stage (`make reroute-function`), the proofs of `make proof`
 (the bound on a register access, and the lookup gate and sweep limit
 behind two equivalent mutants), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
@@ -203,7 +230,7 @@ description disagrees with the interface specification, and the bench run
 release 1.2's ECO on it and release 1.3's ECO on that, runs the whole
 sign-off of the hand-off layout (`signoff/iecc-trunk.toml`, about an hour),
 every own check on it (scan shift through all 17 chains, four-state reset,
-clock skew, insertion, slew and trunk rule at every corner and mode, idle
+clock skew, insertion, slew and trunk rule with its spacing count at every corner and mode, idle
 power, utilization) with the comparison of its clock and trunk figures with
 release 1.2's, and each check's bad-input case, and fails where any of them
 fails. `make signoff SIGNOFF_FLAGS=--record` also records the run's figures
@@ -226,6 +253,21 @@ comparison; `make trunk-views` and `make trunk-views-check` write and check
 its views in `build/trunk/views`; and `make trunk-pictures` draws the
 root's area by class (`runs/trunk_root.png`) and one widened net
 (`runs/trunk_sample.png`).
+
+Release 1.4's stage (`eco/reroute.mk`) starts from the hand-off layout.
+`make reroute` removes every routed wire, runs one global route of all nets
+(`eco/reroute_global.tcl`) and stops if its overflow against the adjusted
+capacity is above 1,369 tracks; past that, it routes every clock net first
+with every signal net in the same run and antennas cured by metal alone
+(`eco/reroute_detail.tcl`), stops on any changed cell, wiring fault, rule
+or antenna violation, and keeps the layout only if no clock or trunk
+figure is worse than release 1.3's (insertion within 5 ps) and the
+sign-off's clocks, slack and electrical checks pass on it. `make
+reroute-trial` runs the same detailed route past the overflow guard into
+`build/reroute/trial` with its clock check, comparison and trunk segments
+by class, for the record; `make reroute-picture` draws the root's area
+(`runs/reroute_root.png`); `make reroute-function` (in CI) checks its
+configuration (`signoff/iecc-reroute.toml`) against the lock.
 
 Release 1.2 is an ECO on release 1.1's routed layout (`eco/`). `make
 eco-layout` applies the RTL patch to a copy under `build/eco/src`,
