@@ -268,6 +268,23 @@ band, timing repair of the long nets) moves cells or changes the
 netlist. Release 1.3 stays the hand-off and the pending rows keep its
 figures.
 
+Release 1.3 with the spacing count
+----------------------------------
+
+``make signoff`` on a clean checkout of commit 178dd4e with an empty build
+folder rebuilt releases 1.1, 1.2 and 1.3 with the clock check's spacing
+count. Release 1.3's DEF equals commit 41a4974's but for its header, and
+its ECO guard passed with 84 figures, the spacing count equal to release
+1.2's::
+
+   PASS clock comparison: 84 figures no worse than the start layout's
+   SIGNOFF PASS iecc-trunk: 31 passed; not applicable: rebuilt, levels, faults
+   FAIL 5904 shapes of other nets lie within the rule's spacing (met3 0.60 um, met4 0.60 um) of trunk wire on met3 and met4 (886 signal, 3118 clock, 1900 supply), beside 592 of 6196 trunk nets, longest run 22.41 um (net49024 beside clock_branch3_head_69_out on met3 at (1713.12, 768.33))
+   make signoff failed: own-checks
+
+The sign-off's record check passed 28 of 28 items, and the own checks
+failed only on insertion and the trunk rule, as listed.
+
 What was not run
 ----------------
 

@@ -310,3 +310,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (router); 1 antenna violation left
      - no cell changed; 637 narrowed trunk nets, 96 nets off met3 and met4; 292 pins over the slew limit at ss
      - *Release 1.4 stage*
+   * - 33, release 1.3 again from a clean checkout of 178dd4e with an empty build folder, with the clock check's spacing count; whole sign-off of release 1.3
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, GDS, whole sign-off
+     - +0.387 (sign-off)
+     - 0
+     - +0.098 at ff
+     - none (no routing; run 22's routing otherwise)
+     - 0 (DRC and LVS clean)
+     - DEF equal to run 30's but for the header; 5,904 shapes within the trunk rule's spacing
+     - *Release 1.4 stage*

@@ -51,9 +51,13 @@ and gave 637 narrow trunk nets and 96 nets off met3 and met4 against the
 release rule's 266 and 70, with 292 pins over the slew limit at ss
 (`runs/reroute-1.4.rst`). The clock check now also counts other nets'
 shapes within the trunk rule's 0.6 um spacing of trunk wire: 5,904 on the
-hand-off layout, from `make trunk-own-checks` with the clock check of commit c8d53bc on
-the layout of commit 41a4974 (rebuilt, its DEF equal but for the header),
-which also gave the 84-figure clock comparison below.
+hand-off layout. `make signoff` on a clean checkout of commit 178dd4e with
+an empty build folder rebuilt releases 1.1, 1.2 and 1.3 (the hand-off's
+DEF equal to commit 41a4974's but for the header), gave **SIGNOFF PASS**
+on 31 checks with the record's 28 of 28 items, and failed only on the own
+clock check's listed misses, insertion and the trunk rule with its new
+spacing count; that run gave the spacing count and the 84-figure clock
+comparison below, and every bad-input case stopped its check.
 
 The table gives the hand-off layout's figures. The layouts of releases 1.1
 and 1.2 give the same, to the digits shown, except where the table says
