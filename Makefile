@@ -13,6 +13,7 @@ include formal/formal.mk
 include eco/eco.mk
 include eco/trunk.mk
 include eco/reroute.mk
+include flow/leafless.mk
 
 .PHONY: ci test model signoff-function signoff clean
 
