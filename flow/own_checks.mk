@@ -116,7 +116,7 @@ own-check-faults: $(CHECK_NETLIST) $(CHECK_DATABASE) $(FLOW_DIR)/2_4_scan.odb
 	$(call own_fault,reset,$(RESET_OUTPUTS) --substitute rtl/iecc_axi_mgr.sv $(OWN_FAULT_DIR)/iecc_axi_mgr.sv --out $(OWN_FAULT_DIR)/reset \
 		--simulate "$(call simulate,$(OWN_FAULT_DIR)/reset/files.f,reset_outputs_tb)",FAIL reset outputs)
 	$(call own_fault,clocks,env CHECK_CORNER=tt_025C_1v80 CHECK_OUT=$(OWN_FAULT_DIR)/clocks CHECK_FAULT=tests/cases/clock_faults.tcl $(CHECK_CLOCKS),clock faults at)
-	@for fault in "u_descriptor.u_macro/clk0" "does not carry" "inverted edge" "fault_neighbour beside"; do \
+	@for fault in "u_descriptor.u_macro/clk0" "does not carry" "inverted edge" "fault_neighbour beside" "net fault_mixed does not carry"; do \
 		grep -E "^FAIL.*$$fault" $(OWN_FAULT_DIR)/clocks.log | cut -c1-200 || { echo "the clock check missed the fault: $$fault"; exit 1; }; \
 	done
 	$(call own_fault,power,$(IDLE_POWER) --sources $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) --out $(OWN_FAULT_DIR)/power \

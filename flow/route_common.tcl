@@ -82,7 +82,7 @@ proc extract_corners {tag} {
     }
 }
 
-# clock network from a port: every pin on it, the nets that feed only tree cells, the sinks and every net
+# clock network from a port: every pin on it, the nets that feed any tree cell, the sinks and every net
 proc clock_network {port} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
@@ -99,6 +99,7 @@ proc clock_network {port} {
         dict set seen [$net getName] 1
         lappend nets $net
         set leaf 0
+        set tree 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
@@ -123,9 +124,11 @@ proc clock_network {port} {
                 set leaf 1
             } else {
                 lappend pending $next
+                set tree 1
             }
         }
-        if {!$leaf} {
+        # a net with any tree cell among its loads is trunk, whatever else it drives
+        if {$tree || !$leaf} {
             lappend trunk $net
         }
     }

@@ -99,6 +99,7 @@ proc clock_tree {port} {
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         set leaf 0
+        set tree 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
@@ -126,6 +127,7 @@ proc clock_tree {port} {
                 continue
             }
             if {$next ne ""} {
+                set tree 1
                 lappend tree_pins $pin
                 set out_net [[$inst findITerm $next] getNet]
                 if {$out_net ne "NULL"} {
@@ -138,7 +140,8 @@ proc clock_tree {port} {
                 set leaf 1
             }
         }
-        if {!$leaf} {
+        # any net that feeds a tree cell is trunk, even where it also reaches clock pins
+        if {$tree || !$leaf} {
             lappend trunk $net
         }
     }

@@ -37,3 +37,27 @@ set neighbour [odb::dbNet_create $block fault_neighbour]
 $neighbour setSpecial
 set strap [odb::dbSWire_create $neighbour ROUTED]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer met3] $x0 [expr {$top + 450}] $x1 [expr {$top + 750}] STRIPE
+
+# a net that drives both a register's clock pin and a tree cell: a buffer on one register's clock net
+# drives another register and a second buffer in front of a third
+set registers [lrange [lsearch -all -inline -glob [lmap inst [$block getInsts] {expr {[string match *__sdfxtp_1 [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}] u_read_path.*] 0 2]
+set leaf_net [[[$block findInst [lindex $registers 0]] findITerm CLK] getNet]
+set mixed_net [odb::dbNet_create $block fault_mixed]
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] fault_mixed_driver]
+set follower [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] fault_mixed_tree]
+set follower_net [odb::dbNet_create $block fault_mixed_tree_out]
+foreach inst [list $driver $follower] {
+    $inst setLocation {*}[[$block findInst [lindex $registers 0]] getLocation]
+    $inst setPlacementStatus PLACED
+}
+$leaf_net setDoNotTouch 0
+[$driver findITerm A] connect $leaf_net
+[$driver findITerm X] connect $mixed_net
+[$follower findITerm A] connect $mixed_net
+[$follower findITerm X] connect $follower_net
+foreach register [lrange $registers 1 2] net [list $mixed_net $follower_net] {
+    set pin [[$block findInst $register] findITerm CLK]
+    [$pin getNet] setDoNotTouch 0
+    $pin disconnect
+    $pin connect $net
+}
