@@ -19,7 +19,7 @@ include flow/leafless.mk
 
 # the continuous-integration run: function checks, model tests, the register access proof and the flow
 # through placement
-ci: test signoff-function eco-function trunk-function reroute-function proof flow-ci
+ci: test signoff-function eco-function trunk-function reroute-function leafless-function proof flow-ci
 
 test:
 	$(PYTHON) -m pytest -q tests

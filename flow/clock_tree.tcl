@@ -133,8 +133,9 @@ proc spoke_groups {items x y limit} {
 
 # one branch below a source at x y: region inverters over groups of leaf drivers, upper inverters over
 # groups of regions, and head buffers beside the source, each sized by load; a group that no head can
-# reach gets repeaters on the way. Returns the heads' input pins.
-proc build_branch {prefix items x y} {
+# reach gets repeaters on the way. Clock pins given as bare get region inverters of their own, so that no
+# net drives both clock pins and tree cells. Returns the heads' input pins.
+proc build_branch {prefix items x y {bare {}}} {
     global region_load upper_load tree_inverter head_cell
     set inverter [[ord::get_db] findMaster $tree_inverter]
     set ::tree_source [list $x $y]
@@ -142,7 +143,19 @@ proc build_branch {prefix items x y} {
     foreach {name limit} [list region $region_load upper $upper_load] {
         set next {}
         set index 0
-        foreach group [clusters_of $level $limit] {
+        set groups [expr {[llength $level] ? [clusters_of $level $limit] : {}}]
+        if {$name eq "region" && [llength $bare]} {
+            if {[info exists ::bare_region_load]} {
+                # one limit for bare groups wherever they lie
+                set source $::tree_source
+                unset ::tree_source
+                lappend groups {*}[clusters_of $bare $::bare_region_load]
+                set ::tree_source $source
+            } else {
+                lappend groups {*}[clusters_of $bare $limit]
+            }
+        }
+        foreach group $groups {
             lassign [centroid $group] group_x group_y
             lappend next [drive_pins ${prefix}_${name}_$index $inverter $group_x $group_y [lmap item $group {lindex $item 2}] A Y]
             incr index

@@ -75,6 +75,12 @@ foreach gate $unit_gates {
     }
 }
 
+# far ways without a leaf stage, when the flow asks for them
+if {[info exists ::env(LEAFLESS_LIST)]} {
+    source flow/leafless_tree.tcl
+    set leafless [convert_leafless $leafless_file]
+}
+
 # trunk: inverters beside the pin drive open wires north through the gap to the root inverters, which
 # drive the unit gates; the root sits low in the central band, so that the south strip's registers are
 # not reached by way of the die's centre
@@ -122,23 +128,26 @@ set index 0
 foreach source $sources {
     set items {}
     set direct {}
+    set bare {}
     foreach iterm [loads_of $source] {
         set inst [$iterm getInst]
         if {[string match *clkp* [[$inst getMaster] getName]]} {
             lappend items {*}[build_gate_copies $inst]
+        } elseif {[info exists leafless] && [dict exists $leafless [$inst getName]/[[$iterm getMTerm] getName]]} {
+            lappend bare [pin_point $iterm]
         } else {
             lappend direct [pin_point $iterm]
         }
     }
     set group_index 0
-    foreach group [clusters_of $direct $leaf_load] {
+    foreach group [expr {[llength $direct] ? [clusters_of $direct $leaf_load] : {}}] {
         lassign [centroid $group] x y
         lappend items [drive_pins clock_branch${index}_leaf_$group_index [leaf_master [load_of $group]] $x $y [lmap item $group {lindex $item 2}]]
         incr group_index
     }
     set driver [lindex [$source getITerms] [lsearch -exact [lmap iterm [$source getITerms] {$iterm isOutputSignal}] 1]]
     lassign [pin_point $driver] x y
-    set heads [build_branch clock_branch$index $items $x $y]
+    set heads [build_branch clock_branch$index $items $x $y $bare]
 
     # a gate drives a few heads, and further heads hang on copies of it. The heads are taken in order of
     # the direction of their loads, so that each copy serves one direction, and the copy and its heads
@@ -231,6 +240,10 @@ for {set round 0} {$round < $split_rounds} {incr round} {
     if {!$split} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+if {[info exists leafless]} {
+    judge_leafless
 }
 
 # branches that come out early are delayed where their whole subtree is early, in a few rounds, up to

@@ -31,7 +31,8 @@ $(SUM_DIR)/%.md5: % FORCE
 $(TECH_VIEWS) &: $(call sums,flow/grade_setup.py)
 	$(PYTHON) flow/grade_setup.py --out $(TECH_DIR) --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 
-# synthesis at the slow corner
+# synthesis at the slow corner; release 2.0's layout takes release 1.2's netlist instead
+ifneq ($(LEAFLESS),1)
 $(FLOW_DIR)/1_synth.v: $(call sums,$(RTL) design.json tools/synth.tcl constraints/func.sdc constraints/grade.sdc $(TECH_VIEWS))
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -rf $(FLOW_DIR)/hints $(SOURCE_DIR)
@@ -40,6 +41,7 @@ $(FLOW_DIR)/1_synth.v: $(call sums,$(RTL) design.json tools/synth.tcl constraint
 	$(SYNTHESIZE) $(TOP) $@ $(FLOW_DIR)/hints $(REPORT_DIR) $(SOURCES) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
 	$(PYTHON) scripts/check_log.py $(LAYOUT_FAULTS) $(LOG_DIR)/1_synth.log
 	$(PYTHON) scripts/cell_count.py $@ | tee $(REPORT_DIR)/1_synth_cells.txt
+endif
 
 $(SOURCES): $(FLOW_DIR)/1_synth.v ;
 

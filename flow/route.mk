@@ -6,7 +6,10 @@ ROUTE_COMMON := flow/route_common.tcl flow/route_settings.tcl constraints/func.s
 FINAL_VIEWS := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 ROUTE_IMAGE := $(FLOW_DIR)/final.png
 
+# release 2.0's layout has a tree stage of its own, in flow/leafless.mk
+ifneq ($(LEAFLESS),1)
 $(eval $(call stage,4_1_cts,cts,$(FLOW_DIR)/3_3_place_detail.odb flow/clock_tree.tcl $(ROUTE_COMMON)))
+endif
 $(eval $(call stage,5_1_route_global,route_global,$(FLOW_DIR)/4_1_cts.odb $(ROUTE_COMMON)))
 $(eval $(call stage,5_2_route_detail,route_detail,$(FLOW_DIR)/5_1_route_global.odb $(ROUTE_COMMON)))
 $(eval $(call stage,5_3_eco,eco,$(FLOW_DIR)/5_2_route_detail.odb $(ROUTE_COMMON)))

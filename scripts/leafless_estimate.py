@@ -81,6 +81,31 @@ def read(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def stage_rows(logs, flops, flops_power, copies, copies_power, inverters, inverters_power, credit, credited):
+    """the tree stage's own counts at the unit prices of the estimate"""
+    rounds = []
+    for path in logs:
+        text = open(path).read()
+        cells = re.search(r"leafless round \d+: cells (.*)", text)
+        if not cells:
+            sys.exit("estimate: no cell count in %s" % path)
+        counts = dict(zip(cells.group(1).split()[0::2], map(int, cells.group(1).split()[1::2])))
+        held = re.search(r"(\d+) with a hold multiplexer", text)
+        counts["held"] = int(held.group(1)) if held else 0
+        rounds.append(counts)
+    first, last = rounds[0], rounds[-1]
+    converted = last["sedfxtp"] - first["sedfxtp"] + last["held"]
+    removed = first["sdlclkp"] - last["sdlclkp"]
+    added = last["clkinv"] - first["clkinv"]
+    return [
+        ("converted flip-flops (%d, %d of them held by a multiplexer), %.2f uW each" % (converted, last["held"], flops_power / flops * 1e6),
+         converted * flops_power / flops),
+        ("removed copies (%d), %.2f uW each" % (removed, copies_power / copies * 1e6), -removed * copies_power / copies),
+        ("added clkinv_16 (%d), %.2f uW each" % (added, inverters_power / inverters * 1e6), added * inverters_power / inverters),
+        ("delay cells, the estimate's credit (%d), the stage did not reach balancing" % credited, -credit),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True)
@@ -93,6 +118,7 @@ def main():
     parser.add_argument("--region-limit", type=float, default=0.09, help="far region inverter load, pF")
     parser.add_argument("--converted-cell", default="sedfxtp_1")
     parser.add_argument("--region-cell", default="clkinv_16")
+    parser.add_argument("--stage-log", nargs="+", help="the tree stage's round logs, first to last, priced at the same unit prices")
     args = parser.parse_args()
 
     library = Library(args.liberty)
@@ -151,6 +177,10 @@ def main():
         credit += library.leakage(row["master"])
         credited += 1
     rows.append(("delay cells on branches above the new floor (%d)" % credited, -credit))
+
+    if args.stage_log:
+        rows = stage_rows(args.stage_log, flop_count, flop_power + flop_leakage + net_power, len(drivers), copy_power,
+                          added, inverter_power, credit, credited)
 
     change = sum(power for _, power in rows) * 1e3
     total = args.base_mw + change
