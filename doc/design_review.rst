@@ -767,6 +767,95 @@ wire off the trunk layers; shift setup at ss (+9.06 ns); the margins of
 clock slew and skew (37 ps and 112 ps); setup and hold read at ss and ff
 in both modes.
 
+Far ways without a leaf stage
+-----------------------------
+
+The plan of release 2.0, which takes the leaf stage off every unit-gated
+way above the aim and drives those clock pins from their region inverter,
+was reviewed in its first draft. The plan was changed as below (*Design of
+the inline ECC engine*, section Far ways without a leaf stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - L1
+     - Way classes exist only once the tree is built, and they move when
+       it is built again. A group of two uppers 1.5 mm out gets one
+       repeater pair and keeps its copies, and the rebuild's extra far
+       region inverters regroup it into a chain of two pairs with its row
+       gate copy still in place (3.55 ns, the latest way again).
+     - serious
+     - The stage builds the tree, takes the copies and leaf buffers off
+       the ways above the aim, and builds it again from the placed design
+       until none stands on such a way; it stops with the count
+       otherwise.
+     - the tree stage's count in each round; it stopped after four rounds
+       with 229 copies left (``runs/leafless-2.0.rst``)
+   * - L2
+     - The first estimate priced ``sdfxtp_1`` (0.040 pJ) where the
+       converted cell is ``sedfxtp_1`` (0.049 pJ), left out the added
+       inverters and credited one delay cell on every early branch,
+       whatever its gap.
+     - serious
+     - Each converted cell, removed copy and added inverter is priced from
+       the typical library, and only delay cells whose branch ends above
+       the new floor are credited; no build past the 260 mW bound.
+     - the estimate before the build (237.0 mW); the same prices on the
+       stage's own count, over the bound
+   * - L3
+     - Where converted flip-flops and kept copies share an area, one
+       region inverter can drive a copy and flip-flops on one net. The
+       flow's clock network and the clock check called a net a leaf once
+       any load was a clock pin, so the copy's input would be routed at
+       the default width on any layer and never measured.
+     - serious
+     - Clock pins without a leaf stage get region inverters of their own,
+       and the flow's clock network and the clock check call any net with
+       a tree cell among its loads a trunk.
+     - the clock check's bad-input case (``fault_mixed``); the stage's
+       count of such nets, zero in every round
+   * - L4
+     - The skid payload registers (528 flip-flops, 1.6 to 2.2 mm from the
+       root) are on the free clock with inferred row gates; without their
+       copies they would be clocked at idle, about +2.3 mW.
+     - minor
+     - The free-clock branch has no unit gate, arrives about 0.47 ns
+       earlier and keeps its copies; the stage judges unit-gated ways only.
+     - the stage's judgement (free-clock copies above the aim are left
+       and listed); the idle power check on a built layout, not run
+   * - L5
+     - ``sedfxtp_1`` needs 0.53 and 0.92 ns of D setup at ss against 0.26
+       and 0.47 ns for ``sdfxtp_1``, so paths into converted flip-flops
+       lose up to about 0.9 ns, not 0.45 ns.
+     - minor
+     - Before the build, the data and enable slack of the flip-flops to
+       be converted is read on release 1.3 with 0.9 ns taken off, and
+       each failing path is listed with its fix.
+     - the read on release 1.3: 3,621 pins, none fails, worst +0.542 ns
+   * - L6
+     - The 3.55 ns far way is the sum of routed stage figures, while the
+       first draft called it a tree-stage figure and added 0.16 ns for
+       routing on top.
+     - minor
+     - One basis: the aim is 3.40 ns routed at ss, and the tree stage
+       works to 3.24 ns, the routed aim less the 0.16 ns that release
+       1.3's tree stage read under its routed check.
+     - the way classes and budget written from release 1.3's routed check
+       (``make leafless-measure``)
+
+Found sound: polarity, since the removed copies and leaf buffers do not
+invert; the region inverter at 0.09 pF (about 0.21 ns at ss with the
+derate); scan through ``sedfxtp``; equivalence, since a clock gate is
+proved as an enable; hold into ``sedfxtp`` at ff; skew at the port
+registers; at most 11 root inverters on the pin inverter; the SRAM clock
+pin load; the size check, since synthesis does not change.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 

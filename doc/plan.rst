@@ -1276,6 +1276,155 @@ tree. Its idle cost
 wire, about 5 mW at tt) and its trunk nets (2,371 to 4,442 in the builds,
 against 6,196 in 1.0) were estimated but not measured on a routed layout.
 
+Far ways without a leaf stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 takes the leaf stage off the latest ways. Every tree built up
+to release 1.3 ends each way in a leaf driver, a row gate copy or a leaf
+buffer, and the unit-gated ways with two repeater pairs miss the
+insertion target by that stage alone. On such a way the region inverter
+drives the clock pins directly. A flip-flop that a removed row gate copy
+served becomes ``sedfxtp`` (the kit's scan flip-flop with a data enable),
+with the gate's enable net on its data enable, and a reset flip-flop keeps
+its cell and holds through a ``mux2_1`` ahead of D. Macro clock pins and
+flip-flops on a unit gate's own output lose their leaf buffer. The unit
+gates stay at the root, so a converted flip-flop still stops when its
+unit's clock stops, and the free-clock branch keeps its copies. Synthesis,
+the frozen RTL and scan are unchanged, since ``sedfxtp`` shifts on its scan
+enable whatever its data enable.
+
+The ways were measured on release 1.3's routed clock check at
+ss_100C_1v60 with the derate (``make leafless-measure``, which reads that
+check's extraction and writes ``build/leafless/pre``). A way's class is its
+branch and its count of repeater pairs. The arrivals without delay cells
+take the balancing cells' share off each way, so they show where the tree
+as built puts each way before balancing.
+
+.. list-table:: Way classes of release 1.3 at ss_100C_1v60, routed
+   :header-rows: 1
+
+   * - Class
+     - Clock pins
+     - Row gate copies
+     - Leaf buffers
+     - Arrival (ns)
+     - Without delay cells (ns)
+   * - unit-gated, no pair
+     - 4,506 (3,878 ``sdfxtp_1``, 553 ``sdfrtp``, 1 macro)
+     - 1,090
+     - 39
+     - 3.169 to 3.489
+     - 2.289 to 2.970
+   * - unit-gated, one pair
+     - 20,138 (18,115 ``sdfxtp_1``, 1,791 ``sdfrtp``, 8 macros)
+     - 5,146
+     - 145
+     - 3.100 to 3.487
+     - 2.387 to 3.410
+   * - unit-gated, two pairs
+     - 5,494 (5,276 ``sdfxtp_1``, 202 ``sdfrtp``, 5 macros)
+     - 1,327
+     - 19
+     - 3.162 to 3.588
+     - 2.892 to 3.588
+   * - free clock, one pair
+     - 415
+     - 67
+     - 13
+     - 3.158 to 3.508
+     - 2.323 to 3.083
+   * - free clock, two pairs
+     - 302
+     - 44
+     - 1
+     - 3.192 to 3.417
+     - 3.053 to 3.329
+
+The aim is a routed latest arrival of 3.40 ns at ss. On release 1.3's
+build the tree stage's estimate (3.428 ns, wires estimated from placement
+with the trunk on met3 and met4) lies 0.16 ns under the routed check
+(3.588 ns), so the tree stage works to 3.24 ns. On release 1.3, 701 row
+gate copies (all ``sdlclkp_4``) have a clock pin above 3.40 ns without
+delay cells, 699 of them on the two-pair class and 2 on the one-pair
+class. They serve 2,928 flip-flops, every one ``sdfxtp_1``. No leaf buffer
+and no free-clock copy is above the aim. The copy's stage on these ways is
+0.31 to 0.50 ns (0.41 ns on average), from its clock pin to its latest
+flip-flop.
+
+Budget per class after the change, routed at ss, with each converted way
+taking off its copy's stage and 0.04 ns added for the region inverter's
+heavier load (about 0.09 pF of flip-flop pins and leaf wire): the
+two-pair class falls from 3.588 to about 3.40 ns, set by its unconverted
+ways just under the aim, the one-pair class from 3.410 to 3.400 ns, and
+the other classes keep 2.97 ns (no pair), 3.08 and 3.33 ns (free clock).
+The new latest arrival is about 3.40 ns and the balancing floor 0.40 ns
+under it, 3.00 ns. Of the 3,874 delay cells on the clock, 2,104 sit on
+branches that end above that floor without them, and the rebuilt tree
+places none there.
+
+Full-load power at tt, priced from the typical library
+(``scripts/leafless_estimate.py``), against release 1.3's 225.7 mW:
+
+.. list-table:: Power estimate before the build
+   :header-rows: 1
+
+   * - Item
+     - mW
+   * - 2,928 ``sedfxtp_1``, clock pin energy 0.0493 pJ a cycle
+     - +11.54
+   * - their pins and leaf wire (the copies' nets, 1.8 fF of pin and 4.4 fF of wire each on average), clocked every cycle
+     - +3.99
+   * - 701 removed copies, clock pin energy, input and leakage
+     - -2.31
+   * - 207 added ``clkinv_16`` (far regions held to 0.09 pF, 17.3 uW each)
+     - +3.58
+   * - 2,104 delay cells on branches above the new floor
+     - -5.54
+   * - change
+     - +11.26 (+16.80 without the delay-cell credit)
+
+The estimate is 237.0 mW (242.5 mW without the credit), under the 260 mW
+bound (release 1.3's figure plus 15 %), so the change is built. It prices
+every converted flip-flop as clocked on every cycle, which is the full-load
+case for a unit that is busy, and takes no credit for the clock edges
+that the removed copies passed before.
+
+Setup into the converted flip-flops: the 3,621 data and enable pins of
+these copies' flip-flops (the flip-flops' D and the copies' enable) were
+read on release 1.3 with 0.9 ns taken off, the most that a converted
+flip-flop loses (its clock about 0.45 ns earlier and ``sedfxtp_1``'s
+longer setup). None fails; the worst is a copy's enable at +0.542 ns after
+the loss. Eight D pins of the manager port's address queues have no timed
+path (constant data) and were not read.
+
+The stage (``flow/leafless.mk``, ``flow/leafless_tree.tcl``) runs the tree
+stage in rounds from the placed design. Each round converts the clock
+pins listed by the rounds before it, builds the tree with those pins on
+region inverters of their own, and reads every leaf driver's latest clock
+pin on the estimate above. The stage stops if a net drives both clock pins
+and tree cells, and lists the clock pins of every row gate copy or leaf
+buffer on a unit-gated way above 3.24 ns for the next round; it goes on to
+balancing only when none remains, and stops with the count after four
+rounds. The flow's clock network and the clock check call any net with a
+tree cell among its loads a trunk, so no trunk escapes the rule. The root
+ring is 100 um, where release 1.3 has 60 um. Release 1.3's trunk widening
+follows the finished layout as a stage, kept only if no clock or trunk
+figure gets worse.
+
+On release 1.2's netlist, placed again by the flow, the stage stopped
+after four rounds with 229 row gate copies still on ways above the aim,
+having taken the leaf stage off 8,800 clock pins (8,169 flip-flops with a
+data enable and 18 with a hold multiplexer). The ways without a leaf
+stage arrive by 3.17 ns, but their small far regions multiply the
+region inverters, uppers, repeater chains and root copies, which makes
+the rest of the tree later and regroups further copies onto two-pair
+chains (review row L1). Two trials with one 0.20 pF limit for those
+regions, one of them with the 60 um ring, held the root as it was and
+still stopped after six rounds with 69 and 82 copies above the aim. At
+the estimate's unit prices every stop is over the 260 mW bound (261.6 to
+276.7 mW), so no layout was built past the tree stage, and release 1.3
+stays the hand-off (``runs/leafless-2.0.rst``).
+
 Floorplan
 ---------
 

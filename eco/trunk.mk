@@ -129,6 +129,11 @@ trunk-kept: $(TRUNK_LAYOUT)
 trunk-views: trunk-kept
 	$(TRUNK_MAKE) view-files
 
+# the README's picture: the hand-off layout with its wires
+.PHONY: trunk-route-image
+trunk-route-image: trunk-kept
+	$(TRUNK_MAKE) runs/iecc_routed.png
+
 # the ECO's timing models against flat timing with its sign-off's parasitics
 trunk-views-check: trunk-kept
 	$(TRUNK_MAKE) VIEW_CHECK_SPEF=$(TRUNK_SIGNOFF_OUT)/parasitics/%.spef VIEW_CHECK_REPORT=$(TRUNK_SIGNOFF_OUT)/report.json views-check

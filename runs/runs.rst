@@ -320,3 +320,33 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - DEF equal to run 30's but for the header; 5,904 shapes within the trunk rule's spacing
      - *Release 1.4 stage*
+   * - 34, release 2.0's stage: release 1.2's netlist placed again, the tree stage in rounds taking the leaf stage off unit-gated ways above 3.24 ns, 100 um root ring
+     - aa7ca2e with the RTL patch of ``eco/``
+     - tree stage; stopped by its count after four rounds
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 229 copies above the aim; 8,187 flip-flops converted, about 277 mW estimated against 260
+     - *Release 2.0 stage*
+   * - 35, trial B: as run 34 with one 0.20 pF limit for the regions without a leaf stage, six rounds
+     - aa7ca2e with the RTL patch of ``eco/``
+     - tree stage; stopped by its count after six rounds
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 69 copies above the aim; 8,534 converted, about 262 mW estimated
+     - *Release 2.0 stage*
+   * - 36, trial C: as run 35 with release 1.3's 60 um root ring
+     - aa7ca2e with the RTL patch of ``eco/``
+     - tree stage; stopped by its count after six rounds
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 82 copies above the aim; 8,320 converted, about 262 mW estimated
+     - *Release 2.0 stage*

@@ -13,6 +13,8 @@ SRAM macros at 80 MHz, built for a 15-year long-life grade.
 
 ![routed layout](runs/iecc_routed.png)
 
+The picture is the hand-off layout, release 1.3, with its wires.
+
 The specification is `doc/plan.rst` (design) and `doc/interface.rst` (ports,
 registers, behaviour), the review table is `doc/design_review.rst`, the
 notes for the SoC's integrators are `doc/integration.rst`, and the run
@@ -58,6 +60,23 @@ on 31 checks with the record's 28 of 28 items, and failed only on the own
 clock check's listed misses, insertion and the trunk rule with its new
 spacing count; that run gave the spacing count and the 84-figure clock
 comparison below, and every bad-input case stopped its check.
+
+Release 2.0 was not made. Its stage takes the leaf stage (row gate copy
+or leaf buffer) off every unit-gated clock way above a routed aim of
+3.40 ns, converting the flip-flops to a data enable, and builds the tree
+again until no copy stands on such a way (`flow/leafless.mk`). Measured on
+the hand-off layout, 701 copies with 2,928 flip-flops were above the aim
+and the change was priced at about 237 mW at full load against a bound of
+260 mW. On a new placement of release 1.2's netlist the tree stage stopped
+after four rounds with 229 copies still above the aim and 8,187 flip-flops
+converted, about 277 mW, because the converted areas' small regions
+multiply the tree above them and push further ways onto two repeater
+pairs; two trials with another region limit also stopped (69 and 82
+copies, about 262 mW). No layout was routed (`runs/leafless-2.0.rst`,
+figures from the scripts of commit 1bbc8d1).
+The clock check and the flow now call any clock net that feeds a tree
+cell a trunk; the hand-off layout's figures are unchanged by it, and
+releases 1.1 to 1.3 rebuilt with the changed scripts gave the same DEFs.
 
 The table gives the hand-off layout's figures. The layouts of releases 1.1
 and 1.2 give the same, to the digits shown, except where the table says
@@ -135,7 +154,11 @@ counts other nets' shapes within the trunk rule's spacing, and the clock
 comparison guards that count (review row F1). Release 1.4's stage, which
 routes every wire again with the clock nets first, stands with its guards,
 configuration, review rows F1 to F5 and run record, though it wrote no
-layout.
+layout. Release 2.0's stage, which takes the leaf stage off the late clock
+ways, stands with its measurement before the build, its tree stage
+variant, its configuration, review rows L1 to L6, a bad-input case of the
+clock check for a net that drives both clock pins and tree cells, and its
+run record, though it wrote no routed layout.
 
 The chosen depth of 14 tracker entries holds the rate goals, set at the
 bench's 32-cycle memory, up to a memory latency of 49 cycles for hit
@@ -160,7 +183,10 @@ What is open:
   budgeted and not built, because the chains' first inputs load the root
   and the taps at the chains' ends limit the fan-out, and its far way came
   to about 3.54 to 3.59 ns at the tree stage, no better than the 3.55 ns
-  of the 1.0 tree on the same stage figures;
+  of the 1.0 tree on the same stage figures. Taking the leaf stage off the
+  late ways (release 2.0's stage) did not converge at the tree stage and
+  needed about 8,200 converted flip-flops, over its power bound
+  (`runs/leafless-2.0.rst`);
 - the clock trunk rule: on the hand-off layout 532 trunk nets keep 2,235
   default-width segments over 2 um on met3 and met4, 141 nets run 695 um
   off met3 and met4, and 5,904 shapes of other nets lie within the rule's
@@ -213,7 +239,8 @@ The test command is `make ci`. It runs the model and register map tests
 --only lock,design,bench,mutants,coverage`), the release 1.2 function
 checks on the patched copy (`make eco-function`), the release 1.3
 configuration's lock and design checks (`make trunk-function`), those of
-release 1.4's stage (`make reroute-function`), the proofs of `make proof`
+release 1.4's stage (`make reroute-function`) and of release 2.0's
+(`make leafless-function`), the proofs of `make proof`
 (the bound on a register access, and the lookup gate and sweep limit
 behind two equivalent mutants), and the flow through placement with
 its own checks (`make flow-ci`: both modes fully constrained, floorplan and
@@ -273,6 +300,21 @@ by class, for the record; `make reroute-picture` draws the root's area
 (`runs/reroute_root.png`); `make reroute-function` (in CI) checks its
 configuration (`signoff/iecc-reroute.toml`) against the lock.
 
+Release 2.0's stage (`flow/leafless.mk`) is a layout of its own. `make
+leafless-measure` reads the hand-off layout's clock ways by class at ss
+(`scripts/way_classes.tcl`), lists the leaf drivers above the aim with
+their flip-flops, reads their setup with 0.9 ns taken off and prices the
+change at tt (`scripts/leafless_estimate.py`); `make leafless-cts` places
+release 1.2's netlist in `build/leafless/flow` and runs the tree stage in
+rounds (`flow/leafless_tree.tcl` with `flow/cts.tcl`), each converting the
+clock pins that the rounds before listed, and stops with the count if a
+copy or leaf buffer still stands on a way above the aim after four rounds
+or a net drives both clock pins and tree cells; `make leafless-reprice`
+prices the stage's own counts; `make leafless-layout` would route,
+finish and widen the trunk as release 1.3 did, keeping the widened layout
+only if no clock or trunk figure is worse, for
+`signoff/iecc-leafless.toml`.
+
 Release 1.2 is an ECO on release 1.1's routed layout (`eco/`). `make
 eco-layout` applies the RTL patch to a copy under `build/eco/src`,
 synthesizes it as the equivalence reference, and runs `eco/error_log.tcl`
@@ -299,8 +341,9 @@ and fails where a model is more lenient by over 0.05 ns or a figure is
 missing (`make views-check-faults` shows it stop on an edited model). `make long-life` writes `runs/long-life-evidence.rst` from the hand-off
 layout's whole sign-off, its timing output and its clock check. Other
 targets: `make model` (Murphi models, outside CI), `make synth`,
-`make place`, `make finish`, `make own-checks`, `make route-image` (the
-picture above), `make tree-image` (the clock tree's cells and trunk nets,
+`make place`, `make finish`, `make own-checks`, `make trunk-route-image`
+(the picture above, the hand-off layout; `make route-image` draws release
+1.1's), `make tree-image` (the clock tree's cells and trunk nets,
 `runs/iecc_clock_tree.png`), and `make rates` (outside CI: the workload run at memory
 latencies of 32 to 60 cycles and `OUTSTANDING` of 14, 16 and 24, written to
 `runs/rates.rst` in about 20 seconds).
