@@ -205,4 +205,12 @@ were not run on a release 2.0 layout, since none was made. The clock
 check's new bad-input case (``fault_mixed``) ran on release 1.3's layout,
 and that layout's clock check gives the same log as before the change of
 the trunk definition (6,196 trunk nets). Release 1.1's tree stage, run
-again with the changed tree scripts, wrote the same DEF as before.
+again with the changed tree scripts, wrote the same DEF as before, and
+``make signoff`` on a clean checkout of commit f52171f with an empty build
+folder rebuilt releases 1.1 to 1.3 with DEFs equal to commit 178dd4e's
+(runs table row 37)::
+
+   SIGNOFF PASS iecc-trunk: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS clock comparison: 84 figures no worse than the start layout's
+   FAIL trunk net fault_mixed does not carry the rule clock_trunk
+   every own check stopped on its bad input

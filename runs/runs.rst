@@ -350,3 +350,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - not routed
      - 82 copies above the aim; 8,320 converted, about 262 mW estimated
      - *Release 2.0 stage*
+   * - 37, release 1.3 again from a clean checkout of f52171f with an empty build folder, with the changed trunk definition and the tree stage's hooks; whole sign-off of release 1.3
+     - aa7ca2e with the RTL patch of ``eco/``
+     - ECO, GDS, whole sign-off
+     - +0.387 (sign-off)
+     - 0
+     - +0.098 at ff
+     - none (no routing; run 22's routing otherwise)
+     - 0 (DRC and LVS clean)
+     - DEFs of releases 1.1, 1.2 and 1.3 equal to run 33's but for the header; 6,196 trunk nets as before
+     - *Release 2.0 stage*

@@ -75,8 +75,13 @@ pairs; two trials with another region limit also stopped (69 and 82
 copies, about 262 mW). No layout was routed (`runs/leafless-2.0.rst`,
 figures from the scripts of commit 1bbc8d1).
 The clock check and the flow now call any clock net that feeds a tree
-cell a trunk; the hand-off layout's figures are unchanged by it, and
-releases 1.1 to 1.3 rebuilt with the changed scripts gave the same DEFs.
+cell a trunk. `make signoff` on a clean checkout of commit f52171f with an
+empty build folder rebuilt releases 1.1, 1.2 and 1.3 with the changed
+scripts (DEFs equal to commit 178dd4e's but for the header), gave
+**SIGNOFF PASS** on 30 checks with the record's 28 of 28 items, and failed
+only on the own clock check's listed misses, with every clock figure as
+before and every bad-input case stopped, the new one for a net that
+drives both clock pins and tree cells among them.
 
 The table gives the hand-off layout's figures. The layouts of releases 1.1
 and 1.2 give the same, to the digits shown, except where the table says
