@@ -390,12 +390,13 @@ against its 12.5 ns bound.
 Clock tree round a shared distribution
 --------------------------------------
 
-The plan of a fourth clock tree (*Design of the inline ECC engine*, section
-Shared distribution) was reviewed in the same way, its stages recomputed
-from the kit's Liberty tables with the aging derate. The structure missed
-its budget at the tree stage and was not taken to the layout, so the fixes
-below were built and measured only at that stage, and the release keeps
-the tree of section Tree and trunk rule.
+The plan of a fourth clock tree (*Clock tree round a shared
+distribution*, section Structure and budget) was reviewed in the same way,
+its stages recomputed from the kit's Liberty tables with the aging derate.
+The structure missed its budget at the tree stage and was not taken to the
+layout, so the fixes below were built and measured only at that stage, and
+the release keeps the tree of *Design of the inline ECC engine*, section
+Tree and trunk rule.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +633,7 @@ inline ECC engine*, section Release 1.3, the trunk rule by metal alone).
        give the driver's share, the pin's load and the edge at the pin at
        each corner, for information.
      - the clock check, whose port lines give the share, load and edge
-       (``runs/trunk-rule-1.3.rst``)
+       (*Trunk rule of release 1.3*)
    * - M2
      - Restoring the rule's width and spacing round the root pushes other
        nets aside. A leaf net of a row gate copy was led round the crowded
@@ -656,7 +657,7 @@ inline ECC engine*, section Release 1.3, the trunk rule by metal alone).
        nets, narrow segments and their length, nets and wire off met3 and
        met4, the longest segment of each kind) is guarded, each no worse
        than release 1.2's.
-     - the trials of ``runs/trunk-rule-1.3.rst`` (two reroutes that made
+     - the trials of *Trunk rule of release 1.3* (two reroutes that made
        the off-layer wire worse and were dropped, and ``make
        trunk-trial``); the clock comparison, seen to fail on a worse log
    * - M4
@@ -683,8 +684,8 @@ Clock nets routed first
 The plan of release 1.4, which routes every wire of release 1.3's layout
 again with the clock nets first, was reviewed in its first draft, in which
 each clock net was routed alone and held as fixed wiring while the signals
-were routed. The plan was changed as below (*Design of the inline ECC
-engine*, section Release 1.4, clock nets routed first). Rows F1 to F5 here
+were routed. The plan was changed as below (*Release 1.4 stage*, section
+The stage). Rows F1 to F5 here
 are not the bench sequences F1 to F4 named above.
 
 .. list-table::
@@ -734,7 +735,7 @@ are not the bench sequences F1 to F4 named above.
        its guides. The stage stops before detailed routing if overflow
        against the adjusted capacity is above 1,369 tracks.
      - the stage's overflow read (6,826 tracks on release 1.3's netlist,
-       so the stage stopped, ``runs/reroute-1.4.rst``)
+       so the stage stopped, *Release 1.4 stage*)
    * - F4
      - The clock check's own register clock pin edge at tt reads about
        13 ps below the sign-off's (0.130 ns against 142.9 ps on release
@@ -772,8 +773,8 @@ Far ways without a leaf stage
 
 The plan of release 2.0, which takes the leaf stage off every unit-gated
 way above the aim and drives those clock pins from their region inverter,
-was reviewed in its first draft. The plan was changed as below (*Design of
-the inline ECC engine*, section Far ways without a leaf stage).
+was reviewed in its first draft. The plan was changed as below (*Release
+2.0 stage*, sections Before the build and The stage).
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +797,7 @@ the inline ECC engine*, section Far ways without a leaf stage).
        until none stands on such a way; it stops with the count
        otherwise.
      - the tree stage's count in each round; it stopped after four rounds
-       with 229 copies left (``runs/leafless-2.0.rst``)
+       with 229 copies left (*Release 2.0 stage*)
    * - L2
      - The first estimate priced ``sdfxtp_1`` (0.040 pJ) where the
        converted cell is ``sedfxtp_1`` (0.049 pJ), left out the added

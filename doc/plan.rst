@@ -1082,126 +1082,102 @@ and ``u_check_data3``. An inverter beside the pin drives the trunk north
 through the gap to the root, 700 um above the core's south edge, in the
 central band just above the mouth of the gap. The root is placed low rather
 than at the centre, so that the registers of the south strip are not reached
-by way of the centre and back. At the root, a few ``clkinv_8`` root
-inverters drive the unit gates, and each unit gate is copied once for every
-three heads that its unit needs, the copies sharing the gate's enable and
-test enable. A gate copy serves heads whose loads lie in one direction, and
-it stands with them 60 um out from the root in that direction, so that the
-double-width trunk wires leave the root over a ring rather than from one
-point.
+by way of the centre and back. At the root, ``clkinv_8`` root inverters, one
+for every 16 loads, drive the unit gates, their copies and the free clock's
+head buffer (``clkbuf_16``). Each unit gate is copied once for every three
+heads that its unit needs, the copies sharing the gate's enable and test
+enable, and the free clock's head buffer once for every four heads. A gate
+copy serves heads whose loads lie in one direction, and it stands with them
+60 um out from the root in that direction, so that the double-width trunk
+wires leave the root over a ring rather than from one point.
 
 Below each unit gate the tree is built from its loads upward. A row gate is
 copied once for each group of its flip-flops that lie near each other, so
-that each copy drives at most 0.045 pF of flip-flops and wire directly, and
-flip-flops and macro clock pins on a unit gate's own output get a leaf buffer
-in the place of a row gate. The copies and leaf buffers are grouped by place
-under region inverters (``clkinv_16``, at most 0.20 pF each), and the region
-inverters under upper inverters (at most 0.30 pF). Beyond 1 mm from the root
-both limits are cut to 0.45 of these, so that the latest ways get the faster
-stages. Head buffers (``clkbuf_16``, at most 0.20 pF) stand beside the gate
-copies and drive the upper inverters. Upper inverters that no head can
-reach are grouped by place, and each group shares a chain of ``clkinv_16``
-repeaters in pairs, spaced evenly on the way so that each drives at most
-0.18 pF, since an inverter covers the same reach faster than a buffer. Every way from the
-pin then passes the same cells: two trunk inverters, a gate, a head, an upper
-and a region inverter and the leaf driver, with a repeater pair on the far
-ways. The count of inverters on every way is even.
+that each copy drives at most 0.045 pF of flip-flops and wire directly.
+Flip-flops and macro clock pins on a unit gate's own output get a leaf
+buffer (``clkbuf_4``, ``_8`` or ``_16`` by load, at most 0.14 pF) in the
+place of a row gate. The copies and leaf buffers are grouped by place under
+region inverters (``clkinv_16``, at most 0.20 pF each), and the region
+inverters under upper inverters (at most 0.30 pF). Beyond 1 mm from the
+root both limits are cut to 0.45 of these, so that the latest ways get the
+faster stages. Head buffers (``clkbuf_16``, at most 0.20 pF) stand beside
+the gate copies and drive the upper inverters. Upper inverters that no head
+can reach are grouped by place, and each group shares a chain of
+``clkinv_16`` repeaters in pairs, spaced evenly on the way so that each
+drives at most 0.18 pF, since an inverter covers the same reach faster than
+a buffer. Every way from the pin then passes the same cells: two trunk
+inverters, a gate, a head, an upper and a region inverter and the leaf
+driver, with one or two repeater pairs on the far ways. The count of
+inverters on every way is even.
 
-Balancing delay cells go only on early branches. The tree is first built and
-its slow drivers doubled; the latest arrival at the slow corner with the aging
-derate is then taken, and a branch whose whole subtree arrives more than
-0.40 ns before it gets delay cells, from the top down, up to 0.10 ns before
-it. The way that sets the insertion therefore carries none, and a branch
-that proves a little slow after routing does not become a new latest way.
-The same rule runs again after the tree stage's repairs. Every net from the
-pin to the row gate copies and leaf buffers is routed on met3 and met4 at
-double width and double spacing (0.6 um and 0.6 um). Only the nets from the
-copies and leaf buffers to the sinks are routed at default width.
+Balancing delay cells go only on early branches. The tree is first built,
+and a buffer or gate below the trunk whose edge at its loads is over 0.33 ns
+at the slow corner, or over 0.20 ns at clock pins, is doubled. The latest
+arrival at the slow corner with the aging derate is then taken, and a branch
+whose whole subtree arrives more than 0.40 ns before it gets delay cells,
+from the top down, up to 0.10 ns before it. The way that sets the insertion
+therefore carries none, and a branch that proves a little slow after routing
+does not become a new latest way. The same rule runs again after the tree
+stage's repairs. After routing, the ECO round reads the register clock edge
+at ss on the extracted wires and gives each gate copy or leaf buffer whose
+registers see more than 0.22 ns a twin on the same input, enable and test
+enable for half of its registers. The edge at ss was 1.53 to 1.86 times the
+edge at tt, so the twins keep the tt edge under 144 ps against the
+sign-off's 150 ps (*Release sign-off*, section Fix).
 
-Insertion delay and skew are measured from the ``clk`` pin to every register
-and macro clock pin, at every corner and mode, and the slow corner binds. The
-farthest sinks are the registers of the lookup's table access and the port 0
-clock pins of ``u_granule_map`` and ``u_descriptor`` in the north strip, about
-3.3 mm of wire from the pin. The budget below is for that way, at
-ss_100C_1v60 with the aging derate, from the kit's Liberty tables and 0.26 pF
-of wire per mm. It keeps 0.2 ns of the 3.5 ns limit for routing, and the skew
-aim is 0.45 ns against the limit of 0.6 ns.
+Every net from the pin to the row gate copies and leaf buffers, and any
+other net that feeds a tree cell, is a trunk net. Trunk nets are routed on
+met3 and met4 with a rule of double width and double spacing (0.6 um and
+0.6 um). Only the nets from the copies and leaf buffers to the clock pins
+are routed at default width. The router writes a trunk net's wire at the
+default width wherever it cannot keep the rule when it routes that net, and
+the timing ECO's reroutes take some trunk wire over met1 and met2. Release
+1.3 then widens every narrow segment where the rule fits as it lies
+(section Release 1.3, the trunk rule by metal alone). The clock check
+measures the rule on the final layout at every corner. It counts the
+segments over 2 um at default width on met3 and met4, the segments over
+2 um off met3 and met4, and the shapes of other nets within the rule's
+spacing of trunk wire, and it fails on any of them.
 
-.. list-table::
+The ``reg_clk`` tree, for 88 registers, is built by the tree stage's own
+command, two buffer levels deep and without gates.
+
+.. list-table:: The ``clk`` tree of the hand-off layout
    :header-rows: 1
 
-   * - Stage
-     - Cell
-     - Load and reach
-     - Delay (ns)
-   * - port driver into the pin
-     - ``buf_4`` of the constraints
-     - one pin inverter, 20 um
-     - 0.15
-   * - trunk
-     - ``clkinv_16`` beside the pin
-     - 0.7 mm of double-width met4 and the root inverters, 0.25 pF
-     - 0.30
-   * - root
-     - ``clkinv_8``, one for each 16 gates
-     - 0.10 pF
-     - 0.25
-   * - unit gate copy
-     - ``sdlclkp_4``
-     - three heads, 0.045 pF
-     - 0.45
-   * - head
-     - ``clkbuf_16``
-     - 0.22 pF, 0.7 mm
-     - 0.50
-   * - repeater pair
-     - two ``clkinv_16``
-     - 0.22 pF and 0.7 mm each
-     - 0.65
-   * - upper
-     - ``clkinv_16``
-     - 0.18 pF
-     - 0.30
-   * - region
-     - ``clkinv_16``
-     - 0.12 pF
-     - 0.25
-   * - leaf driver
-     - row gate copy ``sdlclkp_4``
-     - 0.045 pF of flip-flops
-     - 0.45
-   * - total
-     -
-     -
-     - 3.30
+   * - Item
+     - Count
+   * - register and macro clock pins
+     - 30,841 and 14
+   * - tree pins, trunk nets
+     - 59,027, 6,196
+   * - root inverters, unit gate copies, heads
+     - 6, 72, 207
+   * - row gate copies and leaf buffers
+     - 7,674 and 217
+   * - balancing delay cells
+     - 3,874
 
-The built tree misses this budget (*Third whole sign-off*, section Clock
-tree against its budget). Its latest sinks are the far ends of the read
-and write buffers, 2.0 mm of wire from the ring at the root, which need two
-repeater pairs rather than one, and the trunk and root take 0.82 ns where
-the budget has 0.70 ns. Insertion is 3.598 ns at ss_100C_1v60 against the
-limit of 3.5 ns, with 0.448 ns of skew, so the target stays open.
+The pins, tree pins and trunk nets come from the clock check of release 1.3
+(runs 30, 33 and 37 of *Runs*). The copies, leaf buffers and delay cells
+come from the same layout's clock ways read by class (*Release 2.0 stage*,
+section Before the build), and the root's cells from *Clock tree round a
+shared distribution*.
 
-Shared distribution
-~~~~~~~~~~~~~~~~~~~
+Stage budget
+~~~~~~~~~~~~
 
-A fourth structure was designed to take the head stage out of every way and
-the crowd of heads and gate copies away from the root. The root drives an
-ungated distribution of ``clkinv_16`` levels on double-width met3 and met4.
-Each level splits the loads below it by place into a fixed count of parts
-and puts an inverter at each part's centre, and every way of a level carries
-the same count of repeaters, so every way passes the same count of
-inverters. The distribution ends at taps. A tap is a group of region
-drivers within 150 um of its centre, and its inverter (``clkinv_8``) drives
-one copy of the unit gate for each region driver of the group, the copies
-stacked beside it. A copy's load is then one ``clkbuf_16`` input and at most
-150 um of wire, 0.045 pF at most. Region drivers are ``clkbuf_16`` buffers
-(at most 0.28 pF) over the row gate copies, whose groups are held to
-0.039 pF, since routing adds about a fifth to such a net and the
-``sdlclkp_4`` edge at tt passes 150 ps at 0.047 pF. The root drivers are
-inverters or buffers, whichever makes the count of inverters on every way
-even. The budget, at ss_100C_1v60 with the aging derate at the tree stage,
-was set to 3.25 ns, which keeps 0.16 ns for routing, as release 1.0 needed.
+Insertion delay and skew are measured from the ``clk`` pin to every register
+and macro clock pin, at every corner and mode, and the slow corner binds.
+The budget below was set for the farthest sinks, the registers of the
+lookup's table access and the port 0 clock pins of ``u_granule_map`` and
+``u_descriptor`` in the north strip, about 3.3 mm of wire from the pin, at
+ss_100C_1v60 with the aging derate, from the kit's Liberty tables and
+0.26 pF of wire per mm. It keeps 0.2 ns of the 3.5 ns limit for routing,
+and the skew aim is 0.45 ns against the limit of 0.6 ns. The built column
+is the latest way of run 20, the first release build of this tree, read on
+the clock check's extraction (*Third whole sign-off*, section Clock tree
+against its budget).
 
 .. list-table::
    :header-rows: 1
@@ -1211,219 +1187,71 @@ was set to 3.25 ns, which keeps 0.16 ns for routing, as release 1.0 needed.
      - Load and reach
      - Budget (ns)
      - Built (ns)
-   * - port driver into the pin
-     - ``buf_4`` of the constraints
-     - one pin inverter
-     - 0.15
-     - 0.16
-   * - trunk
-     - ``clkinv_16`` beside the pin
-     - 0.9 mm and four root inverters, 0.29 pF
-     - 0.30
-     - 0.34
-   * - root
-     - ``clkinv_16``, one for each first-level way
-     - 0.25 pF
-     - 0.25
-     - 0.42
-   * - distribution, three levels of 4, 3 and 3 parts
-     - ``clkinv_16``
-     - 0.25 pF each
-     - 0.90
-     - 1.29
-   * - tap
-     - ``clkinv_8``
-     - copies stacked beside it, 0.03 pF
-     - 0.15
-     - 0.30
+   * - port driver, trunk and root
+     - the constraints' ``buf_4``, ``clkinv_16`` beside the pin,
+       ``clkinv_8`` root inverter
+     - one pin inverter; 0.7 mm of double-width met4 and the root
+       inverters, 0.25 pF; 0.10 pF
+     - 0.70
+     - 0.82
    * - unit gate copy
      - ``sdlclkp_4``
-     - one region driver within 150 um
-     - 0.40
+     - three heads, 0.045 pF
+     - 0.45
      - 0.50
-   * - region driver
+   * - head
      - ``clkbuf_16``
-     - 0.28 pF
-     - 0.40
-     - 0.52
+     - 0.22 pF, 0.7 mm
+     - 0.50
+     - 0.49
+   * - repeaters
+     - ``clkinv_16`` in pairs
+     - 0.22 pF and 0.7 mm each
+     - 0.65, one pair
+     - 1.05, two pairs
+   * - upper and region
+     - ``clkinv_16``
+     - 0.18 pF and 0.12 pF
+     - 0.55
+     - 0.33
    * - leaf driver
      - row gate copy ``sdlclkp_4``
-     - 0.039 pF of flip-flops
+     - 0.045 pF of flip-flops
      - 0.45
-     - 0.51
+     - 0.41
    * - total
      -
      -
-     - 3.00
-     - 4.04
+     - 3.30
+     - 3.60
 
-The built column is one late way of the best build of this structure at the
-tree stage, to a register of the read tracker, whose latest sink arrived at
-4.24 ns (*Clock tree round a shared distribution*). Every stage misses its
-budget, and the distribution most. A level that fans out over its part
-drives 0.18 to 0.58 pF, not 0.25 pF, because the wire from a part's centre
-to the centres of its sub-parts grows with the part, and such a level takes
-0.31 to 0.60 ns. The root inverters see a 0.30 ns edge from the pin
-inverter, which drives the trunk and four root inputs. The release 1.0 tree has
-its gate copies at the root, where the fan-out costs almost no wire, and
-its latest way reaches the input of its upper inverter, past the gate copy,
-at 2.76 ns. A shared distribution must fan out to every tap, about 160 of
-them, before the gate, and the way above reaches the matching point, the
-region driver's input past the gate copy, at 3.01 ns. The structure was
-therefore not taken to detailed routing, and the release keeps the 1.0
-tree. Its idle cost
-(about 60 distribution inverters, 160 taps, 480 gate copies and 30 mm of
-wire, about 5 mW at tt) and its trunk nets (2,371 to 4,442 in the builds,
-against 6,196 in 1.0) were estimated but not measured on a routed layout.
+The tree departs from the budget at the repeaters and the trunk. Its latest
+sinks are the far ends of the read and write buffers, 2.0 mm of wire from
+the ring, which need two repeater pairs rather than one at the 0.18 pF that
+keeps the edges under 0.40 ns after routing. The pin inverter drives
+0.26 pF of trunk and six root inverters, so the trunk and root take 0.12 ns
+more than budgeted. The far groups' upper and region inverters, held to
+0.45 of their loads, come in 0.22 ns under budget and do not make that up.
 
-Far ways without a leaf stage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Insertion and the trunk rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 takes the leaf stage off the latest ways. Every tree built up
-to release 1.3 ends each way in a leaf driver, a row gate copy or a leaf
-buffer, and the unit-gated ways with two repeater pairs miss the
-insertion target by that stage alone. On such a way the region inverter
-drives the clock pins directly. A flip-flop that a removed row gate copy
-served becomes ``sedfxtp`` (the kit's scan flip-flop with a data enable),
-with the gate's enable net on its data enable, and a reset flip-flop keeps
-its cell and holds through a ``mux2_1`` ahead of D. Macro clock pins and
-flip-flops on a unit gate's own output lose their leaf buffer. The unit
-gates stay at the root, so a converted flip-flop still stops when its
-unit's clock stops, and the free-clock branch keeps its copies. Synthesis,
-the frozen RTL and scan are unchanged, since ``sedfxtp`` shifts on its scan
-enable whatever its data enable.
-
-The ways were measured on release 1.3's routed clock check at
-ss_100C_1v60 with the derate (``make leafless-measure``, which reads that
-check's extraction and writes ``build/leafless/pre``). A way's class is its
-branch and its count of repeater pairs. The arrivals without delay cells
-take the balancing cells' share off each way, so they show where the tree
-as built puts each way before balancing.
-
-.. list-table:: Way classes of release 1.3 at ss_100C_1v60, routed
-   :header-rows: 1
-
-   * - Class
-     - Clock pins
-     - Row gate copies
-     - Leaf buffers
-     - Arrival (ns)
-     - Without delay cells (ns)
-   * - unit-gated, no pair
-     - 4,506 (3,878 ``sdfxtp_1``, 553 ``sdfrtp``, 1 macro)
-     - 1,090
-     - 39
-     - 3.169 to 3.489
-     - 2.289 to 2.970
-   * - unit-gated, one pair
-     - 20,138 (18,115 ``sdfxtp_1``, 1,791 ``sdfrtp``, 8 macros)
-     - 5,146
-     - 145
-     - 3.100 to 3.487
-     - 2.387 to 3.410
-   * - unit-gated, two pairs
-     - 5,494 (5,276 ``sdfxtp_1``, 202 ``sdfrtp``, 5 macros)
-     - 1,327
-     - 19
-     - 3.162 to 3.588
-     - 2.892 to 3.588
-   * - free clock, one pair
-     - 415
-     - 67
-     - 13
-     - 3.158 to 3.508
-     - 2.323 to 3.083
-   * - free clock, two pairs
-     - 302
-     - 44
-     - 1
-     - 3.192 to 3.417
-     - 3.053 to 3.329
-
-The aim is a routed latest arrival of 3.40 ns at ss. On release 1.3's
-build the tree stage's estimate (3.428 ns, wires estimated from placement
-with the trunk on met3 and met4) lies 0.16 ns under the routed check
-(3.588 ns), so the tree stage works to 3.24 ns. On release 1.3, 701 row
-gate copies (all ``sdlclkp_4``) have a clock pin above 3.40 ns without
-delay cells, 699 of them on the two-pair class and 2 on the one-pair
-class. They serve 2,928 flip-flops, every one ``sdfxtp_1``. No leaf buffer
-and no free-clock copy is above the aim. The copy's stage on these ways is
-0.31 to 0.50 ns (0.41 ns on average), from its clock pin to its latest
-flip-flop.
-
-Budget per class after the change, routed at ss, with each converted way
-taking off its copy's stage and 0.04 ns added for the region inverter's
-heavier load (about 0.09 pF of flip-flop pins and leaf wire): the
-two-pair class falls from 3.588 to about 3.40 ns, set by its unconverted
-ways just under the aim, the one-pair class from 3.410 to 3.400 ns, and
-the other classes keep 2.97 ns (no pair), 3.08 and 3.33 ns (free clock).
-The new latest arrival is about 3.40 ns and the balancing floor 0.40 ns
-under it, 3.00 ns. Of the 3,874 delay cells on the clock, 2,104 sit on
-branches that end above that floor without them, and the rebuilt tree
-places none there.
-
-Full-load power at tt, priced from the typical library
-(``scripts/leafless_estimate.py``), against release 1.3's 225.7 mW:
-
-.. list-table:: Power estimate before the build
-   :header-rows: 1
-
-   * - Item
-     - mW
-   * - 2,928 ``sedfxtp_1``, clock pin energy 0.0493 pJ a cycle
-     - +11.54
-   * - their pins and leaf wire (the copies' nets, 1.8 fF of pin and 4.4 fF of wire each on average), clocked every cycle
-     - +3.99
-   * - 701 removed copies, clock pin energy, input and leakage
-     - -2.31
-   * - 207 added ``clkinv_16`` (far regions held to 0.09 pF, 17.3 uW each)
-     - +3.58
-   * - 2,104 delay cells on branches above the new floor
-     - -5.54
-   * - change
-     - +11.26 (+16.80 without the delay-cell credit)
-
-The estimate is 237.0 mW (242.5 mW without the credit), under the 260 mW
-bound (release 1.3's figure plus 15 %), so the change is built. It prices
-every converted flip-flop as clocked on every cycle, which is the full-load
-case for a unit that is busy, and takes no credit for the clock edges
-that the removed copies passed before.
-
-Setup into the converted flip-flops: the 3,621 data and enable pins of
-these copies' flip-flops (the flip-flops' D and the copies' enable) were
-read on release 1.3 with 0.9 ns taken off, the most that a converted
-flip-flop loses (its clock about 0.45 ns earlier and ``sedfxtp_1``'s
-longer setup). None fails; the worst is a copy's enable at +0.542 ns after
-the loss. Eight D pins of the manager port's address queues have no timed
-path (constant data) and were not read.
-
-The stage (``flow/leafless.mk``, ``flow/leafless_tree.tcl``) runs the tree
-stage in rounds from the placed design. Each round converts the clock
-pins listed by the rounds before it, builds the tree with those pins on
-region inverters of their own, and reads every leaf driver's latest clock
-pin on the estimate above. The stage stops if a net drives both clock pins
-and tree cells, and lists the clock pins of every row gate copy or leaf
-buffer on a unit-gated way above 3.24 ns for the next round; it goes on to
-balancing only when none remains, and stops with the count after four
-rounds. The flow's clock network and the clock check call any net with a
-tree cell among its loads a trunk, so no trunk escapes the rule. The root
-ring is 100 um, where release 1.3 has 60 um. Release 1.3's trunk widening
-follows the finished layout as a stage, kept only if no clock or trunk
-figure gets worse.
-
-On release 1.2's netlist, placed again by the flow, the stage stopped
-after four rounds with 229 row gate copies still on ways above the aim,
-having taken the leaf stage off 8,800 clock pins (8,169 flip-flops with a
-data enable and 18 with a hold multiplexer). The ways without a leaf
-stage arrive by 3.17 ns, but their small far regions multiply the
-region inverters, uppers, repeater chains and root copies, which makes
-the rest of the tree later and regroups further copies onto two-pair
-chains (review row L1). Two trials with one 0.20 pF limit for those
-regions, one of them with the 60 um ring, held the root as it was and
-still stopped after six rounds with 69 and 82 copies above the aim. At
-the estimate's unit prices every stop is over the 260 mW bound (261.6 to
-276.7 mW), so no layout was built past the tree stage, and release 1.3
-stays the hand-off (``runs/leafless-2.0.rst``).
+On the hand-off layout insertion is 3.588 ns at ss_100C_1v60 against the
+specification's 3.5 ns (1.963 ns at tt, 1.333 ns at ff), with 0.488 ns of
+skew, and 532 of the 6,196 trunk nets keep 2,235 narrow segments, 141 nets
+run 695 um off met3 and met4, and 5,904 shapes of other nets lie within the
+rule's spacing (the clock check in runs 30, 33 and 37 of *Runs*, the spacing
+count from run 33 on). The latest sink is ``u_read_path.buffer_data[4985]``
+at the east end of the read buffer, on a way with two repeater pairs.
+Insertion is limited by those pairs and by the two ``sdlclkp_4`` gate
+levels, which took 0.91 ns together on run 20's latest way. The trunk rule
+is limited by the crowding of double-width nets round the root, where the 72
+gate copies and 207 heads meet, and by the net's own pieces, the supply grid
+and pin approaches, none of which metal alone can move. The structures and
+stages tried against both are recorded in *Clock trunk rule and insertion
+delay*, *Clock tree built to a stage budget*, *Clock tree round a shared
+distribution*, *Trunk rule of release 1.3*, *Release 1.4 stage* and *Release
+2.0 stage*.
 
 Floorplan
 ---------
@@ -1863,52 +1691,7 @@ What metal alone cannot reach stays open. Segments that are blocked by
 another double-width net, by a piece of their own net, by the supply grid
 or by signal wires would need those wires moved, and two reroutes of the
 root's trunk nets with the same router moved over 1,300 other nets and
-added wire off met3 and met4 (``runs/trunk-rule-1.3.rst``). Wire off met3
-and met4 follows the global route where its guide lies on met1 or met2, or
-approaches a pin whose way up is taken, and is not changed here.
-
-Release 1.4, clock nets routed first
-------------------------------------
-
-Release 1.4 was planned to route every wire of release 1.3's layout again
-on its cells and placement, with the clock nets routed first, so that
-fewer trunk segments are written at the default width and fewer leave
-met3 and met4. It changes metal alone: no cell is added, removed, resized
-or moved, and the netlist, the tree and the supply grid stay as they are.
-The stage (``eco/reroute.mk``) keeps release 1.3 buildable.
-
-``eco/reroute_global.tcl`` removes every routed wire of release 1.3's
-database, keeping cells, fill, taps, diodes, the supply grid and the pins,
-and runs one global route of all nets with the flow's layer adjustments
-and every trunk net held to met3 and met4. The overflow against the
-adjusted capacity is read from the congestion report, and the stage stops
-before detailed routing if it is above 1,369 tracks, the figure with which
-the flow's first global route went on (review row F3).
-``eco/reroute_detail.tcl`` routes every clock net of both clocks, trunk
-and leaf, first and lets them give way last, in the router's order without
-its timing so that they keep their guides' layers and their rule's
-spacing, with every signal net in the same run. Antennas are cured by
-metal alone. The stage stops on any changed cell, wiring fault, design
-rule violation or antenna violation.
-
-The layout is kept only if no trunk figure is worse than release 1.3's
-(narrow nets, segments, their length and the longest, nets and wire off
-met3 and met4, the longest segment off them, and other nets' shapes within
-the rule's spacing with their longest run), insertion at each corner is
-at most 5 ps later (the cost of the rule's width on the ways that set it,
-review row F5), every other clock figure is no worse, and the sign-off's
-clocks, slack and electrical checks pass on it (review row F4). Release
-1.4 is made only if nets with narrow segments fall to 266 or fewer and
-nets off met3 and met4 to 70 or fewer within these guards. Its
-configuration (``signoff/iecc-reroute.toml``) starts its frozen table from
-release 1.3's DEF, keeps ports, pins and their order, outline, netlist,
-placement, base layers, clock tree, via4 and met5, and allows no cell
-change and at most 8.827e6 um of wire (release 1.3's 8.654e6 um and 2 %).
-
-On release 1.3's netlist the global route is 6,826 tracks over the
-adjusted capacity, against 1,369 on the netlist before the flow's repairs
-added 7,449 nets, so the stage stops there. A trial past that guard left
-the router's narrow wire as it was and missed the release rule
-(``runs/reroute-1.4.rst``), so release 1.3 stays the hand-off. The narrow
-wire lies where the rule's nets crowd each other round the root, which
-only a change of the ring's and heads' placement can relieve.
+added wire off met3 and met4 (*Trunk rule of release 1.3*, section
+Trials). Wire off met3 and met4 follows the global route where its guide
+lies on met1 or met2, or approaches a pin whose way up is taken, and is not
+changed here.

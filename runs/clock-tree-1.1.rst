@@ -4,11 +4,94 @@ Clock tree round a shared distribution
 Release 1.0 misses the clock insertion limit by 0.088 ns (3.588 ns at
 ss_100C_1v60, routed and extracted) and the trunk rule round the root, where
 72 unit gate copies and 207 head buffers leave one small area on
-double-width wires. The structure of the specification's section *Shared
-distribution* was built to take the head stage out of every way and the
-crowd away from the root: the root drives an ungated distribution of
-inverter levels to taps, and each tap drives copies of the unit gates next
-to the region drivers that they feed.
+double-width wires. A fourth structure was designed to take the head stage
+out of every way and the crowd away from the root. It was built at the tree
+stage in thirteen variants and through global routing in one, missed its
+budget by about 1 ns, and was not taken further, so the release keeps the
+tree of *Design of the inline ECC engine*, section Tree and trunk rule.
+
+Structure and budget
+--------------------
+
+The root drives an ungated distribution of ``clkinv_16`` levels on
+double-width met3 and met4. Each level splits the loads below it by place
+into a fixed count of parts and puts an inverter at each part's centre,
+and every way of a level carries the same count of repeaters, so every way
+passes the same count of inverters. The distribution ends at taps. A tap
+is a group of region drivers within 150 um of its centre, and its inverter
+(``clkinv_8``) drives one copy of the unit gate for each region driver of
+the group, the copies stacked beside it. A copy's load is then one
+``clkbuf_16`` input and at most 150 um of wire, 0.045 pF at most. Region
+drivers are ``clkbuf_16`` buffers (at most 0.28 pF) over the row gate
+copies, whose groups are held to 0.039 pF, since routing adds about a fifth
+to such a net and the ``sdlclkp_4`` edge at tt passes 150 ps at 0.047 pF.
+The root drivers are inverters or buffers, whichever makes the count of
+inverters on every way even. The budget, at ss_100C_1v60 with the aging
+derate at the tree stage, was set to 3.25 ns, which keeps 0.16 ns for
+routing, as release 1.0 needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load and reach
+     - Budget (ns)
+     - Built, h2 (ns)
+   * - port driver into the pin
+     - ``buf_4`` of the constraints
+     - one pin inverter
+     - 0.15
+     - 0.16
+   * - trunk
+     - ``clkinv_16`` beside the pin
+     - 0.9 mm and four root inverters, 0.29 pF
+     - 0.30
+     - 0.34
+   * - root
+     - ``clkinv_16``, one for each first-level way
+     - 0.25 pF
+     - 0.25
+     - 0.42
+   * - distribution, three levels of 4, 3 and 3 parts
+     - ``clkinv_16``
+     - 0.25 pF each
+     - 0.90
+     - 1.29
+   * - tap
+     - ``clkinv_8``
+     - copies stacked beside it, 0.03 pF
+     - 0.15
+     - 0.30
+   * - unit gate copy
+     - ``sdlclkp_4``
+     - one region driver within 150 um
+     - 0.40
+     - 0.50
+   * - region driver
+     - ``clkbuf_16``
+     - 0.28 pF
+     - 0.40
+     - 0.52
+   * - leaf driver
+     - row gate copy ``sdlclkp_4``
+     - 0.039 pF of flip-flops
+     - 0.45
+     - 0.51
+   * - total
+     -
+     -
+     - 3.00
+     - 4.04
+
+The built column is build h2's way to a register of the read tracker, listed
+in the next section. The latest sink of that build arrived at 4.24 ns. Every
+stage misses its budget, and the distribution most. The root inverters see a
+0.30 ns edge from the pin inverter, which drives the trunk and four root
+inputs.
+
+Builds at the tree stage
+------------------------
 
 Thirteen variants were built at the tree stage on the detailed placement of
 run 22 (the layout of commit 6f52a38), by ``flow/cts.tcl`` of commit 5b4b453
@@ -81,18 +164,23 @@ arrivals from the timer after legalization):
    clock_branch7_region_30/X            rise 3.528
    clockgate$_93_copy_8/GCLK            rise 4.040
 
-The cause is the fan-out before the gate. In 1.0 the unit gate copies
-stand at the root, so the fan-out from one root to 72 copies and 207 heads
-costs cells but almost no wire, and the distance is then covered by chains
-of repeaters that each drive one load. A shared distribution must reach
-every tap, 157 to 192 of them (or 2,641 gate copies in g), before any
-gating, so each of its levels drives a spread of sub-parts, 0.18 to 0.58 pF,
-and takes 0.31 to 0.60 ns rather than the 0.30 ns of the budget. Splitting
-finer adds levels (h3), and coarser loads each level more (f2, g3). The
-gate copy, the region driver and the row gate copy below the tap take
-1.5 ns together and the tap 0.3 ns, so within the 3.25 ns budget the
-distribution would have had to reach the farthest tap in about 1.4 ns from
-the pin, against 2.2 ns in h2.
+The cause is the fan-out before the gate. In 1.0 the unit gate copies stand
+at the root, so the fan-out from one root to 72 copies and 207 heads costs
+cells but almost no wire, and the distance is then covered by chains of
+repeaters that each drive one load. A shared distribution must reach every
+tap, 157 to 192 of them (or 2,641 gate copies in g), before any gating, so
+each of its levels drives a spread of sub-parts, 0.18 to 0.58 pF, and takes
+0.31 to 0.60 ns rather than the 0.30 ns of the budget. Splitting finer adds
+levels (h3), and coarser loads each level more (f2, g3). The gate copy, the
+region driver and the row gate copy below the tap take 1.5 ns together and
+the tap 0.3 ns, so within the 3.25 ns budget the distribution would have had
+to reach the farthest tap in about 1.4 ns from the pin, against 2.2 ns in
+h2. Release 1.0's latest way reaches the input of its upper inverter, past
+the gate copy, at 2.76 ns, and the way of h2 reaches the matching point, the
+region driver's input past the gate copy, at 3.01 ns.
+
+Global routing of build h2
+--------------------------
 
 Build h2 was also taken through the tree stage's repairs and global
 routing (flow of commit 5b4b453, against the release build's own logs):
@@ -129,11 +217,13 @@ and the idle ratio were not measured, since the build stopped at global
 routing.
 
 The structure was not taken to detailed routing, since the specification
-allows that only with the tree within its limits and no overflow. The flow went back to
-the 1.0 tree in commit abe5870, so the release layout is that of 6f52a38, and
-clock insertion and the trunk rule stay open with their 1.0 figures. Not
-measured: idle power, setup and hold and the routed trunk rule of this
-structure.
+allows that only with the tree within its limits and no overflow. The flow
+went back to the 1.0 tree in commit abe5870, so the release layout is that
+of 6f52a38, and clock insertion and the trunk rule stay open with their 1.0
+figures. Not measured: idle power, setup and hold and the routed trunk rule
+of this structure. Its idle cost (about 60 distribution inverters, 160 taps,
+480 gate copies and 30 mm of wire, about 5 mW at tt) was estimated only, and
+its builds had 2,371 to 4,442 trunk nets against 6,196 in 1.0.
 
 A wider ring round the release 1.0 tree
 ---------------------------------------

@@ -11,10 +11,11 @@ distance, at 0.43 to 0.56 ns each. The trunk buffer sat 300 um north of the
 pin, so the port drove that wire (0.26 ns), and the root at the centre made
 the south strip's registers 2.5 mm of wire from the root.
 
-The tree of the specification's section *Tree and trunk rule* was built in
-the attempts below, each judged at the tree stage on the placement of run 14
-(wires estimated with the slow extraction rules, ss_100C_1v60 with the aging
-derate), and the chosen one through global routing. "Natural" is the latest
+The tree of *Design of the inline ECC engine*, section Tree and trunk
+rule, was built in the attempts below, each judged at the tree stage on the
+placement of run 14 (wires estimated with the slow extraction rules,
+ss_100C_1v60 with the aging derate), and the chosen one through global
+routing. "Natural" is the latest
 arrival of the tree before any balancing.
 
 Attempt 1: inverter levels under a head buffer

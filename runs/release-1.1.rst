@@ -238,3 +238,7 @@ From a clean checkout of 5b7a11b on a machine with the tools of
 From an empty build folder the flow takes about 15 minutes on 8 threads
 and the sign-off about 50 minutes; ``make signoff`` exits with an error
 while the clock check fails.
+
+Since release 1.3, ``make signoff`` runs the sign-off of the hand-off
+layout, and ``make signoff-1.1`` runs release 1.1's configuration, its own
+checks and their bad inputs.

@@ -182,3 +182,23 @@ commit 3a497d4, with the same build folder. Its verdict, as printed:
 The report marks the run a release run (``release: true``). Release 1.1's
 configuration was not run with ``--release`` again; its verdict of
 release 1.1 stands for the same layout (*Release 1.1*).
+
+Targets
+-------
+
+Release 1.2 is an ECO on release 1.1's routed layout (``eco/``). Its
+targets, from a clean checkout:
+
+.. code-block:: text
+
+   make eco-layout        # patch the RTL into build/eco/src, synthesize it as the
+                          # equivalence reference, run eco/error_log.tcl on release
+                          # 1.1's routed database (about 3 minutes)
+   make eco-equivalence   # the sign-off's equiv check on the placed ECO before routing
+   make eco-function      # patched model tests, lock, design and bench checks (in CI)
+   make eco-own-checks    # own checks, clock figures compared with release 1.1's
+   make eco-views         # views in build/eco/views
+   make eco-views-check   # the models against flat timing
+   make eco-image         # the area round the new cells (runs/eco_error_log.png)
+   make signoff-1.2       # equivalence before routing, the release 1.2
+                          # configuration, its own checks and clock comparison

@@ -167,3 +167,26 @@ data path (``u_axi_mgr.r_data[112]`` to ``u_read_path.buffer_data[4848]``)
 from +0.459 to +0.460 ns: widened trunk wire away from the kept ways moves
 some register clock arrivals by a picosecond or less. Their classes are
 those of *Release 1.1*, section Worst paths.
+
+Targets
+-------
+
+Release 1.3 is an ECO on release 1.2's routed layout (``eco/trunk.mk``).
+``make trunk-layout`` runs the clock check on release 1.2's layout, lists
+the narrow trunk segments that take the rule's width as they lie
+(``eco/trunk_fit.tcl``), widens them in release 1.2's DEF
+(``eco/widen_def.py``), reads and checks the result (``eco/trunk_rule.tcl``)
+and keeps it only if the clock check on it gives no clock or trunk figure
+worse than release 1.2's. The other targets:
+
+.. code-block:: text
+
+   make trunk-trial         # the same on the root's nets alone
+   make trunk-function      # the configuration's lock and design checks (in CI)
+   make trunk-own-checks    # own checks on the layout, compared with release 1.2's
+   make trunk-views         # views in build/trunk/views, the hand-off
+   make trunk-views-check   # the models against flat timing
+   make trunk-pictures      # runs/trunk_root.png and runs/trunk_sample.png
+   make trunk-route-image   # runs/iecc_routed.png, the hand-off layout
+   make signoff             # releases 1.1 to 1.3 from a clean checkout, the whole
+                            # sign-off of release 1.3 and every own check

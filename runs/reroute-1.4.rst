@@ -1,27 +1,54 @@
 Release 1.4 stage: every wire routed again, the clock nets first
 =================================================================
 
-The stage of *Design of the inline ECC engine*, section Release 1.4, clock
-nets routed first, was built (``eco/reroute.mk``, ``eco/reroute_global.tcl``,
-``eco/reroute_detail.tcl``) and run on release 1.3's layout, rebuilt in the
-same build folder from this checkout (its DEF equal to release 1.3's but
-for the header). It stopped at its first guard, the global route's
-overflow, so no release 1.4 layout was written. A trial then routed past
-that guard for this record, and missed the release rule and three more
-guards. Release 1.3 stays the hand-off. The figures come from ``make
-reroute`` and ``make reroute-trial`` with the scripts of commit b5cf700,
-release 1.3's own clock check with those of commit c8d53bc, and the
-sign-off run named below.
+Release 1.4 was planned to route every wire of release 1.3's layout again
+on its cells and placement, with the clock nets routed first, so that
+fewer trunk segments are written at the default width and fewer leave
+met3 and met4. It changes metal alone: no cell is added, removed, resized
+or moved, and the netlist, the tree and the supply grid stay as they are.
+The stage (``eco/reroute.mk``, ``eco/reroute_global.tcl``,
+``eco/reroute_detail.tcl``) keeps release 1.3 buildable. It was run on
+release 1.3's layout, rebuilt in the same build folder from this checkout
+(its DEF equal to release 1.3's but for the header), and stopped at its
+first guard, the global route's overflow, so no release 1.4 layout was
+written. A trial then routed past that guard for this record, and missed
+the release rule and three more guards. Release 1.3 stays the hand-off.
+The figures come from ``make reroute`` and ``make reroute-trial`` with the
+scripts of commit b5cf700, release 1.3's own clock check with those of
+commit c8d53bc, and the sign-off run named below.
 
-Start
------
+The stage
+---------
 
-``make reroute`` copies release 1.3's database, removes the wires of all
-128,637 routed nets and keeps the 652,165 cells (fill, taps and diodes
-included), the supply grid and the pins. The global route uses the flow's
-layer adjustments (met1 0.45, met2 0.35, met3 0.15, met4 0.10), the clock
-layer range met3 to met4 and every trunk net held to it, as the flow's
-global route did.
+``eco/reroute_global.tcl`` copies release 1.3's database, removes the
+wires of all 128,637 routed nets and keeps the 652,165 cells (fill, taps
+and diodes included), the supply grid and the pins. It runs one global
+route of all nets with the flow's layer adjustments (met1 0.45, met2 0.35,
+met3 0.15, met4 0.10) and the clock layer range met3 to met4, with every
+trunk net held to it, as the flow's global route did. The overflow against
+the adjusted capacity is read from the congestion report, and the stage
+stops before detailed routing if it is above 1,369 tracks, the figure with
+which the flow's first global route went on (review row F3).
+``eco/reroute_detail.tcl`` routes every clock net of both clocks, trunk
+and leaf, first and lets them give way last, in the router's order without
+its timing so that they keep their guides' layers and their rule's
+spacing, with every signal net in the same run. Antennas are cured by
+metal alone. The stage stops on any changed cell, wiring fault, design
+rule violation or antenna violation.
+
+The layout is kept only if no trunk figure is worse than release 1.3's
+(narrow nets, segments, their length and the longest, nets and wire off
+met3 and met4, the longest segment off them, and other nets' shapes within
+the rule's spacing with their longest run), insertion at each corner is
+at most 5 ps later (the cost of the rule's width on the ways that set it,
+review row F5), every other clock figure is no worse, and the sign-off's
+clocks, slack and electrical checks pass on it (review row F4). Release
+1.4 is made only if nets with narrow segments fall to 266 or fewer and
+nets off met3 and met4 to 70 or fewer within these guards. Its
+configuration (``signoff/iecc-reroute.toml``) starts its frozen table from
+release 1.3's DEF, keeps ports, pins and their order, outline, netlist,
+placement, base layers, clock tree, via4 and met5, and allows no cell
+change and at most 8.827e6 um of wire (release 1.3's 8.654e6 um and 2 %).
 
 Global route and its guard
 --------------------------
@@ -255,12 +282,11 @@ guard stops on.
 Release rule
 ------------
 
-Release 1.4 is made only if nets with narrow segments fall to 266 or fewer
-and nets off met3 and met4 to 70 or fewer, within the guards. The stage
-stopped at the overflow guard, and the trial gives 637 and 96 and misses four
-of the stage's guards (overflow, the antenna left on a trunk net, 23 clock
-and trunk figures worse than release 1.3's, and the sign-off's slew and
-capacitance limits). No second try was made: the cause of the narrow wire,
+Against the release rule of 266 nets with narrow segments and 70 nets off
+met3 and met4, the stage stopped at the overflow guard, and the trial
+gives 637 and 96 and misses four of the stage's guards (overflow, the
+antenna left on a trunk net, 23 clock and trunk figures worse than release
+1.3's, and the sign-off's slew and capacitance limits). No second try was made: the cause of the narrow wire,
 crowding of the rule's nets round the root, is the same as in the first
 route, and routing order and a route from empty left it in place, while
 each fix that the record points to (a wider ring, fewer nets through the
@@ -293,3 +319,14 @@ frozen, goals, equiv, rtl, bench and layout checks, DRC and LVS on a GDS
 of the trial (none was written) and the views of the trial. The wire
 length goal was set before the build (8.827e6 um, release 1.3's length
 and the record check's 2 %); the router gives 8.667e6 um for the trial.
+
+Targets
+-------
+
+.. code-block:: text
+
+   make reroute            # the stage on the hand-off layout, with its guards
+   make reroute-trial      # its detailed route past the overflow guard, into
+                           # build/reroute/trial, with the clock check and classes
+   make reroute-picture    # runs/reroute_root.png
+   make reroute-function   # signoff/iecc-reroute.toml's lock and design checks (in CI)

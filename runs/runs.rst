@@ -249,7 +249,7 @@ router's count. Records give the paths, the diagnosis and the fix.
      - incremental, 58 nets
      - 0 (router and sign-off DRC); LVS not run
      - 11 cells added
-     - *ECO of release 1.2*, section First build: gatesim, equiv and rtl failed on a wrong select
+     - *ECO of release 1.2*, section First build: a wrong select caught by the sign-off
    * - 27, release 1.2 from a clean checkout: release 1.1's layout and the rebuilt ECO on it; whole sign-off of both configurations
      - aa7ca2e with the RTL patch of ``eco/``
      - ECO, GDS, whole sign-off of both

@@ -130,8 +130,8 @@ Two trials routed the root's nets again with the detailed router: the 345
 trunk nets with narrow segments within 250 um of the root lost their wires
 and were routed ahead of every other net, once with the router's timing and
 once without it, antenna repair left out, on release 1.2's database, from a
-scratch script that is not kept (its commands are in ``tools/README.rst``,
-section Narrow trunk wire in the router's log). Neither was carried on:
+scratch script that is not kept (its commands are in *Tools*, section
+Narrow trunk wire in the router's log). Neither was carried on:
 
 .. list-table::
    :header-rows: 1
