@@ -12,17 +12,18 @@ for the 15-year long-life grade. What the block does at its ports and
 registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
-Every figure of the layout in this document comes from the whole sign-off
-of release 1.3, whose layout widens narrow clock trunk wire of release
-1.2's (commit 3a497d4) by metal alone, release 1.2's being an ECO of eleven
-cells on release 1.1's (commit 6f52a38); from the project's own checks of
-that layout, the hand-off views written from it (``build/trunk/views``),
-and the check of those views against flat timing. The layouts of releases
-1.1 and 1.2 give the same figures at the ports, clocks, power and IR drop.
-These figures stand in the two tables of section
-Figures of the signed-off layout, which a later run replaces, and the rest
-of the document refers to them by their rows. Limits, budgets and reset
-lengths are the specification's and do not change between runs.
+Every figure of the layout in this document comes from the whole sign-off of
+release 1.3 (run 30 of *Runs*), whose layout widens narrow clock trunk wire
+of release 1.2's (commit 3a497d4) by metal alone, release 1.2's being an ECO
+of eleven cells on release 1.1's (commit 6f52a38); from the project's own
+checks of that layout, the hand-off views written from it
+(``build/trunk/views``), and the check of those views against flat timing.
+The layouts of releases 1.1 and 1.2 give the same figures at the ports,
+clocks, power and IR drop. The clock figures stand in the table of section
+Clocks and the others in the two tables of section Figures of the hand-off
+layout, which a later run replaces, and the rest of the document refers to
+them by their rows. Limits, budgets and reset lengths are the
+specification's and do not change between runs.
 
 Views
 -----
@@ -101,7 +102,7 @@ beside their pins.
 
 The SoC feeds both supplies at the west and east ends of the met5 straps.
 The extents of the pin groups and the place of ``clk`` are given in
-Figures of the signed-off layout.
+Figures of the hand-off layout.
 
 Clocks
 ------
@@ -124,41 +125,58 @@ Clocks
      - every ``reg_`` port, scan chain 16, the register port and its
        synchronizers
 
-The two clocks are asynchronous. The block was signed off with 0.375 ns
-of setup and 0.05 ns of hold uncertainty on each clock and with the grade's
+The two clocks are asynchronous. The sign-off timed them with 0.375 ns of
+setup and 0.05 ns of hold uncertainty on each clock and with the grade's
 derates on every cell and net.
 
 The ``clk`` tree starts at the pin in the south edge and runs north
 through the channel between ``u_check_data2`` and ``u_check_data3`` to a
-root low in the central band, 700 um above the core's south edge. From there each branch passes its unit's
-clock gate, or stays on the free clock, and then row gates or leaf buffers
-before it reaches the registers and macro clock pins. Its insertion is the
-time from the clock pin to the registers. The table of figures gives, for
-each corner, the mean arrival at the registers and the range from the
-earliest to the latest register or macro clock pin. The SoC's tree is
-balanced so that the SoC's registers on paths to and from the block are
-clocked at the block's mean arrival, because every port budget counts from
-it (section Port budgets). The ``reg_clk`` tree is two levels deep.
+root low in the central band, 700 um above the core's south edge. From
+there each branch passes its unit's clock gate, or stays on the free clock,
+and then row gates or leaf buffers before it reaches the registers and
+macro clock pins. The ``reg_clk`` tree is two levels deep.
 
-Every clock figure of this document, insertion, skew, the mean arrival and
-the ranges, counts from the clock source's edge at the input of the
-``sky130_fd_sc_hd__buf_4`` that the constraints set as the driving cell of
-each clock pin. The time that this driver takes to bring the edge to the
-block's first tree pin is therefore inside every figure. A SoC whose own
-buffer drives the pin replaces that share with its own buffer's delay into
-the same load. The share depends on the edge and the load at the pin, so
-the three are given together. They come from the project's clock check on
-the release layout, with wires extracted by the kit's rules at each corner
-and the grade's derates.
+Every clock figure of this document counts from the clock source's edge at
+the input of the ``sky130_fd_sc_hd__buf_4`` that the constraints set as the
+driving cell of each clock pin. The time that this driver takes to bring
+the edge to the block's first tree pin, the driver's share, is therefore
+inside every figure. A SoC whose own buffer drives the pin replaces that
+share with its own buffer's delay into the same load. The share depends on
+the edge and the load at the pin, so the three are given together. The
+figures below are those of the hand-off layout and are the same in both
+modes. They come from the project's clock check, with wires extracted by
+the kit's rules at each corner and the grade's derates, and the mean
+arrivals from the sign-off's timing, both in the whole sign-off of release
+1.3 (run 30 of *Runs*, repeated by runs 33 and 37).
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
+   * - Clock
      - Figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
+   * - ``clk``
+     - mean register arrival, the port budgets' reference
+     - 3.031 ns
+     - 1.672 ns
+     - 1.129 ns
+   * - ``clk``
+     - earliest register or macro clock pin
+     - 2.660 ns
+     - 1.456 ns
+     - 0.974 ns
+   * - ``clk``
+     - insertion, the latest register or macro clock pin (limit 3.5 ns)
+     - **3.588 ns**
+     - 1.963 ns
+     - 1.333 ns
+   * - ``clk``
+     - skew between the registers of a timed path (limit 0.6 ns)
+     - 0.488 ns
+     - 0.268 ns
+     - 0.197 ns
    * - ``clk``
      - driver's share, to the first tree pin
      - 0.157 ns
@@ -175,6 +193,21 @@ and the grade's derates.
      - 37.2 fF
      - 37.0 fF
    * - ``reg_clk``
+     - mean register arrival
+     - 0.645 ns
+     - 0.373 ns
+     - 0.261 ns
+   * - ``reg_clk``
+     - earliest to latest register clock pin
+     - 0.581 to 0.690 ns
+     - 0.333 to 0.398 ns
+     - 0.228 to 0.276 ns
+   * - ``reg_clk``
+     - skew between the registers of a timed path
+     - 0.019 ns
+     - 0.015 ns
+     - 0.014 ns
+   * - ``reg_clk``
      - driver's share, to the first tree pin
      - 0.169 ns
      - 0.101 ns
@@ -189,11 +222,23 @@ and the grade's derates.
      - 44.2 fF
      - 42.9 fF
      - 42.1 fF
+   * - both
+     - largest clock slew at a tree pin (limit 0.40 ns)
+     - 0.363 ns
+     - 0.230 ns
+     - 0.175 ns
 
-The timing models give the pins a somewhat larger capacitance (42.8 fF
-for ``clk`` at ss, figures table). With a slower edge at the pin the first
-inverter also takes longer, so a driver whose edge is slower than the
-``buf_4``'s adds more to the figures than its own delay.
+Insertion at ss is 3.588 ns against the specification's 3.5 ns, so the
+block is not signed off on it. The SoC's clock tree must balance against
+the arrivals measured here, not against the specified limit. At ss the
+block's ``clk`` registers and macros are clocked from 2.660 to 3.588 ns
+after the source's edge, and the port budgets count from the mean of
+3.031 ns (section Port budgets).
+
+The timing models give the pins a somewhat larger capacitance (42.8 fF for
+``clk`` at ss, section Figures of the hand-off layout). With a slower edge
+at the pin the first inverter also takes longer, so a driver whose edge is
+slower than the ``buf_4``'s adds more to the figures than its own delay.
 
 Port budgets
 ------------
@@ -604,11 +649,11 @@ The sign-off command passed all of its checks on the release layout, but
 the project's own clock check fails, and the following are open; the
 figures of each are in the tables.
 
-* Clock insertion misses the specification's 3.5 ns at ss by about
-  0.1 ns. The far ends of the read and write buffers lie 2 mm of wire from
-  the tree's root, and the two gate levels take about 0.95 ns. The SoC's
-  tree must allow for the block's range of register arrivals as measured,
-  not as specified.
+* Clock insertion is 3.588 ns at ss against the specification's 3.5 ns
+  (section Clocks). The far ends of the read and write buffers lie 2 mm of
+  wire from the tree's root and need two repeater pairs, and the two gate
+  levels take about 0.9 ns. The SoC's tree must allow for the block's
+  range of register arrivals as measured, not as specified.
 * The clock trunk rule is missed. Round the tree's root, where many
   double-width nets leave a small area, and in other places where the
   router could not keep the rule, parts of trunk nets stay at the default
@@ -631,8 +676,8 @@ figures of each are in the tables.
   points on random cycles rather than a proof. Its check of the netlist
   against synthesis is a full proof.
 
-Figures of the signed-off layout
---------------------------------
+Figures of the hand-off layout
+------------------------------
 
 The sources are the whole sign-off of release 1.3's layout, built from a
 clean checkout of commit 41a4974 with an empty build folder, with its report
@@ -648,37 +693,6 @@ from it, and the check of those views (``make trunk-views-check``).
      - tt_025C_1v80
      - ff_n40C_1v95
      - Source
-   * - ``clk`` mean register arrival, the port budgets' reference
-     - 3.031 ns
-     - 1.672 ns
-     - 1.129 ns
-     - sign-off timing
-   * - ``clk`` earliest to latest register or macro clock pin, early and
-       late derates
-     - 2.660 to 3.588 ns
-     - 1.456 to 1.963 ns
-     - 0.974 to 1.333 ns
-     - own clock check
-   * - ``clk`` skew
-     - 0.488 ns
-     - 0.268 ns
-     - 0.197 ns
-     - own clock check
-   * - ``reg_clk`` mean register arrival
-     - 0.645 ns
-     - 0.373 ns
-     - 0.261 ns
-     - sign-off timing
-   * - ``reg_clk`` earliest to latest register clock pin
-     - 0.581 to 0.690 ns
-     - 0.333 to 0.398 ns
-     - 0.228 to 0.276 ns
-     - own clock check
-   * - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.363 ns
-     - 0.230 ns
-     - 0.175 ns
-     - own clock check
    * - clock pin capacitance, ``clk`` and ``reg_clk``
      - 42.8, 47.4 fF
      - 42.2, 46.6 fF
@@ -765,9 +779,6 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 74,361 after synthesis of the patched RTL, 127,974 placed (11
        added by the ECO)
      - sign-off
-   * - clock insertion (limit 3.5 ns at every corner)
-     - 3.588 ns at ss
-     - own clock check
    * - clock trunk rule
      - 532 of 6,196 trunk nets with default-width segments over 2 um on
        met3 and met4 (2,235 segments); 141 nets with 695 um off met3 and
