@@ -633,7 +633,7 @@ inline ECC engine*, section Release 1.3, the trunk rule by metal alone).
        give the driver's share, the pin's load and the edge at the pin at
        each corner, for information.
      - the clock check, whose port lines give the share, load and edge
-       (*Trunk rule of release 1.3*)
+       (*Release 1.3*, section Clock check)
    * - M2
      - Restoring the rule's width and spacing round the root pushes other
        nets aside. A leaf net of a row gate copy was led round the crowded

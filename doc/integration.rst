@@ -84,7 +84,7 @@ beside their pins.
      - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
      - 82
      - met2
-     - one group, whose extent is in the figures table
+     - one group, whose extent is in section Figures of the hand-off layout
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[16:0]``,
        ``scan_out[16:0]``
@@ -147,7 +147,8 @@ figures below are those of the hand-off layout and are the same in both
 modes. They come from the project's clock check, with wires extracted by
 the kit's rules at each corner and the grade's derates, and the mean
 arrivals from the sign-off's timing, both in the whole sign-off of release
-1.3 (run 30 of *Runs*, repeated by runs 33 and 37).
+1.3 (run 30 of *Runs*). The clock check's lines are in *Release 1.3*,
+section Clock check.
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +164,13 @@ arrivals from the sign-off's timing, both in the whole sign-off of release
      - 1.672 ns
      - 1.129 ns
    * - ``clk``
-     - earliest register or macro clock pin
+     - earliest register or macro clock pin, early derates
      - 2.660 ns
      - 1.456 ns
      - 0.974 ns
    * - ``clk``
-     - insertion, the latest register or macro clock pin (limit 3.5 ns)
+     - insertion, the latest register or macro clock pin, late derates
+       (limit 3.5 ns)
      - **3.588 ns**
      - 1.963 ns
      - 1.333 ns
@@ -198,7 +200,7 @@ arrivals from the sign-off's timing, both in the whole sign-off of release
      - 0.373 ns
      - 0.261 ns
    * - ``reg_clk``
-     - earliest to latest register clock pin
+     - earliest to latest register clock pin, early and late derates
      - 0.581 to 0.690 ns
      - 0.333 to 0.398 ns
      - 0.228 to 0.276 ns
@@ -244,16 +246,16 @@ Port budgets
 ------------
 
 Every input and output delay of the constraints counts from the mean clock
-arrival at the block's registers, not from the clock pin. At each corner
-the constraints pick, as reference, the register whose clock arrival
-(midway between early and late) is nearest the mean over the rising-edge
-registers of that clock, macros and clock gates left out, and the delays
-are set against that register's clock pin. An input budget of 5.0 ns
-therefore lets the data reach the pin up to 5.0 ns after the clock reaches
-the block's average register. The budgets hold at the SoC when its own
-launching and capturing registers are clocked at the block's mean arrival,
-and the registers on the block's port paths were signed off within a
-fraction of a nanosecond of that mean (figures table).
+arrival at the block's registers, not from the clock pin. At each corner the
+constraints pick, as reference, the register whose clock arrival (midway
+between early and late) is nearest the mean over the rising-edge registers
+of that clock, macros and clock gates left out, and the delays are set
+against that register's clock pin. An input budget of 5.0 ns therefore lets
+the data reach the pin up to 5.0 ns after the clock reaches the block's
+average register. The budgets hold at the SoC when its own launching and
+capturing registers are clocked at the block's mean arrival, and the
+sign-off timed the registers on the block's port paths within a fraction of
+a nanosecond of that mean (section Figures of the hand-off layout).
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +455,7 @@ Software takes the addresses and fields from the C header
 
 An access to a control register takes about 6 ``reg_clk`` cycles from
 request to acknowledge, and a table access about one more. The bench's
-longest access is given in the figures table.
+longest access is given in section Figures of the hand-off layout.
 
 Enable and sweep
 ~~~~~~~~~~~~~~~~

@@ -1139,8 +1139,8 @@ segments over 2 um at default width on met3 and met4, the segments over
 2 um off met3 and met4, and the shapes of other nets within the rule's
 spacing of trunk wire, and it fails on any of them.
 
-The ``reg_clk`` tree, for 88 registers, is built by the tree stage's own
-command, two buffer levels deep and without gates.
+The ``reg_clk`` tree is built by the tree stage's own command, two buffer
+levels deep and without gates.
 
 .. list-table:: The ``clk`` tree of the hand-off layout
    :header-rows: 1
@@ -1159,7 +1159,7 @@ command, two buffer levels deep and without gates.
      - 3,874
 
 The pins, tree pins and trunk nets come from the clock check of release 1.3
-(runs 30, 33 and 37 of *Runs*). The copies, leaf buffers and delay cells
+(*Release 1.3*, section Clock check). The copies, leaf buffers and delay cells
 come from the same layout's clock ways read by class (*Release 2.0 stage*,
 section Before the build), and the root's cells from *Clock tree round a
 shared distribution*.
@@ -1190,9 +1190,9 @@ against its budget).
    * - port driver, trunk and root
      - the constraints' ``buf_4``, ``clkinv_16`` beside the pin,
        ``clkinv_8`` root inverter
-     - one pin inverter; 0.7 mm of double-width met4 and the root
-       inverters, 0.25 pF; 0.10 pF
-     - 0.70
+     - one pin inverter 20 um away, then 0.7 mm of double-width met4 and
+       the root inverters (0.25 pF), then 0.10 pF
+     - 0.70 (0.15, 0.30 and 0.25)
      - 0.82
    * - unit gate copy
      - ``sdlclkp_4``
@@ -1212,7 +1212,7 @@ against its budget).
    * - upper and region
      - ``clkinv_16``
      - 0.18 pF and 0.12 pF
-     - 0.55
+     - 0.55 (0.30 and 0.25)
      - 0.33
    * - leaf driver
      - row gate copy ``sdlclkp_4``

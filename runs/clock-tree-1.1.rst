@@ -5,20 +5,21 @@ Release 1.0 misses the clock insertion limit by 0.088 ns (3.588 ns at
 ss_100C_1v60, routed and extracted) and the trunk rule round the root, where
 72 unit gate copies and 207 head buffers leave one small area on
 double-width wires. A fourth structure was designed to take the head stage
-out of every way and the crowd away from the root. It was built at the tree
-stage in thirteen variants and through global routing in one, missed its
-budget by about 1 ns, and was not taken further, so the release keeps the
-tree of *Design of the inline ECC engine*, section Tree and trunk rule.
+out of every way and the many gate copies and heads away from the root. It
+was built at the tree stage in thirteen variants and through global routing
+in one, missed its budget by about 1 ns, and was not taken further, so the
+release keeps the tree of *Design of the inline ECC engine*, section Tree
+and trunk rule.
 
 Structure and budget
 --------------------
 
 The root drives an ungated distribution of ``clkinv_16`` levels on
 double-width met3 and met4. Each level splits the loads below it by place
-into a fixed count of parts and puts an inverter at each part's centre,
-and every way of a level carries the same count of repeaters, so every way
-passes the same count of inverters. The distribution ends at taps. A tap
-is a group of region drivers within 150 um of its centre, and its inverter
+into a fixed count of parts and puts an inverter at each part's centre, and
+every way of a level carries the same count of repeaters, so every way
+passes the same count of inverters. The distribution ends at taps. A tap is
+a group of region drivers within 150 um of its centre, and its inverter
 (``clkinv_8``) drives one copy of the unit gate for each region driver of
 the group, the copies stacked beside it. A copy's load is then one
 ``clkbuf_16`` input and at most 150 um of wire, 0.045 pF at most. Region
@@ -26,9 +27,9 @@ drivers are ``clkbuf_16`` buffers (at most 0.28 pF) over the row gate
 copies, whose groups are held to 0.039 pF, since routing adds about a fifth
 to such a net and the ``sdlclkp_4`` edge at tt passes 150 ps at 0.047 pF.
 The root drivers are inverters or buffers, whichever makes the count of
-inverters on every way even. The budget, at ss_100C_1v60 with the aging
-derate at the tree stage, was set to 3.25 ns, which keeps 0.16 ns for
-routing, as release 1.0 needed.
+inverters on every way even. The budget at the tree stage, at ss_100C_1v60
+with the aging derate, was 3.25 ns, which keeps 0.16 ns for routing, as
+release 1.0 needed, and the stages below were planned at 3.00 ns of it.
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +170,17 @@ at the root, so the fan-out from one root to 72 copies and 207 heads costs
 cells but almost no wire, and the distance is then covered by chains of
 repeaters that each drive one load. A shared distribution must reach every
 tap, 157 to 192 of them (or 2,641 gate copies in g), before any gating, so
-each of its levels drives a spread of sub-parts, 0.18 to 0.58 pF, and takes
-0.31 to 0.60 ns rather than the 0.30 ns of the budget. Splitting finer adds
-levels (h3), and coarser loads each level more (f2, g3). The gate copy, the
-region driver and the row gate copy below the tap take 1.5 ns together and
-the tap 0.3 ns, so within the 3.25 ns budget the distribution would have had
-to reach the farthest tap in about 1.4 ns from the pin, against 2.2 ns in
-h2. Release 1.0's latest way reaches the input of its upper inverter, past
-the gate copy, at 2.76 ns, and the way of h2 reaches the matching point, the
-region driver's input past the gate copy, at 3.01 ns.
+each of its levels drives a spread of sub-parts, 0.18 to 0.58 pF rather than
+0.25 pF, because the wire from a part's centre to the centres of its
+sub-parts grows with the part, and takes 0.31 to 0.60 ns rather than the
+0.30 ns of the budget. Splitting finer adds levels (h3), and coarser loads
+each level more (f2, g3). The gate copy, the region driver and the row gate
+copy below the tap take 1.5 ns together and the tap 0.3 ns, so within the
+3.25 ns budget the distribution would have had to reach the farthest tap in
+about 1.4 ns from the pin, against 2.2 ns in h2. Release 1.0's latest way
+reaches the input of its upper inverter, past the gate copy, at 2.76 ns, and
+the way of h2 reaches the matching point, the region driver's input past the
+gate copy, at 3.01 ns.
 
 Global routing of build h2
 --------------------------

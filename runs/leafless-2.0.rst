@@ -89,16 +89,15 @@ and no free-clock copy is above the aim. The copy's stage on these ways is
 0.31 to 0.50 ns (0.41 ns on average), from its clock pin to its latest
 flip-flop.
 
-Budget per class after the change, routed at ss, with each converted way
-taking off its copy's stage and 0.04 ns added for the region inverter's
-heavier load (about 0.09 pF of flip-flop pins and leaf wire): the
+The budget per class after the change is read routed at ss, with each
+converted way taking off its copy's stage and 0.04 ns added for the region
+inverter's heavier load (about 0.09 pF of flip-flop pins and leaf wire). The
 two-pair class falls from 3.588 to about 3.40 ns, set by its unconverted
-ways just under the aim, the one-pair class from 3.410 to 3.400 ns, and
-the other classes keep 2.97 ns (no pair), 3.08 and 3.33 ns (free clock).
-The new latest arrival is about 3.40 ns and the balancing floor 0.40 ns
-under it, 3.00 ns. Of the 3,874 delay cells on the clock, 2,104 sit on
-branches that end above that floor without them, and the rebuilt tree
-places none there.
+ways just under the aim, the one-pair class from 3.410 to 3.400 ns, and the
+other classes keep 2.97 ns (no pair), 3.08 and 3.33 ns (free clock). The new
+latest arrival is about 3.40 ns and the balancing floor 0.40 ns under it,
+3.00 ns. Of the 3,874 delay cells on the clock, 2,104 sit on branches that
+end above that floor without them, and the rebuilt tree places none there.
 
 Full-load power at tt, priced from the typical library
 (``scripts/leafless_estimate.py``), against release 1.3's 225.7 mW:
@@ -127,13 +126,13 @@ every converted flip-flop as clocked on every cycle, which is the full-load
 case for a unit that is busy, and takes no credit for the clock edges
 that the removed copies passed before.
 
-Setup into the converted flip-flops: the 3,621 data and enable pins of
+For setup into the converted flip-flops, the 3,621 data and enable pins of
 these copies' flip-flops (the flip-flops' D and the copies' enable) were
 read on release 1.3 with 0.9 ns taken off, the most that a converted
-flip-flop loses (its clock about 0.45 ns earlier and ``sedfxtp_1``'s
-longer setup). None fails; the worst is a copy's enable at +0.542 ns after
-the loss. Eight D pins of the manager port's address queues have no timed
-path (constant data) and were not read.
+flip-flop loses (its clock about 0.45 ns earlier and ``sedfxtp_1``'s longer
+setup). None fails, and the worst is a copy's enable at +0.542 ns after the
+loss. Eight D pins of the manager port's address queues have no timed path
+(constant data) and were not read.
 
 The measurement's own lines::
 
@@ -324,8 +323,8 @@ and that layout's clock check gives the same log as before the change of
 the trunk definition (6,196 trunk nets). Release 1.1's tree stage, run
 again with the changed tree scripts, wrote the same DEF as before, and
 ``make signoff`` on a clean checkout of commit f52171f with an empty build
-folder rebuilt releases 1.1 to 1.3 with DEFs equal to commit 178dd4e's
-(runs table row 37)::
+folder rebuilt releases 1.1 to 1.3 in about 80 minutes with DEFs equal to
+commit 178dd4e's (runs table row 37)::
 
    SIGNOFF PASS iecc-trunk: 30 passed; not applicable: lock, rebuilt, levels, faults
    PASS clock comparison: 84 figures no worse than the start layout's

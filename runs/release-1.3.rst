@@ -168,6 +168,37 @@ from +0.459 to +0.460 ns: widened trunk wire away from the kept ways moves
 some register clock arrivals by a picosecond or less. Their classes are
 those of *Release 1.1*, section Worst paths.
 
+Clock check
+-----------
+
+The clock check's summary lines at each corner in functional mode, from
+the ``make signoff`` of run 37 (commit f52171f, the same DEF as this
+release's), with the register names cut. Shift mode gives the same figures.
+Runs 30 and 33 built the same DEF.
+
+.. code-block:: text
+
+   clk: 59027 tree pins, 30841 register and 14 macro clock pins, 6196 nets above the leaves
+   reg_clk: 98 tree pins, 88 register and 0 macro clock pins, 2 nets above the leaves
+   ss_100C_1v60 func clk port: driver's share 0.157 ns, edge 0.201 ns at clock_trunk_pin_0/A
+   ss_100C_1v60 func clk port: load on the port 0.0381 pF
+   ss_100C_1v60 func reg_clk port: driver's share 0.169 ns, edge 0.217 ns at clkbuf_0_reg_clk/A
+   ss_100C_1v60 func reg_clk port: load on the port 0.0442 pF
+   ss_100C_1v60 func clk (12.500000 ns): insertion 3.588 ns, skew 0.488 ns, early to late 0.928 ns, 30855 clock pins
+   ss_100C_1v60 func reg_clk (50.000000 ns): insertion 0.690 ns, skew 0.019 ns, early to late 0.109 ns, 88 clock pins
+   tt_025C_1v80 func clk port: driver's share 0.094 ns, edge 0.124 ns at clock_trunk_pin_0/A
+   tt_025C_1v80 func clk port: load on the port 0.0372 pF
+   tt_025C_1v80 func reg_clk port: driver's share 0.101 ns, edge 0.133 ns at clkbuf_0_reg_clk/A
+   tt_025C_1v80 func reg_clk port: load on the port 0.0429 pF
+   tt_025C_1v80 func clk (12.500000 ns): insertion 1.963 ns, skew 0.268 ns, early to late 0.507 ns, 30855 clock pins
+   tt_025C_1v80 func reg_clk (50.000000 ns): insertion 0.398 ns, skew 0.015 ns, early to late 0.065 ns, 88 clock pins
+   ff_n40C_1v95 func clk port: driver's share 0.068 ns, edge 0.092 ns at clock_trunk_pin_0/A
+   ff_n40C_1v95 func clk port: load on the port 0.0370 pF
+   ff_n40C_1v95 func reg_clk port: driver's share 0.073 ns, edge 0.099 ns at clkbuf_0_reg_clk/A
+   ff_n40C_1v95 func reg_clk port: load on the port 0.0421 pF
+   ff_n40C_1v95 func clk (12.500000 ns): insertion 1.333 ns, skew 0.197 ns, early to late 0.358 ns, 30855 clock pins
+   ff_n40C_1v95 func reg_clk (50.000000 ns): insertion 0.276 ns, skew 0.014 ns, early to late 0.048 ns, 88 clock pins
+
 Targets
 -------
 

@@ -4,7 +4,7 @@ Release 1.4 stage: every wire routed again, the clock nets first
 Release 1.4 was planned to route every wire of release 1.3's layout again
 on its cells and placement, with the clock nets routed first, so that
 fewer trunk segments are written at the default width and fewer leave
-met3 and met4. It changes metal alone: no cell is added, removed, resized
+met3 and met4. It changes metal alone. No cell is added, removed, resized
 or moved, and the netlist, the tree and the supply grid stay as they are.
 The stage (``eco/reroute.mk``, ``eco/reroute_global.tcl``,
 ``eco/reroute_detail.tcl``) keeps release 1.3 buildable. It was run on
@@ -106,13 +106,11 @@ Trial past the guard
 ``make reroute-trial`` runs the stage's detailed route on the same global
 route in ``build/reroute/trial``. Its layout is never used.
 
-Every clock net of both clocks, trunk and leaf (14,093 nets), was routed
-first and gave way last, without the router's timing, with every signal net
-in the same run and antennas cured by metal alone. The route ended with no
-router violation, no wiring fault and every cell as it was. After the route
-the router found 1,314 antenna violations, which jumpers cured but for one,
-on the trunk net ``u_tracker_gate.u_cell_copy_5_out`` into
-``clock_branch7_head_10_balance_76/A``. The stage's antenna check stops
+The route of the 14,093 clock nets first, as section The stage describes,
+ended with no router violation, no wiring fault and every cell as it was.
+After the route the router found 1,314 antenna violations, which jumpers
+cured but for one, on the trunk net ``u_tracker_gate.u_cell_copy_5_out``
+into ``clock_branch7_head_10_balance_76/A``. The stage's antenna check stops
 there. The router's totals, beside those of release 1.3's routing (the
 flow's timing ECO, whose wire release 1.3 keeps)::
 
@@ -282,15 +280,15 @@ guard stops on.
 Release rule
 ------------
 
-Against the release rule of 266 nets with narrow segments and 70 nets off
-met3 and met4, the stage stopped at the overflow guard, and the trial
-gives 637 and 96 and misses four of the stage's guards (overflow, the
-antenna left on a trunk net, 23 clock and trunk figures worse than release
-1.3's, and the sign-off's slew and capacitance limits). No second try was made: the cause of the narrow wire,
-crowding of the rule's nets round the root, is the same as in the first
-route, and routing order and a route from empty left it in place, while
-each fix that the record points to (a wider ring, fewer nets through the
-band, timing repair of the long nets) moves cells or changes the
+Against the release rule (section The stage), the stage stopped at the
+overflow guard, and the trial gives 637 narrow nets and 96 nets off met3 and
+met4 and misses four of the stage's guards (overflow, the antenna left on a
+trunk net, 23 clock and trunk figures worse than release 1.3's, and the
+sign-off's slew and capacitance limits). No second try was made. The cause
+of the narrow wire, crowding of the rule's nets round the root, is the same
+as in the first route, and routing order and a route from empty left it in
+place, while each fix that the record points to (a wider ring, fewer nets
+through the band, timing repair of the long nets) moves cells or changes the
 netlist. Release 1.3 stays the hand-off and the pending rows keep its
 figures.
 

@@ -13,22 +13,21 @@ SRAM macros at 80 MHz, built for a 15-year long-life grade.
 
 ![routed layout](runs/iecc_routed.png)
 
-The picture is the hand-off layout, release 1.3. The specification
-(*Design of the inline ECC engine*, *Interface of the inline ECC engine*),
-*Design review* and *Integration of the inline ECC engine* are in `doc/`,
-and the run records in `runs/`, listed in *Runs*.
+The picture is the hand-off layout, release 1.3. The specification, review
+table and integration notes are in `doc/`, and the run records in `runs/`,
+listed in *Runs*.
 
 ## Status
 
 Release 1.3 (commit 41a4974) is the hand-off. Run 30 of *Runs*, `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an
-empty build folder, gave **SIGNOFF PASS** on all 30 checks of its
-configuration (`signoff/iecc-trunk.toml`), and the release check on commit
-90d1293 gave **SIGNOFF PASS** with the record's 28 of 28 items. Runs 33
-(commit 178dd4e) and 37 (commit f52171f) rebuilt it from empty with the
-same DEF and figures. The block is not signed off: `make signoff` fails on
-the project's own clock check, whose two misses, insertion delay and the
-trunk rule, are listed in `signoff/pending`.
+signoff` on a clean checkout of that commit with an empty build folder, gave
+**SIGNOFF PASS** on all 30 checks of its configuration
+(`signoff/iecc-trunk.toml`), and the release check on commit 90d1293 gave
+**SIGNOFF PASS** with the record's 28 of 28 items. Runs 33 (commit 178dd4e)
+and 37 (commit f52171f) rebuilt it from empty with the same DEF and figures.
+The block is not signed off, because `make signoff` fails on the project's
+own clock check, whose two misses, insertion delay and the trunk rule, are
+listed in `signoff/pending`.
 
 | Target | Limit | Hand-off layout | Check |
 |---|---|---|---|
@@ -41,7 +40,7 @@ trunk rule, are listed in `signoff/pending`.
 | clock skew | at most 0.6 ns | 0.488 ns at ss | own clock check |
 | clock insertion | at most 3.5 ns | **3.588 ns at ss** | own clock check |
 | clock transition | at most 0.40 ns | 0.363 ns at ss | own clock check |
-| clock trunks on met3 and met4, double width and spacing | every trunk net | **532 of 6,196 nets narrowed, 141 off the layers** | own clock check |
+| clock trunks, met3 and met4, double width and spacing | every trunk net | **532 of 6,196 nets narrowed, 141 off the layers** | own clock check |
 | data slew, capacitance, fanout | 0.75 ns and the kit's | met | sign-off electrical |
 | register clock pin slew at tt | at most 150 ps | 142.9 ps | sign-off clocks |
 | idle standard-cell power | at most 15 % of full load | 4.5 % | own idle power check |
@@ -52,54 +51,54 @@ trunk rule, are listed in `signoff/pending`.
 | coverage, lines and branches | at least 90 % | 99.13 %, 98.91 % | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 | ECO against release 1.2 | no cell changed, at most 619 nets | none, 294 nets | sign-off frozen and goals |
-| timing models | at most 0.05 ns more lenient than sign-off timing | 0.006 ns at most | `make trunk-views-check` |
+| timing models against sign-off timing | at most 0.05 ns more lenient | 0.006 ns | `make trunk-views-check` |
 
 SRAM timing, power and IR figures are estimates, since the macros have a
-typical view only. The netlist has 74,361 cells (*Design of the inline ECC
-engine*, section Planned size).
+typical view only.
 
 ## Open
 
-- **Clock insertion**, 3.588 ns at ss against 3.5 ns. Best seen 3.553 ns on
-  release 1.4's trial route, not kept. The far ends of the read and write
-  buffers need two repeater pairs, and two clock gate levels take about
-  0.9 ns. Four tree structures were built and the leaf stage was taken
-  off the late ways (*Clock trunk rule and insertion delay*, *Clock tree
-  built to a stage budget*, *Clock tree round a shared distribution*,
-  *Release 2.0 stage*).
-- **Clock trunk rule**, 532 nets with 2,235 default-width segments, 141
-  nets with 695 um off met3 and met4, 5,904 shapes within the rule's
-  spacing, the best on a layout within its other limits. What stays narrow
-  is blocked by crowding round the root, the net's own pieces or the supply
-  grid, which metal alone cannot move (*Trunk rule of release 1.3*,
-  *Release 1.4 stage*).
-- **Global-route overflow** against the adjusted capacity before detailed
-  routing, where the specification asks for none: 1,369 tracks in the
-  release build, 6,826 on release 1.3's netlist, no gcell edge over its
-  real tracks (*Clock tree built to a stage budget*, section Placement;
-  *Release 1.4 stage*).
-- **Short unaligned writes** run at 0.049 beats per cycle, because
-  consecutive short writes to one 64-byte piece are serialized. No limit
-  covers them.
-- **Three mutants** survive the bench and change nothing at the ports, and
+- Clock insertion is 3.588 ns at ss against 3.5 ns, and the best seen is
+  3.553 ns on release 1.4's trial route (run 32), which was not kept. The
+  far ends of the read and write buffers need two repeater pairs, and the
+  two clock gate levels took 0.91 ns of run 20's latest way. Four tree
+  structures were built, and a stage that takes the leaf stage off the late
+  ways stopped at the tree stage (*Clock trunk rule and insertion delay*,
+  *Clock tree built to a stage budget*, *Clock tree round a shared
+  distribution*, *Release 2.0 stage*).
+- The clock trunk rule is missed on 532 nets with 2,235 default-width
+  segments, 141 nets run 695 um off met3 and met4, and 5,904 shapes lie
+  within the rule's spacing, the best on a layout within its other limits.
+  Crowding round the root, the net's own pieces and the supply grid block
+  the rest (*Trunk rule of release 1.3*, *Release 1.4 stage*).
+- Global routing ends 1,369 tracks over the adjusted capacity in the
+  release build (run 22) and 6,826 on release 1.3's netlist (run 31), with
+  no gcell edge over its real tracks, where the specification asks for no
+  overflow (*Release 1.4 stage*).
+- Short unaligned writes run at 0.049 beats per cycle in the bench of run
+  30, because consecutive short writes to one 64-byte piece are serialized.
+  No limit covers them.
+- Three mutants survive the bench and change nothing at the ports, and
   `make proof` covers all three (*Design review*, sections Surviving mutant
   of the busy synchronizer and Mutants that survived the bench).
-- **The sign-off's rtl check** rests 193 of 93,734 compare points on random
-  cycles rather than a proof. Its netlist-to-synthesis check is a full proof.
-- **The flow's own equivalence run** ends undecided on routed netlists, so
-  release 1.2 is judged by the sign-off's equiv check (*ECO of release 1.2*).
-- **Two bench weaknesses**: the bench cannot make an engine-side read error
-  meet a decoded beat in one cycle, and `error_region_numbers` also passes
-  on release 1.1's RTL (*ECO of release 1.2*, section What failed or was not
-  checked).
+- The sign-off's rtl check rests 193 of 93,734 compare points on random
+  cycles in run 30, decoder syndrome registers among them. Its check of the
+  netlist against synthesis is a full proof.
+- The flow's own equivalence run ends undecided on routed netlists (*ECO of
+  release 1.2*).
+- The bench cannot make an engine-side read error meet a decoded beat in
+  one cycle, and its `error_region_numbers` subtest also passes on release
+  1.1's RTL (*ECO of release 1.2*, section What failed or was not checked).
+- The netlist has 74,361 cells after synthesis, above the first estimate of
+  about 36,000 and the specification's `cells` setting of 72,000 and within
+  the size check's 108,000 (*Design of the inline ECC engine*, section
+  Planned size).
 
 ## Closed
 
 - Specification, review table, Murphi models and reference model.
-- Full-size RTL, its self-checking bench, coverage and mutants, and the
-  register map with its C header.
-- Constraints for both modes with the long-life set-up, and every flow and
-  ECO stage to GDS as scripts.
+- Full-size RTL and bench, meeting the coverage and mutant targets.
+- Constraints with the long-life set-up, and every stage to GDS as scripts.
 - The sign-off's checks, the own scan, reset, idle power and utilization
   checks, and the hand-off views.
 
@@ -108,20 +107,21 @@ engine*, section Planned size).
 `make ci` is the test command, which `.ci/run` calls. It runs the model
 and register map tests, the sign-off's function checks of each
 configuration, the proofs, and the flow through placement with its own
-checks, equivalence and `signoff run --early` (about 13 minutes).
+checks, equivalence and `signoff run --early` (about 13 minutes with
+`.ci/run` from a clean clone).
 
 `make signoff` builds release 1.1's layout from a clean checkout to GDS,
 release 1.2's and release 1.3's ECOs on it, runs the whole sign-off of the
 hand-off layout and every own check with its bad-input case, and fails
-where any fails (about 80 minutes from an empty build folder). `make
-signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`.
+where any fails (about 80 minutes from an empty build folder in run 37).
 
 `make views` writes each layout's GDS, abstract LEF, netlist, SPEF, Liberty
 model per corner and SDC per mode, the hand-off's into `build/trunk/views`.
 `make views-check` fails where one of release 1.1's models is over
 0.05 ns more lenient than flat timing of the layout, and `make
 trunk-views-check` checks the hand-off's (*Timing models against flat
-timing*).
+timing*). Other targets are `make model`, `synth`, `place`, `finish`,
+`own-checks`, `long-life`, `rates`, `tree-image` and `route-image`.
 
 ## Releases
 
@@ -141,9 +141,8 @@ Each release note names its stage's make targets.
 
 ## Required tools
 
-The `signoff` command (the project's sign-off, where only SIGNOFF PASS is
-signed off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst` with their versions and steps, Verilator, Yosys,
-SymbiYosys, OpenROAD, KLayout, rumur, ImageMagick, a C compiler and Python 3
-with pytest. The sky130A kit is read from `$PDK_ROOT`, and no kit file is
-copied into the repository.
+The `signoff` command (the project's sign-off), the synthesis, layout,
+simulation and equivalence tools named in *Tools* (`tools/`) with their
+versions and steps, Verilator, Yosys, SymbiYosys, OpenROAD, KLayout, rumur,
+ImageMagick, a C compiler and Python 3 with pytest. The sky130A kit is read
+from `$PDK_ROOT`, and no kit file is copied into the repository.
