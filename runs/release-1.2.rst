@@ -186,6 +186,16 @@ release 1.1 stands for the same layout (*Release 1.1*).
 Targets
 -------
 
+The register map is described once in ``doc/registers.toml``, as of
+release 1.2, and ``scripts/regmap.py`` writes the C header
+``sw/iecc_regs.h`` and the testbench include ``tb/iecc_tb_regmap.svh`` from
+it. The testbench is frozen at release 1.1, so its include holds the old
+ID, and the testbench patch of ``eco/`` brings it to release 1.2. The
+register map tests fail when the header or the patched include differs
+from a fresh run or the description disagrees with the interface
+specification, and the bench run ``+test=registers`` checks every register
+of the include against the RTL.
+
 Release 1.2 is an ECO on release 1.1's routed layout (``eco/``). Its
 targets, from a clean checkout:
 
