@@ -395,6 +395,10 @@ piece in address order. When it passes the region's end, the region becomes
 protected, its bit in REGION_PROTECTED is set and SWEEP_DONE is raised.
 The sweep issues a read only while no subordinate read is waiting and fewer
 than half of the read entries are in use, so it takes spare bandwidth only.
+When DRAM answers a beat of a sweep read with an error, the error is logged
+and the piece is read again, until all its beats return without error. The
+watermark stays at that piece meanwhile, so a write to it waits. A region
+enabled while CTRL.ENABLE is 0 stays queued until CTRL.ENABLE is set.
 
 When software clears a bit of REGION_ENABLE for a region that is not off,
 the engine stops accepting write requests and stops the region's sweep if

@@ -387,8 +387,14 @@ takes check bytes from it returns SLVERR, and a read-modify-write that takes
 its old check bytes from it poisons its merged words and returns SLVERR.
 The flag is looked up one stage after the fetch, from a registered line
 number, which is exact because it cannot change while an entry still has to
-fetch from the line. Merges still dirty such a line, and it is written back
-as usual.
+fetch from the line. The rest of such a line holds the failed fill's data,
+which must never reach DRAM. Each of up to four failed lines has an entry
+with a 64-bit mask of the check bytes merged into it since the fill, and a
+write-back of the line carries those bytes alone, by byte strobes. The
+entry is freed when the line is replaced or the cache is invalidated, and a
+flush write-back clears its mask. A fill that fails while all four entries
+are taken is issued again, and the lookups that wait on it keep waiting,
+until DRAM answers it without error or an entry frees.
 
 Sweep
 ~~~~~
@@ -406,7 +412,19 @@ in the cycle of the merge. A write that waits on that piece sees the move
 one cycle later through its registered compare and is then allocated as
 checked. The oldest piece in flight and the fact that the last piece has
 been issued are kept in registers, so neither the watermark compares nor
-the issue decision contains a 26-bit magnitude compare.
+the issue decision contains a 26-bit magnitude compare. Once the last piece
+is issued and merged, every piece of the region counts as below the
+watermark, which also covers a region that ends at 2^32, where the next
+piece wraps to 0.
+
+A piece whose read DRAM answered with an error in any beat is not merged,
+since its check bytes would protect data that the sweep never got. When it
+is the oldest piece in flight, its read is issued again with the same ID
+ahead of new pieces, until all four beats return without error. A sweep
+that is stopped drops such a piece instead. The sweep stays sweeping in
+the cycle in which it raises done, and the register file sets the region's
+protected bit at the end of that cycle, so every lookup sees the region as
+sweeping or protected.
 
 Manager port
 ~~~~~~~~~~~~

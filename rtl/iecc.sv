@@ -300,6 +300,7 @@ module iecc
   logic [1:0]                     wb_data_slot;
   logic [1:0]                     wb_data_beat;
   logic [127:0]                   wb_data;
+  logic [15:0]                    wb_strobe;
   logic                           flush_start;
   logic                           flush_done;
   logic                           fill_err_valid;
@@ -342,6 +343,7 @@ module iecc
   logic                           watermark_held;
   logic [31:6]                    watermark_piece;
   logic [31:6]                    sweep_next;
+  logic                           sweep_all_issued;
   logic                           sweep_done;
   logic                           sweep_idle;
   logic                           sweep_quiet;
@@ -555,6 +557,7 @@ module iecc
     .watermark_held      (watermark_held),
     .watermark_piece     (watermark_piece),
     .sweep_next          (sweep_next),
+    .sweep_all_issued    (sweep_all_issued),
     .rd_live             (rd_live),
     .rd_mode             (rd_mode),
     .rd_piece            (rd_piece),
@@ -677,6 +680,7 @@ module iecc
     .wb_data_slot     (wb_data_slot),
     .wb_data_beat     (wb_data_beat),
     .wb_data          (wb_data),
+    .wb_strobe        (wb_strobe),
     .r_valid          (mgr_r_valid),
     .r_id             (mgr_r_id),
     .r_data           (mgr_r_data),
@@ -804,6 +808,7 @@ module iecc
     .wb_data_slot        (wb_data_slot),
     .wb_data_beat        (wb_data_beat),
     .wb_data             (wb_data),
+    .wb_strobe           (wb_strobe),
     .aw_push             (mgr_aw_push),
     .aw_id               (mgr_aw_id),
     .aw_addr             (mgr_aw_addr),
@@ -836,6 +841,7 @@ module iecc
     .watermark_held  (watermark_held),
     .watermark_piece (watermark_piece),
     .sweep_next      (sweep_next),
+    .all_issued      (sweep_all_issued),
     .done            (sweep_done),
     .idle            (sweep_idle),
     .quiet           (sweep_quiet),

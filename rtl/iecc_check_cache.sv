@@ -64,6 +64,7 @@ module iecc_check_cache
   input  logic [1:0]                          wb_data_slot,
   input  logic [1:0]                          wb_data_beat,
   output logic [127:0]                        wb_data,
+  output logic [15:0]                         wb_strobe,
 
   // manager responses
   input  logic                                r_valid,
@@ -89,6 +90,7 @@ module iecc_check_cache
 
   localparam int LINES = 128;
   localparam int SLOTS = FILL_ENTRIES;
+  localparam int FAILED_LINES = 4;
 
   localparam logic [2:0] KIND_READ = 3'd0;
   localparam logic [2:0] KIND_WRITE = 3'd1;
@@ -123,6 +125,18 @@ module iecc_check_cache
   logic [LINES-1:0] line_dirty;
   logic [LINES-1:0] line_fill_error;
   logic [63:0]      set_lru;
+
+  // lines whose fill failed, with the check bytes merged into each since, which alone are written back
+  logic [FAILED_LINES-1:0]        failed_valid;
+  logic [FAILED_LINES-1:0][6:0]   failed_line;
+  logic [FAILED_LINES-1:0][63:0]  failed_mask;
+  logic [FAILED_LINES-1:0][63:0]  failed_merge;
+  logic                           failed_free;
+  logic [1:0]                     failed_pick;
+  logic                           fill_failed;
+  logic                           refill;
+  logic                           fill_done;
+  logic [63:0]                    victim_strobe;
 
   // entries bound to lines
   logic [OUTSTANDING-1:0]        rd_bound;
@@ -259,6 +273,7 @@ module iecc_check_cache
   logic [SLOTS-1:0]          slot_wb_sent;
   logic [SLOTS-1:0]          slot_wb_acked;
   logic [SLOTS-1:0][3:0][127:0] slot_buffer;
+  logic [SLOTS-1:0][63:0]    slot_wb_strobe;
   logic [SLOTS-1:0]          slot_fill_ready;
   logic [SLOTS-1:0]          slot_wb_ready;
   logic [SLOTS-1:0]          slot_readout_want;
@@ -768,7 +783,7 @@ module iecc_check_cache
         resolve_wait_slot = free_slot;
       end else if (resolve_hit && line_pending[resolve_line]) begin
         // a fill that writes its last row now releases the line at once
-        resolve_wait = !(fill_last_beat && fill_beat_line == resolve_line);
+        resolve_wait = !(fill_done && fill_beat_line == resolve_line);
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (fill_serving[slot] && slot_line[slot] == resolve_line) begin
             resolve_wait_slot = 2'(slot);
@@ -814,6 +829,12 @@ module iecc_check_cache
   assign fill_beat_slot = r_id[1:0];
   assign fill_last_beat = fill_beat && slot_fill_beats[fill_beat_slot] == 3'd3;
   assign fill_beat_line = slot_line[fill_beat_slot];
+
+  // A failed fill takes a free failed-line entry. With none free the line is read again, and the
+  // entries that wait on it keep waiting.
+  assign fill_failed = fill_last_beat && (slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY);
+  assign refill = fill_failed && !failed_free;
+  assign fill_done = fill_last_beat && !refill;
   assign wb_b = b_valid && b_id[5] && b_id[4:2] == 3'b110;
   assign wb_b_slot = b_id[1:0];
 
@@ -855,7 +876,7 @@ module iecc_check_cache
       if (resolve_flush_writeback) begin
         line_dirty[resolve_line] <= 1'b0;
       end
-      if (fill_last_beat) begin
+      if (fill_done) begin
         line_pending[fill_beat_line] <= 1'b0;
         line_fill_error[fill_beat_line] <= slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY;
       end
@@ -882,15 +903,15 @@ module iecc_check_cache
       sw_wait <= '0;
     end else begin
       for (int entry = 0; entry < OUTSTANDING; entry++) begin
-        if (fill_last_beat && rd_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_done && rd_wait_slot[entry] == fill_beat_slot) begin
           rd_wait[entry] <= 1'b0;
         end
-        if (fill_last_beat && wr_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_done && wr_wait_slot[entry] == fill_beat_slot) begin
           wr_wait[entry] <= 1'b0;
         end
       end
       for (int entry = 0; entry < SWEEP_ENTRIES; entry++) begin
-        if (fill_last_beat && sw_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_done && sw_wait_slot[entry] == fill_beat_slot) begin
           sw_wait[entry] <= 1'b0;
         end
       end
@@ -986,6 +1007,77 @@ module iecc_check_cache
   assign wb_aw_addr = {slot_wb_addr[wb_pick], 6'd0};
   assign wb_data = slot_buffer[wb_data_slot][wb_data_beat];
 
+  always_comb begin
+    wb_strobe = '0;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (int'(wb_data_beat) == beat) begin
+        wb_strobe = slot_wb_strobe[wb_data_slot][16*beat +: 16];
+      end
+    end
+  end
+
+  // failed lines: a free entry, the bytes merged in this cycle, and the strobes of a write-back
+  always_comb begin
+    failed_free = 1'b0;
+    failed_pick = 2'd0;
+    for (int entry = FAILED_LINES - 1; entry >= 0; entry--) begin
+      if (!failed_valid[entry]) begin
+        failed_free = 1'b1;
+        failed_pick = 2'(entry);
+      end
+    end
+    victim_strobe = '1;
+    for (int entry = 0; entry < FAILED_LINES; entry++) begin
+      failed_merge[entry] = '0;
+      for (int piece = 0; piece < 8; piece++) begin
+        if (do_merge_write && failed_line[entry] == merge_line && int'(merge_addr) == piece) begin
+          failed_merge[entry][8*piece +: 8] = merge_written;
+        end
+        if (do_merge_sweep && failed_line[entry] == sw_line[sw_merge_index]
+            && int'(sw_check_addr[sw_merge_index][5:3]) == piece) begin
+          failed_merge[entry][8*piece +: 8] = 8'hff;
+        end
+      end
+      if (!failed_valid[entry]) begin
+        failed_merge[entry] = '0;
+      end else if (failed_line[entry] == resolve_line) begin
+        victim_strobe = failed_mask[entry] | failed_merge[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed_valid <= '0;
+    end else if (flush_done) begin
+      failed_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < FAILED_LINES; entry++) begin
+        if (resolve_alloc && failed_line[entry] == resolve_line) begin
+          failed_valid[entry] <= 1'b0;
+        end
+      end
+      if (fill_failed && failed_free) begin
+        failed_valid[failed_pick] <= 1'b1;
+      end
+    end
+  end
+
+  // a flush write-back takes the bytes merged so far, and the line stays failed
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FAILED_LINES; entry++) begin
+      if (resolve_flush_writeback && failed_line[entry] == resolve_line) begin
+        failed_mask[entry] <= failed_merge[entry];
+      end else begin
+        failed_mask[entry] <= failed_mask[entry] | failed_merge[entry];
+      end
+    end
+    if (fill_failed && failed_free) begin
+      failed_line[failed_pick] <= fill_beat_line;
+      failed_mask[failed_pick] <= '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
@@ -1033,6 +1125,11 @@ module iecc_check_cache
           slot_fill_error[fill_beat_slot] <= 1'b1;
         end
       end
+      if (refill) begin
+        slot_fill_beats[fill_beat_slot] <= '0;
+        slot_fill_sent[fill_beat_slot] <= 1'b0;
+        slot_fill_error[fill_beat_slot] <= 1'b0;
+      end
       if (resolve_alloc || resolve_flush_writeback) begin
         slot_busy[free_slot] <= 1'b1;
         slot_fill[free_slot] <= resolve_alloc;
@@ -1054,6 +1151,7 @@ module iecc_check_cache
       slot_line[free_slot] <= resolve_line;
       slot_fill_addr[free_slot] <= {t3.tag, t3.set};
       slot_wb_addr[free_slot] <= {t3_tag[resolve_line[6]], t3.set};
+      slot_wb_strobe[free_slot] <= victim_strobe;
     end
     if (p1_valid_c && p1_kind_c == FETCH_READOUT) begin
       slot_buffer[p1_index_c[1:0]][p1_chunk_c] <= p1_rdata;

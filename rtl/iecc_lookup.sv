@@ -95,6 +95,7 @@ module iecc_lookup #(
   logic                     s2_table_descriptor;
   logic [7:0]               s2_table_word;
   logic [31:0]              s2_table_wdata;
+  logic                     s2_table_port;
 
   logic                     s3_valid;
   logic                     s3_table;
@@ -285,6 +286,7 @@ module iecc_lookup #(
 
   // granule entry registered at E2
   always_ff @(posedge clk) begin
+    s2_table_port <= s1_table;
     if (s1_valid) begin
       s2_write <= s1_write;
       s2_addr <= s1_addr;
@@ -303,7 +305,9 @@ module iecc_lookup #(
   assign descriptor_p1_addr = {granule_p1_rdata[4:0], 3'd0};
   assign descriptor_p0_en = s2_valid || (s2_table && s2_table_descriptor);
   assign descriptor_p0_we = s2_table && s2_table_we;
-  assign descriptor_p0_addr = s2_table ? s2_table_word : {granule_p1_rdata[4:0], 3'd1};
+  // The address select is a flop without reset, so that a core reset asserted during a table write
+  // can only take the macro's enables away and never points the write at another word.
+  assign descriptor_p0_addr = s2_table_port ? s2_table_word : {granule_p1_rdata[4:0], 3'd1};
 
   iecc_sram_32x256 u_descriptor (
     .clk            (clk),

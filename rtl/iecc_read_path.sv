@@ -452,11 +452,12 @@ module iecc_read_path
       log_dram <= s2_dram;
       log_from_write <= s2_rmw;
       log_region <= s2_region;
+      // of a beat's two words, an uncorrectable one is logged ahead of a corrected one
       if (s2_dram) begin
         log_addr <= {s2_piece_addr, 4'd0};
         log_syndrome <= '0;
         log_ue <= 1'b0;
-      end else if (s2_log_corrected[1] || s2_log_uncorrected[1]) begin
+      end else if (s2_log_uncorrected[1] || (s2_log_corrected[1] && !s2_log_uncorrected[0])) begin
         log_addr <= {s2_addr, 4'b1000};
         log_syndrome <= syndrome[1];
         log_ue <= s2_log_uncorrected[1];

@@ -73,7 +73,7 @@ module iecc_regs
   output logic        wake
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h1ECC0100;
+  localparam logic [31:0] BLOCK_ID = 32'h1ECC0102;
 
   typedef enum logic [2:0] {
     ACCESS_IDLE,
@@ -129,6 +129,9 @@ module iecc_regs
   logic         dram_event;
   logic         write_control;
   logic [4:0]   irq_set;
+  logic         clear_uncorrected;
+  logic         clear_dram;
+  logic         log_held;
 
   // request crossing
   iecc_sync #(.RESET_VALUE(1'b0)) u_req_sync (
@@ -240,7 +243,7 @@ module iecc_regs
       sweep_start <= 1'b0;
       case (fetch)
         SWEEP_IDLE: begin
-          if (sweep_idle && !sweep_start && queued_any && !draining && access != ACCESS_TABLE_WAIT
+          if (global_enable && sweep_idle && !sweep_start && queued_any && !draining && access != ACCESS_TABLE_WAIT
               && !(access == ACCESS_TABLE && access_table)) begin
             fetch <= SWEEP_WORD0;
             fetch_region <= queued_first;
@@ -384,6 +387,12 @@ module iecc_regs
     irq_set[4] = drain == DRAIN_FLUSH && flush_done;
   end
 
+  // an uncorrectable or dram record stays in the log while its interrupt bit is set. A write that
+  // clears the bit releases it in the same cycle, so that an error of that cycle is logged.
+  assign clear_uncorrected = write_control && access_addr == 12'h003 && access_wdata[1];
+  assign clear_dram = write_control && access_addr == 12'h003 && access_wdata[2];
+  assign log_held = (err_info[8] && irq_status[1] && !clear_uncorrected) || (err_info[9] && irq_status[2] && !clear_dram);
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
@@ -413,28 +422,30 @@ module iecc_regs
       end else if (decode_valid) begin
         ue_count <= (ue_count > 16'hffff - 16'(ue_add)) ? 16'hffff : ue_count + 16'(ue_add);
       end
-      // the last error of the cycle wins: write responses, then engine reads, then decoded beats
-      if (write_err_valid) begin
-        err_addr <= write_err_addr;
-        err_info <= {11'd0, write_err_region, 6'd0, 2'b10, 8'd0};
-      end else if (wb_err_valid) begin
-        err_addr <= wb_err_addr;
-        err_info <= {22'd0, 2'b10, 8'd0};
-      end else if (sweep_err_valid) begin
-        err_addr <= sweep_err_addr;
-        err_info <= {11'd0, sweep_region, 4'd0, 1'b1, 1'b0, 1'b1, 1'b0, 8'd0};
-      end else if (fill_err_valid) begin
-        err_addr <= fill_err_addr;
-        err_info <= {22'd0, 2'b10, 8'd0};
-      end else if (decode_valid) begin
-        err_addr <= decode_addr;
-        err_info <= {11'd0, decode_region, 4'd0, 1'b0, decode_from_write, decode_dram, decode_ue, decode_syndrome};
+      // one error a cycle is logged, by priority: write responses, then engine reads, then decoded beats
+      if (!log_held) begin
+        if (write_err_valid) begin
+          err_addr <= write_err_addr;
+          err_info <= {11'd0, write_err_region, 6'd0, 2'b10, 8'd0};
+        end else if (wb_err_valid) begin
+          err_addr <= wb_err_addr;
+          err_info <= {22'd0, 2'b10, 8'd0};
+        end else if (sweep_err_valid) begin
+          err_addr <= sweep_err_addr;
+          err_info <= {11'd0, sweep_region, 4'd0, 1'b1, 1'b0, 1'b1, 1'b0, 8'd0};
+        end else if (fill_err_valid) begin
+          err_addr <= fill_err_addr;
+          err_info <= {22'd0, 2'b10, 8'd0};
+        end else if (decode_valid) begin
+          err_addr <= decode_addr;
+          err_info <= {11'd0, decode_region, 4'd0, 1'b0, decode_from_write, decode_dram, decode_ue, decode_syndrome};
+        end
       end
     end
   end
 
   assign wake = req_sync || sweep_start || flush_start || access != ACCESS_IDLE || fetch != SWEEP_IDLE || drain != DRAIN_IDLE || flush_request
-                || disable_mask != '0 || (queued_any && sweep_idle) || decode_valid || fill_err_valid
+                || disable_mask != '0 || (queued_any && sweep_idle && global_enable) || decode_valid || fill_err_valid
                 || sweep_err_valid || write_err_valid || wb_err_valid || sweep_done || irq != ((irq_status & irq_enable) != '0);
 
 endmodule

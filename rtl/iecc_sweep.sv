@@ -18,6 +18,7 @@ module iecc_sweep
   output logic                                watermark_held,
   output logic [31:6]                         watermark_piece,
   output logic [31:6]                         sweep_next,
+  output logic                                all_issued,
   output logic                                done,
   output logic                                idle,
   output logic                                quiet,
@@ -65,12 +66,12 @@ module iecc_sweep
   logic                                stopping;
   logic [31:6]                         last_piece;
   logic [31:0]                         offset;
-  logic                                all_issued;
 
   logic [SWEEP_ENTRIES-1:0][31:6]      entry_piece;
   logic [31:6]                         head_piece;
   logic [SWEEP_ENTRIES-1:0][2:0]       entry_beats;
   logic [SWEEP_ENTRIES-1:0][63:0]      entry_check;
+  logic [SWEEP_ENTRIES-1:0]            entry_failed;
   logic [1:0]                          head;
   logic [1:0]                          tail;
   logic [1:0]                          issue;
@@ -81,6 +82,10 @@ module iecc_sweep
   logic                                write_conflict;
   logic                                room;
   logic                                commit;
+  logic                                head_done;
+  logic                                reread;
+  logic                                drop;
+  logic                                retire;
   logic                                beat;
   logic [1:0]                          beat_entry;
   logic [2:0]                          beat_index;
@@ -158,20 +163,24 @@ module iecc_sweep
         tail <= tail + 2'd1;
         entry_beats[tail] <= '0;
       end
-      if (sweep_ar_valid && sweep_ar_ready) begin
+      if (sweep_ar_valid && sweep_ar_ready && !reread) begin
         issue <= issue + 2'd1;
       end
-      unissued <= unissued + {2'd0, commit} - {2'd0, sweep_ar_valid && sweep_ar_ready};
+      unissued <= unissued + {2'd0, commit} - {2'd0, sweep_ar_valid && sweep_ar_ready && !reread};
       if (beat) begin
         entry_beats[beat_entry] <= beat_index + 3'd1;
       end
-      if (sw_merged) begin
+      if (sweep_ar_ready && reread) begin
+        entry_beats[head] <= '0;
+      end
+      if (retire) begin
         head <= head + 2'd1;
       end
-      count <= count + {2'd0, commit} - {2'd0, sw_merged};
+      count <= count + {2'd0, commit} - {2'd0, retire};
+      // a finished region stays sweeping through the cycle of done, until its protected bit is set
       if (active && count == '0 && !commit && (stopping || all_issued) && !armed) begin
         active <= 1'b0;
-        sweeping <= 1'b0;
+        sweeping <= !stopping;
         done <= !stopping;
       end
     end
@@ -187,17 +196,24 @@ module iecc_sweep
       sw_check_addr[tail] <= next_check_addr;
     end
     // copy of the oldest piece in flight, for the watermark compares
-    if (commit && (count == '0 || (count == 3'd1 && sw_merged))) begin
+    if (commit && (count == '0 || (count == 3'd1 && retire))) begin
       head_piece <= sweep_next;
-    end else if (sw_merged) begin
+    end else if (retire) begin
       head_piece <= entry_piece[head + 2'd1];
     end
   end
 
-  // reads in entry order
-  assign sweep_ar_valid = unissued != '0;
-  assign sweep_ar_index = {3'b111, issue};
-  assign sweep_ar_addr = {entry_piece[issue], 6'd0};
+  // A piece that DRAM answered with an error is read again before anything is merged, since its check
+  // bytes would protect data that the sweep never got. A stopping sweep drops it instead.
+  assign head_done = count != '0 && entry_beats[head] == 3'd4;
+  assign reread = head_done && entry_failed[head] && !stopping;
+  assign drop = head_done && entry_failed[head] && stopping;
+  assign retire = sw_merged || drop;
+
+  // reads in entry order, a read again first
+  assign sweep_ar_valid = reread || unissued != '0;
+  assign sweep_ar_index = {3'b111, reread ? head : issue};
+  assign sweep_ar_addr = {entry_piece[reread ? head : issue], 6'd0};
 
   // read beats are encoded as they arrive
   assign beat = r_valid && r_id[5] && r_id[4:2] == 3'b111;
@@ -209,6 +225,22 @@ module iecc_sweep
       .data  (r_data[64*word +: 64]),
       .check (beat_check[word])
     );
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_failed <= '0;
+    end else begin
+      if (commit) begin
+        entry_failed[tail] <= 1'b0;
+      end
+      if (sweep_ar_ready && reread) begin
+        entry_failed[head] <= 1'b0;
+      end
+      if (beat && r_resp != RESP_OKAY) begin
+        entry_failed[beat_entry] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -224,7 +256,7 @@ module iecc_sweep
   end
 
   // merges strictly in address order
-  assign sw_merge_valid = count != '0 && entry_beats[head] == 3'd4;
+  assign sw_merge_valid = head_done && !entry_failed[head];
   assign sw_merge_index = head;
   assign sw_merge_bytes = entry_check[head];
 

@@ -24,6 +24,7 @@ module iecc_tracker
   input  logic                                 watermark_held,
   input  logic [31:6]                          watermark_piece,
   input  logic [31:6]                          sweep_next,
+  input  logic                                 sweep_all_issued,
 
   // read entries
   output logic [OUTSTANDING-1:0]               rd_live,
@@ -359,9 +360,11 @@ module iecc_tracker
 
   // watermark compares of the write piece, one cycle ahead. A stale compare can only make a write wait.
   // Every candidate piece is compared with both watermark sources, and the selects follow the compares.
-  assign aw_gen_below_next = piece_below(aw_gen_piece, sweep_next);
-  assign aw_res_below_next = piece_below(aw_res_piece, sweep_next);
-  assign aw_cur_below_next = piece_below(aw_cur_piece, sweep_next);
+  // Once the last piece is issued every piece of the region is below the next one, which wraps to 0
+  // for a region that ends at 2^32.
+  assign aw_gen_below_next = sweep_all_issued || piece_below(aw_gen_piece, sweep_next);
+  assign aw_res_below_next = sweep_all_issued || piece_below(aw_res_piece, sweep_next);
+  assign aw_cur_below_next = sweep_all_issued || piece_below(aw_cur_piece, sweep_next);
   assign aw_gen_below_watermark = watermark_held ? piece_below(aw_gen_piece, watermark_piece) : aw_gen_below_next;
   assign aw_res_below_watermark = watermark_held ? piece_below(aw_res_piece, watermark_piece) : aw_res_below_next;
   assign aw_cur_below_watermark = watermark_held ? piece_below(aw_cur_piece, watermark_piece) : aw_cur_below_next;
@@ -385,11 +388,11 @@ module iecc_tracker
   // the same for the read piece. A stale compare can only pass through a read that the watermark has
   // just passed, which returns the data as read.
   assign ar_gen_below_watermark = watermark_held ? piece_below(ar_gen_piece, watermark_piece)
-                                                  : piece_below(ar_gen_piece, sweep_next);
+                                                  : sweep_all_issued || piece_below(ar_gen_piece, sweep_next);
   assign ar_res_below_watermark = watermark_held ? piece_below(ar_res_piece, watermark_piece)
-                                                  : piece_below(ar_res_piece, sweep_next);
+                                                  : sweep_all_issued || piece_below(ar_res_piece, sweep_next);
   assign ar_cur_below_watermark = watermark_held ? piece_below(ar_cur_piece, watermark_piece)
-                                                  : piece_below(ar_cur_piece, sweep_next);
+                                                  : sweep_all_issued || piece_below(ar_cur_piece, sweep_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,6 +62,7 @@ module iecc_write_path
   output logic [1:0]                     wb_data_slot,
   output logic [1:0]                     wb_data_beat,
   input  logic [127:0]                   wb_data,
+  input  logic [15:0]                    wb_strobe,
 
   // manager write channels
   output logic                           aw_push,
@@ -501,7 +502,7 @@ module iecc_write_path
       w1_poison <= poison[order_head_index][2*(wr_first[order_head_index] + stream_beat) +: 2];
       if (order_head_wb) begin
         w1_data <= wb_data;
-        w1_strb <= 16'hffff;
+        w1_strb <= wb_strobe;
       end else begin
         w1_data <= row_read_data;
         w1_strb <= row_read_strb;
