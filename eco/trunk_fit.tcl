@@ -134,7 +134,7 @@ proc fits {layer name x0 y0 x1 y1} {
 
 # the trunk: nets that feed only tree cells, as the clock check finds them; nets on the ways that set
 # insertion and skew keep their wires, since a wider wire there loads its driver more
-lassign [clock_network $clock_port] clock_pins trunk sinks clock_nets
+set trunk [concat [lindex [clock_network $clock_port] 1] [lindex [clock_network reg_clk] 1]]
 set kept [dict create]
 foreach path $::env(TRUNK_KEEP) {
     set listed [open $path]

@@ -262,9 +262,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 keep_tree 1
 lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
 
-# trunk nets, from the pin to the last buffer level, on met3 and met4 at double width and spacing
-foreach net $trunk_nets {
-    assign_ndr -ndr $trunk_rule -net [$net getName]
+# trunk nets of both trees, from the pin to the last buffer level, on met3 and met4 at double width
+# and spacing
+foreach port [list $clock_port reg_clk] {
+    foreach net [lindex [clock_network $port] 1] {
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+    }
 }
 report_corners 4_1_tree $reports/4_1_cts.txt
 measure_clock $clock_port $reports/4_1_cts.txt
@@ -342,9 +345,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 keep_tree 1
-lassign [clock_network $clock_port] clock_pins trunk_nets sinks clock_nets
-foreach net $trunk_nets {
-    assign_ndr -ndr $trunk_rule -net [$net getName]
+foreach port [list $clock_port reg_clk] {
+    foreach net [lindex [clock_network $port] 1] {
+        assign_ndr -ndr $trunk_rule -net [$net getName]
+    }
 }
 
 check_placement -verbose

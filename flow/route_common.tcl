@@ -54,8 +54,10 @@ proc read_constraints {{tree_built 0}} {
     # the router's clock range left many trunk nets on met1 and met2, so each is held to the clock layers
     if {$tree_built} {
         global clock_port
-        set trunk [lindex [clock_network $clock_port] 1]
-        hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+        foreach port [list $clock_port reg_clk] {
+            set trunk [lindex [clock_network $port] 1]
+            hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+        }
     }
 }
 

@@ -338,7 +338,7 @@ foreach mode $modes {
 
 # trunk nets: the rule on the net, and its routed paths on the trunk layers at the rule's width
 set rule_name [lindex [regexp -inline -- {-name\s+(\S+)} [read [open $tech_dir/clock_trunk_ndr.tcl]]] 1]
-set trunk [lindex [dict get $trees clk] 2]
+set trunk [concat [lindex [dict get $trees clk] 2] [lindex [dict get $trees reg_clk] 2]]
 set decoder [odb::dbWireDecoder]
 set length [dict create]
 set faults_before [llength $faults]
@@ -419,7 +419,7 @@ if {[dict size $off_layer]} {
 }
 foreach {kind steps} [list "default-width segments on [join $trunk_layers { and }]" $narrow_steps "segments off [join $trunk_layers { and }]" $off_steps] {
     set longest [lindex [lsort -real -decreasing -index 0 $steps] 0]
-    note [format "clk trunk: %d %s over %s um, %.1f um in all, longest %.1f um (%s)" [llength $steps] $kind $::env(CLOCK_TRUNK_STUB) \
+    note [format "trunk: %d %s over %s um, %.1f um in all, longest %.1f um (%s)" [llength $steps] $kind $::env(CLOCK_TRUNK_STUB) \
         [tcl::mathop::+ 0.0 {*}[lmap step $steps {lindex $step 0}]] [expr {[llength $longest] ? [lindex $longest 0] : 0.0}] [lindex $longest 1]]
 }
 
@@ -540,7 +540,7 @@ if {[dict size $near]} {
 } else {
     note "PASS $spacing_line"
 }
-note [format "clk trunk: %d segments on %s checked against %d shapes of every net" [llength $segments] [join $trunk_layers { and }] [llength $shapes]]
+note [format "trunk: %d segments on %s checked against %d shapes of every net" [llength $segments] [join $trunk_layers { and }] [llength $shapes]]
 
 # every net outside the allowance, one line each, for the record
 foreach name [lsort -unique [concat [dict keys $narrow_counts] [dict keys $off_layer]]] {
@@ -585,16 +585,16 @@ if {$root ne "NULL"} {
             }
         }
     }
-    note [format "clk trunk: %d of %d default-width segments lie more than %.0f um from the root inverter; %d of them lie wholly inside three track pitches of a pin of their net (%s), %d do not" \
+    note [format "trunk: %d of %d default-width segments lie more than %.0f um from the root inverter; %d of them lie wholly inside three track pitches of a pin of their net (%s), %d do not" \
         $away [llength $narrow_segments] $root_reach $boxed \
         [join [lmap {layer margin} $margins {format "%s %.2f um" $layer [microns $margin]}] ", "] [expr {$away - $boxed}]]
 }
 
 set total [tcl::mathop::+ 0.0 {*}[dict values $length]]
-note [format "clk trunk: %d nets, %.0f um of wire: %s" [llength $trunk] $total \
+note [format "trunk: %d nets, %.0f um of wire: %s" [llength $trunk] $total \
     [join [lmap {layer microns} $length {format "%s %.0f um" $layer $microns}] ", "]]
 if {[llength $faults] == $faults_before} {
-    note "clk trunk: every net carries $rule_name ([join $trunk_layers { and }] at $trunk_width um or more), off those layers only stubs of $::env(CLOCK_TRUNK_STUB) um or less"
+    note "trunk: every net carries $rule_name ([join $trunk_layers { and }] at $trunk_width um or more), off those layers only stubs of $::env(CLOCK_TRUNK_STUB) um or less"
 }
 
 set file [open $report w]

@@ -8,7 +8,7 @@ NARROWED = re.compile(r"^(?:FAIL|PASS) (\d+) trunk nets have segments on .* at t
 OFF_LAYER = re.compile(r"^(?:FAIL|PASS) (\d+) of \d+ trunk nets run (\d+) um off .*?, longest \S+ ([\d.]+) um")
 SLEW = re.compile(r"^(\S+) (\S+) (\S+): (clock slew|clock pin slew) at most ([\d.]+) ns ")
 SPACING = re.compile(r"^(?:FAIL|PASS) (\d+) shapes of other nets lie within the rule's spacing .* longest run ([\d.]+) um")
-SEGMENTS = re.compile(r"^clk trunk: (\d+) (default-width segments|segments off) .* over [\d.]+ um, ([\d.]+) um in all, longest ([\d.]+) um")
+SEGMENTS = re.compile(r"^trunk: (\d+) (default-width segments|segments off) .* over [\d.]+ um, ([\d.]+) um in all, longest ([\d.]+) um")
 
 
 # um figures are printed to 0.1 um, the total off the trunk layers to 1 um

@@ -90,9 +90,9 @@ def clean(name):
 
 def trunk_lines(folder):
     text = read(Path(folder) / f"{SLOW}.log")
-    summary = re.search(r"^clk trunk: (\d+) nets, (\d+) um of wire: (.*)$", text, re.M)
+    summary = re.search(r"^trunk: (\d+) nets, (\d+) um of wire: (.*)$", text, re.M)
     if not summary:
-        raise Missing("no 'clk trunk:' line in the clock check's log")
+        raise Missing("no 'trunk:' line in the clock check's log")
     verdicts = [line for line in text.splitlines()
                 if re.match(r"^(PASS|FAIL) .*trunk nets", line)]
     if len(verdicts) < 2:
