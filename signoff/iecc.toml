@@ -1,11 +1,13 @@
 include = ["signoff/iecc.limits.toml", "signoff/iecc-common.toml"]
-design = "design.json"
+design = "build/bench/src/design.json"
 patience = 4
 
 [vars]
 flowdir = "build/flow"
+trunkdir = "build/trunk/flow"
 
+# the hand-off layout is the flow's layout after its trunk stage, which changes wires alone
 [files]
 synth = "$flowdir/1_synth.v"
-def = "$flowdir/final.def"
-gds = "$flowdir/final.gds"
+def = "$trunkdir/final.def"
+gds = "$trunkdir/final.gds"
