@@ -460,8 +460,8 @@ longest access is given in section Figures of the hand-off layout.
 Enable and sweep
 ~~~~~~~~~~~~~~~~
 
-#. After reset, with CTRL.ENABLE at 0, every access passes through
-   unchecked.
+#. After reset, with CTRL.ENABLE at 0, every supported access passes
+   through unchecked.
 #. For each region, write descriptor word 0 (BASE and LIMIT) and word 1
    (CARVE) as section Carve-out layout gives them.
 #. Write the granule map: each granule of a region gets MAPPED (bit 5) and
@@ -485,9 +485,11 @@ Watermark
 
 WATERMARK holds the address of the lowest 64-byte piece of the region being
 swept whose check bytes are not yet written into the check cache, with
-bits 5:0 zero. It rises
-from the region's base to its end, and reads and writes below it are
-checked. The part swept is WATERMARK less the region's base. The sweep
+bits 5:0 zero. It rises from the region's base to its end, and reads and
+writes below it are checked. The part swept is WATERMARK less the region's
+base. Once a sweep ends, WATERMARK holds the address after the last piece
+it read (the region's end for a region swept to its end, which reads 0 for
+a region that ends at 2\ :sup:`32`) until the next sweep starts. The sweep
 issues a read only while no subordinate read waits and fewer than half of
 the read entries are in use, so its pace follows the spare bandwidth.
 
@@ -506,7 +508,8 @@ Disable and drain
 
 From DISABLE_DONE on, the engine never writes to that region's carve-out,
 which may then be reused, and the region's descriptor and granule entries
-may be changed. Several regions cleared in one write share one drain.
+may be changed. Several regions cleared in one write, or while a drain
+runs, share one drain.
 Writing 1 to CTRL.FLUSH runs the same drain without changing a region and
 also ends with DISABLE_DONE. CTRL.ENABLE is written in the same access, so
 a flush is started by writing 0x3. CTRL.ENABLE must not be cleared while a
@@ -517,11 +520,12 @@ Error logs
 
 CE_COUNT counts corrected 64-bit words and UE_COUNT uncorrectable ones,
 each saturating at 0xFFFF and cleared by any write. ERR_ADDR holds the
-word's address (for a DRAM error, the transaction's), and ERR_INFO the
-syndrome (7:0), UNCORRECTED (8), DRAM_ERROR (9), FROM_WRITE for a
-read-modify-write (10), FROM_SWEEP (11) and the region (20:16). Check line
-fill and write-back errors are logged with region 0, and a sweep read error
-with FROM_SWEEP and the sweep's region.
+word's address (for a DRAM error, that of the manager burst that DRAM
+answered), and ERR_INFO the syndrome (7:0), UNCORRECTED (8), DRAM_ERROR
+(9), FROM_WRITE for a read-modify-write (10), FROM_SWEEP (11) and the
+region (20:16). Errors of an access in no region and of check line fills
+and write-backs are logged with region 0, and a sweep read error with
+FROM_SWEEP and the sweep's region.
 
 Release 1.2 (ID 0x1ECC0102) holds an uncorrectable or DRAM error record
 until software clears its interrupt bit, so that corrected errors that

@@ -77,13 +77,15 @@ Behaviour in reset
 
 While ``rst_n`` is asserted (and during the two cycles of its synchronizer
 after release), no subordinate channel is ready (``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready`` are 0), no subordinate response is valid,
-no manager request is valid (``m_axi_awvalid``, ``m_axi_wvalid``,
-``m_axi_arvalid`` are 0) and the manager response channels are ready
-(``m_axi_rready`` and ``m_axi_bready`` may be 1 or 0; responses to
-transactions issued before the reset are discarded). A core reset abandons
-every transaction in flight on both AXI ports. The environment must reset
-the DRAM controller's side of the manager port together with the core.
+``s_axi_wready``, ``s_axi_arready`` are 0), no subordinate response is valid
+and no manager request is valid (``m_axi_awvalid``, ``m_axi_wvalid``,
+``m_axi_arvalid`` are 0). ``m_axi_rready`` and ``m_axi_bready`` may be 1 or 0
+while ``rst_n`` is asserted, and responses to transactions issued before the
+reset are discarded. After ``rst_n`` rises they are 0 until they rise with
+the third rising ``clk`` edge, so they are first seen high at the fourth.
+A core reset abandons every transaction in flight on both AXI ports. The
+environment must reset the DRAM controller's side of the manager port
+together with the core.
 
 A core reset clears the global enable, every region enable, the sweep and
 every check cache line, so dirty check lines are lost. Software must enable
@@ -153,9 +155,9 @@ Supported bursts
        16-byte beat, writes use the strobes as given
    * - FIXED with AxSIZE of 4, AxSIZE above 4, AxSIZE below 4 with AxLEN
        above 0, or an unaligned WRAP
-     - not carried out: no DRAM access, every read beat returns SLVERR with
-       zero data, the write data is taken and discarded, and the write
-       response is SLVERR
+     - not carried out, whatever CTRL.ENABLE: no DRAM access, every read
+       beat returns SLVERR with zero data, the write data is taken and
+       discarded, and the write response is SLVERR
 
 The engine counts write beats from ``s_axi_awlen`` and does not read
 ``s_axi_wlast``. A manager whose ``s_axi_wlast`` disagrees with its
@@ -208,17 +210,26 @@ Exclusive access is not supported, so EXOKAY is never returned.
      - SLVERR, the merged word is written with poisoned check bits, error
        logged as uncorrectable
    * - DRAM returns SLVERR or DECERR for a beat or a write
-     - that code
-     - that code
+     - that code, with undefined data, not counted in CE_COUNT or
+       UE_COUNT
+     - that code. An error on the read of a read-modify-write poisons the
+       merged words and gives at least SLVERR.
    * - check bytes taken from a check line whose fill returned an error
-     - SLVERR
-     - not applicable
+     - SLVERR with undefined data, not counted in CE_COUNT or UE_COUNT
+       and not logged. The line gives this answer until a miss replaces it
+       or a drain invalidates the cache.
+     - SLVERR for a partial write, whose merged words are written with
+       poisoned check bits and not logged
    * - private granule (carve-out) while the global enable is set
      - SLVERR, zero data
      - SLVERR, no DRAM write
    * - unsupported burst (table above)
      - SLVERR, zero data
      - SLVERR, no DRAM write
+
+A checked write that DRAM answers with an error still merges its check
+bytes, so the 64-bit words it wrote may read back with any data and code
+until they are written whole again.
 
 Manager port
 ------------
@@ -261,24 +272,33 @@ writes), read-modify-write reads and sweep reads. Bit 5 of the ID is 0 for a
 piece of a subordinate burst and 1 for the engine's own traffic. The
 scheduler may return responses of different IDs in any order, and must keep
 the AXI4 order within one ID. The engine keeps at most one transaction per
-ID outstanding. ``m_axi_rready`` and ``m_axi_bready`` are held at 1 outside
-reset, because every response has a reserved place.
+ID outstanding. Once they have risen after reset (section Behaviour in
+reset), ``m_axi_rready`` and ``m_axi_bready`` are held at 1, because every
+response has a reserved place.
 
 Live traffic keeps its ``AxCACHE``, ``AxPROT`` and ``AxQOS``. The engine's
 own traffic uses ``AxCACHE`` = 0011, ``AxPROT`` = 000 and ``AxQOS`` = 0000.
+
+A check line write-back carries full strobes unless the line's fill was
+answered with an error. The engine holds up to four such lines, and a
+write-back of one of them strobes only the check bytes merged into it since
+the fill, so the check bytes of the failed fill never reach DRAM. A fill
+that fails while four such lines are held is issued again, and the accesses
+that wait on it keep waiting, until DRAM answers it without error or one of
+the four lines is replaced or invalidated.
 
 Pieces
 ~~~~~~
 
 A subordinate burst is cut, in beat order, into pieces that do not cross a
 64-byte boundary. A WRAP burst can therefore give two pieces in one 64-byte
-block. Each piece is one manager burst at the address of its first beat.
-A pass-through piece is forwarded with its data and strobes unchanged. In a
-checked write piece, a 64-bit word with all eight strobes set is encoded
-and written as is, a word with no strobe set is left alone, and a word with
-some strobes set is merged by a read-modify-write: the piece's beats are
-read, decoded and corrected, the new bytes are merged, and the piece is
-written with full strobes on that word.
+block. Each piece is one manager burst at the 16-byte aligned address of
+its first beat. A pass-through piece is forwarded with its data and strobes
+unchanged. In a checked write piece, a 64-bit word with all eight strobes
+set is encoded and written as is, a word with no strobe set is left alone,
+and a word with some strobes set is merged by a read-modify-write: the
+piece's beats are read, decoded and corrected, the new bytes are merged,
+and the piece is written with full strobes on that word.
 
 Check storage
 -------------
@@ -382,14 +402,16 @@ Region states
      - checked
      - checked
    * - disabling
-     - the engine takes no new write request until the disable is done, and
-       no new read request once every accepted write has completed
+     - the engine takes new read requests until every accepted write has
+       completed, and then holds them until the disable is done
+     - the engine takes no new write request until the disable is done
 
 When software sets a bit of REGION_ENABLE, the region is queued. Regions
 sweep one at a time, in increasing region number among those queued when
-the sweep becomes free. The sweep reads the region from its first byte to
-its last in 64-byte pieces, computes the check bytes and writes them into
-the check storage. The watermark is the address of the lowest piece whose
+the sweep becomes free. The sweep reads every 64-byte piece from BASE to
+LIMIT, granules not mapped to the region included, computes the check bytes
+and writes them into the check storage. Accesses to those granules still
+pass through. The watermark is the address of the lowest piece whose
 check bytes are not yet written into the check cache. It rises piece by
 piece in address order. When it passes the region's end, the region becomes
 protected, its bit in REGION_PROTECTED is set and SWEEP_DONE is raised.
@@ -407,13 +429,21 @@ accepted write has completed, because a manager may hold write data until a
 later read returns. It then stops accepting read requests, completes the
 reads in flight, writes back every dirty check line, waits for the write
 responses, invalidates the whole check cache, sets the region off and
-raises DISABLE_DONE. STATUS.DRAINING is 1 throughout. Once DISABLE_DONE is raised the engine never writes to that
+raises DISABLE_DONE. The cycle in which read requests stop, once every
+accepted write has completed, is not specified. STATUS.DRAINING is 1
+throughout. Once DISABLE_DONE is raised the engine never writes to that
 region's carve-out again, and the carve-out may be reused. Setting
 CTRL.FLUSH does the same without changing a region.
 
-While CTRL.ENABLE is 0, every access passes through unchecked, the granule
-map and descriptors are not used, and no access returns SLVERR for a
-private granule. Software writes the tables first and then sets
+A write to REGION_ENABLE or CTRL.FLUSH during a drain takes effect at once.
+A cleared bit or a flush joins the drain, and a set bit queues its region,
+which is swept after the drain. A region enabled again during its own drain
+is set off at the drain's end and then swept again. The drain ends with one
+DISABLE_DONE.
+
+While CTRL.ENABLE is 0, every supported access passes through unchecked,
+the granule map and descriptors are not used, and no access returns SLVERR
+for a private granule. Software writes the tables first and then sets
 CTRL.ENABLE. Clearing CTRL.ENABLE while a region is enabled is not
 allowed; clear the region enables first.
 
@@ -516,7 +546,10 @@ reads 0 and ignores writes.
      - WATERMARK
      - RO
      - 0
-     - address of the sweep's watermark, bits 5:0 zero
+     - address of the sweep's watermark, bits 5:0 zero. Once a sweep ends,
+       it holds the address after the last piece it read (the region's end
+       for a region swept to its end, which reads 0 for a region that ends
+       at 2\ :sup:`32`) until the next sweep starts.
    * - 0x008
      - CE_COUNT
      - RO, write clears
@@ -531,14 +564,18 @@ reads 0 and ignores writes.
      - ERR_ADDR
      - RO
      - 0
-     - address of the 64-bit word of the logged error (bits 2:0 zero);
-       for a DRAM error, the address of the transaction
+     - address of the 64-bit word of the logged error (bits 2:0 zero).
+       For a DRAM error, the address of the manager burst that DRAM
+       answered: a piece's first 16-byte beat, a check line for fills and
+       write-backs, and the sweep's piece for a sweep read.
    * - 0x00B
      - ERR_INFO
      - RO
      - 0
      - 7:0 syndrome; 8 UNCORRECTED; 9 DRAM_ERROR; 10 FROM_WRITE (a
-       read-modify-write); 11 FROM_SWEEP; 20:16 region
+       read-modify-write); 11 FROM_SWEEP; 20:16 region (the access's
+       region, 0 for an access in no region and for check line fills and
+       write-backs, the sweep's region for a sweep read)
    * - 0x400 to 0x4FF
      - DESCRIPTOR
      - RW
@@ -599,7 +636,7 @@ outcome is as follows.
   that DRAM answers with an error response counts as a decoded beat. Each
   error still sets its bit, and each decoded word is counted.
 * A check line fill that DRAM answers with an error response is one error
-  for each of its four beats.
+  for each of its four beats, each time the fill is issued.
 * Two words of one decoded beat. When one word is uncorrectable and the
   other corrected, the uncorrectable word is logged. When both words have
   an error of the same kind, the upper word (address bit 3 set) is logged.
@@ -610,6 +647,11 @@ outcome is as follows.
 * A core reset clears the record, the counters and IRQ_STATUS together, so
   the first error after it is logged. A reset of the register port alone
   changes none of them.
+
+A check line write-back that DRAM answers with an error is not repeated.
+The 512 bytes of data that the line covers may then read back with any data
+and code until they are written whole again, and the record holds the check
+line's address with region 0.
 
 Software reads the log in this order: ERR_INFO first, then ERR_ADDR, and it
 clears a bit of IRQ_STATUS only after it has read the record of that bit.

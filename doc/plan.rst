@@ -858,13 +858,15 @@ An error piece (private granule or unsupported burst) returns its SLVERR
 beats through its read entry with zero data, or takes and drops its write
 data, and never reaches the manager port.
 
-A read beat that DRAM returns with an error is not decoded or counted. It
-keeps the DRAM code and is logged as a DRAM error at the transaction's
-address. A read-modify-write decodes and logs only the words that it merges,
-and a DRAM error on its read poisons those words and makes the write return
-SLVERR. Old check bytes from a line whose fill failed do the same, but the
-words are not logged again, because the fill error was logged already. Fill and write-back errors are logged with region 0, and a sweep
-read error with FROM_SWEEP and the sweep's region.
+A read beat that DRAM returns with an error is not counted in CE_COUNT or
+UE_COUNT. It keeps the DRAM code and is logged as a DRAM error at the
+address of its piece's first beat. A read-modify-write decodes and logs only
+the words that it merges, and a DRAM error on its read poisons those words
+and makes the write return SLVERR. Old check bytes from a line whose fill
+failed do the same, but the words are not logged again, because the fill
+error was logged already. Fill and write-back errors are logged at the
+check line's address with region 0, and a sweep read error with FROM_SWEEP
+and the sweep's region.
 
 Region enable, disable and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
