@@ -670,9 +670,9 @@ figures of each are in the tables.
   specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
   netlist.
-* Short unaligned writes run far below one beat per cycle, because
-  consecutive short writes to one 64-byte piece are serialized. No limit
-  covers them.
+* Consecutive write bursts shorter than a 64-byte piece are serialized
+  where they share a piece, whether aligned or not, and short unaligned
+  writes run far below one beat per cycle. No limit covers them.
 * Three mutants survive the bench and change nothing at the ports: the
   register port's busy synchronizer, unobservable at the specified reset
   length, the lookup's clock gate held open, which costs only idle power,

@@ -31,8 +31,8 @@ listed in `signoff/pending`.
 
 | Target | Limit | Hand-off layout | Check |
 |---|---|---|---|
-| hit reads and writes | 1 beat per cycle | 1.000000 each | bench |
-| sequential streams | 8 beats in 9 cycles | 0.888889 read and write | bench |
+| hit reads and writes, 32-cycle memory | 1 beat per cycle | 1.000000 each, and with 14 entries the limit holds up to a memory latency of 49 cycles for reads and 38 for writes | bench |
+| sequential streams, 32-cycle memory | 8 beats in 9 cycles | 0.888889 read and write, and with 14 entries the limit holds up to a memory latency of 32 cycles for reads and 37 for writes | bench |
 | address latency | at most 7 cycles | 6 | bench |
 | read latency | at most 5 cycles | 4 | bench |
 | setup at ss, OCV and aging | no negative slack | +0.387 ns | sign-off slack |
@@ -75,9 +75,10 @@ typical view only.
   release build (run 22) and 6,826 on release 1.3's netlist (run 31), with
   no gcell edge over its real tracks, where the specification asks for no
   overflow (*Release 1.4 stage*).
-- Short unaligned writes run at 0.049 beats per cycle in the bench of run
-  30, because consecutive short writes to one 64-byte piece are serialized.
-  No limit covers them.
+- Consecutive write bursts shorter than a 64-byte piece are serialized
+  where they share a piece, whether aligned or not. Short unaligned writes
+  run at 0.049 beats per cycle in the bench of run 30, and no limit covers
+  them.
 - Three mutants survive the bench and change nothing at the ports, and
   `make proof` covers all three (*Design review*, sections Surviving mutant
   of the busy synchronizer and Mutants that survived the bench).
