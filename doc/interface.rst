@@ -280,12 +280,14 @@ Live traffic keeps its ``AxCACHE``, ``AxPROT`` and ``AxQOS``. The engine's
 own traffic uses ``AxCACHE`` = 0011, ``AxPROT`` = 000 and ``AxQOS`` = 0000.
 
 A check line write-back carries full strobes unless the line's fill was
-answered with an error. The engine holds up to four such lines, and a
+answered with an error. The engine tracks up to four such lines, and a
 write-back of one of them strobes only the check bytes merged into it since
-the fill, so the check bytes of the failed fill never reach DRAM. A fill
-that fails while four such lines are held is issued again, and the accesses
-that wait on it keep waiting, until DRAM answers it without error or one of
-the four lines is replaced or invalidated.
+the fill, so the check bytes of the failed fill never reach DRAM. A line
+whose fill fails while four others are tracked is never written back. A
+write whose check bytes fall in such a line returns SLVERR, and the 64-bit
+words it wrote may read back with any data and code until they are written
+whole again. A sweep piece whose check bytes fall in such a line waits
+until the line is replaced or the sweep is stopped.
 
 Pieces
 ~~~~~~
@@ -418,9 +420,14 @@ protected, its bit in REGION_PROTECTED is set and SWEEP_DONE is raised.
 The sweep issues a read only while no subordinate read is waiting and fewer
 than half of the read entries are in use, so it takes spare bandwidth only.
 When DRAM answers a beat of a sweep read with an error, the error is logged
-and the piece is read again, until all its beats return without error. The
-watermark stays at that piece meanwhile, so a write to it waits. A region
-enabled while CTRL.ENABLE is 0 stays queued until CTRL.ENABLE is set.
+and the piece is read again, under the same rule for spare bandwidth, until
+all its beats return without error. The watermark stays at that piece
+meanwhile, so a write to it waits, and so does every later write request,
+since write requests are taken in order. A flush, or the disable of another
+region, waits for the sweep as well. Software that sees the sweep's DRAM
+errors repeat at one address clears the region's REGION_ENABLE bit, which
+stops the sweep and lets the writes go on. A region enabled while
+CTRL.ENABLE is 0 stays queued until CTRL.ENABLE is set.
 
 When software clears a bit of REGION_ENABLE for a region that is not off,
 the engine stops accepting write requests and stops the region's sweep if
@@ -439,7 +446,9 @@ A write to REGION_ENABLE or CTRL.FLUSH during a drain takes effect at once.
 A cleared bit or a flush joins the drain, and a set bit queues its region,
 which is swept after the drain. A region enabled again during its own drain
 is set off at the drain's end and then swept again. The drain ends with one
-DISABLE_DONE.
+DISABLE_DONE. When a region's bit is cleared in the
+cycles in which its sweep ends, SWEEP_DONE may be raised for it or not, and
+the region is off after the drain either way.
 
 While CTRL.ENABLE is 0, every supported access passes through unchecked,
 the granule map and descriptors are not used, and no access returns SLVERR
@@ -636,7 +645,7 @@ outcome is as follows.
   that DRAM answers with an error response counts as a decoded beat. Each
   error still sets its bit, and each decoded word is counted.
 * A check line fill that DRAM answers with an error response is one error
-  for each of its four beats, each time the fill is issued.
+  for each of its four beats.
 * Two words of one decoded beat. When one word is uncorrectable and the
   other corrected, the uncorrectable word is logged. When both words have
   an error of the same kind, the upper word (address bit 3 set) is logged.

@@ -392,9 +392,13 @@ which must never reach DRAM. Each of up to four failed lines has an entry
 with a 64-bit mask of the check bytes merged into it since the fill, and a
 write-back of the line carries those bytes alone, by byte strobes. The
 entry is freed when the line is replaced or the cache is invalidated, and a
-flush write-back clears its mask. A fill that fails while all four entries
-are taken is issued again, and the lookups that wait on it keep waiting,
-until DRAM answers it without error or an entry frees.
+flush write-back clears its mask. A line whose fill fails while all four
+entries are taken has none and is never made dirty, so it is never written
+back. A write that merges into it is flagged to the tracker, which answers
+the burst with SLVERR, and a sweep merge into it waits until the line is
+replaced or the sweep stops. Bounding the entries this way keeps every fill
+to one read, so a check line that DRAM keeps failing cannot hold an access
+or a drain.
 
 Sweep
 ~~~~~
@@ -420,8 +424,10 @@ piece wraps to 0.
 A piece whose read DRAM answered with an error in any beat is not merged,
 since its check bytes would protect data that the sweep never got. When it
 is the oldest piece in flight, its read is issued again with the same ID
-ahead of new pieces, until all four beats return without error. A sweep
-that is stopped drops such a piece instead. The sweep stays sweeping in
+ahead of new pieces, under the same room rule as a new piece but not the
+drain's hold, until all four beats return without error. A sweep that is
+stopped merges each remaining piece with no byte written, which frees the
+piece's binding in the cache whatever its read returned. The sweep stays sweeping in
 the cycle in which it raises done, and the register file sets the region's
 protected bit at the end of that cycle, so every lookup sees the region as
 sweeping or protected.
@@ -882,7 +888,8 @@ CTRL.FLUSH, starts a drain, during which STATUS.DRAINING is 1:
 #. New write requests are held at the subordinate port, while read
    requests are still accepted. The sweep issues no new piece, and a sweep
    of the region being disabled is stopped. Sweep pieces already issued
-   complete and merge.
+   complete and merge, and a piece that DRAM answered with an error is
+   read again first. Those of a stopped sweep merge with no byte written.
 #. Once every accepted write is complete, read requests are held as well.
 #. Once every read and sweep piece is complete, the cache writes back every
    dirty line, waits for every write-back's B, and then invalidates all 128

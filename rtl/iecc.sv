@@ -221,6 +221,7 @@ module iecc
   logic [OUTSTANDING-1:0]         wr_line_ready;
   logic                           wr_merged;
   logic [ENTRY_BITS-1:0]          wr_merged_index;
+  logic                           wr_merged_lost;
   logic                           aw_cur_valid;
   logic [31:6]                    aw_cur_piece;
   logic                           aw_gen_valid;
@@ -354,6 +355,7 @@ module iecc
   logic                           sw_merge_valid;
   logic [1:0]                     sw_merge_index;
   logic [63:0]                    sw_merge_bytes;
+  logic                           sw_merge_keep;
   logic                           sw_merged;
   logic                           sweep_err_valid;
   logic [31:0]                    sweep_err_addr;
@@ -606,6 +608,7 @@ module iecc
     .wr_poisoned         (wr_poisoned),
     .wr_merged           (wr_merged),
     .wr_merged_index     (wr_merged_index),
+    .wr_merged_lost      (wr_merged_lost),
     .live_b_valid        (live_b_valid),
     .live_b_index        (mgr_b_id[ENTRY_BITS-1:0]),
     .live_b_resp         (mgr_b_resp),
@@ -650,6 +653,7 @@ module iecc
     .wr_check         (wr_check),
     .wr_merged        (wr_merged),
     .wr_merged_index  (wr_merged_index),
+    .wr_merged_lost   (wr_merged_lost),
     .wr_line_ready    (wr_line_ready),
     .chk_set          (chk_set),
     .chk_index        (chk_index),
@@ -668,6 +672,7 @@ module iecc
     .sw_merge_valid   (sw_merge_valid),
     .sw_merge_index   (sw_merge_index),
     .sw_merge_bytes   (sw_merge_bytes),
+    .sw_merge_keep    (sw_merge_keep),
     .sw_merged        (sw_merged),
     .fill_ar_valid    (fill_ar_valid),
     .fill_ar_ready    (fill_ar_ready),
@@ -869,6 +874,7 @@ module iecc
     .sw_merge_valid  (sw_merge_valid),
     .sw_merge_index  (sw_merge_index),
     .sw_merge_bytes  (sw_merge_bytes),
+    .sw_merge_keep   (sw_merge_keep),
     .sw_merged       (sw_merged),
     .err_valid       (sweep_err_valid),
     .err_addr        (sweep_err_addr),

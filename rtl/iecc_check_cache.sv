@@ -26,6 +26,7 @@ module iecc_check_cache
   input  logic [OUTSTANDING-1:0][63:0]        wr_check,
   output logic                                wr_merged,
   output logic [ENTRY_BITS-1:0]               wr_merged_index,
+  output logic                                wr_merged_lost,
   output logic [OUTSTANDING-1:0]              wr_line_ready,
 
   // check bytes for the read path, into the read entry
@@ -50,6 +51,7 @@ module iecc_check_cache
   input  logic                                sw_merge_valid,
   input  logic [1:0]                          sw_merge_index,
   input  logic [63:0]                         sw_merge_bytes,
+  input  logic                                sw_merge_keep,
   output logic                                sw_merged,
 
   // fills and write-backs
@@ -134,9 +136,9 @@ module iecc_check_cache
   logic                           failed_free;
   logic [1:0]                     failed_pick;
   logic                           fill_failed;
-  logic                           refill;
-  logic                           fill_done;
   logic [63:0]                    victim_strobe;
+  logic                           merge_lost;
+  logic                           sweep_lost;
 
   // entries bound to lines
   logic [OUTSTANDING-1:0]        rd_bound;
@@ -783,7 +785,7 @@ module iecc_check_cache
         resolve_wait_slot = free_slot;
       end else if (resolve_hit && line_pending[resolve_line]) begin
         // a fill that writes its last row now releases the line at once
-        resolve_wait = !(fill_done && fill_beat_line == resolve_line);
+        resolve_wait = !(fill_last_beat && fill_beat_line == resolve_line);
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (fill_serving[slot] && slot_line[slot] == resolve_line) begin
             resolve_wait_slot = 2'(slot);
@@ -830,11 +832,10 @@ module iecc_check_cache
   assign fill_last_beat = fill_beat && slot_fill_beats[fill_beat_slot] == 3'd3;
   assign fill_beat_line = slot_line[fill_beat_slot];
 
-  // A failed fill takes a free failed-line entry. With none free the line is read again, and the
-  // entries that wait on it keep waiting.
+  // A failed fill takes a free failed-line entry. A line that found none is never written back, so a
+  // write that merges into it loses its check bytes and answers SLVERR, and the sweep holds a piece
+  // for it until the line is replaced or the sweep stops.
   assign fill_failed = fill_last_beat && (slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY);
-  assign refill = fill_failed && !failed_free;
-  assign fill_done = fill_last_beat && !refill;
   assign wb_b = b_valid && b_id[5] && b_id[4:2] == 3'b110;
   assign wb_b_slot = b_id[1:0];
 
@@ -876,14 +877,14 @@ module iecc_check_cache
       if (resolve_flush_writeback) begin
         line_dirty[resolve_line] <= 1'b0;
       end
-      if (fill_done) begin
+      if (fill_last_beat) begin
         line_pending[fill_beat_line] <= 1'b0;
         line_fill_error[fill_beat_line] <= slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY;
       end
-      if (do_merge_write) begin
+      if (do_merge_write && !merge_lost) begin
         line_dirty[merge_line] <= 1'b1;
       end
-      if (do_merge_sweep) begin
+      if (do_merge_sweep && sw_merge_keep) begin
         line_dirty[sw_line[sw_merge_index]] <= 1'b1;
       end
     end
@@ -903,15 +904,15 @@ module iecc_check_cache
       sw_wait <= '0;
     end else begin
       for (int entry = 0; entry < OUTSTANDING; entry++) begin
-        if (fill_done && rd_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_last_beat && rd_wait_slot[entry] == fill_beat_slot) begin
           rd_wait[entry] <= 1'b0;
         end
-        if (fill_done && wr_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_last_beat && wr_wait_slot[entry] == fill_beat_slot) begin
           wr_wait[entry] <= 1'b0;
         end
       end
       for (int entry = 0; entry < SWEEP_ENTRIES; entry++) begin
-        if (fill_done && sw_wait_slot[entry] == fill_beat_slot) begin
+        if (fill_last_beat && sw_wait_slot[entry] == fill_beat_slot) begin
           sw_wait[entry] <= 1'b0;
         end
       end
@@ -1016,7 +1017,8 @@ module iecc_check_cache
     end
   end
 
-  // failed lines: a free entry, the bytes merged in this cycle, and the strobes of a write-back
+  // failed lines: a free entry, the bytes merged in this cycle, the strobes of a write-back, and
+  // merges into a failed line without an entry
   always_comb begin
     failed_free = 1'b0;
     failed_pick = 2'd0;
@@ -1027,21 +1029,31 @@ module iecc_check_cache
       end
     end
     victim_strobe = '1;
+    merge_lost = line_fill_error[merge_line];
+    sweep_lost = line_fill_error[sw_line[sw_merge_index]];
     for (int entry = 0; entry < FAILED_LINES; entry++) begin
       failed_merge[entry] = '0;
       for (int piece = 0; piece < 8; piece++) begin
         if (do_merge_write && failed_line[entry] == merge_line && int'(merge_addr) == piece) begin
           failed_merge[entry][8*piece +: 8] = merge_written;
         end
-        if (do_merge_sweep && failed_line[entry] == sw_line[sw_merge_index]
+        if (do_merge_sweep && sw_merge_keep && failed_line[entry] == sw_line[sw_merge_index]
             && int'(sw_check_addr[sw_merge_index][5:3]) == piece) begin
           failed_merge[entry][8*piece +: 8] = 8'hff;
         end
       end
       if (!failed_valid[entry]) begin
         failed_merge[entry] = '0;
-      end else if (failed_line[entry] == resolve_line) begin
-        victim_strobe = failed_mask[entry] | failed_merge[entry];
+      end else begin
+        if (failed_line[entry] == resolve_line) begin
+          victim_strobe = failed_mask[entry] | failed_merge[entry];
+        end
+        if (failed_line[entry] == merge_line) begin
+          merge_lost = 1'b0;
+        end
+        if (failed_line[entry] == sw_line[sw_merge_index]) begin
+          sweep_lost = 1'b0;
+        end
       end
     end
   end
@@ -1125,11 +1137,6 @@ module iecc_check_cache
           slot_fill_error[fill_beat_slot] <= 1'b1;
         end
       end
-      if (refill) begin
-        slot_fill_beats[fill_beat_slot] <= '0;
-        slot_fill_sent[fill_beat_slot] <= 1'b0;
-        slot_fill_error[fill_beat_slot] <= 1'b0;
-      end
       if (resolve_alloc || resolve_flush_writeback) begin
         slot_busy[free_slot] <= 1'b1;
         slot_fill[free_slot] <= resolve_alloc;
@@ -1162,13 +1169,14 @@ module iecc_check_cache
   // a write merges only once the reads that it follows hold their check bytes
   assign merge_write_want = merge_pick != '0;
   assign merge_sweep_want = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
-                            && !sw_merge_issued[sw_merge_index];
+                            && !sw_merge_issued[sw_merge_index] && !(sw_merge_keep && sweep_lost);
   assign do_fill_write = fill_beat;
   assign do_merge_write = !fill_beat && merge_write_want;
   assign do_merge_sweep = !fill_beat && !merge_write_want && merge_sweep_want;
   assign sw_merged = do_merge_sweep;
   assign wr_merged = do_merge_write;
   assign wr_merged_index = wr_merge;
+  assign wr_merged_lost = merge_lost;
 
   always_comb begin
     p0_next_en = do_fill_write || do_merge_write || do_merge_sweep;
@@ -1199,7 +1207,7 @@ module iecc_check_cache
         p0_mask <= merge_addr[3] ? {merge_written, 8'd0} : {8'd0, merge_written};
         p0_wdata <= {merge_bytes, merge_bytes};
       end else begin
-        p0_mask <= sw_check_addr[sw_merge_index][3] ? 16'hff00 : 16'h00ff;
+        p0_mask <= !sw_merge_keep ? 16'h0000 : (sw_check_addr[sw_merge_index][3] ? 16'hff00 : 16'h00ff);
         p0_wdata <= {sw_merge_bytes, sw_merge_bytes};
       end
     end

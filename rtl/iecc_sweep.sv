@@ -52,6 +52,7 @@ module iecc_sweep
   output logic                                sw_merge_valid,
   output logic [1:0]                          sw_merge_index,
   output logic [63:0]                         sw_merge_bytes,
+  output logic                                sw_merge_keep,
   input  logic                                sw_merged,
 
   // DRAM errors
@@ -84,8 +85,7 @@ module iecc_sweep
   logic                                commit;
   logic                                head_done;
   logic                                reread;
-  logic                                drop;
-  logic                                retire;
+  logic                                reissue;
   logic                                beat;
   logic [1:0]                          beat_entry;
   logic [2:0]                          beat_index;
@@ -163,20 +163,20 @@ module iecc_sweep
         tail <= tail + 2'd1;
         entry_beats[tail] <= '0;
       end
-      if (sweep_ar_valid && sweep_ar_ready && !reread) begin
+      if (sweep_ar_valid && sweep_ar_ready && !reissue) begin
         issue <= issue + 2'd1;
       end
-      unissued <= unissued + {2'd0, commit} - {2'd0, sweep_ar_valid && sweep_ar_ready && !reread};
+      unissued <= unissued + {2'd0, commit} - {2'd0, sweep_ar_valid && sweep_ar_ready && !reissue};
       if (beat) begin
         entry_beats[beat_entry] <= beat_index + 3'd1;
       end
-      if (sweep_ar_ready && reread) begin
+      if (sweep_ar_ready && reissue) begin
         entry_beats[head] <= '0;
       end
-      if (retire) begin
+      if (sw_merged) begin
         head <= head + 2'd1;
       end
-      count <= count + {2'd0, commit} - {2'd0, retire};
+      count <= count + {2'd0, commit} - {2'd0, sw_merged};
       // a finished region stays sweeping through the cycle of done, until its protected bit is set
       if (active && count == '0 && !commit && (stopping || all_issued) && !armed) begin
         active <= 1'b0;
@@ -196,24 +196,25 @@ module iecc_sweep
       sw_check_addr[tail] <= next_check_addr;
     end
     // copy of the oldest piece in flight, for the watermark compares
-    if (commit && (count == '0 || (count == 3'd1 && retire))) begin
+    if (commit && (count == '0 || (count == 3'd1 && sw_merged))) begin
       head_piece <= sweep_next;
-    end else if (retire) begin
+    end else if (sw_merged) begin
       head_piece <= entry_piece[head + 2'd1];
     end
   end
 
   // A piece that DRAM answered with an error is read again before anything is merged, since its check
-  // bytes would protect data that the sweep never got. A stopping sweep drops it instead.
+  // bytes would protect data that the sweep never got. The read again waits for room as a new piece
+  // does. A stopping sweep merges its pieces with no byte written, which frees their cache bindings
+  // whatever their reads returned.
   assign head_done = count != '0 && entry_beats[head] == 3'd4;
   assign reread = head_done && entry_failed[head] && !stopping;
-  assign drop = head_done && entry_failed[head] && stopping;
-  assign retire = sw_merged || drop;
+  assign reissue = reread && room;
 
   // reads in entry order, a read again first
-  assign sweep_ar_valid = reread || unissued != '0;
-  assign sweep_ar_index = {3'b111, reread ? head : issue};
-  assign sweep_ar_addr = {entry_piece[reread ? head : issue], 6'd0};
+  assign sweep_ar_valid = reissue || unissued != '0;
+  assign sweep_ar_index = {3'b111, reissue ? head : issue};
+  assign sweep_ar_addr = {entry_piece[reissue ? head : issue], 6'd0};
 
   // read beats are encoded as they arrive
   assign beat = r_valid && r_id[5] && r_id[4:2] == 3'b111;
@@ -234,7 +235,7 @@ module iecc_sweep
       if (commit) begin
         entry_failed[tail] <= 1'b0;
       end
-      if (sweep_ar_ready && reread) begin
+      if (sweep_ar_ready && reissue) begin
         entry_failed[head] <= 1'b0;
       end
       if (beat && r_resp != RESP_OKAY) begin
@@ -256,7 +257,8 @@ module iecc_sweep
   end
 
   // merges strictly in address order
-  assign sw_merge_valid = head_done && !entry_failed[head];
+  assign sw_merge_valid = head_done && (!entry_failed[head] || stopping);
+  assign sw_merge_keep = !entry_failed[head] && !stopping;
   assign sw_merge_index = head;
   assign sw_merge_bytes = entry_check[head];
 

@@ -79,6 +79,7 @@ module iecc_tracker
   input  logic [OUTSTANDING-1:0]               wr_poisoned,
   input  logic                                 wr_merged,
   input  logic [ENTRY_BITS-1:0]                wr_merged_index,
+  input  logic                                 wr_merged_lost,
 
   // manager B of live writes
   input  logic                                 live_b_valid,
@@ -214,6 +215,7 @@ module iecc_tracker
   logic [OUTSTANDING-1:0]                  wr_last_piece;
   logic [OUTSTANDING-1:0][3:0]             wr_id;
   logic [OUTSTANDING-1:0][1:0]             wr_b_resp;
+  logic [OUTSTANDING-1:0]                  wr_lost;
   logic [OUTSTANDING-1:0]                  wr_merged_flag;
   logic [OUTSTANDING-1:0]                  wr_complete;
   logic [OUTSTANDING-1:0][OUTSTANDING-1:0] write_deps;
@@ -550,17 +552,20 @@ module iecc_tracker
       wr_count <= '0;
       wr_b_done <= '0;
       wr_merged_flag <= '0;
+      wr_lost <= '0;
     end else begin
       if (live_b_valid) begin
         wr_b_done[live_b_index] <= 1'b1;
       end
       if (wr_merged) begin
         wr_merged_flag[wr_merged_index] <= 1'b1;
+        wr_lost[wr_merged_index] <= wr_merged_lost;
       end
       if (wr_take) begin
         wr_live[wr_tail] <= 1'b1;
         wr_b_done[wr_tail] <= 1'b0;
         wr_merged_flag[wr_tail] <= 1'b0;
+        wr_lost[wr_tail] <= 1'b0;
         wr_tail <= next_entry(wr_tail);
       end
       if (wr_release) begin
@@ -665,7 +670,7 @@ module iecc_tracker
   always_comb begin
     if (wr_mode[wr_head] == MODE_ERROR) begin
       piece_resp = RESP_SLVERR;
-    end else if (wr_poisoned[wr_head]) begin
+    end else if (wr_poisoned[wr_head] || wr_lost[wr_head]) begin
       piece_resp = worse_resp(wr_b_resp[wr_head], RESP_SLVERR);
     end else begin
       piece_resp = wr_b_resp[wr_head];
