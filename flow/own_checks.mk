@@ -27,7 +27,7 @@ CLOCK_LIMITS := CLOCK_SKEW_LIMIT=0.6 CLOCK_INSERTION_LIMIT=3.5 CLOCK_SLEW_LIMIT=
 	CLOCK_TRUNK_LAYERS="met3 met4" CLOCK_TRUNK_WIDTH=0.6 CLOCK_TRUNK_STUB=2.0
 UTILIZATION_LIMITS := UTILIZATION_TARGET=44 UTILIZATION_TOLERANCE=2
 
-OWN_CHECKS := own-check-scan own-check-reset own-check-clocks own-check-power own-check-utilization
+OWN_CHECKS := own-check-scan own-check-reset own-check-clocks own-check-power own-check-utilization own-check-descriptor
 
 .PHONY: own-checks own-check-faults $(OWN_CHECKS)
 
@@ -94,6 +94,15 @@ own-check-utilization: $(foreach stage,$(UTILIZATION_STAGES),$(FLOW_DIR)/$(stage
 		[ $$status -eq 0 ] || exit 1; \
 	done
 
+# the descriptor macro's port 0 address and write data from flops without reset, on the netlist
+STATIC_TIMER := sta -no_splash -exit
+CHECK_DESCRIPTOR = $(STATIC_TIMER) scripts/descriptor_port.tcl
+
+own-check-descriptor: $(CHECK_NETLIST) $(TECH_VIEWS)
+	PORT_NETLIST=$(CHECK_NETLIST) $(CHECK_DESCRIPTOR) > $(CHECK_DIR)/descriptor.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL)|descriptor port 0:" $(CHECK_DIR)/descriptor.log; \
+		grep -q "^PASS descriptor port 0" $(CHECK_DIR)/descriptor.log && [ $$status -eq 0 ]
+
 # each check is seen to stop on a bad input of tests/cases
 OWN_FAULT_DIR := $(CHECK_DIR)/faults
 
@@ -122,4 +131,7 @@ own-check-faults: $(CHECK_NETLIST) $(CHECK_DATABASE) $(FLOW_DIR)/2_4_scan.odb
 	$(call own_fault,power,$(IDLE_POWER) --sources $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) --out $(OWN_FAULT_DIR)/power \
 		--windows tests/cases/idle_power_windows.txt --simulate "$(call simulate,$(OWN_FAULT_DIR)/power/run.f,power_activity)",FAIL idle power)
 	$(call own_fault,utilization,env CHECK_STAGE=2_4_scan CHECK_FAULT=tests/cases/utilization_faults.tcl $(CHECK_UTILIZATION),FAIL utilization)
+	sed -f tests/cases/descriptor_port_faults.sed $(CHECK_NETLIST) > $(OWN_FAULT_DIR)/descriptor_faults.v
+	@! cmp -s $(CHECK_NETLIST) $(OWN_FAULT_DIR)/descriptor_faults.v || (echo "descriptor_port_faults.sed changed nothing"; exit 1)
+	$(call own_fault,descriptor,env PORT_NETLIST=$(OWN_FAULT_DIR)/descriptor_faults.v $(CHECK_DESCRIPTOR),FAIL descriptor port 0 address or data)
 	@echo "every own check stopped on its bad input"
