@@ -857,6 +857,99 @@ proved as an enable; hold into ``sedfxtp`` at ff; skew at the port
 registers; at most 11 root inverters on the pin inverter; the SRAM clock
 pin load; the size check, since synthesis does not change.
 
+Repairs of release 1.5
+----------------------
+
+The repairs of release 1.5 (the sweep's end, failed check line fills,
+sweep reads answered with an error, a region enabled before CTRL.ENABLE and
+the descriptor port's address select) were reviewed on their first RTL,
+hunting deadlock, lost check bytes, a cycle with neither sweeping nor
+protected, resets and the stated latencies and rates. The RTL and the
+specification were changed as below (*Interface of the inline ECC engine*,
+sections Region states and Manager port, and *Design of the inline ECC
+engine*, sections Check cache and Sweep).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - DRAM answers every read of one sweep piece with SLVERR. The piece is
+       read again without end, the watermark stays at it, a write to it
+       waits and every later write request waits behind it, and a flush or
+       the disable of another region cannot finish its drain. Only the
+       disable of the sweeping region recovers.
+     - serious
+     - None in the RTL: no check byte can be computed for data that DRAM
+       does not return, and a poisoned byte computed from other data can
+       still correct the true data to a wrong word. The specification
+       states the hold, that each read again is logged as a DRAM error of
+       the sweep, and the recovery by clearing the region's enable bit. A
+       read again now also waits for spare bandwidth like a new piece.
+     - ``+test=release``, subtest ``sweep_piece_held``: every read of one
+       piece refused, writes and a flush held for 3,000 cycles, reads again
+       counted, held while the read entries are busy, then the disable
+       completes both writes
+   * - R2
+     - Four failed lines hold the four failed-line entries and a fifth
+       fill fails. The first RTL issued the fifth fill again while the
+       access behind it kept waiting, and nothing frees an entry short of
+       replacing one of the four lines or a drain, which waits for that
+       access, so the engine hung.
+     - serious
+     - A fill that finds no free entry completes at once. Its line is
+       never made dirty, so it is never written back, a write that merges
+       into it answers SLVERR, and a sweep merge into it waits until the
+       line is replaced or the sweep stops.
+     - ``+test=release``, subtest ``failed_fill_overflow``: six check
+       lines whose fills keep failing, each access answered within 2,000
+       cycles, no write to the six lines in DRAM, a flush that completes
+   * - R3
+     - The first RTL folded release 1.2's change into ``rtl/`` while the
+       build still applied ``eco/rtl.patch`` to it and the sign-off ran
+       release 1.1's bench, which expects the last error of any kind.
+     - serious
+     - The build of release 1.5 takes ``rtl/`` as it stands and runs the
+       bench with release 1.2's patch and this release's applied to a copy
+       (*Release 1.5*).
+     - the sign-off's bench, netlist and mutant checks on the patched bench
+   * - R4
+     - A stopped sweep dropped a piece that DRAM had answered with an
+       error without telling the check cache, so the piece's entry stayed
+       bound and its line could never be a victim until a later sweep used
+       that entry.
+     - minor
+     - A stopped sweep merges each remaining piece with no byte written,
+       which frees its binding by the cache's own merge handshake.
+     - ``+test=release``, subtest ``stopped_sweep_way``: after the stop,
+       two other lines of the set are fetched at once and both stay
+       cached
+   * - R5
+     - The documents did not state the sweep's read again under the rule
+       for spare bandwidth or during a drain, the partial strobes of a
+       failed line's write-back, the drain's first step for a failed piece,
+       or what a disable in the cycles of a sweep's end gives.
+     - minor
+     - The interface states the strobes, the hold and the order of a
+       disable and the sweep's end, and the plan states the read again's
+       room rule and the drain step.
+     - none: documents
+
+Found sound: the end of a sweep (the done cycle sees the region sweeping,
+the next one protected, and a write held on the last piece is allocated as
+checked), a region that ends at 2^32, back-to-back sweeps and a disable in
+the cycles round the done; the failed-line masks against the byte lanes of
+the write-back beats, merges in the cycles round a victim's resolution,
+and a flush; the read again of a transient error; the wait for
+CTRL.ENABLE; the descriptor address select; the address latency of 6
+cycles, read latency of 4, hit rates of 1.0 and stream rates of 0.889 in
+the bench's workload on the first RTL.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 
