@@ -69,10 +69,11 @@ def main():
             worse.append(f"{name}: not measured on the changed layout")
             continue
         tolerance = args.insertion_tolerance if args.insertion_tolerance is not None and name.endswith(" insertion ns") else args.tolerance
-        allowed = before[name] + (tolerance if name.endswith(" ns") else ROUNDING_UM if name.endswith(" um") else 0)
-        marker = "worse" if after[name] > allowed else "same or better"
+        # rounded, since a figure one step of the check's rounding above another is not worse
+        allowed = round(before[name] + (tolerance if name.endswith(" ns") else ROUNDING_UM if name.endswith(" um") else 0), 6)
+        marker = "worse" if round(after[name], 6) > allowed else "same or better"
         print(f"{name}: {before[name]} -> {after[name]} ({marker})")
-        if after[name] > allowed:
+        if round(after[name], 6) > allowed:
             worse.append(f"{name}: {before[name]} -> {after[name]}")
     if worse:
         print(f"FAIL clock comparison: {len(worse)} figures worse than the start layout's: " + "; ".join(worse))
