@@ -125,6 +125,48 @@ puts "eco: $index outputs got a delay cell for hold"
 # setup again, since hold buffers on port paths take from its slack
 repair_timing -setup -setup_margin $eco_setup_margin
 
+# An input that still misses is reached through a chain that slew and timing repairs built in turns,
+# where a buffer can drive nothing but the next buffer beside it (the core reset's pin, over 960 um of
+# buffers to its synchronizer). Each such buffer only adds its own delay, so it is taken out, its net
+# is routed again, and the timing repair runs once more.
+set paired {}
+set joined {}
+foreach port [get_ports -filter "direction == input" *] {
+    if {[get_property $port slack_max] >= 0.0} continue
+    set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            set out [[output_of $inst] getNet]
+            lappend pending $out
+            set loads [lmap load [$out getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+            if {[$inst isDoNotTouch] || [$out isDoNotTouch] || [llength $loads] != 1 || [llength [$out getBTerms]]} continue
+            set next [[lindex $loads 0] getInst]
+            if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$next getMaster] getName]]} continue
+            set box [$inst getBBox]
+            set next_box [$next getBBox]
+            if {abs([$box xMin] - [$next_box xMin]) + abs([$box yMin] - [$next_box yMin]) > [database_units 20]} continue
+            lappend paired [$inst getName]
+            lappend joined [$net getName] [$out getName]
+        }
+    }
+}
+if {[llength $paired]} {
+    remove_buffers {*}$paired
+    foreach name $joined {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+puts "eco: [llength $paired] buffers beside the next one on missing input paths taken out: $paired"
+
 reroute_changes $before round1
 
 # rerouted nets can detour round crowded places, so a second round repairs the slew and load that
