@@ -67,7 +67,7 @@ endif
 # chains, which the stage keeps; its final database is never remade by those rules
 TRUNK_KEPT := 2_4_scan.odb 3_2_scan_chains.odb reports/scan_chains.tsv
 TRUNK_OLD := $(addprefix -o ,$(TRUNK_LAYOUT) $(addprefix $(TRUNK_FLOW)/,$(TRUNK_KEPT)))
-TRUNK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(TRUNK_FLOW) VIEWS_DIR=$(TRUNK_VIEWS) CHECK_DIR=$(TRUNK_CHECKS) OWN_DESIGN=$(BENCH_DESIGN) $(TRUNK_OLD)
+TRUNK_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(TRUNK_FLOW) VIEWS_DIR=$(TRUNK_VIEWS) CHECK_DIR=$(TRUNK_CHECKS) $(TRUNK_OLD)
 
 .PHONY: trunk-layout trunk-kept trunk-views trunk-views-check trunk-own-checks trunk-own-check-faults trunk-route-image
 
@@ -90,7 +90,7 @@ trunk-views-check: trunk-kept
 
 trunk-own-checks: trunk-kept $(BENCH_DESIGN)
 	@failed=""; \
-	$(TRUNK_MAKE) own-checks || failed="$$failed own-checks"; \
+	$(TRUNK_MAKE) OWN_DESIGN=$(BENCH_DESIGN) own-checks || failed="$$failed own-checks"; \
 	$(TRUNK_COMPARE) --after $(TRUNK_CHECKS)/clocks > $(TRUNK_CHECKS)/clocks_compared.txt || failed="$$failed clock-comparison"; \
 	tail -1 $(TRUNK_CHECKS)/clocks_compared.txt; \
 	if [ -n "$$failed" ]; then echo "hand-off own checks failed:$$failed"; exit 1; fi
