@@ -1158,16 +1158,19 @@ met3 and met4 with a rule of double width and double spacing (0.6 um and
 0.6 um). Only the nets from the copies and leaf buffers to the clock pins
 are routed at default width. The router writes a trunk net's wire at the
 default width wherever it cannot keep the rule when it routes that net, and
-the timing ECO's reroutes take some trunk wire over met1 and met2. Release
-1.3 then widens every narrow segment where the rule fits as it lies
-(section Release 1.3, the trunk rule by metal alone). The clock check
-measures the rule on the final layout at every corner. It counts the
+the timing ECO's reroutes take some trunk wire over met1 and met2. The
+flow's last stage then widens every narrow segment where the rule fits as
+it lies (section Release 1.3, the trunk rule by metal alone, where the
+stage was first made). The clock check measures the rule on the final
+layout at every corner, on the trunk nets of both clocks. It counts the
 segments over 2 um at default width on met3 and met4, the segments over
 2 um off met3 and met4, and the shapes of other nets within the rule's
 spacing of trunk wire, and it fails on any of them.
 
 The ``reg_clk`` tree is built by the tree stage's own command, two buffer
-levels deep and without gates.
+levels deep and without gates. Its two trunk nets, from the pin to the leaf
+buffers, take the trunk rule after the tree stage and are held to met3 and
+met4 like those of ``clk``.
 
 .. list-table:: The ``clk`` tree of the hand-off layout
    :header-rows: 1
@@ -1175,21 +1178,19 @@ levels deep and without gates.
    * - Item
      - Count
    * - register and macro clock pins
-     - 30,841 and 14
+     - 31,404 and 14
    * - tree pins, trunk nets
-     - 59,027, 6,196
-   * - root inverters, unit gate copies, heads
-     - 6, 72, 207
-   * - row gate copies and leaf buffers
-     - 7,674 and 217
+     - 61,032, 6,387
+   * - root inverters, unit gate copies, clock gates in all
+     - 6, 76, 8,281
+   * - repeaters, upper, region and head inverters, leaf buffers
+     - 602, 489, 949, 263, 220
    * - balancing delay cells
-     - 3,874
+     - 3,987
 
-The pins, tree pins and trunk nets come from the clock check of release 1.3
-(*Release 1.3*, section Clock check). The copies, leaf buffers and delay cells
-come from the same layout's clock ways read by class (*Release 2.0 stage*,
-section Before the build), and the root's cells from *Clock tree round a
-shared distribution*.
+The pins, tree pins and trunk nets come from the clock check of release 1.5
+(*Release 1.5*, section Clock check), and the cells from the names that the
+tree stage gives them in the same layout.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -1263,13 +1264,15 @@ more than budgeted. The far groups' upper and region inverters, held to
 Insertion and the trunk rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the hand-off layout insertion is 3.588 ns at ss_100C_1v60 against the
-specification's 3.5 ns (1.963 ns at tt, 1.333 ns at ff), with 0.488 ns of
-skew, and 532 of the 6,196 trunk nets keep 2,235 narrow segments, 141 nets
-run 695 um off met3 and met4, and 5,904 shapes of other nets lie within the
-rule's spacing (the clock check in runs 30, 33 and 37 of *Runs*, the spacing
-count from run 33 on). The latest sink is ``u_read_path.buffer_data[4985]``
-at the east end of the read buffer, on a way with two repeater pairs.
+On the hand-off layout insertion is 3.699 ns at ss_100C_1v60 against the
+specification's 3.5 ns (2.035 ns at tt, 1.380 ns at ff), with 0.523 ns of
+skew, and 891 of the 6,389 trunk nets of both clocks keep 4,585 narrow
+segments, 114 nets run 458 um off met3 and met4, and 10,645 shapes of other
+nets lie within the rule's spacing (the clock check of release 1.5 in run
+40 of *Runs*). The two ``reg_clk`` trunk nets keep the rule. Release
+1.3's layout of release 1.2's netlist had 3.588 ns and 532 narrow nets. The
+latest sink is ``u_read_path.buffer_data[2802]`` at the east end of the read
+buffer, on a way with two repeater pairs.
 Insertion is limited by those pairs and by the two ``sdlclkp_4`` gate
 levels, which took 0.91 ns together on run 20's latest way. The trunk rule
 is limited by the crowding of double-width nets round the root, where the 72
@@ -1722,3 +1725,27 @@ added wire off met3 and met4 (*Trunk rule of release 1.3*, section
 Trials). Wire off met3 and met4 follows the global route where its guide
 lies on met1 or met2, or approaches a pin whose way up is taken, and is not
 changed here.
+
+Release 1.5, the repairs in a new layout
+----------------------------------------
+
+Release 1.5 repairs the sweep's end, the write-back of a line whose fill
+failed, sweep reads answered with an error, the sweep of a region enabled
+before CTRL.ENABLE and the descriptor port's address select (sections
+Check cache and Sweep, and *Interface of the inline ECC engine*, section
+Region states). The repairs add about 2,200 cells and change the check
+cache, the sweep, the tracker and the register file, more than an ECO on a
+routed layout can carry, so the release is a new run of the flow from
+``rtl/``, which now holds release 1.2's change as well. The flow is that of
+release 1.1 with two changes: the ``reg_clk`` trunk nets take the trunk
+rule and the layer range with those of ``clk``, and release 1.3's widening
+is the flow's last stage, whose guard compares the widened layout with the
+finished one. Outline, floorplan, pins, grid, scan and tree structure are
+unchanged.
+
+The release 1.1 testbench stays as it is. The bench of this release is that
+testbench with release 1.2's patch and this release's, applied to a copy,
+and the release configuration (``signoff/iecc.toml``) names the copy's
+design description, the new synthesis and the widened layout. Release 1.2's
+ECO stage and configuration, and release 1.3's configuration, are not part
+of the build, since the new layout does not need them.

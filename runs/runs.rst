@@ -360,3 +360,43 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - DEFs of releases 1.1, 1.2 and 1.3 equal to run 33's but for the header; 6,196 trunk nets as before
      - *Release 2.0 stage*
+   * - 38, release 1.5: the repaired RTL through the flow to GDS, the register clock's trunk under the rule, the trunk widening as the last stage; whole sign-off in a working build folder (commit cf40a39)
+     - fdc7721
+     - GDS, trunk stage, whole sign-off
+     - -0.022 (sign-off; ``rst_n`` recovery at ``u_core_reset.released``)
+     - -0.028
+     - +0.097 at ff (sign-off)
+     - 0 over the tracks; 8,403 over the adjusted capacity
+     - 0 (DRC and LVS clean)
+     - 76,581 cells after synthesis; 892 narrowed trunk nets, 115 off met3 and met4; insertion 3.698 ns at ss
+     - *Release 1.5*
+   * - 39, run 38's layout from the ECO round on, with back-to-back buffers taken off missing input paths; sign-off's slack, clocks and electrical checks
+     - fdc7721
+     - ECO round, GDS, trunk stage, three sign-off checks
+     - +0.137 (sign-off)
+     - 0
+     - +0.097 at ff (sign-off)
+     - as run 38
+     - 0 (router)
+     - one buffer taken out; insertion 3.699 ns at ss
+     - *Release 1.5*
+   * - 40, release 1.5 from a clean checkout of 84f313a with an empty build folder; whole sign-off and own checks; the own checks' bad-input cases stopped at the reset case
+     - fdc7721
+     - GDS, trunk stage, whole sign-off
+     - +0.137 (sign-off)
+     - 0
+     - +0.097 at ff (sign-off)
+     - 0 over the tracks; 8,403 over the adjusted capacity, 10,795 after the repairs
+     - 0 (DRC and LVS clean)
+     - DEFs equal to run 39's through the ECO round; 132,364 cells placed; 891 narrowed trunk nets, 114 off met3 and met4; insertion 3.699 ns at ss
+     - *Release 1.5*
+   * - 41, the own checks' bad-input cases again in run 40's build folder at bd8df52
+     - fdc7721
+     - own checks' bad-input cases
+     - as run 40
+     - as run 40
+     - as run 40
+     - as run 40
+     - as run 40
+     - every case stopped its check
+     - *Release 1.5*
