@@ -12,27 +12,26 @@ for the 15-year long-life grade. What the block does at its ports and
 registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
-Every figure of the layout in this document comes from the whole sign-off of
-release 1.3 (run 30 of *Runs*), whose layout widens narrow clock trunk wire
-of release 1.2's (commit 3a497d4) by metal alone, release 1.2's being an ECO
-of eleven cells on release 1.1's (commit 6f52a38); from the project's own
-checks of that layout, the hand-off views written from it
-(``build/trunk/views``), and the check of those views against flat timing.
-The layouts of releases 1.1 and 1.2 give the same figures at the ports,
-clocks, power and IR drop. The clock figures stand in the table of section
-Clocks and the others in the two tables of section Figures of the hand-off
-layout, which a later run replaces, and the rest of the document refers to
-them by their rows. Limits, budgets and reset lengths are the
-specification's and do not change between runs.
+Every figure of the layout in this document comes from run 40 of *Runs*,
+which built release 1.5 from a clean checkout of commit 84f313a. Its layout
+is the RTL placed and routed by the flow, whose last stage widens narrow
+clock trunk wire by metal alone. The figures come from the run's whole
+sign-off, the project's own checks of the layout, the hand-off views written
+from it (``build/trunk/views``) and the check of those views against flat
+timing. Run 39 built the same layout, and its sign-off gives the same slack
+and clock figures. The clock figures stand in the table of section Clocks
+and the others in the two tables of section Figures of the hand-off layout,
+which a later run replaces, and the rest of the document refers to them by
+their rows. Limits, budgets and reset lengths are the specification's and do
+not change between runs.
 
 Views
 -----
 
-``make views`` writes the views of the routed layouts: release 1.3's in
-``build/trunk/views``, which are the hand-off, release 1.2's in
-``build/eco/views`` and release 1.1's in ``build/views``. Each Liberty model is written in a session with only its
-corner loaded, from the functional constraints without their driving
-cells.
+``make views`` writes the views of the hand-off layout, release 1.5's, into
+``build/trunk/views``. The views of releases 1.1 to 1.3 are built at commit
+14e4d3d. Each Liberty model is written in a session with only its corner
+loaded, from the functional constraints without their driving cells.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +143,11 @@ inside every figure. A SoC whose own buffer drives the pin replaces that
 share with its own buffer's delay into the same load. The share depends on
 the edge and the load at the pin, so the three are given together. The
 figures below are those of the hand-off layout and are the same in both
-modes. They come from the project's clock check, with wires extracted by
-the kit's rules at each corner and the grade's derates, and the mean
-arrivals from the sign-off's timing, both in the whole sign-off of release
-1.3 (run 30 of *Runs*). The clock check's lines are in *Release 1.3*,
-section Clock check.
+modes. They come from the project's clock check in run 40 of *Runs*, with
+wires extracted by the kit's rules at each corner and the grade's derates.
+The mean arrivals come from the sign-off's timing of the same run, as the
+arrival at the constraints' reference register, midway between early and
+late. The clock check's lines are in *Release 1.5*, section Clock check.
 
 .. list-table::
    :header-rows: 1
@@ -160,84 +159,84 @@ section Clock check.
      - ff_n40C_1v95
    * - ``clk``
      - mean register arrival, the port budgets' reference
-     - 3.031 ns
-     - 1.672 ns
-     - 1.129 ns
+     - 3.083 ns
+     - 1.707 ns
+     - 1.156 ns
    * - ``clk``
      - earliest register or macro clock pin, early derates
-     - 2.660 ns
-     - 1.456 ns
-     - 0.974 ns
+     - 2.723 ns
+     - 1.480 ns
+     - 0.989 ns
    * - ``clk``
      - insertion, the latest register or macro clock pin, late derates
        (limit 3.5 ns)
-     - **3.588 ns**
-     - 1.963 ns
-     - 1.333 ns
+     - **3.699 ns**
+     - 2.035 ns
+     - 1.380 ns
    * - ``clk``
      - skew between the registers of a timed path (limit 0.6 ns)
-     - 0.488 ns
-     - 0.268 ns
-     - 0.197 ns
+     - 0.523 ns
+     - 0.310 ns
+     - 0.228 ns
    * - ``clk``
      - driver's share, to the first tree pin
-     - 0.157 ns
+     - 0.158 ns
      - 0.094 ns
      - 0.068 ns
    * - ``clk``
      - edge at the first tree pin
-     - 0.201 ns
+     - 0.202 ns
      - 0.124 ns
      - 0.092 ns
    * - ``clk``
      - load on the pin's net, wire and the first inverter's input
-     - 38.1 fF
+     - 38.4 fF
+     - 37.4 fF
      - 37.2 fF
-     - 37.0 fF
    * - ``reg_clk``
      - mean register arrival
-     - 0.645 ns
-     - 0.373 ns
-     - 0.261 ns
+     - 0.503 ns
+     - 0.287 ns
+     - 0.201 ns
    * - ``reg_clk``
      - earliest to latest register clock pin, early and late derates
-     - 0.581 to 0.690 ns
-     - 0.333 to 0.398 ns
-     - 0.228 to 0.276 ns
+     - 0.467 to 0.549 ns
+     - 0.265 to 0.312 ns
+     - 0.185 to 0.218 ns
    * - ``reg_clk``
      - skew between the registers of a timed path
-     - 0.019 ns
-     - 0.015 ns
-     - 0.014 ns
+     - 0.010 ns
+     - 0.006 ns
+     - 0.005 ns
    * - ``reg_clk``
      - driver's share, to the first tree pin
-     - 0.169 ns
-     - 0.101 ns
-     - 0.073 ns
+     - 0.131 ns
+     - 0.077 ns
+     - 0.056 ns
    * - ``reg_clk``
      - edge at the first tree pin
-     - 0.217 ns
-     - 0.133 ns
-     - 0.099 ns
+     - 0.167 ns
+     - 0.102 ns
+     - 0.076 ns
    * - ``reg_clk``
      - load on the pin's net
-     - 44.2 fF
-     - 42.9 fF
-     - 42.1 fF
+     - 32.8 fF
+     - 31.8 fF
+     - 31.4 fF
    * - both
      - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.363 ns
-     - 0.230 ns
-     - 0.175 ns
+     - 0.366 ns
+     - 0.231 ns
+     - 0.176 ns
 
-Insertion at ss is 3.588 ns against the specification's 3.5 ns, so the
+Insertion at ss is 3.699 ns against the specification's 3.5 ns, so the
 block is not signed off on it. The SoC's clock tree must balance against
 the arrivals measured here, not against the specified limit. At ss the
-block's ``clk`` registers and macros are clocked from 2.660 to 3.588 ns
+block's ``clk`` registers and macros are clocked from 2.723 to 3.699 ns
 after the source's edge, and the port budgets count from the mean of
-3.031 ns (section Port budgets).
+3.083 ns (section Port budgets).
 
-The timing models give the pins a somewhat larger capacitance (42.8 fF for
+The timing models give the pins a somewhat larger capacitance (43.0 fF for
 ``clk`` at ss, section Figures of the hand-off layout). With a slower edge
 at the pin the first inverter also takes longer, so a driver whose edge is
 slower than the ``buf_4``'s adds more to the figures than its own delay.
@@ -655,7 +654,7 @@ The sign-off command passed all of its checks on the release layout, but
 the project's own clock check fails, and the following are open; the
 figures of each are in the tables.
 
-* Clock insertion is 3.588 ns at ss against the specification's 3.5 ns
+* Clock insertion is 3.699 ns at ss against the specification's 3.5 ns
   (section Clocks). The far ends of the read and write buffers lie 2 mm of
   wire from the tree's root and need two repeater pairs, and the two gate
   levels take about 0.9 ns. The SoC's tree must allow for the block's
@@ -663,10 +662,10 @@ figures of each are in the tables.
 * The clock trunk rule is missed. Round the tree's root, where many
   double-width nets leave a small area, and in other places where the
   router could not keep the rule, parts of trunk nets stay at the default
-  width, and short stretches run on met1 and met2. Release 1.3 widened
-  such parts where the rule fits as they lie, with no clock figure
-  changed.
-* The cell count, 74,361 after synthesis of release 1.2's RTL, is the
+  width, and short stretches run on met1 and met2. The flow's last stage
+  widens such parts where the rule fits as they lie, and keeps the widened
+  layout only if no clock or trunk figure is worse.
+* The cell count, 76,581 after synthesis of release 1.5's RTL, is the
   specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
   netlist.
@@ -685,11 +684,12 @@ figures of each are in the tables.
 Figures of the hand-off layout
 ------------------------------
 
-The sources are the whole sign-off of release 1.3's layout, built from a
-clean checkout of commit 41a4974 with an empty build folder, with its report
-and its timing, power and IR output (*Release 1.3*), the project's own
-checks that ``make signoff`` ran on that layout, the hand-off views written
-from it, and the check of those views (``make trunk-views-check``).
+The sources are the whole sign-off of release 1.5's layout in run 40 of
+*Runs*, which ``make signoff`` built from a clean checkout of commit 84f313a
+with an empty build folder, with its report and its timing, power and IR
+output (*Release 1.5*), the project's own checks that ``make signoff`` ran
+on that layout, the hand-off views written from it, and the check of those
+views (``make trunk-views-check``).
 
 .. list-table::
    :header-rows: 1
@@ -700,28 +700,28 @@ from it, and the check of those views (``make trunk-views-check``).
      - ff_n40C_1v95
      - Source
    * - clock pin capacitance, ``clk`` and ``reg_clk``
-     - 42.8, 47.4 fF
-     - 42.2, 46.6 fF
-     - 41.8, 45.9 fF
+     - 43.0, 35.1 fF
+     - 42.4, 34.7 fF
+     - 42.0, 34.2 fF
      - views, Liberty models
    * - worst setup slack, functional mode
-     - +0.387 ns (``rst_n`` recovery)
-     - +1.141 ns
-     - +1.468 ns
+     - +0.137 ns (``rst_n`` recovery)
+     - +1.048 ns
+     - +1.407 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.335 ns
-     - +0.196 ns
-     - +0.098 ns
+     - +0.280 ns
+     - +0.191 ns
+     - +0.097 ns
      - sign-off timing
    * - model more lenient than sign-off timing, any arc of the AXI ports
-     - 0.006 ns
+     - 0.005 ns
      - 0.003 ns
-     - 0.004 ns
+     - 0.003 ns
      - views check
    * - model more lenient than sign-off timing, any arc of the register
        port
-     - 0.001 ns
+     - 0.000 ns
      - 0.000 ns
      - 0.000 ns
      - views check
@@ -745,19 +745,19 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        ``u_check_data3``
      - views, LEF
    * - pin extents
-     - ``s_axi_`` y = 500.82 to 1,477.30 um; ``m_axi_`` y = 500.82 to
-       1,420.18 um; ``reg_`` x = 1,163.11 to 1,405.07 um; south pins
-       x = 825.01 to 3,076.71 um, ``rst_n`` at 2,214.67 um
+     - ``s_axi_`` y = 500.82 to 1,500.42 um; ``m_axi_`` y = 500.82 to
+       1,504.50 um; ``reg_`` x = 1,225.67 to 1,409.67 um; south pins
+       x = 825.01 to 3,069.81 um, ``rst_n`` at 2,422.59 um
      - final DEF
    * - supply pins
      - a 1.6 um square at each end of 77 met5 straps of ``vccd1`` and 78 of
        ``vssd1``
      - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.206 ns
+     - within 0.183 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
-     - 142.9 ps
+     - 127.9 ps
      - sign-off
    * - crossings between ``clk`` and ``reg_clk``
      - 81
@@ -766,29 +766,28 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 225.7 mW, of which clock network 107.7 mW, SRAMs 61.9 mW (35.0 mW
+     - 232.5 mW, of which clock network 112.2 mW, SRAMs 61.9 mW (35.0 mW
        of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 167.161 mW and 7.544 mW, 4.5 %; SRAMs by Liberty 26.929 and
-       0.157 mW, not in the ratio
+     - 174.124 mW and 7.450 mW, 4.3 %; SRAMs by Liberty 26.926 and
+       0.156 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
-     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.2 mV (0.73 %)
+     - ``vssd1`` 13.3 mV (0.74 %), ``vccd1`` 13.3 mV (0.74 %)
      - sign-off IR
    * - scan chains
-     - 17, with 30,929 flip-flops; lengths 1,928, 1,928, 1,927, 1,928,
-       1,927, 1,930, 1,925, 1,928, 1,928, 1,927, 1,928, 1,927, 1,928,
-       1,927, 1,928 and 1,927 for chains 0 to 15, and 88 for chain 16
+     - 17, with 31,492 flip-flops; lengths 1,963, 1,963, 1,963, 1,962,
+       1,963, 1,963, 1,963, 1,962, 1,963, 1,963, 1,963, 1,962, 1,963,
+       1,963, 1,963 and 1,962 for chains 0 to 15, and 88 for chain 16
      - own scan check
    * - cells
-     - 74,361 after synthesis of the patched RTL, 127,974 placed (11
-       added by the ECO)
+     - 76,581 after synthesis, 132,364 placed
      - sign-off
    * - clock trunk rule
-     - 532 of 6,196 trunk nets with default-width segments over 2 um on
-       met3 and met4 (2,235 segments); 141 nets with 695 um off met3 and
-       met4, at most 17.0 um for one net
+     - 891 of 6,389 trunk nets with default-width segments over 2 um on
+       met3 and met4 (4,585 segments); 114 nets with 458 um off met3 and
+       met4, at most 13.7 um for one net
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes
@@ -797,5 +796,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 28 of 30, 19 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 193 of 93,734 compare points on random cycles
+     - 192 of 95,420 compare points on random cycles
      - sign-off rtl check
