@@ -128,7 +128,7 @@ typical view only.
 `make ci` is the test command, which `.ci/run` calls. It runs the model
 and register map tests, the patched model's tests, the sign-off's function
 checks, the proofs, and the flow through placement with its own checks,
-equivalence and `signoff run --early` (about CI_MINUTES minutes with
+equivalence and `signoff run --early` (about 16 minutes with
 `.ci/run` from a clean clone).
 
 `make signoff` builds the hand-off layout from a clean checkout to GDS, the
