@@ -14,6 +14,9 @@ The bench is release 1.1's testbench with release 1.2's patch
 copy under ``build/bench/src`` (``flow/bench.mk``). The release 1.2 tests of
 the held error log and this release's tests run together as the bench's
 twelfth run, ``+test=release``, since the sign-off allows twelve runs.
+Its make targets are ``make trunk-layout``, ``make signoff``, ``make
+trunk-views``, ``make trunk-views-check``, ``make trunk-own-checks`` and
+``make bench-src``.
 
 Repairs
 -------
