@@ -99,6 +99,7 @@ module iecc_check_cache
   localparam logic [2:0] KIND_SWEEP = 3'd2;
   localparam logic [2:0] KIND_FLUSH = 3'd3;
   localparam logic [2:0] KIND_TAG_WRITE = 3'd4;
+  localparam logic [2:0] KIND_REFILL = 3'd5;
 
   localparam logic [1:0] FETCH_READ = 2'd0;
   localparam logic [1:0] FETCH_RMW = 2'd1;
@@ -178,6 +179,8 @@ module iecc_check_cache
   logic                  rd_look_want;
   logic                  wr_look_want;
   logic                  sw_look_want;
+  logic                  grant_sweep_next;
+  logic [1:0]            sw_grant_index;
   logic                  grant_read;
   logic                  grant_write;
   logic                  grant_sweep;
@@ -196,6 +199,11 @@ module iecc_check_cache
   logic [31:6]            retry_line_addr;
   logic                   kill_write;
   logic                   kill_sweep;
+
+  // a sweep piece whose check line failed its fill untracked looks the line up again
+  logic                   sweep_refill;
+  logic                   sw_refill;
+  logic [1:0]             sw_refill_index;
 
   // the set of the first miss still waiting for a way, kept for it
   logic                  reserve_valid;
@@ -401,7 +409,7 @@ module iecc_check_cache
   assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
   assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED;
   assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look];
-  assign sw_look_want = sw_look_count != '0;
+  assign sw_look_want = sw_look_count != '0 || sw_refill;
   assign flush_issue = flush_active && !flush_draining && flush_wait == '0
                        && line_present[flush_line] && line_dirty[flush_line] && slot_available;
 
@@ -489,10 +497,10 @@ module iecc_check_cache
       t0_next.set = wr_check_addr[wr_look][11:6];
     end else if (grant_sweep) begin
       t0_next.valid = 1'b1;
-      t0_next.kind = KIND_SWEEP;
-      t0_next.index = ENTRY_BITS'(sw_look);
-      t0_next.tag = sw_check_addr[sw_look][31:12];
-      t0_next.set = sw_check_addr[sw_look][11:6];
+      t0_next.kind = sw_refill ? KIND_REFILL : KIND_SWEEP;
+      t0_next.index = ENTRY_BITS'(sw_grant_index);
+      t0_next.tag = sw_check_addr[sw_grant_index][31:12];
+      t0_next.set = sw_check_addr[sw_grant_index][11:6];
     end else if (grant_retry) begin
       t0_next.valid = 1'b1;
       t0_next.kind = KIND_READ;
@@ -501,6 +509,10 @@ module iecc_check_cache
       t0_next.set = retry_line_addr[11:6];
     end
   end
+
+  // a refill lookup goes ahead of the sweep's own order and keeps no place in it
+  assign sw_grant_index = sw_refill ? sw_refill_index : sw_look;
+  assign grant_sweep_next = grant_sweep && !sw_refill;
 
   // a retried write or sweep lookup cancels the younger ones of its class, one granted now included
   assign kill_write = resolve_retry && t3.kind == KIND_WRITE;
@@ -587,12 +599,12 @@ module iecc_check_cache
         sw_look <= t3.index[1:0];
         sw_look_count <= sw_alloc ? sw_look_back_up : sw_look_back;
       end else begin
-        if (grant_sweep) begin
+        if (grant_sweep_next) begin
           sw_look <= sw_look + 2'd1;
         end
-        if (sw_alloc && !grant_sweep) begin
+        if (sw_alloc && !grant_sweep_next) begin
           sw_look_count <= sw_look_up;
-        end else if (grant_sweep && !sw_alloc) begin
+        end else if (grant_sweep_next && !sw_alloc) begin
           sw_look_count <= sw_look_down;
         end
       end
@@ -706,7 +718,8 @@ module iecc_check_cache
   end
 
   // resolve: the lookup resolved one cycle earlier is in history0
-  assign resolve_lookup = t3.valid && (t3.kind == KIND_READ || t3.kind == KIND_WRITE || t3.kind == KIND_SWEEP);
+  assign resolve_lookup = t3.valid && (t3.kind == KIND_READ || t3.kind == KIND_WRITE || t3.kind == KIND_SWEEP
+                                        || t3.kind == KIND_REFILL);
 
   always_comb begin
     resolve_match = t3_match;
@@ -833,8 +846,7 @@ module iecc_check_cache
   assign fill_beat_line = slot_line[fill_beat_slot];
 
   // A failed fill takes a free failed-line entry. A line that found none is never written back, so a
-  // write that merges into it loses its check bytes and answers SLVERR, and the sweep holds a piece
-  // for it until the line is replaced or the sweep stops.
+  // write that merges into it loses its check bytes and answers SLVERR, and a sweep piece fills it again.
   assign fill_failed = fill_last_beat && (slot_fill_error[fill_beat_slot] || r_resp != RESP_OKAY);
   assign wb_b = b_valid && b_id[5] && b_id[4:2] == 3'b110;
   assign wb_b_slot = b_id[1:0];
@@ -866,6 +878,9 @@ module iecc_check_cache
     end else begin
       if (resolve_hit) begin
         set_lru[t3.set] <= !resolve_way;
+      end
+      if (sweep_refill) begin
+        line_present[sw_line[sw_merge_index]] <= 1'b0;
       end
       if (resolve_alloc) begin
         set_lru[t3.set] <= !resolve_way;
@@ -924,9 +939,12 @@ module iecc_check_cache
         wr_bound[t3.index] <= 1'b1;
         wr_wait[t3.index] <= resolve_wait;
       end
-      if (resolve_bind && t3.kind == KIND_SWEEP) begin
+      if (resolve_bind && (t3.kind == KIND_SWEEP || t3.kind == KIND_REFILL)) begin
         sw_bound[t3.index[1:0]] <= 1'b1;
         sw_wait[t3.index[1:0]] <= resolve_wait;
+      end
+      if (sweep_refill) begin
+        sw_bound[sw_merge_index] <= 1'b0;
       end
       if (do_read_fetch) begin
         rd_fetched <= rd_fetched | fetch_pick;
@@ -964,7 +982,7 @@ module iecc_check_cache
       wr_line[t3.index] <= resolve_line;
       wr_wait_slot[t3.index] <= resolve_wait_slot;
     end
-    if (resolve_bind && t3.kind == KIND_SWEEP) begin
+    if (resolve_bind && (t3.kind == KIND_SWEEP || t3.kind == KIND_REFILL)) begin
       sw_line[t3.index[1:0]] <= resolve_line;
       sw_wait_slot[t3.index[1:0]] <= resolve_wait_slot;
     end
@@ -1170,6 +1188,32 @@ module iecc_check_cache
   assign merge_write_want = merge_pick != '0;
   assign merge_sweep_want = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
                             && !sw_merge_issued[sw_merge_index] && !(sw_merge_keep && sweep_lost);
+
+  // A sweep piece whose check line failed its fill with no failed-line entry free takes the line out
+  // of the cache and looks it up again, so that it fills the line anew. The lookup is retried until
+  // it finds a way, and the fill until DRAM answers it or an entry is free. The old way keeps its
+  // error for the entries still bound to it.
+  assign sweep_refill = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
+                        && !sw_merge_issued[sw_merge_index] && sw_merge_keep && sweep_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sw_refill <= 1'b0;
+    end else begin
+      if (grant_sweep && sw_refill) begin
+        sw_refill <= 1'b0;
+      end
+      if (sweep_refill || (resolve_retry && t3.kind == KIND_REFILL)) begin
+        sw_refill <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_refill) begin
+      sw_refill_index <= sw_merge_index;
+    end
+  end
   assign do_fill_write = fill_beat;
   assign do_merge_write = !fill_beat && merge_write_want;
   assign do_merge_sweep = !fill_beat && !merge_write_want && merge_sweep_want;

@@ -128,6 +128,9 @@ module iecc_regs
   logic [1:0]   ue_add;
   logic         dram_event;
   logic         write_control;
+  logic         write_flush;
+  logic [31:0]  write_cleared;
+  logic         drain_end;
   logic [4:0]   irq_set;
   logic         clear_uncorrected;
   logic         clear_dram;
@@ -311,6 +314,10 @@ module iecc_regs
   end
 
   // region enables, disable and flush
+  assign write_flush = write_control && access_addr == 12'h001 && access_wdata[1];
+  assign write_cleared = (write_control && access_addr == 12'h005) ? region_enable & ~access_wdata : '0;
+  assign drain_end = drain == DRAIN_FLUSH && flush_done;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       global_enable <= 1'b0;
@@ -326,13 +333,21 @@ module iecc_regs
       flush_start <= 1'b0;
       if (write_control && access_addr == 12'h001) begin
         global_enable <= access_wdata[0];
-        if (access_wdata[1]) begin
-          flush_request <= 1'b1;
-        end
       end
       if (write_control && access_addr == 12'h005) begin
         region_enable <= access_wdata;
-        disable_mask <= disable_mask | (region_enable & ~access_wdata);
+      end
+
+      // a clear or flush written in the cycle in which a drain ends is kept for the next drain
+      if (drain_end) begin
+        disable_mask <= write_cleared;
+        flush_request <= write_flush;
+      end else begin
+        disable_mask <= disable_mask | write_cleared;
+        flush_request <= flush_request || write_flush;
+      end
+      if (drain_end) begin
+        region_protected <= region_protected & ~disable_mask;
       end
       if (sweep_done && !disable_mask[sweep_region]) begin
         region_protected[sweep_region] <= 1'b1;
@@ -360,9 +375,6 @@ module iecc_regs
         end
         default: begin
           if (flush_done) begin
-            region_protected <= region_protected & ~disable_mask;
-            disable_mask <= '0;
-            flush_request <= 1'b0;
             draining <= 1'b0;
             hold_reads <= 1'b0;
             drain <= DRAIN_IDLE;
@@ -384,7 +396,7 @@ module iecc_regs
     irq_set[1] = decode_valid && ue_add != '0;
     irq_set[2] = dram_event;
     irq_set[3] = sweep_done && !disable_mask[sweep_region];
-    irq_set[4] = drain == DRAIN_FLUSH && flush_done;
+    irq_set[4] = drain_end;
   end
 
   // an uncorrectable or dram record stays in the log while its interrupt bit is set. A write that
