@@ -99,7 +99,6 @@ module iecc_check_cache
   localparam logic [2:0] KIND_SWEEP = 3'd2;
   localparam logic [2:0] KIND_FLUSH = 3'd3;
   localparam logic [2:0] KIND_TAG_WRITE = 3'd4;
-  localparam logic [2:0] KIND_REFILL = 3'd5;
 
   localparam logic [1:0] FETCH_READ = 2'd0;
   localparam logic [1:0] FETCH_RMW = 2'd1;
@@ -179,8 +178,6 @@ module iecc_check_cache
   logic                  rd_look_want;
   logic                  wr_look_want;
   logic                  sw_look_want;
-  logic                  grant_sweep_next;
-  logic [1:0]            sw_grant_index;
   logic                  grant_read;
   logic                  grant_write;
   logic                  grant_sweep;
@@ -199,11 +196,11 @@ module iecc_check_cache
   logic [31:6]            retry_line_addr;
   logic                   kill_write;
   logic                   kill_sweep;
+  logic                   rewind_sweep;
 
-  // a sweep piece whose check line failed its fill untracked looks the line up again
+  // sweep entries allocated and not yet merged, and a replay of their lookups
+  logic [2:0]             sw_live;
   logic                   sweep_refill;
-  logic                   sw_refill;
-  logic [1:0]             sw_refill_index;
 
   // the set of the first miss still waiting for a way, kept for it
   logic                  reserve_valid;
@@ -409,7 +406,7 @@ module iecc_check_cache
   assign wr_look_skip = wr_look_count != '0 && wr_mode[wr_look] != MODE_CHECKED;
   assign rd_look_want = rd_look_count != '0 && rd_mode[rd_look] == MODE_CHECKED;
   assign wr_look_want = wr_look_count != '0 && wr_mode[wr_look] == MODE_CHECKED && wr_data_done[wr_look];
-  assign sw_look_want = sw_look_count != '0 || sw_refill;
+  assign sw_look_want = sw_look_count != '0;
   assign flush_issue = flush_active && !flush_draining && flush_wait == '0
                        && line_present[flush_line] && line_dirty[flush_line] && slot_available;
 
@@ -497,10 +494,10 @@ module iecc_check_cache
       t0_next.set = wr_check_addr[wr_look][11:6];
     end else if (grant_sweep) begin
       t0_next.valid = 1'b1;
-      t0_next.kind = sw_refill ? KIND_REFILL : KIND_SWEEP;
-      t0_next.index = ENTRY_BITS'(sw_grant_index);
-      t0_next.tag = sw_check_addr[sw_grant_index][31:12];
-      t0_next.set = sw_check_addr[sw_grant_index][11:6];
+      t0_next.kind = KIND_SWEEP;
+      t0_next.index = ENTRY_BITS'(sw_look);
+      t0_next.tag = sw_check_addr[sw_look][31:12];
+      t0_next.set = sw_check_addr[sw_look][11:6];
     end else if (grant_retry) begin
       t0_next.valid = 1'b1;
       t0_next.kind = KIND_READ;
@@ -510,13 +507,11 @@ module iecc_check_cache
     end
   end
 
-  // a refill lookup goes ahead of the sweep's own order and keeps no place in it
-  assign sw_grant_index = sw_refill ? sw_refill_index : sw_look;
-  assign grant_sweep_next = grant_sweep && !sw_refill;
-
-  // a retried write or sweep lookup cancels the younger ones of its class, one granted now included
+  // a retried write or sweep lookup cancels the younger ones of its class, one granted now included;
+  // a sweep refill cancels every sweep lookup and replays them all from the oldest entry
   assign kill_write = resolve_retry && t3.kind == KIND_WRITE;
   assign kill_sweep = resolve_retry && t3.kind == KIND_SWEEP;
+  assign rewind_sweep = kill_sweep || sweep_refill;
 
   function automatic logic killed(input request_t request, input logic by_write, input logic by_sweep);
     return (by_write && request.kind == KIND_WRITE) || (by_sweep && request.kind == KIND_SWEEP);
@@ -534,16 +529,16 @@ module iecc_check_cache
       t1 <= t0;
       t2 <= t1;
       t3 <= t2;
-      if (killed(t0_next, kill_write, kill_sweep)) begin
+      if (killed(t0_next, kill_write, rewind_sweep)) begin
         t0.valid <= 1'b0;
       end
-      if (killed(t0, kill_write, kill_sweep)) begin
+      if (killed(t0, kill_write, rewind_sweep)) begin
         t1.valid <= 1'b0;
       end
-      if (killed(t1, kill_write, kill_sweep)) begin
+      if (killed(t1, kill_write, rewind_sweep)) begin
         t2.valid <= 1'b0;
       end
-      if (killed(t2, kill_write, kill_sweep)) begin
+      if (killed(t2, kill_write, rewind_sweep)) begin
         t3.valid <= 1'b0;
       end
       if (grant_read) begin
@@ -595,19 +590,30 @@ module iecc_check_cache
         end
         wr_look_count <= (grant_write || wr_look_skip) ? wr_look_less : wr_look_more;
       end
-      if (kill_sweep) begin
+      if (sweep_refill) begin
+        sw_look <= sw_merge_index;
+        sw_look_count <= sw_live + {2'd0, sw_alloc};
+      end else if (kill_sweep) begin
         sw_look <= t3.index[1:0];
         sw_look_count <= sw_alloc ? sw_look_back_up : sw_look_back;
       end else begin
-        if (grant_sweep_next) begin
+        if (grant_sweep) begin
           sw_look <= sw_look + 2'd1;
         end
-        if (sw_alloc && !grant_sweep_next) begin
+        if (sw_alloc && !grant_sweep) begin
           sw_look_count <= sw_look_up;
-        end else if (grant_sweep_next && !sw_alloc) begin
+        end else if (grant_sweep && !sw_alloc) begin
           sw_look_count <= sw_look_down;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sw_live <= '0;
+    end else begin
+      sw_live <= sw_live + {2'd0, sw_alloc} - {2'd0, do_merge_sweep};
     end
   end
 
@@ -635,6 +641,9 @@ module iecc_check_cache
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reserve_valid <= 1'b0;
+    end else if (sweep_refill && (reserve_valid ? reserve_kind == KIND_SWEEP : t3.kind == KIND_SWEEP)) begin
+      // the replay looks the sweep entries up again in order, so none of them may keep a set
       reserve_valid <= 1'b0;
     end else if (!reserve_valid) begin
       reserve_valid <= resolve_retry;
@@ -718,8 +727,7 @@ module iecc_check_cache
   end
 
   // resolve: the lookup resolved one cycle earlier is in history0
-  assign resolve_lookup = t3.valid && (t3.kind == KIND_READ || t3.kind == KIND_WRITE || t3.kind == KIND_SWEEP
-                                        || t3.kind == KIND_REFILL);
+  assign resolve_lookup = t3.valid && (t3.kind == KIND_READ || t3.kind == KIND_WRITE || t3.kind == KIND_SWEEP);
 
   always_comb begin
     resolve_match = t3_match;
@@ -939,12 +947,9 @@ module iecc_check_cache
         wr_bound[t3.index] <= 1'b1;
         wr_wait[t3.index] <= resolve_wait;
       end
-      if (resolve_bind && (t3.kind == KIND_SWEEP || t3.kind == KIND_REFILL)) begin
+      if (resolve_bind && t3.kind == KIND_SWEEP) begin
         sw_bound[t3.index[1:0]] <= 1'b1;
         sw_wait[t3.index[1:0]] <= resolve_wait;
-      end
-      if (sweep_refill) begin
-        sw_bound[sw_merge_index] <= 1'b0;
       end
       if (do_read_fetch) begin
         rd_fetched <= rd_fetched | fetch_pick;
@@ -970,6 +975,10 @@ module iecc_check_cache
         sw_merge_issued[sw_alloc_index] <= 1'b0;
         sw_wait[sw_alloc_index] <= 1'b0;
       end
+      if (sweep_refill) begin
+        sw_bound <= '0;
+        sw_wait <= '0;
+      end
     end
   end
 
@@ -982,7 +991,7 @@ module iecc_check_cache
       wr_line[t3.index] <= resolve_line;
       wr_wait_slot[t3.index] <= resolve_wait_slot;
     end
-    if (resolve_bind && (t3.kind == KIND_SWEEP || t3.kind == KIND_REFILL)) begin
+    if (resolve_bind && t3.kind == KIND_SWEEP) begin
       sw_line[t3.index[1:0]] <= resolve_line;
       sw_wait_slot[t3.index[1:0]] <= resolve_wait_slot;
     end
@@ -1190,30 +1199,11 @@ module iecc_check_cache
                             && !sw_merge_issued[sw_merge_index] && !(sw_merge_keep && sweep_lost);
 
   // A sweep piece whose check line failed its fill with no failed-line entry free takes the line out
-  // of the cache and looks it up again, so that it fills the line anew. The lookup is retried until
-  // it finds a way, and the fill until DRAM answers it or an entry is free. The old way keeps its
-  // error for the entries still bound to it.
+  // of the cache, and every sweep entry gives up its binding and looks its line up again in order, so
+  // that the piece fills the line anew and no sweep entry holds a way while it waits. The old way keeps
+  // its error for the reads and writes still bound to it.
   assign sweep_refill = sw_merge_valid && sw_bound[sw_merge_index] && !sw_wait[sw_merge_index]
                         && !sw_merge_issued[sw_merge_index] && sw_merge_keep && sweep_lost;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sw_refill <= 1'b0;
-    end else begin
-      if (grant_sweep && sw_refill) begin
-        sw_refill <= 1'b0;
-      end
-      if (sweep_refill || (resolve_retry && t3.kind == KIND_REFILL)) begin
-        sw_refill <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sweep_refill) begin
-      sw_refill_index <= sw_merge_index;
-    end
-  end
   assign do_fill_write = fill_beat;
   assign do_merge_write = !fill_beat && merge_write_want;
   assign do_merge_sweep = !fill_beat && !merge_write_want && merge_sweep_want;
