@@ -286,8 +286,12 @@ the fill, so the check bytes of the failed fill never reach DRAM. A line
 whose fill fails while four others are tracked is never written back. A
 write whose check bytes fall in such a line returns SLVERR, and the 64-bit
 words it wrote may read back with any data and code until they are written
-whole again. A sweep piece whose check bytes fall in such a line waits
-until the line is replaced or the sweep is stopped.
+whole again. A sweep piece whose check bytes fall in such a line takes the
+line out of the check cache and fills it again, as often as the fill is
+answered with an error, and each such fill is a DRAM error of the engine's
+own traffic. The sweep goes on once a fill succeeds or a tracking place is
+free. While DRAM keeps failing that fill, the piece holds the sweep as a
+piece whose reads keep failing does (section Region states).
 
 Pieces
 ~~~~~~
@@ -446,7 +450,9 @@ A write to REGION_ENABLE or CTRL.FLUSH during a drain takes effect at once.
 A cleared bit or a flush joins the drain, and a set bit queues its region,
 which is swept after the drain. A region enabled again during its own drain
 is set off at the drain's end and then swept again. The drain ends with one
-DISABLE_DONE. When a region's bit is cleared in the
+DISABLE_DONE. A clear or a flush that takes effect in the cycle in which a
+drain ends starts a drain of its own, which raises DISABLE_DONE again at its
+end. When a region's bit is cleared in the
 cycles in which its sweep ends, SWEEP_DONE may be raised for it or not, and
 the region is off after the drain either way.
 

@@ -395,10 +395,16 @@ entry is freed when the line is replaced or the cache is invalidated, and a
 flush write-back clears its mask. A line whose fill fails while all four
 entries are taken has none and is never made dirty, so it is never written
 back. A write that merges into it is flagged to the tracker, which answers
-the burst with SLVERR, and a sweep merge into it waits until the line is
-replaced or the sweep stops. Bounding the entries this way keeps every fill
-to one read, so a check line that DRAM keeps failing cannot hold an access
-or a drain.
+the burst with SLVERR. A sweep piece that is to merge into it marks the
+line not present, and every sweep entry drops its binding and looks its
+line up again in entry order, so that the piece misses and fills the line
+anew. The line's error flag stays for the reads and writes still bound to
+the old way, which is a victim again once they have fetched or merged. No
+sweep entry holds a way while the piece waits, so the replay's misses find
+one as soon as reads and writes release it. A fill for an access keeps to
+one read, so a check line that DRAM keeps failing cannot hold an access.
+The sweep's fill is repeated while DRAM fails it, and holds the sweep, the
+writes behind its watermark and a drain as a sweep read error does.
 
 Sweep
 ~~~~~
@@ -896,7 +902,8 @@ CTRL.FLUSH, starts a drain, during which STATUS.DRAINING is 1:
    lines.
 #. The region is set off and DISABLE_DONE is raised. From here on the engine
    never writes to that carve-out. A flush changes no region, and a sweep
-   that it paused goes on.
+   that it paused goes on. A clear or a flush written in this cycle is kept
+   and starts the next drain in the cycle after.
 
 Reads stay open until the writes are done, because a manager may send the
 data of an accepted write only after its own reads return. Holding those
