@@ -950,6 +950,68 @@ CTRL.ENABLE; the descriptor address select; the address latency of 6
 cycles, read latency of 4, hit rates of 1.0 and stream rates of 0.889 in
 the bench's workload on the first RTL.
 
+Repairs of release 1.6
+----------------------
+
+The repairs of release 1.6 (a REGION_ENABLE clear or CTRL.FLUSH taking
+effect in a drain's last cycle, and a sweep piece whose check line failed
+its fill while the four failed-line entries were taken) were reviewed on
+their first RTL, hunting lost register writes, deadlock and bytes of a
+failed fill reaching DRAM. The RTL, the specification and the plan were
+changed as below (*Interface of the inline ECC engine*, sections Region
+states and Manager port, and *Design of the inline ECC engine*, sections
+Check cache and Region enable, disable and flush).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - S1
+     - The four failed-line entries are taken, and DRAM refuses two fills
+       of one sweep check line in a row. In the first RTL the oldest sweep
+       piece looked its line up again ahead of the sweep's order while
+       younger pieces of the same line stayed bound, one to each way of
+       the set. The oldest piece then found no way, the younger ones waited
+       for it to merge, and the engine hung, a disable of the region
+       included, since the stopped sweep could not merge its oldest piece.
+     - serious
+     - Every sweep entry drops its binding and the sweep's lookups are
+       replayed in entry order from the oldest, so no sweep entry holds a
+       way while the oldest waits. A set that a sweep lookup reserved is
+       released by the replay.
+     - ``+test=release``, subtest ``sweep_refill_twice``
+   * - S2
+     - The release run still expected release 1.5's hold at an untracked
+       failed line, and no test covered either repair.
+     - minor
+     - ``sweep_untracked_line`` expects the line filled again, and the
+       drain's last cycle and the refill each have a test.
+     - ``+test=release``, subtests ``drain_end_write``,
+       ``sweep_refill_set``, ``sweep_untracked_line``
+   * - S3
+     - The documents still described release 1.5's hold at an untracked
+       line and did not state the second DISABLE_DONE of a clear or flush
+       written in a drain's last cycle.
+     - minor
+     - The interface and plan state both.
+     - none: documents
+
+Found sound: every register write or event that meets the drain's last
+cycle (a set bit of a region in the old mask, an IRQ_STATUS write, the
+descriptor fetch and the sweep's end, which cannot coincide with it); a
+piece committed in the cycle between the two drains, which merges with no
+byte written; the untracked line, which is never dirty, so that taking it
+out of the cache loses nothing and no flush or eviction writes back a
+failed fill's bytes; a stale present bit in the cycle after the line is
+taken out, which binds a read or write to the failed line as a hit a cycle
+earlier would have; the retry arithmetic of the sweep's lookups; a
+stopping sweep and a flush with a refill pending.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 
