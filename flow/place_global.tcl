@@ -12,7 +12,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_padding -right
 # the scan enable gets its own tree once the chains are stitched
 set_dont_touch [get_nets $scan_enable]
 
-global_placement -timing_driven -density $place_density
+# cells swell where the placer's route estimate is crowded, up to 85% of the routing capacity, since
+# global routing holds back 10 to 45% of each layer for the detailed router
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_target -density $place_density
 
 check_macros
 check_supplies unlegalized

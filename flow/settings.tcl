@@ -76,6 +76,7 @@ set scan_upper_buffer sky130_fd_sc_hd__buf_8
 # placement, with wire estimates from the extraction rules of the slow corner
 set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set place_density 0.50
+set route_target 0.85
 set cell_padding 1
 set tie_padding 1
 set threads 8

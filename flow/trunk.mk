@@ -22,8 +22,11 @@ define trunk_clocks
 	done; wait
 endef
 
-# every clock and trunk figure of the widened layout against the finished layout's
-TRUNK_COMPARE = $(PYTHON) scripts/compare_clocks.py --before $(TRUNK_START)/clocks --corners $(CLOCK_CORNERS)
+# every clock and trunk figure of the widened layout against the finished layout's. Insertion may
+# come out up to 5 ps later, the cost of the rule's width on the ways that set it (review row F5):
+# widened register clock trunk segments added 3 ps to that clock's insertion on one layout.
+TRUNK_COMPARE = $(PYTHON) scripts/compare_clocks.py --before $(TRUNK_START)/clocks --corners $(CLOCK_CORNERS) \
+	--insertion-tolerance 0.005
 
 ifneq ($(FLOW_DIR),$(TRUNK_FLOW))
 # the finished layout's clock figures, and the ways that set its insertion and skew; the check fails
