@@ -1453,7 +1453,12 @@ Global placement aims at a cell density of 50% and keeps one free site on
 each side of every cell. At 60% without padding it packed the middle of the
 central band, where the check merge meets the port 1 pins of the south row,
 and left the band's east end empty, and global routing then overflowed
-there.
+there. It also swells cells where its own route estimate is crowded, aiming
+at 85% of the routing capacity, since global routing holds back 10 to 45%
+of each layer for the detailed router. On release 1.6's netlist the first
+global route ended 2,118 tracks over the adjusted capacity with it and
+11,761 without it, most of them round the clock root and at the port 1
+pins of ``u_check_data2`` and ``u_check_data3``.
 
 Pins
 ~~~~
