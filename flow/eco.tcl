@@ -169,17 +169,22 @@ puts "eco: [llength $paired] buffers beside the next one on missing input paths 
 
 reroute_changes $before round1
 
-# rerouted nets can detour round crowded places, so a second round repairs the slew and load that
-# the new wires miss, on their extracted values
-extract_corners 5_3_round1
-with_output_to_variable misses {report_check_types -max_slew -max_capacitance -violators}
-puts "eco: [regexp -all VIOLATED $misses] slew and load misses after the first round"
-if {[regexp VIOLATED $misses]} {
-    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_round1.txt
+# rerouted nets can detour round crowded places, so further rounds repair the slew and load that
+# the new wires miss, on their extracted values, until none is left. A repair's own reroute can
+# detour again: one net of 200 um came back as 1,000 um, most of it on met1 and met2.
+set electrical_rounds 4
+for {set round 1} {$round <= $electrical_rounds} {incr round} {
+    extract_corners 5_3_round$round
+    with_output_to_variable misses {report_check_types -max_slew -max_capacitance -violators}
+    puts "eco: [regexp -all VIOLATED $misses] slew and load misses after round $round"
+    if {![regexp VIOLATED $misses]} {
+        break
+    }
+    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_electrical_round$round.txt
     set before [cell_places]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    reroute_changes $before round2
+    reroute_changes $before round[expr {$round + 1}]
 }
 
 global_connect
