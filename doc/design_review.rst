@@ -1012,6 +1012,15 @@ taken out, which binds a read or write to the failed line as a hit a cycle
 earlier would have; the retry arithmetic of the sweep's lookups; a
 stopping sweep and a flush with a refill pending.
 
+The replay of row S1 was reviewed again on its own RTL and no fault was
+found. The bench was run with a monitor, outside the project, that held the
+check cache's count of live sweep entries to the sweep's own count and
+every merge and fetch to a line with the right tag and no pending fill, in
+the release, random, findings and review runs, with no miss. A lookup
+resolving in the cycle of the refill, a retry in that cycle and a new
+sweep piece in that cycle did not occur in those runs and were checked by
+reading the RTL only.
+
 Surviving mutant of the busy synchronizer
 -----------------------------------------
 

@@ -451,8 +451,9 @@ A cleared bit or a flush joins the drain, and a set bit queues its region,
 which is swept after the drain. A region enabled again during its own drain
 is set off at the drain's end and then swept again. The drain ends with one
 DISABLE_DONE. A clear or a flush that takes effect in the cycle in which a
-drain ends starts a drain of its own, which raises DISABLE_DONE again at its
-end. When a region's bit is cleared in the
+drain ends starts a drain of its own in the next cycle, which raises
+DISABLE_DONE again at its end, and STATUS.DRAINING reads 0 in the cycle
+between the two drains. When a region's bit is cleared in the
 cycles in which its sweep ends, SWEEP_DONE may be raised for it or not, and
 the region is off after the drain either way.
 
