@@ -12,14 +12,13 @@ for the 15-year long-life grade. What the block does at its ports and
 registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
-Every figure of the layout in this document comes from run 40 of *Runs*,
-which built release 1.5 from a clean checkout of commit 84f313a. Its layout
+Every figure of the layout in this document comes from run 46 of *Runs*,
+which built release 1.6 from a clean checkout of commit a891761. Its layout
 is the RTL placed and routed by the flow, whose last stage widens narrow
 clock trunk wire by metal alone. The figures come from the run's whole
 sign-off, the project's own checks of the layout, the hand-off views written
 from it (``build/trunk/views``) and the check of those views against flat
-timing. Run 39 built the same layout, and its sign-off gives the same slack
-and clock figures. The clock figures stand in the table of section Clocks
+timing. The clock figures stand in the table of section Clocks
 and the others in the two tables of section Figures of the hand-off layout,
 which a later run replaces, and the rest of the document refers to them by
 their rows. Limits, budgets and reset lengths are the specification's and do
@@ -28,9 +27,9 @@ not change between runs.
 Views
 -----
 
-``make views`` writes the views of the hand-off layout, release 1.5's, into
+``make views`` writes the views of the hand-off layout, release 1.6's, into
 ``build/trunk/views``. The views of releases 1.1 to 1.3 are built at commit
-14e4d3d. Each Liberty model is written in a session with only its corner
+14e4d3d, and those of release 1.5 at commit 84f313a. Each Liberty model is written in a session with only its corner
 loaded, from the functional constraints without their driving cells.
 
 .. list-table::
@@ -143,11 +142,11 @@ inside every figure. A SoC whose own buffer drives the pin replaces that
 share with its own buffer's delay into the same load. The share depends on
 the edge and the load at the pin, so the three are given together. The
 figures below are those of the hand-off layout and are the same in both
-modes. They come from the project's clock check in run 40 of *Runs*, with
+modes. They come from the project's clock check in run 46 of *Runs*, with
 wires extracted by the kit's rules at each corner and the grade's derates.
 The mean arrivals come from the sign-off's timing of the same run, as the
 arrival at the constraints' reference register, midway between early and
-late. The clock check's lines are in *Release 1.5*, section Clock check.
+late. The clock check's lines are in *Release 1.6*, section Clock check.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +235,7 @@ block's ``clk`` registers and macros are clocked from 2.723 to 3.699 ns
 after the source's edge, and the port budgets count from the mean of
 3.083 ns (section Port budgets).
 
-The timing models give the pins a somewhat larger capacitance (43.0 fF for
+The timing models give the pins a somewhat larger capacitance (43.5 fF for
 ``clk`` at ss, section Figures of the hand-off layout). With a slower edge
 at the pin the first inverter also takes longer, so a driver whose edge is
 slower than the ``buf_4``'s adds more to the figures than its own delay.
@@ -508,7 +507,10 @@ Disable and drain
 From DISABLE_DONE on, the engine never writes to that region's carve-out,
 which may then be reused, and the region's descriptor and granule entries
 may be changed. Several regions cleared in one write, or while a drain
-runs, share one drain.
+runs, share one drain. A clear or a flush that takes effect in the cycle in
+which a drain ends is not part of it: it starts a drain of its own at once,
+which raises DISABLE_DONE again, and STATUS.DRAINING reads 0 for one cycle
+between the two.
 Writing 1 to CTRL.FLUSH runs the same drain without changing a region and
 also ends with DISABLE_DONE. CTRL.ENABLE is written in the same access, so
 a flush is started by writing 0x3. CTRL.ENABLE must not be cleared while a
@@ -654,18 +656,18 @@ The sign-off command passed all of its checks on the release layout, but
 the project's own clock check fails, and the following are open; the
 figures of each are in the tables.
 
-* Clock insertion is 3.699 ns at ss against the specification's 3.5 ns
-  (section Clocks). The far ends of the read and write buffers lie 2 mm of
-  wire from the tree's root and need two repeater pairs, and the two gate
-  levels take about 0.9 ns. The SoC's tree must allow for the block's
+* Clock insertion is 3.760 ns at ss against the specification's 3.5 ns
+  (section Clocks). The far ends of the read and write buffers and the
+  north strip lie 2.6 to 2.8 mm from the clock pin and need two repeater
+  pairs, and the two gate levels take about 0.9 ns. The SoC's tree must allow for the block's
   range of register arrivals as measured, not as specified.
 * The clock trunk rule is missed. Round the tree's root, where many
   double-width nets leave a small area, and in other places where the
   router could not keep the rule, parts of trunk nets stay at the default
   width, and short stretches run on met1 and met2. The flow's last stage
   widens such parts where the rule fits as they lie, and keeps the widened
-  layout only if no clock or trunk figure is worse.
-* The cell count, 76,581 after synthesis of release 1.5's RTL, is the
+  layout only if no clock or trunk figure is worse, insertion allowed 5 ps.
+* The cell count, 77,635 after synthesis of release 1.6's RTL, is the
   specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
   netlist.
@@ -684,10 +686,10 @@ figures of each are in the tables.
 Figures of the hand-off layout
 ------------------------------
 
-The sources are the whole sign-off of release 1.5's layout in run 40 of
-*Runs*, which ``make signoff`` built from a clean checkout of commit 84f313a
+The sources are the whole sign-off of release 1.6's layout in run 46 of
+*Runs*, which ``make signoff`` built from a clean checkout of commit a891761
 with an empty build folder, with its report and its timing, power and IR
-output (*Release 1.5*), the project's own checks that ``make signoff`` ran
+output (*Release 1.6*), the project's own checks that ``make signoff`` ran
 on that layout, the hand-off views written from it, and the check of those
 views (``make trunk-views-check``).
 
@@ -700,9 +702,9 @@ views (``make trunk-views-check``).
      - ff_n40C_1v95
      - Source
    * - clock pin capacitance, ``clk`` and ``reg_clk``
-     - 43.0, 35.1 fF
-     - 42.4, 34.7 fF
-     - 42.0, 34.2 fF
+     - 43.5, 45.8 fF
+     - 42.8, 45.0 fF
+     - 42.4, 44.6 fF
      - views, Liberty models
    * - worst setup slack, functional mode
      - +0.137 ns (``rst_n`` recovery)
@@ -745,9 +747,9 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        ``u_check_data3``
      - views, LEF
    * - pin extents
-     - ``s_axi_`` y = 500.82 to 1,500.42 um; ``m_axi_`` y = 500.82 to
-       1,504.50 um; ``reg_`` x = 1,225.67 to 1,409.67 um; south pins
-       x = 825.01 to 3,069.81 um, ``rst_n`` at 2,422.59 um
+     - ``s_axi_`` y = 500.82 to 1,478.66 um; ``m_axi_`` y = 500.82 to
+       1,398.42 um; ``reg_`` x = 1,191.63 to 1,415.19 um; south pins
+       x = 825.01 to 3,098.79 um, ``rst_n`` at 1,652.55 um
      - final DEF
    * - supply pins
      - a 1.6 um square at each end of 77 met5 straps of ``vccd1`` and 78 of
@@ -777,17 +779,16 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - ``vssd1`` 13.3 mV (0.74 %), ``vccd1`` 13.3 mV (0.74 %)
      - sign-off IR
    * - scan chains
-     - 17, with 31,492 flip-flops; lengths 1,963, 1,963, 1,963, 1,962,
-       1,963, 1,963, 1,963, 1,962, 1,963, 1,963, 1,963, 1,962, 1,963,
-       1,963, 1,963 and 1,962 for chains 0 to 15, and 88 for chain 16
+     - 17, with 31,495 flip-flops; 1,963 for each of chains 0 to 14, 1,962
+       for chain 15 and 88 for chain 16
      - own scan check
    * - cells
      - 76,581 after synthesis, 132,364 placed
      - sign-off
    * - clock trunk rule
-     - 891 of 6,389 trunk nets with default-width segments over 2 um on
-       met3 and met4 (4,585 segments); 114 nets with 458 um off met3 and
-       met4, at most 13.7 um for one net
+     - 910 of 7,100 trunk nets with default-width segments over 2 um on
+       met3 and met4 (3,752 segments); 112 nets with 441 um off met3 and
+       met4, at most 10.5 um for one net
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes

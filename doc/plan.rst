@@ -1271,15 +1271,17 @@ more than budgeted. The far groups' upper and region inverters, held to
 Insertion and the trunk rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the hand-off layout insertion is 3.699 ns at ss_100C_1v60 against the
-specification's 3.5 ns (2.035 ns at tt, 1.380 ns at ff), with 0.523 ns of
-skew, and 891 of the 6,389 trunk nets of both clocks keep 4,585 narrow
-segments, 114 nets run 458 um off met3 and met4, and 10,645 shapes of other
-nets lie within the rule's spacing (the clock check of release 1.5 in run
-40 of *Runs*). The two ``reg_clk`` trunk nets keep the rule. Release
+On the hand-off layout insertion is 3.760 ns at ss_100C_1v60 against the
+specification's 3.5 ns (2.071 ns at tt, 1.404 ns at ff), with 0.499 ns of
+skew, and 910 of the 7,100 trunk nets of both clocks keep 3,752 narrow
+segments, 112 nets run 441 um off met3 and met4, and 8,722 shapes of other
+nets lie within the rule's spacing (the clock check of release 1.6 in run
+46 of *Runs*). The two ``reg_clk`` trunk nets keep the rule. Release
 1.3's layout of release 1.2's netlist had 3.588 ns and 532 narrow nets. The
-latest sink is ``u_read_path.buffer_data[2802]`` at the east end of the read
-buffer, on a way with two repeater pairs.
+latest sink is ``u_read_path.buffer_data[2593]`` at the east end of the read
+buffer, on a way with two repeater pairs. On the tree as built, before
+balancing, the latest sinks of the read buffer, the write buffer and the
+north strip arrive within 0.1 ns of each other.
 Insertion is limited by those pairs and by the two ``sdlclkp_4`` gate
 levels, which took 0.91 ns together on run 20's latest way. The trunk rule
 is limited by the crowding of double-width nets round the root, where the 72
@@ -1761,3 +1763,21 @@ and the release configuration (``signoff/iecc.toml``) names the copy's
 design description, the new synthesis and the widened layout. Release 1.2's
 ECO stage and configuration, and release 1.3's configuration, are not part
 of the build, since the new layout does not need them.
+
+Release 1.6, two repairs in a new layout
+----------------------------------------
+
+Release 1.6 keeps a REGION_ENABLE clear or CTRL.FLUSH written in the cycle
+in which a drain ends for a drain of its own, and has a sweep piece whose
+check line failed its fill while the four failed-line entries were taken
+fill the line again, with every sweep entry looking its line up again in
+order (sections Check cache and Region enable, disable and flush). The
+repaired RTL is laid out afresh by the flow of release 1.5 with one
+change: global placement swells cells where its route estimate is
+crowded (section Bands and macros). The trunk stage's guard allows insertion 5 ps
+later, as review row F5 does for the rule's width. Outline, floorplan,
+pins, grid, scan and tree structure are unchanged.
+
+The bench is release 1.1's testbench with the patches of releases 1.2, 1.5
+and 1.6 applied to a copy, and the repairs' tests of all three run in
+``+test=release``.

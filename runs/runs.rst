@@ -400,3 +400,43 @@ router's count. Records give the paths, the diagnosis and the fix.
      - as run 40
      - every case stopped its check
      - *Release 1.5*
+   * - 42, release 1.6 trials: twelve builds of the repaired netlist from placement or the tree stage to global routing, judged there
+     - 5171025 and 3fc5727
+     - global route
+     - not read
+     - not read
+     - not read
+     - 2,099 to 20,527 over the adjusted capacity
+     - not routed
+     - insertion at the tree stage 3.451 to 3.657 ns
+     - *Release 1.6*, section Trials
+   * - 43, release 1.6 in a working build: routability-driven placement through the trunk stage; the trunk stage's guard stopped on the register clock's insertion (3 ps later), then passed with the 5 ps allowance; after run 45, the ECO round's repeated repairs in the same build and the sign-off's electrical check on them (19 of 19)
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.181 (flow)
+     - 0
+     - +0.098 at ff (flow)
+     - 0 over the tracks; 2,118 over the adjusted capacity, 3,979 after the repairs
+     - 0 (router)
+     - 909 narrowed trunk nets, 112 off met3 and met4, 8,725 spacing shapes; insertion 3.760 ns at ss
+     - *Release 1.6*
+   * - 44, release 1.5's placement settings on release 1.6's netlist through the trunk stage, for comparison
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.135 (flow)
+     - 0
+     - +0.094 at ff (flow)
+     - 0 over the tracks; 11,761 over the adjusted capacity, 12,822 after the repairs
+     - 0 (router)
+     - 942 narrowed trunk nets, 103 off met3 and met4, 8,720 spacing shapes; insertion 3.701 ns at ss
+     - *Release 1.6*, section Trials
+   * - 45, release 1.6 from a clean checkout of ed60ae1 with an empty build folder; whole sign-off
+     - 3fc5727
+     - GDS, trunk stage, whole sign-off
+     - +0.202 (sign-off)
+     - 0
+     - +0.098 at ff (sign-off)
+     - 0 over the tracks; 2,118 over the adjusted capacity, 3,979 after the repairs
+     - 0 (DRC and LVS clean)
+     - the layout of run 43; 134,561 cells placed; the sign-off's electrical check failed on one net (1.017 ns of slew against 0.75 ns)
+     - *Release 1.6*
