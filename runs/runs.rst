@@ -440,3 +440,13 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - the layout of run 43; 134,561 cells placed; the sign-off's electrical check failed on one net (1.017 ns of slew against 0.75 ns)
      - *Release 1.6*
+   * - 46, release 1.6 from a clean checkout of a891761 with an empty build folder, the ECO round's repeated repairs; whole sign-off and own checks
+     - 3fc5727
+     - GDS, trunk stage, whole sign-off
+     - +0.204 (sign-off; ``rst_n`` recovery)
+     - 0
+     - +0.098 at ff (sign-off)
+     - 0 over the tracks; 2,118 over the adjusted capacity, 3,979 after the repairs
+     - 0 (DRC and LVS clean)
+     - final DEF equal to run 43's after its repeated repairs; 134,566 cells placed; 910 narrowed trunk nets, 112 off met3 and met4, 8,722 spacing shapes; insertion 3.760 ns at ss
+     - *Release 1.6*
