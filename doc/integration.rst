@@ -158,82 +158,82 @@ late. The clock check's lines are in *Release 1.6*, section Clock check.
      - ff_n40C_1v95
    * - ``clk``
      - mean register arrival, the port budgets' reference
-     - 3.083 ns
-     - 1.707 ns
-     - 1.156 ns
+     - 3.158 ns
+     - 1.751 ns
+     - 1.186 ns
    * - ``clk``
      - earliest register or macro clock pin, early derates
-     - 2.723 ns
-     - 1.480 ns
-     - 0.989 ns
+     - 2.797 ns
+     - 1.518 ns
+     - 1.012 ns
    * - ``clk``
      - insertion, the latest register or macro clock pin, late derates
        (limit 3.5 ns)
-     - **3.699 ns**
-     - 2.035 ns
-     - 1.380 ns
+     - **3.760 ns**
+     - 2.071 ns
+     - 1.404 ns
    * - ``clk``
      - skew between the registers of a timed path (limit 0.6 ns)
-     - 0.523 ns
-     - 0.310 ns
-     - 0.228 ns
+     - 0.499 ns
+     - 0.301 ns
+     - 0.225 ns
    * - ``clk``
      - driver's share, to the first tree pin
-     - 0.158 ns
-     - 0.094 ns
-     - 0.068 ns
+     - 0.159 ns
+     - 0.095 ns
+     - 0.069 ns
    * - ``clk``
      - edge at the first tree pin
-     - 0.202 ns
-     - 0.124 ns
-     - 0.092 ns
+     - 0.204 ns
+     - 0.125 ns
+     - 0.093 ns
    * - ``clk``
      - load on the pin's net, wire and the first inverter's input
-     - 38.4 fF
-     - 37.4 fF
-     - 37.2 fF
+     - 38.8 fF
+     - 37.8 fF
+     - 37.6 fF
    * - ``reg_clk``
      - mean register arrival
-     - 0.503 ns
-     - 0.287 ns
-     - 0.201 ns
+     - 0.523 ns
+     - 0.300 ns
+     - 0.211 ns
    * - ``reg_clk``
      - earliest to latest register clock pin, early and late derates
-     - 0.467 to 0.549 ns
-     - 0.265 to 0.312 ns
-     - 0.185 to 0.218 ns
+     - 0.489 to 0.569 ns
+     - 0.279 to 0.325 ns
+     - 0.195 to 0.228 ns
    * - ``reg_clk``
      - skew between the registers of a timed path
-     - 0.010 ns
-     - 0.006 ns
+     - 0.007 ns
      - 0.005 ns
+     - 0.004 ns
    * - ``reg_clk``
      - driver's share, to the first tree pin
-     - 0.131 ns
-     - 0.077 ns
-     - 0.056 ns
+     - 0.165 ns
+     - 0.098 ns
+     - 0.071 ns
    * - ``reg_clk``
      - edge at the first tree pin
-     - 0.167 ns
-     - 0.102 ns
-     - 0.076 ns
+     - 0.211 ns
+     - 0.129 ns
+     - 0.096 ns
    * - ``reg_clk``
      - load on the pin's net
-     - 32.8 fF
-     - 31.8 fF
-     - 31.4 fF
+     - 42.9 fF
+     - 41.3 fF
+     - 40.7 fF
    * - both
      - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.366 ns
-     - 0.231 ns
-     - 0.176 ns
+     - 0.354 ns
+     - 0.225 ns
+     - 0.171 ns
 
-Insertion at ss is 3.699 ns against the specification's 3.5 ns, so the
+Insertion at ss is 3.760 ns against the specification's 3.5 ns, so the
 block is not signed off on it. The SoC's clock tree must balance against
 the arrivals measured here, not against the specified limit. At ss the
-block's ``clk`` registers and macros are clocked from 2.723 to 3.699 ns
+block's ``clk`` registers and macros are clocked from 2.797 to 3.760 ns
 after the source's edge, and the port budgets count from the mean of
-3.083 ns (section Port budgets).
+3.158 ns (section Port budgets).
 
 The timing models give the pins a somewhat larger capacitance (43.5 fF for
 ``clk`` at ss, section Figures of the hand-off layout). With a slower edge
@@ -690,8 +690,9 @@ The sources are the whole sign-off of release 1.6's layout in run 46 of
 *Runs*, which ``make signoff`` built from a clean checkout of commit a891761
 with an empty build folder, with its report and its timing, power and IR
 output (*Release 1.6*), the project's own checks that ``make signoff`` ran
-on that layout, the hand-off views written from it, and the check of those
-views (``make trunk-views-check``).
+on that layout, and the hand-off views and their check (``make
+trunk-views-check`` on run 46's parasitics), which ran in the working build
+of run 43, whose final DEF equals run 46's.
 
 .. list-table::
    :header-rows: 1
@@ -707,23 +708,23 @@ views (``make trunk-views-check``).
      - 42.4, 44.6 fF
      - views, Liberty models
    * - worst setup slack, functional mode
-     - +0.137 ns (``rst_n`` recovery)
-     - +1.048 ns
-     - +1.407 ns
+     - +0.204 ns (``rst_n`` recovery)
+     - +1.112 ns
+     - +1.442 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.280 ns
-     - +0.191 ns
-     - +0.097 ns
+     - +0.250 ns
+     - +0.181 ns
+     - +0.098 ns
      - sign-off timing
    * - model more lenient than sign-off timing, any arc of the AXI ports
-     - 0.005 ns
+     - 0.006 ns
      - 0.003 ns
-     - 0.003 ns
+     - 0.004 ns
      - views check
    * - model more lenient than sign-off timing, any arc of the register
        port
-     - 0.000 ns
+     - 0.001 ns
      - 0.000 ns
      - 0.000 ns
      - views check
@@ -756,10 +757,10 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        ``vssd1``
      - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.183 ns
+     - within 0.176 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
-     - 127.9 ps
+     - 129.1 ps
      - sign-off
    * - crossings between ``clk`` and ``reg_clk``
      - 81
@@ -768,22 +769,22 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 232.5 mW, of which clock network 112.2 mW, SRAMs 61.9 mW (35.0 mW
+     - 234.2 mW, of which clock network 113.9 mW, SRAMs 61.9 mW (35.0 mW
        of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 174.124 mW and 7.450 mW, 4.3 %; SRAMs by Liberty 26.926 and
-       0.156 mW, not in the ratio
+     - 175.850 mW and 7.953 mW, 4.5 %; SRAMs by Liberty 26.930 and
+       0.157 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
-     - ``vssd1`` 13.3 mV (0.74 %), ``vccd1`` 13.3 mV (0.74 %)
+     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.2 mV (0.74 %)
      - sign-off IR
    * - scan chains
      - 17, with 31,495 flip-flops; 1,963 for each of chains 0 to 14, 1,962
        for chain 15 and 88 for chain 16
      - own scan check
    * - cells
-     - 76,581 after synthesis, 132,364 placed
+     - 77,635 after synthesis, 134,566 placed
      - sign-off
    * - clock trunk rule
      - 910 of 7,100 trunk nets with default-width segments over 2 um on
@@ -797,5 +798,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 28 of 30, 19 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 192 of 95,420 compare points on random cycles
+     - 203 of 95,423 compare points on random cycles
      - sign-off rtl check
