@@ -1185,18 +1185,18 @@ met4 like those of ``clk``.
    * - Item
      - Count
    * - register and macro clock pins
-     - 31,404 and 14
+     - 31,407 and 14
    * - tree pins, trunk nets
-     - 61,032, 6,387
+     - 62,079, 7,098
    * - root inverters, unit gate copies, clock gates in all
-     - 6, 76, 8,281
+     - 6, 77, 8,081
    * - repeaters, upper, region and head inverters, leaf buffers
-     - 602, 489, 949, 263, 220
+     - 628, 489, 946, 269, 234
    * - balancing delay cells
-     - 3,987
+     - 4,667
 
-The pins, tree pins and trunk nets come from the clock check of release 1.5
-(*Release 1.5*, section Clock check), and the cells from the names that the
+The pins, tree pins and trunk nets come from the clock check of release 1.6
+(*Release 1.6*, section Clock check), and the cells from the names that the
 tree stage gives them in the same layout.
 
 Stage budget

@@ -109,7 +109,7 @@ typical view only.
 - The bench cannot make an engine-side read error meet a decoded beat in
   one cycle, and its `error_region_numbers` subtest also passes on release
   1.1's RTL (*ECO of release 1.2*, section What failed or was not checked).
-- The netlist has 76,581 cells after synthesis, above the first estimate of
+- The netlist has 77,635 cells after synthesis, above the first estimate of
   about 36,000 and the specification's `cells` setting of 72,000 and within
   the size check's 108,000 (*Design of the inline ECC engine*, section
   Planned size).
