@@ -1772,9 +1772,11 @@ in which a drain ends for a drain of its own, and has a sweep piece whose
 check line failed its fill while the four failed-line entries were taken
 fill the line again, with every sweep entry looking its line up again in
 order (sections Check cache and Region enable, disable and flush). The
-repaired RTL is laid out afresh by the flow of release 1.5 with one
-change: global placement swells cells where its route estimate is
-crowded (section Bands and macros). The trunk stage's guard allows insertion 5 ps
+repaired RTL is laid out afresh by the flow of release 1.5 with two
+changes: global placement swells cells where its route estimate is
+crowded (section Bands and macros), and the ECO round repeats its slew
+and load repair on the extracted wires, up to four rounds, until no miss
+is left. The trunk stage's guard allows insertion 5 ps
 later, as review row F5 does for the rule's width. Outline, floorplan,
 pins, grid, scan and tree structure are unchanged.
 
