@@ -36,7 +36,9 @@ set root_fanout 16
 set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.99 sky130_fd_sc_hd__clkdlybuf4s25_1 0.66 sky130_fd_sc_hd__clkdlybuf4s15_2 0.50 sky130_fd_sc_hd__clkbuf_2 0.31}
 set balance_cells_heavy {sky130_fd_sc_hd__clkdlybuf4s50_2 1.29 sky130_fd_sc_hd__clkdlybuf4s25_2 0.84 sky130_fd_sc_hd__clkdlybuf4s15_2 0.68 sky130_fd_sc_hd__clkbuf_2 0.49}
 set balance_gap 0.10
-set skew_aim 0.40
+# branches within this of the latest arrival get no delay cell; 0.40 ns took about a thousand more,
+# and the routed skew stays under the 0.6 ns limit
+set skew_aim 0.45
 set balance_rounds 3
 set split_slew 0.33
 set sink_split_slew 0.20

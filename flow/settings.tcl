@@ -50,7 +50,10 @@ set south_pins {clk rst_n scan_en test_mode scan_in* scan_out*}
 # power grid
 set rail_width 0.48
 set met4_width 1.6
-set met4_pitch 27.14
+# each strap lands on every rail it crosses with a via stack, and the double-width clock trunk wires on
+# met3 have to pass round the stack's pad; straps 108.56 um apart (each supply every 217.12 um) cost
+# those wires two vias a strap rather than at every 13.57 um
+set met4_pitch 217.12
 set met4_offset 13.57
 set met5_width 1.6
 set met5_pitch 27.2
@@ -75,7 +78,12 @@ set scan_upper_buffer sky130_fd_sc_hd__buf_8
 
 # placement, with wire estimates from the extraction rules of the slow corner
 set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set place_density 0.50
+# The cells are packed to 55%, which shortens the clock's far ways, but round the clock root and over
+# the mouths of u_check_data2 and u_check_data3 (x0 y0 x1 y1 in um), where the tree's cells and
+# double-width wires come in after placement, they stay at 50%
+set place_density 0.55
+set root_zone {1350.0 500.0 2250.0 1050.0}
+set root_zone_density 50
 set route_target 0.85
 set cell_padding 1
 set tie_padding 1
