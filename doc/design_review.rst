@@ -1172,3 +1172,85 @@ mutant reads the value that the design loaded at the start. The proof runs
 the register file and the sweep behind their own clock gates, with the
 enables formed as the top forms them, on a free clock and reset, and shows
 that the last piece equals the sweep limit throughout every active sweep.
+
+Layout changes of release 1.7
+-----------------------------
+
+The three flow changes of release 1.7 (met4 supply straps every 108.56 um,
+cells packed to 55% with a zone round the clock root held sparse, and a
+skew aim of 0.45 ns) were reviewed against the requirements and the plan,
+on the plan's text, the flow scripts, the kit's technology LEF and the
+trial builds of *Release 1.7*, section Trials. The plan was corrected as
+below (*Design of the inline ECC engine*, sections Power grid, Bands and
+macros and Release 1.7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - L1
+     - The plan said that the zone is held at 50%. The placer takes a
+       blockage's maximum density as a share of its target, so after
+       detailed placement the zone held 5,829 cells at 20.1% of its area
+       (the one-site padding counted, taps not), against 13,377 cells at
+       42.6% with no zone at the same target, and the cells that it turned
+       away went to the band round it. The trial without the zone had
+       routed insertion of 3.492 ns, the release layout 3.526 ns.
+     - serious
+     - The plan states the zone as it acts. The zone stays, since without
+       it the first global route ended 3,503 tracks over the adjusted
+       capacity rather than 1,375; the cost in insertion is listed.
+     - runs 50 and 51
+   * - L2
+     - The plan places the wrapper registers of the macros' data outputs
+       beside the pins, since a ``dout`` pin drives at most 0.028 pF. With
+       the zone, 31 of 32 port 1 registers of ``u_check_data2`` and 24 of
+       32 of ``u_check_data3`` lie over 200 um from their pins (777 um at
+       most), and every one of the 64 ``dout1`` nets drives a repair
+       buffer rather than the register. Without the zone 0 of 32 and 12 of
+       32 such nets of ``u_check_data1`` and ``u_check_data0`` reached
+       their register directly, so the flow did not hold the plan's
+       placement before either.
+     - minor
+     - None in this release. The repair keeps every ``dout`` pin within
+       its load limit, and the paths meet setup and hold at every corner.
+       The plan states what the flow does, and the gap is listed.
+     - run 54, the sign-off's electrical and slack checks
+   * - L3
+     - The plan said that the zone lies over the port 1 pins of
+       ``u_check_data2`` and ``u_check_data3``. Only 6 of the 32 ``dout1``
+       pins of ``u_check_data2`` lie in it, and 31 of 32 of
+       ``u_check_data3``.
+     - minor
+     - The plan names the zone by its extent and what it covers.
+     - none: documents
+   * - L4
+     - With one strap of each supply every 217.12 um, four macro-row
+       regions would hold a strap of one supply only (the south row's west
+       end, the ``clk`` pin's channel and two channels of the north row).
+       The grid tool adds a strap of the other supply in each, which
+       neither the plan nor the grid script stated.
+     - minor
+     - The plan states the added straps. The grid check of the sign-off
+       and the flow's supply check find both nets in one piece.
+     - run 54, the sign-off's grid check
+   * - L5
+     - A first text of the plan gave the rails' current as 0.07 uA per um.
+       At release 1.6's full-load standard-cell power a rail carries about
+       0.11 uA per um. The midpoint drop of a rail fed every 217.12 um is
+       then 0.17 mV.
+     - minor
+     - The figure left the plan, which gives the measured drop instead.
+     - none: documents
+
+Found sound: the current of each met1-to-met4 via stack (about 24 uA
+against 1.45 mA for its five ``via`` cuts), of each rail and of each
+met4-to-met5 crossing (about 0.12 mA against 2.49 mA for one ``via4``
+cut); straps of both supplies every 108.56 um in the south and north
+strips; and the skew aim, under which the worst routed excess over the aim
+seen so far (0.123 ns in release 1.5) still leaves the 0.6 ns limit met.

@@ -78,9 +78,10 @@ set scan_upper_buffer sky130_fd_sc_hd__buf_8
 
 # placement, with wire estimates from the extraction rules of the slow corner
 set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-# The cells are packed to 55%, which shortens the clock's far ways, but round the clock root and over
-# the mouths of u_check_data2 and u_check_data3 (x0 y0 x1 y1 in um), where the tree's cells and
-# double-width wires come in after placement, they stay at 50%
+# The cells are packed to 55%, which shortens the clock's far ways. Round the clock root and over the
+# mouths of u_check_data2 and u_check_data3 (x0 y0 x1 y1 in um), where the tree's cells and
+# double-width wires come in after placement, a blockage allows 50% of that target; the placer reads
+# it as a share of the target, and the zone ends near 20% full
 set place_density 0.55
 set root_zone {1350.0 500.0 2250.0 1050.0}
 set root_zone_density 50
