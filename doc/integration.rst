@@ -12,8 +12,8 @@ for the 15-year long-life grade. What the block does at its ports and
 registers is specified in *Interface of the inline ECC engine*, and how it
 is built in *Design of the inline ECC engine*.
 
-Every figure of the layout in this document comes from run 46 of *Runs*,
-which built release 1.6 from a clean checkout of commit a891761. Its layout
+Every figure of the layout in this document comes from run 54 of *Runs*,
+which built release 1.7 from a clean checkout of commit 0467461. Its layout
 is the RTL placed and routed by the flow, whose last stage widens narrow
 clock trunk wire by metal alone. The figures come from the run's whole
 sign-off, the project's own checks of the layout, the hand-off views written
@@ -27,9 +27,10 @@ not change between runs.
 Views
 -----
 
-``make views`` writes the views of the hand-off layout, release 1.6's, into
+``make views`` writes the views of the hand-off layout, release 1.7's, into
 ``build/trunk/views``. The views of releases 1.1 to 1.3 are built at commit
-14e4d3d, and those of release 1.5 at commit 84f313a. Each Liberty model is written in a session with only its corner
+14e4d3d, those of release 1.5 at commit 84f313a and those of release 1.6 at
+commit a891761. Each Liberty model is written in a session with only its corner
 loaded, from the functional constraints without their driving cells.
 
 .. list-table::
@@ -142,11 +143,11 @@ inside every figure. A SoC whose own buffer drives the pin replaces that
 share with its own buffer's delay into the same load. The share depends on
 the edge and the load at the pin, so the three are given together. The
 figures below are those of the hand-off layout and are the same in both
-modes. They come from the project's clock check in run 46 of *Runs*, with
+modes. They come from the project's clock check in run 54 of *Runs*, with
 wires extracted by the kit's rules at each corner and the grade's derates.
 The mean arrivals come from the sign-off's timing of the same run, as the
 arrival at the constraints' reference register, midway between early and
-late. The clock check's lines are in *Release 1.6*, section Clock check.
+late. The clock check's lines are in *Release 1.7*, section Clock check.
 
 .. list-table::
    :header-rows: 1
@@ -158,84 +159,84 @@ late. The clock check's lines are in *Release 1.6*, section Clock check.
      - ff_n40C_1v95
    * - ``clk``
      - mean register arrival, the port budgets' reference
-     - 3.158 ns
-     - 1.751 ns
-     - 1.186 ns
+     - 2.975 ns
+     - 1.650 ns
+     - 1.117 ns
    * - ``clk``
      - earliest register or macro clock pin, early derates
-     - 2.797 ns
-     - 1.518 ns
-     - 1.012 ns
+     - 2.612 ns
+     - 1.420 ns
+     - 0.954 ns
    * - ``clk``
      - insertion, the latest register or macro clock pin, late derates
        (limit 3.5 ns)
-     - **3.760 ns**
-     - 2.071 ns
-     - 1.404 ns
+     - **3.526 ns**
+     - 1.934 ns
+     - 1.310 ns
    * - ``clk``
      - skew between the registers of a timed path (limit 0.6 ns)
-     - 0.499 ns
-     - 0.301 ns
-     - 0.225 ns
+     - 0.479 ns
+     - 0.280 ns
+     - 0.200 ns
    * - ``clk``
      - driver's share, to the first tree pin
-     - 0.159 ns
-     - 0.095 ns
-     - 0.069 ns
+     - 0.157 ns
+     - 0.094 ns
+     - 0.068 ns
    * - ``clk``
      - edge at the first tree pin
-     - 0.204 ns
-     - 0.125 ns
-     - 0.093 ns
+     - 0.202 ns
+     - 0.124 ns
+     - 0.092 ns
    * - ``clk``
      - load on the pin's net, wire and the first inverter's input
-     - 38.8 fF
-     - 37.8 fF
-     - 37.6 fF
+     - 38.2 fF
+     - 37.3 fF
+     - 37.1 fF
    * - ``reg_clk``
      - mean register arrival
-     - 0.523 ns
-     - 0.300 ns
-     - 0.211 ns
+     - 0.440 ns
+     - 0.251 ns
+     - 0.176 ns
    * - ``reg_clk``
      - earliest to latest register clock pin, early and late derates
-     - 0.489 to 0.569 ns
-     - 0.279 to 0.325 ns
-     - 0.195 to 0.228 ns
+     - 0.416 to 0.486 ns
+     - 0.235 to 0.276 ns
+     - 0.164 to 0.192 ns
    * - ``reg_clk``
      - skew between the registers of a timed path
-     - 0.007 ns
-     - 0.005 ns
+     - 0.006 ns
      - 0.004 ns
+     - 0.003 ns
    * - ``reg_clk``
      - driver's share, to the first tree pin
-     - 0.165 ns
-     - 0.098 ns
-     - 0.071 ns
+     - 0.113 ns
+     - 0.067 ns
+     - 0.049 ns
    * - ``reg_clk``
      - edge at the first tree pin
-     - 0.211 ns
-     - 0.129 ns
-     - 0.096 ns
+     - 0.144 ns
+     - 0.089 ns
+     - 0.066 ns
    * - ``reg_clk``
      - load on the pin's net
-     - 42.9 fF
-     - 41.3 fF
-     - 40.7 fF
+     - 27.2 fF
+     - 26.8 fF
+     - 26.8 fF
    * - both
      - largest clock slew at a tree pin (limit 0.40 ns)
-     - 0.354 ns
-     - 0.225 ns
-     - 0.171 ns
+     - 0.359 ns
+     - 0.227 ns
+     - 0.173 ns
 
-Insertion at ss is 3.760 ns against the specification's 3.5 ns, so the
+Insertion at ss is 3.526 ns against the specification's 3.5 ns, so the
 block is not signed off on it. The SoC's clock tree must balance against
 the arrivals measured here, not against the specified limit. At ss the
-block's ``clk`` registers and macros are clocked from 2.797 to 3.760 ns
+block's ``clk`` registers and macros are clocked from 2.612 to 3.526 ns
 after the source's edge, and the port budgets count from the mean of
-3.158 ns (section Port budgets).
+2.975 ns (section Port budgets).
 
-The timing models give the pins a somewhat larger capacitance (43.5 fF for
+The timing models give the pins a somewhat larger capacitance (42.9 fF for
 ``clk`` at ss, section Figures of the hand-off layout). With a slower edge
 at the pin the first inverter also takes longer, so a driver whose edge is
 slower than the ``buf_4``'s adds more to the figures than its own delay.
@@ -656,18 +657,19 @@ The sign-off command passed all of its checks on the release layout, but
 the project's own clock check fails, and the following are open; the
 figures of each are in the tables.
 
-* Clock insertion is 3.760 ns at ss against the specification's 3.5 ns
+* Clock insertion is 3.526 ns at ss against the specification's 3.5 ns
   (section Clocks). The far ends of the read and write buffers and the
-  north strip lie 2.6 to 2.8 mm from the clock pin and need two repeater
-  pairs, and the two gate levels take about 0.9 ns. The SoC's tree must allow for the block's
-  range of register arrivals as measured, not as specified.
+  north strip need two repeater pairs, and the two gate levels take about
+  0.9 ns. The SoC's tree must allow for the block's range of register
+  arrivals as measured, not as specified.
 * The clock trunk rule is missed. Round the tree's root, where many
   double-width nets leave a small area, and in other places where the
   router could not keep the rule, parts of trunk nets stay at the default
   width, and short stretches run on met1 and met2. The flow's last stage
   widens such parts where the rule fits as they lie, and keeps the widened
   layout only if no clock or trunk figure is worse, insertion allowed 5 ps.
-* The cell count, 77,635 after synthesis of release 1.6's RTL, is the
+* The cell count, 77,635 after synthesis of release 1.6's RTL, which
+  release 1.7 keeps, is the
   specification's planned size at the chosen depth; it is above the ``cells`` setting of 72,000 and within the
   size check's 108,000. Area, power and timing are those of the counted
   netlist.
@@ -686,13 +688,13 @@ figures of each are in the tables.
 Figures of the hand-off layout
 ------------------------------
 
-The sources are the whole sign-off of release 1.6's layout in run 46 of
-*Runs*, which ``make signoff`` built from a clean checkout of commit a891761
+The sources are the whole sign-off of release 1.7's layout in run 54 of
+*Runs*, which ``make signoff`` built from a clean checkout of commit 0467461
 with an empty build folder, with its report and its timing, power and IR
-output (*Release 1.6*), the project's own checks that ``make signoff`` ran
+output (*Release 1.7*), the project's own checks that ``make signoff`` ran
 on that layout, and the hand-off views and their check (``make
-trunk-views-check`` on run 46's parasitics), which ran in the working build
-of run 43, whose final DEF equals run 46's.
+trunk-views-check`` on run 54's parasitics), which ran in the build of run
+51, whose final DEF equals run 54's.
 
 .. list-table::
    :header-rows: 1
@@ -703,28 +705,28 @@ of run 43, whose final DEF equals run 46's.
      - ff_n40C_1v95
      - Source
    * - clock pin capacitance, ``clk`` and ``reg_clk``
-     - 43.5, 45.8 fF
-     - 42.8, 45.0 fF
-     - 42.4, 44.6 fF
+     - 42.9, 28.7 fF
+     - 42.2, 28.8 fF
+     - 41.9, 28.9 fF
      - views, Liberty models
    * - worst setup slack, functional mode
-     - +0.204 ns (``rst_n`` recovery)
-     - +1.112 ns
-     - +1.442 ns
+     - +0.195 ns (``rst_n`` recovery)
+     - +1.113 ns
+     - +1.447 ns
      - sign-off timing
    * - worst hold slack, functional mode
-     - +0.250 ns
-     - +0.181 ns
-     - +0.098 ns
+     - +0.306 ns
+     - +0.137 ns
+     - +0.079 ns (``rst_n`` removal)
      - sign-off timing
    * - model more lenient than sign-off timing, any arc of the AXI ports
      - 0.006 ns
-     - 0.003 ns
+     - 0.004 ns
      - 0.004 ns
      - views check
    * - model more lenient than sign-off timing, any arc of the register
        port
-     - 0.001 ns
+     - 0.000 ns
      - 0.000 ns
      - 0.000 ns
      - views check
@@ -757,10 +759,10 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
        ``vssd1``
      - final DEF
    * - registers on port paths, from the mean arrival at ss
-     - within 0.176 ns
+     - within 0.201 ns
      - sign-off timing
    * - clock pin slew at tt (limit 150 ps)
-     - 129.1 ps
+     - 144.5 ps
      - sign-off
    * - crossings between ``clk`` and ``reg_clk``
      - 81
@@ -769,27 +771,28 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 9 ``reg_clk`` cycles
      - sign-off bench
    * - power on the workload's full-load window, tt
-     - 234.2 mW, of which clock network 113.9 mW, SRAMs 61.9 mW (35.0 mW
+     - 221.4 mW, of which clock network 103.1 mW, SRAMs 61.9 mW (35.0 mW
        of it the allowance), leakage 0.100 mW
      - sign-off power
    * - standard-cell power, full load and idle, tt
-     - 175.850 mW and 7.953 mW, 4.5 %; SRAMs by Liberty 26.930 and
-       0.157 mW, not in the ratio
+     - 162.544 mW and 7.502 mW, 4.6 %; SRAMs by Liberty 26.926 and
+       0.156 mW, not in the ratio
      - own idle power check
    * - static IR drop (limit 2 %)
-     - ``vssd1`` 13.2 mV (0.73 %), ``vccd1`` 13.2 mV (0.74 %)
+     - ``vssd1`` 20.7 mV (1.15 %), ``vccd1`` 21.0 mV (1.16 %)
      - sign-off IR
    * - scan chains
      - 17, with 31,495 flip-flops; 1,963 for each of chains 0 to 14, 1,962
        for chain 15 and 88 for chain 16
      - own scan check
    * - cells
-     - 77,635 after synthesis, 134,566 placed
+     - 77,635 after synthesis, 130,336 placed
      - sign-off
    * - clock trunk rule
-     - 910 of 7,100 trunk nets with default-width segments over 2 um on
-       met3 and met4 (3,752 segments); 112 nets with 441 um off met3 and
-       met4, at most 10.5 um for one net
+     - 515 of 5,344 trunk nets with default-width segments over 2 um on
+       met3 and met4 (1,118 segments); 52 nets with 205 um off met3 and
+       met4, at most 11.0 um for one net; 2,667 shapes of other nets within
+       the rule's spacing
      - own clock check
    * - short unaligned bursts, beats per cycle
      - 0.39 reads, 0.049 writes
@@ -798,5 +801,5 @@ worst over the ``s_axi_`` and ``m_axi_`` groups.
      - 28 of 30, 19 of 20 in control logic
      - sign-off
    * - netlist against RTL
-     - 203 of 95,423 compare points on random cycles
+     - 207 of 95,423 compare points on random cycles
      - sign-off rtl check

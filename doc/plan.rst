@@ -1148,7 +1148,7 @@ Balancing delay cells go only on early branches. The tree is first built,
 and a buffer or gate below the trunk whose edge at its loads is over 0.33 ns
 at the slow corner, or over 0.20 ns at clock pins, is doubled. The latest
 arrival at the slow corner with the aging derate is then taken, and a branch
-whose whole subtree arrives more than 0.40 ns before it gets delay cells,
+whose whole subtree arrives more than 0.45 ns before it gets delay cells,
 from the top down, up to 0.10 ns before it. The way that sets the insertion
 therefore carries none, and a branch that proves a little slow after routing
 does not become a new latest way. The same rule runs again after the tree
@@ -1187,16 +1187,16 @@ met4 like those of ``clk``.
    * - register and macro clock pins
      - 31,407 and 14
    * - tree pins, trunk nets
-     - 62,079, 7,098
+     - 58,067, 5,342
    * - root inverters, unit gate copies, clock gates in all
-     - 6, 77, 8,081
+     - 6, 70, 7,814
    * - repeaters, upper, region and head inverters, leaf buffers
-     - 628, 489, 946, 269, 234
+     - 592, 457, 909, 249, 246
    * - balancing delay cells
-     - 4,667
+     - 3,041
 
-The pins, tree pins and trunk nets come from the clock check of release 1.6
-(*Release 1.6*, section Clock check), and the cells from the names that the
+The pins, tree pins and trunk nets come from the clock check of release 1.7
+(*Release 1.7*, section Clock check), and the cells from the names that the
 tree stage gives them in the same layout.
 
 Stage budget
@@ -1271,26 +1271,25 @@ more than budgeted. The far groups' upper and region inverters, held to
 Insertion and the trunk rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the hand-off layout insertion is 3.760 ns at ss_100C_1v60 against the
-specification's 3.5 ns (2.071 ns at tt, 1.404 ns at ff), with 0.499 ns of
-skew, and 910 of the 7,100 trunk nets of both clocks keep 3,752 narrow
-segments, 112 nets run 441 um off met3 and met4, and 8,722 shapes of other
-nets lie within the rule's spacing (the clock check of release 1.6 in run
-46 of *Runs*). The two ``reg_clk`` trunk nets keep the rule. Release
-1.3's layout of release 1.2's netlist had 3.588 ns and 532 narrow nets. The
-latest sink is ``u_read_path.buffer_data[2593]`` at the east end of the read
-buffer, on a way with two repeater pairs. On the tree as built, before
-balancing, the latest sinks of the read buffer, the write buffer and the
-north strip arrive within 0.1 ns of each other.
-Insertion is limited by those pairs and by the two ``sdlclkp_4`` gate
-levels, which took 0.91 ns together on run 20's latest way. The trunk rule
-is limited by the crowding of double-width nets round the root, where the 72
-gate copies and 207 heads meet, and by the net's own pieces, the supply grid
-and pin approaches, none of which metal alone can move. The structures and
-stages tried against both are recorded in *Clock trunk rule and insertion
-delay*, *Clock tree built to a stage budget*, *Clock tree round a shared
-distribution*, *Trunk rule of release 1.3*, *Release 1.4 stage* and *Release
-2.0 stage*.
+On the hand-off layout insertion is 3.526 ns at ss_100C_1v60 against the
+specification's 3.5 ns (1.934 ns at tt, 1.310 ns at ff), with
+0.479 ns of skew, and 515 of the 5,344 trunk nets of both
+clocks keep 1,118 narrow segments, 52 nets run 205 um off
+met3 and met4, and 2,667 shapes of other nets lie within the rule's
+spacing (the clock check of release 1.7 in run 54 of *Runs*). The two
+``reg_clk`` trunk nets keep the rule. Release 1.3's layout of release 1.2's
+netlist had 3.588 ns, 532 narrow nets and 5,904 shapes. The latest sink is
+``u_lookup.u_descriptor.p0_rdata[5]`` in the north strip, beside the descriptor table's port 0 pins. On the tree as built, before balancing, the latest sinks of the
+read buffer, the write buffer and the north strip arrive within about
+0.1 ns of each other. Insertion is limited by the repeater pairs of the far
+ways and by the two ``sdlclkp_4`` gate levels, and routing adds about
+0.07 ns to the tree stage's estimate. The trunk rule is limited by the
+crowding of double-width nets round the root, where the gate copies, heads
+and their delay cells meet, and by pin approaches. The structures, stages
+and layouts tried against both are recorded in *Clock trunk rule and
+insertion delay*, *Clock tree built to a stage budget*, *Clock tree round a
+shared distribution*, *Trunk rule of release 1.3*, *Release 1.4 stage*,
+*Release 2.0 stage*, *Release 1.6* and *Release 1.7*.
 
 Floorplan
 ---------
@@ -1437,9 +1436,7 @@ channel holds about 320 met2 and 160 met4 tracks. The first floorplan had
 to 135% of what detailed routing can fill), since the register port and the
 north row's port 0 logic reach the central band through it; at 150 um it is
 no longer among the crowded places (*Clock tree built to a stage budget*,
-section Placement). The macros' data
-outputs have a 0.028 pF load limit, about 200 um of wire, so their wrapper
-registers are placed beside the pins.
+section Placement).
 
 The kit's macros do not put all of a port on one edge. ``dout``, ``din``,
 ``wmask`` and ``clk1`` are on the long edges as the orientation intends, but
@@ -1451,16 +1448,27 @@ reached through the channels. In the north row the port 0 edge faces north,
 so the descriptor's region number bits are brought round through a channel
 to the top of the row.
 
-Global placement aims at a cell density of 50% and keeps one free site on
-each side of every cell. At 60% without padding it packed the middle of the
-central band, where the check merge meets the port 1 pins of the south row,
-and left the band's east end empty, and global routing then overflowed
-there. It also swells cells where its own route estimate is crowded, aiming
+Global placement aims at a cell density of 55% and keeps one free site on
+each side of every cell. The denser packing brings the registers at the
+band's ends nearer the clock root and shortens the clock's far ways. A zone
+round the root, over the port 1 pins of ``u_check_data3`` and the east end
+of those of ``u_check_data2`` (x 1,350 to 2,250 um, y 500 to 1,050 um), is
+held sparse while the cells spread, since the tree's cells and double-width
+wires come in there after placement and the check merge meets the port 1
+pins there. The zone's blockage allows 50% of the target density, which the
+placer reads as a share of its target: after detailed placement the zone
+holds 5,829 cells at 20.1% of its area with the padding, against 13,377 at
+42.6% without it. The blockage is taken away before the tree is built.
+Placement also swells cells where its own route estimate is crowded, aiming
 at 85% of the routing capacity, since global routing holds back 10 to 45%
-of each layer for the detailed router. On release 1.6's netlist the first
-global route ended 2,118 tracks over the adjusted capacity with it and
-11,761 without it, most of them round the clock root and at the port 1
-pins of ``u_check_data2`` and ``u_check_data3``.
+of each layer for the detailed router.
+
+The macros' data outputs drive at most 0.028 pF, about 200 um of wire, and
+their wrapper registers are placed by the placer rather than by script.
+Where a register lies beyond that reach, the repair puts a buffer at the
+pin. In release 1.7 every ``dout1`` net of ``u_check_data2`` and
+``u_check_data3`` drives such a buffer, and those paths meet setup and hold
+at every corner.
 
 Pins
 ~~~~
@@ -1499,11 +1507,25 @@ every port path is a register next to its pin.
 Power grid
 ~~~~~~~~~~
 
-The grid has met1 rails of 0.48 um, met4 straps of 1.6 um at a 27.14 um
-pitch outside the macros and met5 straps of 1.6 um at a 27.2 um pitch across
-the whole core. The met5 straps land on the vertical met4 ring of each SRAM.
-The SoC feeds the met5 straps at both ends, on the west and east edges, and
-the IR analysis uses those points, with 5 mW for each SRAM.
+The grid has met1 rails of 0.48 um, met4 straps of 1.6 um outside the
+macros, one of each supply every 217.12 um (a strap every 108.56 um), and
+met5 straps of 1.6 um at a 27.2 um pitch across the whole core. The met5
+straps land on the vertical met4 ring of each SRAM. The SoC feeds the met5
+straps at both ends, on the west and east edges, and the IR analysis uses
+those points, with 5 mW for each SRAM. Where the regular pitch leaves a
+strap of one supply only between macros (the south row's west end, the
+``clk`` pin's channel and two channels of the north row), the grid tool adds
+a strap of the other supply.
+
+A met4 strap lands on every rail that it crosses with a stack of vias, and
+the stack's met3 pad takes the met3 tracks round the rail. A double-width
+clock trunk wire on met3 keeps its 0.6 um spacing from the pads only on a
+track between a power and a ground rail, so it changes track at every strap
+column with two vias. With straps every 13.57 um, as first planned, a trunk
+wire took 8.6 vias to every 100 um, and one 380 um repeater net had 36 vias
+of 3.41 ohms each against 88 ohms of wire. With the wider spacing the
+static drop rises most at the dense clock cells round the root, to
+1.16 % against 0.74 % in release 1.6, within the 2 % limit.
 
 Differences from the planned figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1783,3 +1805,18 @@ pins, grid, scan and tree structure are unchanged.
 The bench is release 1.1's testbench with the patches of releases 1.2, 1.5
 and 1.6 applied to a copy, and the repairs' tests of all three run in
 ``+test=release``.
+
+Release 1.7, the same RTL laid out again
+----------------------------------------
+
+Release 1.7 keeps release 1.6's RTL, bench and constraints and lays them out
+again with three changes to the flow. The met4 supply straps stand every
+108.56 um rather than every 13.57 um (section Power grid), so that the
+double-width trunk wires on met3 no longer change track at every strap.
+Global placement packs the cells to 55% and holds the zone round the clock
+root and over the mouths of ``u_check_data2`` and ``u_check_data3`` at 50%
+(section Bands and macros), which shortens the clock's far ways and keeps
+the first global route's overflow round the root low. The tree's balancing aims at
+0.45 ns of skew rather than 0.40 ns (section Tree and trunk rule), which
+builds about a thousand fewer delay cells. Outline, macros, pins, scan,
+tree structure and the trunk stage are unchanged.

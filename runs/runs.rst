@@ -450,3 +450,83 @@ router's count. Records give the paths, the diagnosis and the fix.
      - 0 (DRC and LVS clean)
      - final DEF equal to run 43's after its repeated repairs; 134,566 cells placed; 910 narrowed trunk nets, 112 off met3 and met4, 8,722 spacing shapes; insertion 3.760 ns at ss
      - *Release 1.6*
+   * - 47, release 1.6's netlist with met4 straps every 54.28 um, trial through the trunk stage
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.158 (flow)
+     - 0
+     - +0.084 at ff (flow)
+     - 0 over the tracks; 4,637 over the adjusted capacity
+     - not read
+     - 489 narrowed trunk nets, 139 off met3 and met4, 3,028 spacing shapes; insertion 3.691 ns at ss
+     - *Release 1.7*, section Trials
+   * - 48, met4 straps every 108.56 um, trial to the finished layout
+     - 3fc5727
+     - GDS
+     - +0.252 (flow)
+     - 0
+     - +0.065 at ff (flow)
+     - 0 over the tracks; 2,036 over the adjusted capacity
+     - not read
+     - 811 narrowed trunk nets before widening, 61 off met3 and met4, 4,016 spacing shapes; insertion 3.687 ns at ss
+     - *Release 1.7*, section Trials
+   * - 49, straps every 108.56 um and density 55%, trial through the trunk stage; the sign-off's power and IR checks
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.084 (flow)
+     - 0
+     - +0.098 at ff (flow)
+     - 0 over the tracks; 3,676 over the adjusted capacity
+     - 0 (router)
+     - 393 narrowed trunk nets, 99 off met3 and met4, 3,214 spacing shapes; insertion 3.518 ns at ss; IR 1.21 %, power 218.0 mW
+     - *Release 1.7*, section Trials
+   * - 50, as run 49 with a skew aim of 0.45 ns, trial through the trunk stage
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.397 (flow)
+     - 0
+     - +0.098 at ff (flow)
+     - 0 over the tracks; 3,503 over the adjusted capacity
+     - not read
+     - 539 narrowed trunk nets, 48 off met3 and met4, 2,817 spacing shapes; insertion 3.492 ns at ss
+     - *Release 1.7*, section Trials
+   * - 51, as run 50 with the root zone held at 50%, the settings of release 1.7, trial through the trunk stage; the sign-off's slack, electrical, antenna and clocks checks
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.246 (flow)
+     - 0
+     - +0.043 at ff (flow)
+     - 0 over the tracks; 1,375 over the adjusted capacity, 1,338 after the repairs
+     - 0 (router)
+     - 515 narrowed trunk nets, 52 off met3 and met4, 2,667 spacing shapes; insertion 3.526 ns at ss
+     - *Release 1.7*, section Trials
+   * - 52, as run 51 with the root zone at 45%
+     - 3fc5727
+     - finished layout; the trunk stage stopped on a wiring fault after widening
+     - +0.223 (flow)
+     - 0
+     - +0.099 at ff (flow)
+     - 0 over the tracks; 1,291 over the adjusted capacity
+     - not read
+     - 647 narrowed trunk nets before widening, 47 off met3 and met4, 3,701 spacing shapes; insertion 3.527 ns at ss
+     - *Release 1.7*, section Trials
+   * - 53, as run 51 with a larger root zone (x 1,300 to 2,350 um, y 500 to 1,100 um)
+     - 3fc5727
+     - GDS, trunk stage
+     - +0.102 (flow)
+     - 0
+     - +0.096 at ff (flow)
+     - 0 over the tracks; 1,203 over the adjusted capacity
+     - 0 (router)
+     - 570 narrowed trunk nets, 62 off met3 and met4, 3,261 spacing shapes; insertion 3.505 ns at ss
+     - *Release 1.7*, section Trials
+   * - 54, release 1.7 from a clean checkout of 0467461 with an empty build folder; whole sign-off and own checks
+     - 3fc5727
+     - GDS, trunk stage, whole sign-off
+     - +0.195 (sign-off; ``rst_n`` recovery)
+     - 0
+     - +0.079 at ff (sign-off; ``rst_n`` removal)
+     - 0 over the tracks; 1,375 over the adjusted capacity, 1,338 after the repairs
+     - 0 (DRC and LVS clean)
+     - flow DEFs equal to run 51's; 130,336 cells placed; 515 narrowed trunk nets, 52 off met3 and met4, 2,667 spacing shapes; insertion 3.526 ns at ss; IR 1.16 %
+     - *Release 1.7*

@@ -12,19 +12,19 @@ iecc,bench_short_read_beats_per_cycle,0.39
 iecc,bench_short_write_beats_per_cycle,0.049167
 iecc,bench_stream_read_beats_per_cycle,0.888889
 iecc,bench_stream_write_beats_per_cycle,0.888889
-iecc,cell_area_um2,1.68687e+06
+iecc,cell_area_um2,1.65516e+06
 iecc,core_area_um2,6.71572e+06
 iecc,die_area_um2,6.82805e+06
 iecc,excepted_endpoints,358
 iecc,exceptions,14
-iecc,hold_slack_ns,0.097542
+iecc,hold_slack_ns,0.079302
 iecc,max_delays_ns,12.5
 iecc,period_ns,12.5
-iecc,power_mw,234.185
-iecc,setup_slack_ns,0.204436
+iecc,power_mw,221.4
+iecc,setup_slack_ns,0.195072
 iecc,synth_cells,77635
-iecc,timed_endpoints,149076
-iecc,wire_length_um,9.09531e+06
+iecc,timed_endpoints,148542
+iecc,wire_length_um,8.88091e+06
 iecc-eco,bench_address_latency_cycles,6
 iecc-eco,bench_full_end_ns,529606
 iecc-eco,bench_full_start_ns,499581
